@@ -1,0 +1,32 @@
+# RAY partition
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw = { fakeram_256x64 = 1.2 }
