@@ -1,0 +1,162 @@
+=========================
+Grasse-VHM design review
+=========================
+
+Before design work the plan was reviewed against the requirements alone, by
+working concrete cases through it: area and pins against the floorplan,
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Only faults with a failing case were kept. DR-1 to
+DR-11 come from that review, and DR-12 to DR-15 from a second reading of the
+fixed plan. Every fix is part of Grasse-VHM specification.
+
+The last column names the testbench run (by its plusargs) or the protocol
+model that covers the case. The messages model checks the marker, flush and
+credit messages between lanes, crossbar and BANKs. The pipeline model checks
+the BANK pipeline, allocation and LRU engine cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An update hits block v in the cycle that v is chosen for idle or flush
+       eviction. The copy misses its write, or v returns to the free list
+       with a nonzero voxel and its move to the head relinks a freed block.
+     - high
+     - Every eviction runs through the allocation sequencer (hold behind,
+       drain ahead), the stage-2 check covers evictions in flight, and an
+       idle victim updated in the current frame is skipped.
+     - +test=idle, +test=flush, pipeline model
+   * - DR-2
+     - SRAMs are not reset, so about half the bucket slots start valid with
+       random keys and are never evicted, and blocks start with random
+       values. After a clk reset alone a stale entry for key K points at a
+       block that the reset free list gives to another key.
+     - high
+     - After every clk reset the BANK clears the valid bits of all 32
+       bucket words (32 cycles) before it grants credits. A block is zeroed
+       when it is allocated and an LRU word is written whole when linked.
+     - +test=resets
+   * - DR-3
+     - A fixed-latency frame tick reaches a BANK while 24 updates of the old
+       frame still wait behind an allocation. The BANK advances, evicts as
+       idle a block that one of them touches, and the key is split over two
+       packets.
+     - medium
+     - Frame markers travel in band through every lane's queues, and a BANK
+       advances only after the marker of every lane.
+     - +test=idle, messages model
+   * - DR-4
+     - The throughput budget used the mean BANK load. The 16 samples of a ray
+       fall in about six blocks, two random hash bits give the busiest BANK
+       about 8 of them, and neighbouring points repeat the imbalance. Raster
+       points on a wall reached only 0.66 to 0.69 updates per cycle per lane
+       with no misses at all.
+     - high
+     - The bank of a key spreads face-adjacent blocks over the BANKs, RAY
+       reads windows of 64 points in bit-reversed order, and a bank-load
+       model of the workload sets queue depths and the allocation budget.
+     - +test=workload
+   * - DR-5
+     - A ring node has one ring_clk cycle between the address and data bytes,
+       but a clk-domain value needs a synchronized handshake of several. A
+       16-bit counter read in two packets tears on a carry.
+     - medium
+     - Continuously refreshed ring-domain shadows, a whole-value capture on
+       the low-byte read, and a stated maximum age of 13 ring_clk cycles.
+     - +test=ring
+   * - DR-6
+     - A ring reset clears a toggle flop, so whether the clk side reloads the
+       defaults depends on the parity of earlier transfers, and a flush
+       toggle falling from 1 starts a second flush. After a clk reset alone
+       RAY takes points before its configuration copy has landed.
+     - high
+     - A four-phase configuration transfer that always runs after the ring
+       domain leaves reset, pts_tready low until the copy lands, and
+       commands that act on a rising request only.
+     - +test=resets
+   * - DR-7
+     - A node that leaves reset after the node and operation bytes of a
+       packet reads the next bytes as node and operation, which can form a
+       FLUSH write, and back-to-back packets stay shifted.
+     - medium
+     - An idle cycle between packets, and a node that leaves reset disarmed
+       until it sees valid low. The rest of a cut packet is then too short
+       for any node to act on, and the master times out.
+     - +test=resets, +test=ring
+   * - DR-8
+     - The LRU macro has one port and no write mask, so a move to the head
+       takes about 8 port cycles. An allocation one cycle into a move waits
+       7, and the allocation reaches 15 to 17 cycles.
+     - medium
+     - Allocation has priority over moves not yet writing, pending moves are
+       held in flops, and the pipeline waits only for the victim's
+       back-pointer and its own writes. The schedule gives 6 to 9 cycles of
+       hold against a budget of 12.
+     - +test=pool_full, pipeline model
+   * - DR-9
+     - Four 100 um BANKs and three 12 um channels are 436 um before margins,
+       more than a 400 um outline, and the BANK was oversized.
+     - medium
+     - The BANK is sized from its macros and cells (about 90 um), and the
+       top's height is four BANKs, three channels and two margins, about
+       450 um.
+     - the floorplan check in CI (no bench run)
+   * - DR-10
+     - Choosing LANES by cell count alone can give 5. Five lanes need 3.0
+       updates per cycle from four BANKs, RAY peaks at 4 samples per cycle,
+       and the cycle model gave 0.52 to 0.56 per lane.
+     - high
+     - LANES is chosen among the values that reach 0.6 per lane in the
+       bank-load model, nearest the planned size.
+     - +test=workload
+   * - DR-11
+     - blk\_ carries one 5-beat packet every 5 cycles. With all four BANKs
+       evicting and one packet slot each, a slot frees once every 20 cycles
+       and an allocation costs about 20.
+     - medium
+     - Two packets of buffering per BANK (eviction buffer and merge buffer),
+       and a stated limit of 0.2 evictions per cycle at blk\_.
+     - +test=backpressure, +test=pool_full
+   * - DR-12
+     - An LRU move aborted by an allocation corrupts the list when it
+       restarts. With the list H O P B N T, B is being moved when an
+       allocation evicts T and links X. The restarted move writes P and
+       then B from a stale word, which leaves B P N and loses X, H and O.
+     - high
+     - A move that has made its first write finishes before any other list
+       change, and the tail's back-pointer is kept in flops.
+     - pipeline model, +test=pool_full
+   * - DR-13
+     - A flush leaves accepted data in the map. Buffered points re-allocate
+       a block after it was flushed, and a victim touched meanwhile is
+       skipped.
+     - high
+     - The flush travels in band behind every accepted point. Each BANK
+       flushes after the flush marker of every lane, evicts touched blocks
+       too, and reports completion.
+     - +test=flush, messages model
+   * - DR-14
+     - After a clk reset in mid-frame, the rest of the frame's points would
+       be traced from an origin that the reset lost.
+     - medium
+     - RAY discards points until the first origin beat after a clk reset and
+       counts them.
+     - +test=resets
+   * - DR-15
+     - An age class written only on touch cannot identify the oldest block,
+       since a stored stamp of low frame bits wraps.
+     - medium
+     - The class is cleared on touch, and a background sweep increments it
+       every AGE_FRAMES frames, saturating at 7. It is shown in the eviction
+       header.
+     - +test=aging
+
+One point was noted that is not a fault of the plan. The kit's register-file
+models are single-port and OR their writes, and fakeram7_64x28 ships no
+model, so the project writes its own behavioural SRAM models.

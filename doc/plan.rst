@@ -1,0 +1,663 @@
+=========================
+Grasse-VHM specification
+=========================
+
+Grasse-VHM integrates depth points into a voxel map that is held as a hash of
+4x4x4-voxel blocks. RAY turns every point into 16 voxel updates on four lanes.
+A credited crossbar in the top level sends each update to one of four BANKs,
+and each BANK keeps 64 resident blocks of 8-bit log-odds. A block leaves the
+map when its BANK needs room (LRU order), when it has been idle for a set
+number of frames, or on a flush. It then streams out on the blocks port as a
+128-bit packet to the DMA. The process is ASAP7, and the design is signed off
+at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports and registers is given in Grasse-VHM interface.
+Figures marked as estimates rest on the first plan and will be replaced by
+measured ones after synthesis and placement.
+
+Data flow
+=========
+
+::
+
+   pts_ (64b) --> RAY --4 lanes--> crossbar queues --> BANK0..3 --> eviction merge --> blk_ (128b)
+                  ^                 (4 per lane       (bucket,     (5 beats per bank,
+                  |                  and bank)         pool, LRU)   round robin)
+   ring_in --> node 0 (top) --> node 1 (RAY) --> nodes 2..5 (BANK0..3) --> ring_out
+
+A frame is an origin beat (the sensor position) followed by its points. RAY
+stores points in a 256x64 SRAM and reads them back in windows of up to 64
+points, in bit-reversed order within a window. For each point it computes the
+distance to the origin, a step vector of STEP/16 voxel pointing back at the
+sensor, and how many samples stay on the sensor's side of the point. Sample 0
+is the hit and samples 1 to 15 are free space. With four lanes, lane L emits
+samples L, L+4, L+8 and L+12 of each point, so a point leaves in 4 cycles.
+
+Each update carries a 36-bit block key, a 6-bit voxel offset and a sign. Two
+bits of the key pick the BANK. The crossbar holds one 4-entry queue for every
+lane and BANK, and a round-robin arbiter per BANK sends one update a cycle
+while it holds a BANK credit.
+
+A BANK looks the key up in two buckets of a 4-way hash table, allocates a
+block on a miss and adds the hit or miss step to the voxel with saturation.
+When the pool of 64 blocks is full, the least recently used block is copied
+out and its slot reused. Every evicted block goes to the top's eviction merge,
+which interleaves whole packets from the four BANKs onto blk\_.
+
+Frame markers and the flush marker travel in band, behind the updates of
+their lane, so a BANK never acts on a frame change or a flush before it has
+every update that precedes it.
+
+Levels and sizes
+================
+
+=====  ========  ======  ================  ===============================  ===========  ======
+Level  Module    Copies  Own cells (est.)  Macros per copy                  Utilization  Layers
+=====  ========  ======  ================  ===============================  ===========  ======
+Top    vhm_top   1       10,000            none                             (blocks)     M1-M7
+RAY    vhm_ray   1       22,000            1 fakeram_256x64 (point buffer)  54%          M1-M5
+BANK   vhm_bank  4       20,000            4 fakeregfile_32x46 (buckets),   46%          M1-M6
+                                           4 fakeregfile_128x64 (pool),
+                                           1 fakeram7_64x28 (LRU)
+=====  ========  ======  ================  ===============================  ===========  ======
+
+This adds up to 37 SRAMs and about 112,000 placed cells, of which 52,000 are
+unique. RAY and the BANK are hardened blocks with their own sign-off, and the
+top instantiates them without parameter overrides. LANES is a package
+constant (planned 4, 3 to 5 allowed). It is chosen among the values that reach
+0.6 updates per cycle per lane in the bank-load model, nearest the planned
+cell count.
+
+Clocks and modes
+================
+
+========  ========  ==============  ===========  ==========================
+Clock     Port      func            shift        Relation
+========  ========  ==============  ===========  ==========================
+clk       clk       1.25 ns         10 ns        asynchronous to ring_clk
+ring_clk  ring_clk  10 ns           10 ns        asynchronous to clk
+========  ========  ==============  ===========  ==========================
+
+Uncertainty is 40 ps for setup and 8 ps for hold on both clocks, with 5% OCV.
+The modes are func and shift (scan_en = 1). Every flop is on a scan chain, and
+a chain stays in one clock domain. RAY, each BANK and the top's own logic
+have four chains each (0 to 2 on clk, 3 on ring_clk), 24 in all. Wide register banks loaded under an
+enable (eviction buffer, merge buffers, queue entries, skid buffers,
+configuration copies) are clocked through the kit's ICG behind a wrapper, with
+its test enable on scan_en.
+
+Two kinds of crossing are used between the clocks, both built on a 2-flop
+synchronizer per level signal.
+
+* A bundle transfer moves a whole word continuously with a four-phase
+  request and acknowledge. The source captures the word and raises req. The
+  destination loads it when it sees req high with its own ack low, and raises
+  ack. The source drops req on seeing ack, the destination drops ack on seeing
+  req low, and the source starts the next transfer at once.
+* A command transfer moves a one-cycle pulse with a request and acknowledge.
+  The destination fires once on a rising synchronized request only. Its edge
+  detector resets to "seen high", so a request already high when the
+  destination leaves reset does not fire.
+
+A level change is seen by the other domain's logic within 3 of that domain's
+cycles, or 4 when the first flop goes metastable. A bundle transfer therefore
+repeats within 4 + 4 cycles of each clock, that is 8 x 10 ns + 8 x
+1.25 ns = 90 ns, or 9 ring_clk cycles (72 clk cycles). The typical period is 6
++ 6 cycles, about 68 ns.
+
+The crossings are:
+
+=========================  ==========  =============  ====================================
+Transfer                   Kind        Direction      Content
+=========================  ==========  =============  ====================================
+configuration (RAY)        bundle      ring to clk    STEP
+configuration (each BANK)  bundle      ring to clk    deltas, clamps, IDLE_FRAMES, AGE_FRAMES
+shadow (top)               bundle      clk to ring    flush busy, clk ready, BLOCKS_OUT
+shadow (RAY)               bundle      clk to ring    POINTS_IN, POINTS_DISCARDED
+shadow (each BANK)         bundle      clk to ring    DROPS, EVICTIONS, RESIDENT, FRAME
+flush                      command     ring to clk    FLUSH write
+=========================  ==========  =============  ====================================
+
+Resets
+======
+
+rst_n resets the clk domain and ring_rst_n the ring_clk domain. Both are
+asynchronous active-low pins. The top passes each through a 2-flop
+synchronizer and one register, and every partition registers it once more at
+its input, so all partitions and the top's own logic leave reset in the same
+cycle. All other flops use synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. Every control flop is reset. SRAM contents and pipeline
+payload are not, and are never used without a valid bit that is.
+
+Both clocks must run during either reset.
+
+What each reset does
+--------------------
+
+==================  ==========================================================
+Reset               Effect
+==================  ==========================================================
+rst_n alone         The map, every queue and buffer, the counters, the frame
+                    number and any flush in progress are lost. A packet in
+                    progress on blk\_ is cut without tlast. The ring registers
+                    keep their values, and the clk domain receives a fresh
+                    configuration copy before it accepts anything. RAY then
+                    discards points until the first origin beat.
+ring_rst_n alone    Every ring register returns to its reset value, and the
+                    clk domain takes those defaults from the first transfer
+                    after the ring domain leaves reset. Updates in flight use
+                    the old configuration until then. A ring packet cut by
+                    the reset is lost, and the SoC's ring master times out. A
+                    flush already passed to the clk domain continues. The map
+                    and the counters, which live in the clk domain, are kept.
+both                Power-on state. The clk domain waits for the configuration
+                    copy, which the ring domain sends when it leaves reset, so
+                    the order in which the two are released is free.
+==================  ==========================================================
+
+Minimum lengths
+---------------
+
+A reset reaches a partition's logic 4 cycles after the pin (two synchronizer
+flops, the top's register, the partition's input register), plus at most one
+cycle for the asynchronous edge. Every pipeline stage then clears in its first
+cycle of reset, since every valid bit is reset.
+
+A reset of one domain alone must also return the crossings on its side to
+idle. Its reset levels of req and ack must have crossed to the other domain,
+which reacts within 4 of its cycles, and that reaction must have come back
+through this domain's synchronizers, within 4 of its own cycles.
+
+In cycles of the reset's own clock:
+
+==========  =====  =========  =================  ==============  ===  ==========================
+Reset       Depth  Pipelines  Other side reacts  Back to itself  Sum  Minimum
+==========  =====  =========  =================  ==============  ===  ==========================
+rst_n       5      1          32 (4 ring_clk)    4               42   64 clk cycles (80 ns)
+ring_rst_n  5      1          1 (4 clk)          4               11   16 ring_clk cycles (160 ns)
+==========  =====  =========  =================  ==============  ===  ==========================
+
+Both minimums round up the sum by about half, to cover the synchronizer spread
+and a slow reaction. The testbench tests each reset at exactly these
+lengths.
+
+Start-up after a clk reset
+--------------------------
+
+The clk side of each configuration transfer keeps a "configuration landed"
+flag, cleared by reset and set by the first load. RAY holds pts_tready low and
+each BANK grants no credits until its flag is set. At most one transfer
+period is needed, so the copy lands within 72 clk cycles of the partitions
+leaving reset, provided the ring domain is running. While the ring domain is
+itself in reset the clk side waits.
+
+Each BANK clears the valid bit of all 32 words of its four bucket macros (32
+cycles, masked writes) and resets its free list (all 64 blocks free), LRU head
+and tail, touched vector and counters. It then returns its 8 input credits as
+pulses, one a cycle. The top's crossbar queues return their 4 lane credits per
+lane and bank right after reset, and the top returns its 5 eviction credits
+per BANK likewise. Every sender resets its credit count to 0, so no port
+accepts a transfer while the logic behind it is in reset.
+
+=======================================  ====================================
+Event                                    Latest, clk cycles after rst_n rises
+=======================================  ====================================
+partitions out of reset                  5
+bucket clear done                        5 + 32 = 37
+configuration landed                     5 + 72 = 77
+pts_tready may rise                      78
+BANK credits all granted                 77 + 8 = 85
+STATUS clk ready set in the clk domain   85 + 3 = 88
+=======================================  ====================================
+
+The testbench can rely on pts_tready rising within 80 clk cycles and on the
+clk domain being ready within 96, with the ring domain running and blk\_ free.
+
+RAY discards point beats, counting them in POINTS_DISCARDED, until the first
+origin beat after a clk reset. The points of a frame cut by the reset would
+otherwise be traced from an origin that was lost.
+
+Age of values read over the ring
+--------------------------------
+
+A readable clk-domain value is captured when a shadow transfer starts and
+lands in the ring domain at most 4 ring_clk cycles later. It is replaced by
+the next landing at most one period (9 ring_clk cycles) after that. A read
+therefore returns a value that the clk domain held at most 4 + 9 = 13
+ring_clk cycles (130 ns, 104 clk cycles) before the data byte passes the
+node. A 16-bit value is captured whole when its low byte is read.
+
+During a clk reset the shadows are not refreshed, and a read returns the
+last value before the reset. This includes STATUS clk ready, which reads 0
+only once a copy made after the reset has landed, and stays 0 until the
+credits are granted.
+
+After a ring reset, a read of a clk-domain value returns 0 until the first
+shadow transfer has landed, which takes at most 5 ring_clk cycles after the
+partitions leave reset.
+
+RAY
+===
+
+Point buffer and windows
+------------------------
+
+Point beats enter through a skid buffer into the 256x64 point buffer, which
+is a FIFO. RAY takes the points of one frame in windows of up to 64 points.
+A window closes when it holds 64 points, on an origin beat, on tlast, on a
+flush request, or when no point has been accepted for 64 cycles. The points
+of a closed window are processed in bit-reversed order of their position in
+the window. Neighbouring pixels cross the same blocks, and in raster order
+they would load one BANK for tens of points in a row.
+
+Geometry
+--------
+
+For each point RAY computes d = p - o, the squared range r2, a reciprocal
+square root from a 48-entry seed table and one Newton step, and the step
+vector ``S = -d * STEP / |d|`` in units of 2^-16 voxel. Free samples stop at the
+sensor, so sample k is emitted only while (k x STEP / 16)^2 < r2, in voxels. The
+bit-exact rules are in Grasse-VHM interface, section RAY arithmetic. The
+multipliers are pipelined so that no stage holds more than one partial-product
+tree. r2 stays available to the range check that a later revision adds.
+
+Lanes
+-----
+
+Lane L keeps the position of its current sample, floors it to a voxel, forms
+the update (key = voxel >> 2 and offset = voxel & 3 on each axis), computes
+the bank from the key and sends the update when it holds a credit for that
+bank. A lane finishes a point before it starts the next. An origin beat
+opens a window marked as a frame start, and when that window reaches the
+lanes every lane sends one frame marker to each BANK before its first update
+of the frame. A flush request sits behind
+every accepted point, and when it is reached every lane sends one flush
+marker to each BANK after its last update.
+
+Top
+===
+
+Crossbar and credit loops
+-------------------------
+
+The crossbar has one 4-entry queue per lane and bank. Each bank has a
+round-robin arbiter that sends one entry a cycle through one spine register to
+the BANK's port register while it holds a BANK credit. Markers take a queue
+slot and a credit like updates, so they never overtake an update of their
+lane.
+
+The lane loop, counted in clk edges for one lane and one bank:
+
+=====  ==============================================
+Edge   Event
+=====  ==============================================
+0      update in the lane's output register (credit spent)
+1      written into the queue
+2      earliest pop, into the arbiter's output register
+3      spine register
+4      BANK port register, and the credit is back at the lane
+=====  ==============================================
+
+The lane to BANK path is 4 cycles, within the specification's limit of 4. A
+credit returns 2 cycles after the pop and can be spent again at edge 4, so
+the round trip is 4 cycles and 4 credits carry one update a cycle from one
+lane to one bank. A lane sends at most one update a cycle, so this is the
+most that any pair can need.
+
+The BANK loop starts when the arbiter spends a credit (edge 0). The update
+reaches the port register at edge 2, the earliest pop from the input FIFO is
+at edge 3, the BANK's credit flop pulses at edge 4, and the arbiter counts the
+credit at edge 6 at the latest. The round trip is 6 cycles, so 8 credits carry
+one update a cycle with 2 entries to spare. The FIFO also absorbs the arrivals
+of a short allocation hold.
+
+Eviction merge
+--------------
+
+Each BANK streams its packets to the merge over credits. The merge holds a
+5-beat buffer per BANK (one whole packet), picks round robin among the BANKs
+with a whole packet buffered, and drives blk\_ through a register slice.
+Packets never interleave on blk\_. A credit returns to the BANK as each beat
+leaves the merge buffer. The loop (beat sent at edge 0, buffered at edge 1,
+earliest departure at edge 2, credit back at the BANK at edge 5) is 5 cycles,
+so 5 credits let one BANK alone keep blk\_ busy.
+
+blk\_ carries at most one packet every 5 cycles, so the four BANKs together can
+evict at most 0.2 blocks a cycle. The BANK's eviction buffer and its merge
+buffer hold two packets per BANK (Grasse-VHM design review, DR-11). A BANK whose last packet waits for blk\_ can
+therefore still copy out its next victim, and only a third eviction in a row
+waits for blk\_.
+
+The top's ring node holds ID, VERSION, STATUS, FLUSH and BLOCKS_OUT. A FLUSH
+write crosses to clk as a command and reaches RAY as flush_req. STATUS flush
+busy is set by the write and cleared when every BANK has pulsed flush_done
+(held per BANK) and the merge and register slice are empty.
+
+BANK
+====
+
+Storage
+-------
+
+The bank of a key is the low two bits of bx + by + bz, so face-adjacent
+blocks, which a ray crosses one after another, go to different BANKs. Two
+hash functions that fold all 36 key bits give buckets 0 and 1, and bucket 1
+never equals bucket 0. Way w of every bucket is in bucket macro w (key 36,
+pool index 6, valid 1, age class 3). Pool block b occupies words 2b and 2b+1
+of all four pool macros, 8 voxels a word, so a block reads out in two cycles.
+LRU entry b holds prev 6, next 6, bucket 5, way 2 and a 9-bit frame stamp. The
+bit layouts are in Grasse-VHM interface, section Internal words.
+
+The free list, the LRU head and tail pointers, the tail's whole LRU word (so
+its bucket and way are at hand), the list length, the touched vector (64 bits, blocks touched this frame) and the pending-move
+vector are flops. An LRU word is written whole when its block is linked, so a
+stale macro word is never read.
+
+Pipeline
+--------
+
+=====  ===============================================================
+Cycle  Stage
+=====  ===============================================================
+0      input register (port), FIFO
+1      hash, bucket-0 read address to the four bucket macros
+2      four ways out, four 36-bit compares, checks against allocations
+       and evictions in flight
+3      hit select, pool read address
+4      pool word out, byte select, forward select, saturating add, clamp
+5      pool write (byte mask)
+=====  ===============================================================
+
+A first-bucket hit commits one update a cycle. Its voxel is written 5 cycles
+after the port register, within the specification's limit of 7. The forward
+select covers every older update to the same voxel whose write has not landed
+when the read is issued (stages 4 and 5), so back-to-back updates of one
+voxel commit one a cycle. A first-bucket miss re-reads with bucket 1 (one
+bubble). If all eight slots of the two buckets are valid and none matches,
+the update is dropped and DROPS counts it. The stage-2 check compares pool
+indices with allocations and evictions in flight, and a hit on a block being
+evicted re-probes and then allocates.
+
+Allocation
+----------
+
+A miss in both buckets allocates. The stages behind the update hold, the
+stages ahead drain, a free way is taken (bucket 0 first) and a pool block is
+taken from the free list, or from the LRU tail when the pool is full. The
+victim's entry is invalidated through the tail's bucket and way, held in
+flops. Its 512 bits are copied to the eviction buffer while the block is
+zeroed, because a read and a write of one word on the same edge return the
+old word. The new entry is written and the held updates re-probe.
+
+The LRU macro is single-port without a write mask, so every link change is a
+read of the whole word and a write of the whole word. The schedule below
+counts from the bucket-1 miss found at stage 2 (cycle 0), with a full pool and
+a free eviction buffer. b is the victim block (the tail), P its predecessor,
+H the head and X the new block's LRU word (b is reused, so X is word b).
+
+=====  ===============================================  ============================
+Cycle  Pipeline and macros                              LRU port
+=====  ===============================================  ============================
+0      miss found, stages 0 to 2 hold, 3 to 5 drain     a move not yet writing stops
+1      way and block chosen, victim entry read (key     read P (address from the
+       and age class) and invalidated                   tail word in flops)
+2      new entry written (next cycle if same macro)     read H
+3      last older update written                        write P (next = none),
+                                                        tail word from P
+4      pool word 2b read, zeros written                 write H (prev = X)
+5      pool word 2b+1 read, zeros written               write X (head, stamp = frame)
+6      held updates re-enter stage 1
+7      re-probe of the allocating update at stage 2
+=====  ===============================================  ============================
+
+An allocation holds the pipeline for 6 cycles and the allocating update hits
+7 cycles after its miss (8 if its new entry is in bucket 1). The pipeline
+waits only for the victim's back-pointer, which is in flops, and for its own
+bucket and pool writes. The relinking finishes at cycle 5. The re-issued
+updates can find the next double miss at cycle 8 at the earliest, so the next
+allocation never meets an unfinished relink.
+
+A move to the head takes 8 port cycles (below). Allocation has priority over
+moves. A move that has not yet written stops, keeps its pending bit and
+restarts later. A move that has made its first write finishes before any
+other list change, which takes at most 3 more port cycles. The victim choice
+then waits for the tail word, so the worst allocation holds the pipeline for
+6 + 3 = 9 cycles and hits after 10 to 11. The budget is 12 cycles while blk\_ is
+free. With a free block from the free list there is nothing to copy or
+unlink, and the allocation is shorter.
+
+If the eviction buffer still holds the previous packet, the copy at cycle 4
+waits for it. With blk\_ free this costs at most 5 cycles once.
+
+LRU engine
+----------
+
+The engine owns the LRU macro. A first touch in a frame sets the block's
+touched and pending bits and clears the entry's age class. The engine moves
+pending blocks to the head in the background and writes the current frame
+into their stamp:
+
+==========  =============================================================
+Port cycle  Operation
+==========  =============================================================
+1           read B (the block to move)
+2           read P = B.prev
+3           read N = B.next
+4           read H
+5           write P.next = N (first write)
+6           write N.prev = P, or load the tail word from P if B was the tail
+7           write H.prev = B
+8           write B (prev none, next H, bucket, way, stamp)
+==========  =============================================================
+
+A block already at the head only has its own word read and rewritten with
+the new stamp (2 port cycles). The engine also links new blocks
+at the head, unlinks victims, and when idle reads the tail's word for the
+idle check.
+
+Age class
+---------
+
+Each bucket entry holds a 3-bit age class. It is 0 when the block is
+allocated and is cleared again by the first touch in a frame. Every
+AGE_FRAMES frame advances, a sweep reads the 32 bucket words and increments
+the class of every valid entry, saturating at 7. The sweep belongs to the
+frame advance, and the BANK takes nothing from its FIFO until it is done
+(about 34 cycles), so a touch after the advance always leaves 0. A counter of
+frame advances, reset to 0, starts the sweep when it reaches AGE_FRAMES and
+restarts from 0. AGE_FRAMES = 0 turns the sweep off. The class at eviction is
+given in the packet header.
+
+The class serves the later victim-choice change. On a full probe window that
+change evicts the oldest of the eight probed slots, and it can only read what
+the probe already has, the bucket words. A frame number stored on touch would
+wrap, and a class written only on touch cannot tell a block untouched for one
+sweep from one untouched for seven. Counting sweeps with saturation gives an
+order that the eight slots can be compared by directly.
+
+Frames and idle eviction
+------------------------
+
+Each BANK counts frames in a 9-bit stamp that starts at 0 after a clk reset
+and advances when the BANK has taken a frame marker from every lane. Per-lane
+marker counters let a lane run ahead. On each advance the touched vector
+clears. Since the markers come before the first update of a frame, the first
+frame after reset is frame 1.
+
+With IDLE_FRAMES = N > 0, the tail is evicted (reason 1) while (frame - tail
+stamp) mod 512 > N and the tail is not pending. Every eviction, whether an
+allocation victim, an idle block or a flushed block, runs through the
+allocation sequencer with the same hold and drain, so an update in the
+pipeline is never lost from a packet.
+
+Flush
+-----
+
+After it has taken a flush marker from every lane, the BANK evicts every
+resident block (reason 2), touched or not, and pulses flush_done when the last
+packet has left its eviction buffer. The BANK takes nothing from its FIFO from
+the last marker until flush_done. Before the last marker it keeps taking
+entries, so a lane that is ahead cannot block the lanes behind it. Since the
+flush travels in band behind all accepted points, every update of a point
+accepted before the flush request is in a packet when the flush completes.
+
+Throughput
+==========
+
+The target is 0.6 committed updates per cycle per lane, 2.4 at four lanes or
+0.15 points a cycle. RAY's peak is 16 samples every ceil(16 / LANES) cycles,
+and each BANK's peak is one update a cycle. The mean BANK load at four lanes
+is 60%, but the budget is set by the busiest BANK over a few points, which
+the bank hash and the bit-reversed windows keep low. A cycle-level bank-load
+model of the workload below runs before the BANK RTL is fixed, and gives the
+busiest-BANK share, the allocation rate and the queue depths that the credit
+counts and the allocation budget must meet. Five lanes need 3.0 updates a
+cycle from four BANKs and RAY peaks at 4 samples a cycle there, so five lanes
+are not expected to pass.
+
+The bench prints FIGURE lane_updates_per_kcycle (committed updates per 1000
+cycles per lane over the steady window) and FIGURE lanes.
+
+Workload
+========
+
+The workload is a handheld scan of a room, with values typical of a
+time-of-flight camera on a handheld scanner.
+
+==========================  ===============================================
+Parameter                   Value
+==========================  ===============================================
+camera                      time of flight, 224 x 172 pixels, 30 frames/s
+field of view               60 degrees horizontal, about 47 degrees vertical
+voxel                       2 cm (a block is 8 cm on a side)
+scene                       room, walls 1 to 4 m from the camera
+motion                      about 0.5 m/s, rotation up to 5 degrees a frame
+STEP                        8 (samples 1 cm apart, free space 15 cm deep)
+==========================  ===============================================
+
+A pixel subtends 60 / 224 = 0.27 degree, so its footprint is 4.7 mm at 1 m
+and 19 mm at 4 m, below one voxel everywhere. A frame has 38,528 points and
+616,448 updates. At 2 m the view covers about 2.3 m x 1.7 m, or 29 x 22 blocks
+of surface, and with the 15 cm free-space band about 1,300 to 1,900 blocks per
+frame. The 256 resident blocks hold the few pixel rows that share a row of
+blocks (a block row spans about 9 pixel rows at 2 m), so each block is
+allocated about once per frame, roughly once per 400 updates. Between frames
+the camera moves 1.7 cm and turns up to 5 degrees, which shifts the view by
+up to 17 cm at 2 m.
+
+One camera at full rate gives 1.16 million points a second, about 1% of the
+design's 120 million. The throughput target is a cycle budget, and the
+workload sets the access pattern, not the rate. To keep its run time short,
+the bench sub-samples the image and runs a few frames. Its run record gives
+the exact figures.
+
+Floorplan
+=========
+
+All sizes here are estimates until synthesis.
+
+BANK outline
+------------
+
+===================  ===============  =========  ==========
+Macro                Size (um)        Count      Area (um2)
+===================  ===============  =========  ==========
+fakeregfile_32x46    6.08 x 16.8      4          4 x 102
+fakeregfile_128x64   8.36 x 33.6      4          4 x 281
+fakeram7_64x28       14.63 x 6.0      1          88
+total                                            1,620
+===================  ===============  =========  ==========
+
+With about 0.1 um2 a cell, 20,000 cells take 2,000 um2. (1,620 + 2,000) /
+0.46 = 7,870 um2, so the BANK is about 90 um square. From west to east it
+holds the input pins and FIFO, the four bucket macros stacked at the west
+edge (67 um of height) with pins facing east, the probe and allocate logic
+with the LRU macro at the north edge beside it, and then the pool as two
+stacked pairs facing a shared channel. The west pair is mirrored and the east
+pair in R0. The channel holds the byte select, forwarding, read-modify-write
+and eviction buffer, and the output pins are on the east edge. This keeps the
+184-bit compare away from the pool, the LRU macro and the forwarding muxes.
+Pool read data never crosses a macro, and only the 128-bit output crosses the
+east pool pair, on M6.
+
+The update interface (upd_valid, upd_data, upd_credit), clocks, resets,
+ring_in and scan_in are on the west edge. The eviction interface (evict\_*,
+evict_credit), flush_done, ring_out and scan_out are on the east edge. That
+is 70 pins west and 145 east.
+
+RAY outline
+-----------
+
+RAY is mostly arithmetic, and a full adder is about three NAND2 gates, so we
+allow about 0.13 um2 a cell. 22,000 x 0.13 = 2,860 um2 of cells and the 702
+um2 point buffer (16.72 x 42.0 um) give 3,560 um2, which at 54% is 6,600 um2.
+With the buffer's halo this is about 50 x 140 um, and 50 um is the width that
+the top's west column allows. The point buffer sits in the south-west corner
+with pins facing east. RAY routes only to M5, which is vertical, so no
+horizontal net has to cross the macro. Ingress logic sits beside the points
+pins, the geometry in the middle and the lanes along the east edge next to
+the spine. The points, clocks, resets, ring_in and scan_in are on the west
+edge (86 pins), and the lanes, credits, flush_req, ring_out and scan_out on
+the east edge (222 pins).
+
+Top outline
+-----------
+
+The top's height is four BANKs, three channels of at most 12 um and two
+margins. 4 x 90 + 3 x 12 = 396 um, and about 27 um at north and south for the
+power ring and the routing around the column, about 450 um in all. Its width
+is RAY's column (50 um), the spine channel (12 um), the BANK (90 um), the east
+channel (12 um) and two margins of about 18 um, about 200 um. The top is thus
+about 2.25 times as tall as it is wide.
+
+RAY sits in the west column at mid-height, next to the points pins on the
+west edge. The spine channel runs north-south between the west column and the
+bank column, with the crossbar queues and arbiters beside RAY and in the
+spine. The bank column holds BANK0 to BANK3 from north to south, each in R0 or
+MX so that its inputs stay on the west. The eviction merge sits in the east
+channel at mid-height beside the blk\_ pins. M7 is vertical, so no top-level
+net crosses a BANK from west to east, and such nets use the channels between
+BANKs. Over RAY the top also has M6.
+
+The top has 106 signal pins on the west edge and 164 on the east edge, well
+below what a 450 um edge carries.
+
+Macro pins are on the west edge of each macro, on M4, so macros are placed in
+R0, MX, MY or R180 with pins facing the logic that uses them and a halo for
+pin access. Each fakeram input needs about 50 ps of hold, so room is left near
+the pins for delay cells.
+
+Power and clock plan
+====================
+
+=====  ======  =======================================  ===========
+Level  Rails   Straps                                   Supply pins
+=====  ======  =======================================  ===========
+BANK   M1, M2  M5, M6                                   M6
+RAY    M1, M2  M4, M5                                   M5
+Top    M1, M2  M5, M6, M7 outside the blocks, M7 over   M7
+               the BANKs, M6 and M7 over RAY
+=====  ======  =======================================  ===========
+
+The static IR limit of 3% per rail is split into 1.5% at each block and 1.5%
+at the top (9.5 mV each at 0.63 V), since their drops add. IR analysis uses
+1.6 mW per 128x64, 1.2 mW per 256x64 and 0.4 mW per other macro, which is 8.4
+mW of macros in each BANK and 1.2 mW in RAY.
+
+clk enters at mid-west. The top's tree runs down the spine to each
+partition's clock pin on its west edge and is balanced against each
+partition's own insertion delay. ring_clk follows the same route with a much
+lighter load. Each partition hangs its SRAM clock pins on its register tree.
+SLVT is held to 25% of the cells, and LVT is the base flavour.
+
+Revision with ECOs
+==================
+
+Two changes are planned after netlist freeze and ship as one ECO revision
+beside the base one. BANK's victim choice on a full probe window moves from
+dropping to evicting the oldest age class among the eight probed slots. RAY
+drops points whose squared range exceeds a new 8-bit ring field (RAY address
+0x02, reserved in the base revision). Spare gates are placed near the
+allocate logic, near RAY's range logic and near its ring node, and new flops
+join existing clock leaves and scan chains. VERSION reads revision 2 in the
+ECO revision.
