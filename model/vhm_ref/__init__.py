@@ -1,0 +1,1 @@
+"""Reference model of the Grasse-VHM voxel map integrator."""
