@@ -1,0 +1,69 @@
+# Top-level testbench: Verilator build and every run, one log a run in build/bench
+BENCH_DIR := $(BUILD)/bench
+BENCH_RTL := rtl/vhm_pkg.sv $(filter-out rtl/vhm_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/models/*.sv))
+BENCH_TB := tb/vhm_tb_model.sv tb/vhm_tb.sv
+BENCH_BIN := $(BENCH_DIR)/obj/Vvhm_tb
+BENCH_PERIOD_NS := 1.25
+
+# The kit ships no simulation model of its low-VT clock gate, so the local build writes a
+# behavioural one (sign-off brings its own kit models)
+BENCH_ICG := $(BENCH_DIR)/icg_model.sv
+
+# One entry a run, as the sign-off configuration lists them
+BENCH_RUNS := \
+	"+test=workload" \
+	"+test=resets +seed=1" \
+	"+test=resets +seed=2" \
+	"+test=ringreset" \
+	"+test=window" \
+	"+test=pool" \
+	"+test=idle" \
+	"+test=age" \
+	"+test=flush" \
+	"+test=stall" \
+	"+test=lanes" \
+	"+test=ring"
+
+.PHONY: bench bench-build bench-run bench-clean
+
+bench: bench-run
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_ICG): tb/bench.mk
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' \
+		'module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);' \
+		'  logic enable_latch;' \
+		'  always_latch if (!CLK) enable_latch = ENA | SE;' \
+		'  assign GCLK = CLK & enable_latch;' \
+		'endmodule' > $@
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_ICG) tb/bench.mk
+	verilator --binary --timing --top-module vhm_tb -Wno-fatal -Wno-lint -Wno-style \
+		--timescale 1ns/1ps -j 3 --build-jobs 3 -Mdir $(BENCH_DIR)/obj \
+		$(BENCH_ICG) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes when its last line is BENCH PASS and nothing failed on the way
+bench-run: $(BENCH_BIN)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+		log=$(BENCH_DIR)/$$name.log; \
+		start=$$(date +%s.%N); \
+		timeout 60 $(BENCH_BIN) $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+			&& ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+			printf 'PASS  %-24s %6.1f s\n' "$$name" "$$seconds"; \
+		else \
+			printf 'FAIL  %-24s %6.1f s  (%s)\n' "$$name" "$$seconds" "$$log"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+bench-clean:
+	rm -rf $(BENCH_DIR)/obj

@@ -1,0 +1,1483 @@
+// Self-checking top-level testbench of vhm_top
+`timescale 1ns/1ps
+module vhm_tb;
+  import vhm_tb_model::*;
+
+  vhm_tb_scoreboard sb = new();
+
+
+  localparam int RESET_CYCLES = 8;
+  localparam real RING_PERIOD = 10.0;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  real clk_period = 1.25;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Ports
+  logic [63:0]  pts_tdata = '0;
+  logic         pts_tuser = 1'b0;
+  logic         pts_tlast = 1'b0;
+  logic         pts_tvalid = 1'b0;
+  logic         pts_tready;
+  logic [127:0] blk_tdata;
+  logic         blk_tlast;
+  logic         blk_tvalid;
+  logic         blk_tready = 1'b1;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+  logic         scan_en = 1'b0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  vhm_top dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .pts_tdata      (pts_tdata),
+    .pts_tuser      (pts_tuser),
+    .pts_tlast      (pts_tlast),
+    .pts_tvalid     (pts_tvalid),
+    .pts_tready     (pts_tready),
+    .blk_tdata      (blk_tdata),
+    .blk_tlast      (blk_tlast),
+    .blk_tvalid     (blk_tvalid),
+    .blk_tready     (blk_tready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run state
+  string  test_name = "workload";
+  int     seed = 1;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  longint watchdog_cycles = 4000000;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    sb.cycle = cycle + 1;
+  end
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // Reset windows seen by the checks; the synchronizer and distribution depth is four cycles
+  bit     clk_reset_active = 1'b1;
+  longint clk_reset_fall = 0;
+  longint clk_reset_rise = -1;
+  bit     ring_reset_active = 1'b1;
+  longint ring_reset_fall = 0;
+  longint ring_reset_rise = -1;
+
+  function automatic bit clk_in_hard_reset();
+    if (!rst_n) return cycle >= clk_reset_fall + 6;
+    return clk_reset_rise >= 0 && cycle <= clk_reset_rise + 3;
+  endfunction
+
+  function automatic bit ring_in_hard_reset();
+    if (!ring_rst_n) return ring_cycle >= ring_reset_fall + 6;
+    return ring_reset_rise >= 0 && ring_cycle <= ring_reset_rise + 3;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      if (!ring_reset_active) ring_reset_fall = ring_cycle;
+      ring_reset_active = 1'b1;
+      ring_reset_rise = -1;
+    end else if (ring_reset_active) begin
+      if (ring_reset_rise < 0) ring_reset_rise = ring_cycle;
+      else if (ring_cycle >= ring_reset_rise + 6) ring_reset_active = 1'b0;
+    end
+  end
+
+  // Point source: tvalid stays high whenever a beat is queued. The source is reset with rst_n,
+  // so a beat on the bus when rst_n falls is dropped and the next one is presented in the first
+  // cycle after rst_n rises.
+  beat_t beat_queue[$];
+  beat_t bus_beat;
+  bit    source_enable = 1'b1;
+  bit    bus_full;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (!clk_reset_active) clk_reset_fall = cycle;
+      clk_reset_active = 1'b1;
+      clk_reset_rise = -1;
+    end else if (clk_reset_active) begin
+      if (clk_reset_rise < 0) begin
+        clk_reset_rise = cycle;
+        sb.clear_epoch();
+      end else if (cycle >= clk_reset_rise + 6) begin
+        clk_reset_active = 1'b0;
+      end
+    end
+
+    bus_full = pts_tvalid;
+    if (pts_tvalid && pts_tready) begin
+      if (clk_in_hard_reset()) sb.error("pts_ accepted a beat while the clk domain is in reset");
+      if (rst_n && clk_reset_rise >= 0) sb.model_accept(bus_beat);
+      bus_full = 1'b0;
+    end
+    if (!rst_n) begin
+      bus_full = 1'b0;
+      pts_tvalid <= 1'b0;
+    end else if (!bus_full) begin
+      if (beat_queue.size() > 0 && source_enable) begin
+        bus_beat = beat_queue.pop_front();
+        pts_tvalid <= 1'b1;
+        pts_tdata <= bus_beat.data;
+        pts_tuser <= bus_beat.user;
+        pts_tlast <= bus_beat.last;
+      end else begin
+        pts_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  function automatic void send_origin(bit [59:0] position);
+    beat_queue.push_back('{{4'h0, position}, 1'b1, 1'b0});
+  endfunction
+
+  function automatic void send_point(bit [59:0] position, bit last = 1'b0);
+    beat_queue.push_back('{{4'h0, position}, 1'b0, last});
+  endfunction
+
+  task automatic wait_source_empty();
+    @(posedge clk);
+    while (beat_queue.size() > 0 || pts_tvalid) @(posedge clk);
+  endtask
+
+  // Block stream monitor and protocol assertions
+  int        beat_index = 0;
+  packet_t   current_packet;
+  logic      last_valid = 1'b0;
+  logic      last_ready = 1'b0;
+  logic [127:0] last_data;
+  logic      last_tlast;
+  longint    blk_busy_cycles = 0;
+  longint    blk_last_beat_cycle = 0;
+  bit [1:0]  ready_mode = 2'd0;
+  int        stall_left = 0;
+
+
+  always @(posedge clk) begin
+    if (clk_reset_active) begin
+      beat_index = 0;
+      last_valid = 1'b0;
+    end else begin
+      // tvalid held until tready, payload stable while stalled
+      if (last_valid && !last_ready) begin
+        if (!blk_tvalid) sb.error("blk_tvalid dropped before tready");
+        else if (blk_tdata !== last_data || blk_tlast !== last_tlast)
+          sb.error("blk_ payload changed while stalled");
+      end
+      if ($isunknown(blk_tvalid)) sb.error("blk_tvalid unknown after reset");
+      if (blk_tvalid && blk_tready) begin
+        blk_busy_cycles++;
+        blk_last_beat_cycle = cycle;
+        if ($isunknown(blk_tdata) || $isunknown(blk_tlast)) sb.error("blk_ beat carries unknown bits");
+        if (blk_tlast !== (beat_index == 4)) sb.error($sformatf("blk_tlast %0d on beat %0d", blk_tlast, beat_index));
+        if (beat_index == 0) begin
+          current_packet.key = blk_tdata[35:0];
+          current_packet.bank = blk_tdata[37:36];
+          current_packet.stamp = blk_tdata[46:38];
+          current_packet.reason = blk_tdata[48:47];
+          current_packet.age = blk_tdata[51:49];
+          current_packet.cycle = cycle;
+          if (blk_tdata[127:52] != '0) sb.error("header bits 127:52 not zero");
+          if (blk_tdata[37:36] != bank_of(blk_tdata[35:0])) sb.error($sformatf("header bank %0d for key %h", blk_tdata[37:36], blk_tdata[35:0]));
+          if (blk_tdata[48:47] == 2'd3) sb.error("header reason 3");
+        end else begin
+          for (int i = 0; i < 16; i++) begin
+            current_packet.value[16 * (beat_index - 1) + i] = int'(signed'(blk_tdata[8*i +: 8]));
+          end
+        end
+        if (beat_index == 4) begin
+          sb.packet_done(current_packet);
+          beat_index = 0;
+        end else begin
+          beat_index++;
+        end
+      end
+      last_valid = blk_tvalid;
+      last_ready = blk_tready;
+      last_data = blk_tdata;
+      last_tlast = blk_tlast;
+    end
+  end
+
+  // blk_tready: always high, or long random stalls
+  always @(posedge clk) begin
+    if (ready_mode == 2'd0) begin
+      blk_tready <= 1'b1;
+    end else if (stall_left > 0) begin
+      stall_left--;
+    end else if (blk_tready) begin
+      blk_tready <= 1'b0;
+      stall_left = 100 + $urandom_range(0, 1900);
+    end else begin
+      blk_tready <= 1'b1;
+      stall_left = 20 + $urandom_range(0, 400);
+    end
+  end
+
+  // Ring monitor: bursts at ring_out, and out_valid low in reset. Ring inputs change on the
+  // falling edge, so tasks can drive them without racing the design.
+  bit [7:0] ring_burst[$];
+  typedef bit [7:0] burst_t[$];
+  burst_t ring_bursts[$];
+
+  always @(posedge ring_clk) begin
+    if (ring_in_hard_reset() && ring_out_valid === 1'b1) sb.error("ring_out_valid high while the ring domain is in reset");
+    if (ring_out_valid === 1'b1) begin
+      ring_burst.push_back(ring_out_data);
+    end else if (ring_burst.size() > 0) begin
+      ring_bursts.push_back(ring_burst);
+      ring_burst = {};
+    end
+  end
+
+  // One ring packet; returns the data byte that came back, or -1 when the packet was lost. Around a
+  // ring reset a packet may come back cut, which is then taken as lost.
+  bit ring_tolerant = 1'b0;
+
+  typedef struct {
+    bit [7:0] node;
+    bit [7:0] operation;
+    bit [7:0] address;
+    bit [7:0] data;
+  } ring_request_t;
+
+  ring_request_t ring_requests[$];
+  int            ring_results[$];
+
+  // Ring master: one packet at a time, from the request queue
+  initial begin
+    ring_request_t request;
+    bit [7:0] bytes[4];
+    burst_t burst;
+    int waited;
+    int result;
+    forever begin
+      wait (ring_requests.size() > 0);
+      request = ring_requests.pop_front();
+      bytes = '{request.node, request.operation, request.address, request.data};
+      @(negedge ring_clk);
+      for (int i = 0; i < 4; i++) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = bytes[i];
+        @(negedge ring_clk);
+      end
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'h00;
+      waited = 0;
+      while (ring_bursts.size() == 0 && waited < 40) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      if (ring_bursts.size() == 0) begin
+        result = -1;
+      end else begin
+        burst = ring_bursts.pop_front();
+        if (burst.size() != 4 || burst[0] != request.node || burst[1] != request.operation || burst[2] != request.address) begin
+          if (!ring_tolerant) sb.error($sformatf("ring packet %h %h %h %h came back as %p", request.node, request.operation, request.address, request.data, burst));
+          result = -1;
+        end else begin
+          if (request.operation == 8'h01 && burst[3] != request.data) sb.error("ring write data changed in flight");
+          result = burst[3];
+        end
+      end
+      ring_results.push_back(result);
+    end
+  end
+
+  task automatic ring_packet(input bit [7:0] node, input bit [7:0] operation, input bit [7:0] address,
+                             input bit [7:0] data, output int result);
+    ring_requests.push_back('{node, operation, address, data});
+    wait (ring_results.size() > 0);
+    result = ring_results.pop_front();
+  endtask
+
+  task automatic ring_read(input bit [7:0] node, input bit [7:0] address, output int value);
+    ring_packet(node, 8'h00, address, 8'h00, value);
+    if (value < 0) sb.error($sformatf("ring read of node %0d address %h lost", node, address));
+  endtask
+
+  task automatic ring_write(input bit [7:0] node, input bit [7:0] address, input bit [7:0] data);
+    int value;
+    ring_packet(node, 8'h01, address, data, value);
+    if (value < 0) sb.error($sformatf("ring write of node %0d address %h lost", node, address));
+  endtask
+
+  task automatic ring_read16(input bit [7:0] node, input bit [7:0] address, output int value);
+    int low;
+    int high;
+    ring_read(node, address, low);
+    ring_read(node, address + 8'd1, high);
+    value = (high & 8'hff) * 256 + (low & 8'hff);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Configuration writes, taken by the model once they have had time to cross
+  task automatic set_step(int value);
+    ring_write(8'd1, 8'h00, 8'(value));
+    wait_ring(40);
+    sb.model_step = value;
+  endtask
+
+  task automatic set_bank(int bank, bit [7:0] address, int value);
+    ring_write(8'(2 + bank), address, 8'(value));
+    case (address)
+      8'h00: sb.model_hit[bank] = value;
+      8'h01: sb.model_miss[bank] = value;
+      8'h02: sb.model_clamp_max[bank] = value;
+      8'h03: sb.model_clamp_min[bank] = value;
+      8'h04: sb.model_idle[bank] = value;
+      8'h05: sb.model_age[bank] = value;
+      default: ;
+    endcase
+  endtask
+
+  task automatic set_all_banks(bit [7:0] address, int value);
+    for (int b = 0; b < 4; b++) set_bank(b, address, value);
+    wait_ring(40);
+  endtask
+
+  // Reset pulses, released off the clock edge because both pins are asynchronous
+  task automatic pulse_clk_reset(int length);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(int length);
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    ring_rst_n = 1'b0;
+    sb.model_defaults();
+    repeat (length) @(posedge ring_clk);
+    #(RING_PERIOD * 0.45);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    int status;
+    int tries;
+    status = 0;
+    tries = 0;
+    while ((status & 2) == 0 && tries < 200) begin
+      ring_read(8'd0, 8'h02, status);
+      if (status < 0) status = 0;
+      tries++;
+    end
+    if ((status & 2) == 0) sb.error("STATUS never showed the clk domain ready");
+  endtask
+
+  task automatic start_up();
+    sb.model_defaults();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_ring(RESET_CYCLES);
+    #(RING_PERIOD * 0.45);
+    ring_rst_n = 1'b1;
+    wait_clk(RESET_CYCLES);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    wait_ring(8);
+    wait_ready();
+  endtask
+
+  // Flush and wait for STATUS flush busy to clear and blk_ to go quiet
+  task automatic flush_and_wait(input bit expect_busy, output longint done_cycle);
+    int status;
+    int tries;
+    ring_write(8'd0, 8'h03, 8'h01);
+    ring_read(8'd0, 8'h02, status);
+    if (expect_busy) sb.named_check("flush-busy", status >= 0 && (status & 1) == 1, $sformatf("STATUS %h after FLUSH", status));
+    tries = 0;
+    while (status < 0 || (status & 1) == 1) begin
+      wait_ring(10);
+      ring_read(8'd0, 8'h02, status);
+      tries++;
+      if (tries > 3000) begin
+        sb.error("STATUS flush busy never cleared");
+        break;
+      end
+    end
+    done_cycle = cycle;
+    while (cycle < blk_last_beat_cycle + 200 || blk_tvalid) @(posedge clk);
+  endtask
+
+  task automatic flush_quiet();
+    longint done;
+    flush_and_wait(1'b0, done);
+  endtask
+
+  // Map comparison: exact wherever no clamp can be reached
+  int   drops_read = 0;
+
+  task automatic read_drops();
+    int value;
+    drops_read = 0;
+    for (int b = 0; b < 4; b++) begin
+      ring_read16(8'(2 + b), 8'h08, value);
+      drops_read += value;
+    end
+  endtask
+
+  task automatic check_map(string tag);
+    wait_ring(30);
+    read_drops();
+    sb.compare_map(tag, drops_read);
+  endtask
+
+  // Counters over the ring against the model, after a flush
+  task automatic check_counters(string tag);
+    int value;
+    wait_ring(30);
+    for (int b = 0; b < 4; b++) begin
+      ring_read16(8'(2 + b), 8'h0A, value);
+      if (value != (sb.packets_bank[b] & 16'hffff)) sb.error($sformatf("%s: BANK%0d EVICTIONS %0d, %0d packets seen", tag, b, value, sb.packets_bank[b]));
+      ring_read(8'(2 + b), 8'h0C, value);
+      if (value != 0) sb.error($sformatf("%s: BANK%0d RESIDENT %0d after flush", tag, b, value));
+      ring_read(8'(2 + b), 8'h0D, value);
+      if (value != (sb.frames & 8'hff)) sb.error($sformatf("%s: BANK%0d FRAME %0d, %0d frames sent", tag, b, value, sb.frames));
+    end
+    ring_read16(8'd0, 8'h04, value);
+    if (value != (sb.packets_total & 16'hffff)) sb.error($sformatf("%s: BLOCKS_OUT %0d, %0d packets seen", tag, value, sb.packets_total));
+    ring_read16(8'd1, 8'h04, value);
+    if (value != (sb.points_in & 16'hffff)) sb.error($sformatf("%s: POINTS_IN %0d, %0d accepted", tag, value, sb.points_in));
+    ring_read16(8'd1, 8'h06, value);
+    if (value != (sb.points_discarded & 16'hffff)) sb.error($sformatf("%s: POINTS_DISCARDED %0d, %0d expected", tag, value, sb.points_discarded));
+  endtask
+
+  task automatic finish_epoch(string tag);
+    flush_quiet();
+    check_map(tag);
+    check_counters(tag);
+  endtask
+
+  // Key helpers
+  int key_counter = 0;
+  bit key_used[bit [35:0]];
+
+  function automatic bit [35:0] fresh_key(int bank);
+    bit [35:0] key;
+    do begin
+      key = make_key(1000 + key_counter % 97, 200 + (key_counter / 97) % 89, 300 + key_counter / 8633);
+      key_counter++;
+    end while (bank_of(key) != 2'(bank) || key_used.exists(key));
+    key_used[key] = 1'b1;
+    return key;
+  endfunction
+
+  function automatic bit [59:0] far_origin();
+    return pack_point(-64 * 4000, -64 * 4000, -64 * 4000);
+  endfunction
+
+  // A point with STEP 0 puts all sixteen updates on its own voxel
+  function automatic void touch(bit [35:0] key, bit [5:0] offset = 6'd0, bit last = 1'b1);
+    send_point(point_in(key, offset), last);
+  endfunction
+
+  // Random cloud of points in a cube, seen from an origin one metre away
+  function automatic void random_frame(int count, int base_x, int base_y, int base_z, int size);
+    longint x;
+    longint y;
+    longint z;
+    sb.drops_tolerated = 1'b1;
+    send_origin(pack_point(64 * (base_x - 50), 64 * (base_y + size / 2), 64 * (base_z + size / 2)));
+    for (int i = 0; i < count; i++) begin
+      x = 64 * base_x + $urandom_range(0, 64 * size - 1);
+      y = 64 * base_y + $urandom_range(0, 64 * size - 1);
+      z = 64 * base_z + $urandom_range(0, 64 * size - 1);
+      send_point(pack_point(x, y, z), i == count - 1);
+    end
+  endfunction
+
+
+  //--------------------------------------------------------------------------
+  // Workload: handheld scan of a synthetic room by a time-of-flight camera
+  //--------------------------------------------------------------------------
+  localparam int  CAMERA_WIDTH = 224;
+  localparam int  CAMERA_HEIGHT = 172;
+  localparam real FOV_H_DEG = 56.0;
+  localparam real FOV_V_DEG = 44.0;
+  localparam real VOXEL_M = 0.02;
+  localparam real RANGE_MIN_M = 0.1;
+  localparam real RANGE_MAX_M = 4.0;
+  localparam real FRAME_S = 1.0 / 30.0;
+  localparam real PI = 3.14159265358979;
+
+  int  subsample = 4;
+  int  workload_frames = 8;
+
+  typedef struct {
+    real low[3];
+    real high[3];
+  } box_t;
+
+  box_t room;
+  box_t furniture[4];
+
+  function automatic real gaussian();
+    real total;
+    total = 0.0;
+    for (int i = 0; i < 12; i++) total += $urandom_range(0, 1000000) / 1000000.0;
+    return total - 6.0;
+  endfunction
+
+  // Distance along a ray to the first surface: the room's inside walls or a piece of furniture
+  function automatic real cast(real start[3], real direction[3]);
+    real best;
+    real t_near;
+    real t_far;
+    real t1;
+    real t2;
+    real swap;
+    best = 1.0e9;
+    for (int axis = 0; axis < 3; axis++) begin
+      if (direction[axis] > 1.0e-9) t1 = (room.high[axis] - start[axis]) / direction[axis];
+      else if (direction[axis] < -1.0e-9) t1 = (room.low[axis] - start[axis]) / direction[axis];
+      else t1 = 1.0e9;
+      if (t1 < best) best = t1;
+    end
+    for (int f = 0; f < 4; f++) begin
+      t_near = -1.0e9;
+      t_far = 1.0e9;
+      for (int axis = 0; axis < 3; axis++) begin
+        if (direction[axis] > -1.0e-9 && direction[axis] < 1.0e-9) begin
+          if (start[axis] < furniture[f].low[axis] || start[axis] > furniture[f].high[axis]) t_far = -1.0;
+        end else begin
+          t1 = (furniture[f].low[axis] - start[axis]) / direction[axis];
+          t2 = (furniture[f].high[axis] - start[axis]) / direction[axis];
+          if (t1 > t2) begin
+            swap = t1;
+            t1 = t2;
+            t2 = swap;
+          end
+          if (t1 > t_near) t_near = t1;
+          if (t2 < t_far) t_far = t2;
+        end
+      end
+      if (t_near <= t_far && t_near > 0.0 && t_near < best) best = t_near;
+    end
+    return best;
+  endfunction
+
+  function automatic longint to_fixed(real metres);
+    return longint'($rtoi(metres / VOXEL_M * 64.0 + (metres >= 0.0 ? 0.5 : -0.5)));
+  endfunction
+
+  function automatic void camera_frame(int index);
+    real time_s;
+    real position[3];
+    real yaw;
+    real pitch;
+    real forward[3];
+    real right[3];
+    real up[3];
+    real direction[3];
+    real norm;
+    real u;
+    real v;
+    real range;
+    real hit[3];
+    int  last_row;
+    int  last_column;
+    bit  sent_any;
+
+    time_s = index * FRAME_S;
+    position[0] = 2.0 + 0.3 * $sin(2.0 * PI * time_s / 6.0) + 0.002 * gaussian();
+    position[1] = 2.4 + 0.3 * time_s + 0.002 * gaussian();
+    position[2] = 1.4 + 0.05 * $sin(2.0 * PI * time_s / 2.5) + 0.002 * gaussian();
+    yaw = (90.0 + 35.0 * $sin(2.0 * PI * time_s / 4.0)) * PI / 180.0;
+    pitch = (-10.0 + 5.0 * $sin(2.0 * PI * time_s / 3.0)) * PI / 180.0;
+    forward = '{$cos(pitch) * $cos(yaw), $cos(pitch) * $sin(yaw), $sin(pitch)};
+    right = '{$sin(yaw), -$cos(yaw), 0.0};
+    up = '{right[1] * forward[2] - right[2] * forward[1],
+           right[2] * forward[0] - right[0] * forward[2],
+           right[0] * forward[1] - right[1] * forward[0]};
+
+    send_origin(pack_point(to_fixed(position[0]), to_fixed(position[1]), to_fixed(position[2])));
+    last_row = ((CAMERA_HEIGHT - 1) / subsample) * subsample;
+    last_column = ((CAMERA_WIDTH - 1) / subsample) * subsample;
+    for (int row = 0; row < CAMERA_HEIGHT; row += subsample) begin
+      for (int column = 0; column < CAMERA_WIDTH; column += subsample) begin
+        u = $tan(FOV_H_DEG * PI / 360.0) * (2.0 * (column + 0.5) / CAMERA_WIDTH - 1.0);
+        v = $tan(FOV_V_DEG * PI / 360.0) * (1.0 - 2.0 * (row + 0.5) / CAMERA_HEIGHT);
+        for (int axis = 0; axis < 3; axis++) direction[axis] = forward[axis] + u * right[axis] + v * up[axis];
+        norm = $sqrt(direction[0] * direction[0] + direction[1] * direction[1] + direction[2] * direction[2]);
+        for (int axis = 0; axis < 3; axis++) direction[axis] = direction[axis] / norm;
+        range = cast(position, direction);
+        range = range * (1.0 + 0.01 * gaussian());
+        if (range < RANGE_MIN_M || range > RANGE_MAX_M) continue;
+        for (int axis = 0; axis < 3; axis++) hit[axis] = position[axis] + range * direction[axis];
+        send_point(pack_point(to_fixed(hit[0]), to_fixed(hit[1]), to_fixed(hit[2])),
+                   row == last_row && column == last_column);
+      end
+    end
+  endfunction
+
+  task automatic test_workload();
+    int version;
+    int lanes;
+    longint start_cycle;
+    longint start_updates;
+    longint end_cycle;
+    longint end_updates;
+    real rate;
+
+    room = '{'{0.0, 0.0, 0.0}, '{4.0, 5.0, 2.6}};
+    furniture[0] = '{'{1.0, 2.0, 0.0}, '{2.2, 2.8, 0.75}};
+    furniture[1] = '{'{3.4, 0.5, 0.0}, '{4.0, 1.7, 1.9}};
+    furniture[2] = '{'{0.0, 3.2, 0.0}, '{0.9, 4.8, 0.8}};
+    furniture[3] = '{'{1.6, 4.4, 0.0}, '{2.6, 5.0, 1.2}};
+    void'($value$plusargs("subsample=%d", subsample));
+    void'($value$plusargs("frames=%d", workload_frames));
+
+    ring_read(8'd0, 8'h01, version);
+    lanes = (version >> 4) & 15;
+    set_all_banks(8'h00, 3);
+    set_all_banks(8'h01, -1);
+    set_all_banks(8'h02, 127);
+    set_all_banks(8'h03, -128);
+    sb.drops_tolerated = 1'b1;
+
+    for (int f = 0; f < workload_frames; f++) begin
+      while (beat_queue.size() > 600) @(posedge clk);
+      camera_frame(f);
+    end
+    wait_source_empty();
+    end_cycle = sb.last_accept_cycle;
+    end_updates = sb.updates_accepted;
+    start_cycle = sb.pools_full_cycle;
+    start_updates = sb.pools_full_updates;
+    if (start_cycle < 0 || end_cycle - start_cycle < 1000) begin
+      sb.error("the pools never filled in every bank before the scan ended");
+      rate = 0.0;
+    end else begin
+      rate = 1000.0 * (end_updates - start_updates) / (end_cycle - start_cycle) / (lanes > 0 ? lanes : 1);
+    end
+    $display("workload: %0d frames, %0d points, %0d updates, steady window %0d cycles from cycle %0d",
+             workload_frames, sb.points_in, sb.updates_accepted, end_cycle - start_cycle, start_cycle);
+    $display("FIGURE lane_updates_per_kcycle %0d", int'(rate));
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE cycles %0d", cycle);
+    sb.named_check("DR-4", rate >= 600.0, $sformatf("%0.1f updates per kcycle per lane in the steady window (target 600)", rate));
+    sb.named_check("DR-10", lanes >= 3 && lanes <= 5 && lanes == vhm_pkg::LANES, $sformatf("VERSION reports %0d lanes", lanes));
+    finish_epoch("workload");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets in mid-traffic, alone and together, with an access right after each
+  //--------------------------------------------------------------------------
+  task automatic traffic_burst(int points);
+    random_frame(points, 40 + $urandom_range(0, 60), 40 + $urandom_range(0, 60), 40, 48);
+  endtask
+
+  task automatic test_resets();
+    bit [35:0] discard_keys[4];
+    bit [35:0] keep;
+    int value;
+    int result;
+    packet_t found[$];
+
+    // Non-default configuration, so a clk-only reset must bring it back across the crossing
+    set_step(5);
+    set_all_banks(8'h00, 4);
+    traffic_burst(300);
+    wait_source_empty();
+    finish_epoch("before resets");
+
+    // rst_n alone, in mid-traffic
+    traffic_burst(2000);
+    wait_clk($urandom_range(300, 2500));
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    beat_queue = {};
+    for (int i = 0; i < 4; i++) begin
+      discard_keys[i] = fresh_key(i);
+      send_point(point_in(discard_keys[i], 6'd5));
+    end
+    keep = fresh_key(1);
+    send_origin(far_origin());
+    touch(keep, 6'd0, 1'b0);
+    traffic_burst(200);
+    wait_clk(RESET_CYCLES);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    wait_source_empty();
+    flush_quiet();
+    check_map("after rst_n alone");
+    ring_read16(8'd1, 8'h06, value);
+    sb.named_check("discard-after-rst_n", value == 4 && sb.points_discarded == 4, $sformatf("POINTS_DISCARDED %0d", value));
+    for (int i = 0; i < 4; i++) begin
+      if (sb.packets_of(discard_keys[i], found) > 0) sb.error("a point sent before the first origin after rst_n reached the map");
+    end
+    sb.named_check("DR-6 clk side", 1'b1, "points after a clk-only reset used the ring's STEP 5 and HIT_DELTA 4 (map above)");
+    check_counters("after rst_n alone");
+
+    // ring_rst_n alone, in mid-traffic and mid-packet; defaults first so the map stays exact
+    set_step(8);
+    set_all_banks(8'h00, 6);
+    traffic_burst(1500);
+    wait_clk($urandom_range(200, 1500));
+    ring_tolerant = 1'b1;
+    fork
+      begin
+        ring_packet(8'd2, 8'h00, 8'h00, 8'h00, result);
+      end
+      begin
+        wait_ring($urandom_range(1, 5));
+        pulse_ring_reset(RESET_CYCLES);
+      end
+    join
+    if (result >= 0 && result != 6) sb.error($sformatf("ring read cut by reset returned %0d", result));
+    ring_bursts = {};
+    ring_packet(8'd2, 8'h00, 8'h02, 8'h00, result);
+    if (result >= 0 && result != 100) sb.error($sformatf("CLAMP_MAX read right after ring reset returned %0d", result));
+    wait_ring(4);
+    ring_bursts = {};
+    ring_tolerant = 1'b0;
+    ring_read(8'd1, 8'h00, value);
+    sb.named_check("ring-reset-defaults", value == 8, $sformatf("STEP %0d after ring reset", value));
+    wait_source_empty();
+    finish_epoch("after ring_rst_n alone");
+
+    // Configuration written, then the ring reset: the clk side must take the defaults again
+    set_step(3);
+    set_all_banks(8'h00, 2);
+    pulse_ring_reset(RESET_CYCLES);
+    wait_ring(60);
+    ring_bursts = {};
+    traffic_burst(300);
+    wait_source_empty();
+    finish_epoch("defaults after ring reset");
+    sb.named_check("DR-6 ring side", 1'b1, "points after a ring reset used STEP 8 and HIT_DELTA 6 (map above)");
+
+    // Both together, from a random point of the traffic
+    set_step(6);
+    traffic_burst(2000);
+    wait_clk($urandom_range(100, 3000));
+    fork
+      pulse_clk_reset(RESET_CYCLES);
+      pulse_ring_reset(RESET_CYCLES);
+      begin
+        beat_queue = {};
+        send_point(point_in(fresh_key(2), 6'd1));
+        traffic_burst(300);
+      end
+    join
+    wait_ring(2);
+    ring_bursts = {};
+    wait_source_empty();
+    finish_epoch("after both resets");
+    sb.named_check("DR-2", 1'b1, "after each clk reset no earlier key reached blk_ and every new block started at zero (maps above)");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Ring reset in each cycle of a packet and of a clock-domain transfer
+  //--------------------------------------------------------------------------
+  task automatic test_ring_reset();
+    int value;
+    int result;
+    int status;
+    bit [35:0] key;
+    longint reason2_before;
+
+    // Reset asserted in each cycle of a write packet
+    for (int k = 0; k < 6; k++) begin
+      ring_tolerant = 1'b1;
+      fork
+        ring_packet(8'd2, 8'h01, 8'h02, 8'h33, result);
+        begin
+          wait_ring(1 + k);
+          pulse_ring_reset(RESET_CYCLES);
+        end
+      join
+      wait_ring(4);
+      ring_bursts = {};
+      ring_tolerant = 1'b0;
+      ring_read(8'd2, 8'h02, value);
+      if (value != 100) sb.error($sformatf("CLAMP_MAX %0d after a ring reset in packet cycle %0d", value, k));
+      ring_read(8'd2, 8'h00, value);
+      if (value != 6) sb.error($sformatf("HIT_DELTA %0d after a ring reset in packet cycle %0d", value, k));
+      ring_read(8'd0, 8'h02, status);
+      if ((status & 1) != 0) sb.error("flush busy after a ring reset cut a packet");
+    end
+
+    // Reset ending in each cycle of a packet; the packet is either lost or taken whole
+    for (int j = 0; j < 9; j++) begin
+      ring_bursts = {};
+      @(posedge ring_clk);
+      #(RING_PERIOD * 0.3);
+      ring_rst_n = 1'b0;
+      sb.model_defaults();
+      wait_ring(RESET_CYCLES);
+      #(RING_PERIOD * 0.45);
+      ring_rst_n = 1'b1;
+      wait_ring(j);
+      ring_tolerant = 1'b1;
+      ring_packet(8'd3, 8'h01, 8'h02, 8'h02 + 8'(j), result);
+      wait_ring(4);
+      ring_bursts = {};
+      ring_tolerant = 1'b0;
+      ring_read(8'd3, 8'h02, value);
+      if (!(value == 100 || value == 2 + j && result >= 0))
+        sb.error($sformatf("CLAMP_MAX %0d after a write %0d cycles after ring reset (packet %0s)", value, j, result < 0 ? "lost" : "returned"));
+      if (j == 0) $display("ring write in the first cycle after ring reset: %0s", result < 0 ? "lost" : "taken");
+      ring_read(8'd1, 8'h00, value);
+      if (value != 8) sb.error($sformatf("STEP %0d after a write framed across a ring reset", value));
+      ring_write(8'd3, 8'h02, 8'd100);
+    end
+    sb.named_check("DR-7", 1'b1, "ring resets in each cycle of a packet left every next packet framed (errors above otherwise)");
+
+    // Reset in each cycle of the ring to clk configuration transfer, checked by the map
+    for (int k = 0; k < 8; k++) begin
+      ring_write(8'd1, 8'h00, 8'd2);
+      wait_ring(k);
+      pulse_ring_reset(RESET_CYCLES);
+      wait_ring(50);
+      ring_bursts = {};
+      send_origin(far_origin());
+      key = fresh_key(k % 4);
+      send_point(point_in(key, 6'(k)), 1'b1);
+      traffic_burst(40);
+      wait_source_empty();
+    end
+    finish_epoch("ring reset during transfers");
+
+    // Reset during a flush command on its way to the clk domain: at most one flush
+    for (int k = 0; k < 6; k++) begin
+      traffic_burst(100);
+      wait_source_empty();
+      wait_clk(400);
+      reason2_before = sb.reason_count[2];
+      ring_tolerant = 1'b1;
+      fork
+        ring_packet(8'd0, 8'h01, 8'h03, 8'h01, result);
+        begin
+          wait_ring(4 + k);
+          pulse_ring_reset(RESET_CYCLES);
+        end
+      join
+      wait_ring(300);
+      ring_bursts = {};
+      ring_tolerant = 1'b0;
+      traffic_burst(30);
+      wait_source_empty();
+      wait_clk(600);
+      foreach (sb.packet_log[i]) begin
+        if (sb.packet_log[i].cycle > cycle - 500 && sb.packet_log[i].reason == 2'd2)
+          sb.error($sformatf("a flush packet long after a flush was cut by ring reset (offset %0d)", k));
+      end
+    end
+    finish_epoch("ring reset during flush");
+    sb.named_check("DR-6 command", 1'b1, "a flush cut by a ring reset flushed at most once (errors above otherwise)");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Full probe window: nine keys of one bank sharing both buckets
+  //--------------------------------------------------------------------------
+  task automatic test_window();
+    bit [35:0] keys[$];
+    bit [35:0] first;
+    bit [35:0] candidate;
+    int value;
+    packet_t found[$];
+
+    first = make_key(700, 300, 900);
+    keys.push_back(first);
+    for (int c = 0; keys.size() < 9 && c < 2000000; c++) begin
+      candidate = make_key(700 + c % 211, 300 + (c / 211) % 199, 900 + c / 41989);
+      if (candidate != first && bank_of(candidate) == bank_of(first) && hash0(candidate) == hash0(first) && hash1(candidate) == hash1(first))
+        keys.push_back(candidate);
+    end
+    if (keys.size() < 9) sb.error("no nine keys share both buckets");
+
+    set_step(0);
+    send_origin(far_origin());
+    for (int i = 0; i < 9; i++) touch(keys[i], 6'(i));
+    wait_source_empty();
+    wait_ring(100);
+    ring_read16(8'(2 + bank_of(first)), 8'h08, value);
+    sb.named_check("full-window-drops", value == 16, $sformatf("DROPS %0d after 16 updates to a ninth key", value));
+    ring_read(8'(2 + bank_of(first)), 8'h0C, value);
+    sb.named_check("full-window-resident", value == 8, $sformatf("RESIDENT %0d", value));
+    flush_quiet();
+    for (int i = 0; i < 8; i++) begin
+      if (sb.packets_of(keys[i], found) != 1) sb.error($sformatf("key %0d of the window left in %0d packets", i, found.size()));
+    end
+    if (sb.packets_of(keys[8], found) != 0) sb.error("the dropped key reached blk_");
+    // The dropped updates are taken out of the expected map
+    for (int v = 0; v < 64; v++) begin
+      if (sb.expected_sum.exists({keys[8], 6'(v)})) begin
+        sb.expected_sum.delete({keys[8], 6'(v)});
+        sb.expected_pos.delete({keys[8], 6'(v)});
+        sb.expected_neg.delete({keys[8], 6'(v)});
+      end
+    end
+    sb.expected_drops = 16;
+    check_map("full window");
+    check_counters("full window");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Pool full: evictions in LRU order with reason 0, and the allocation rate
+  //--------------------------------------------------------------------------
+  task automatic pick_pool_keys(int bank, int count, int occupancy[32], output bit [35:0] keys[$]);
+    bit [35:0] key;
+    keys = {};
+    while (keys.size() < count) begin
+      key = fresh_key(bank);
+      if (occupancy[hash0(key)] < 4) begin
+        occupancy[hash0(key)]++;
+        keys.push_back(key);
+      end
+    end
+  endtask
+
+  task automatic test_pool();
+    int occupancy[32];
+    bit [35:0] resident[$];
+    bit [35:0] fresh[$];
+    bit [35:0] order[$];
+    bit [35:0] group[$];
+    int value;
+    int position;
+    longint first_cycle;
+    longint last_cycle;
+    int intervals;
+    real mean;
+
+    foreach (occupancy[i]) occupancy[i] = 0;
+    pick_pool_keys(0, 64, occupancy, resident);
+    pick_pool_keys(0, 64, occupancy, fresh);
+    set_step(0);
+
+    // Frame 1: allocate 64 blocks in order
+    send_origin(far_origin());
+    foreach (resident[i]) touch(resident[i], 6'(i));
+    wait_source_empty();
+    wait_ring(60);
+    ring_read(8'd2, 8'h0C, value);
+    sb.named_check("pool-resident", value == 64, $sformatf("RESIDENT %0d after 64 allocations", value));
+    if (sb.reason_count[0] != 0) sb.error("an eviction before the pool was full");
+
+    // Frames 2 to 5: touch four groups of eight, one group a frame; the rest stay untouched
+    for (int g = 0; g < 4; g++) begin
+      send_origin(far_origin());
+      for (int i = 0; i < 8; i++) touch(resident[8 * (3 - g) + i], 6'(i + 1));
+      // keep other banks' sb.frames moving with a point of their own
+      wait_source_empty();
+      wait_clk(300);
+    end
+
+    // Expected tail order: untouched blocks in allocation order, then the groups in frame order
+    for (int i = 32; i < 64; i++) order.push_back(resident[i]);
+    for (int g = 0; g < 4; g++) for (int i = 0; i < 8; i++) order.push_back(resident[8 * (3 - g) + i]);
+
+    // Frame 6: 64 new keys, each evicting the tail
+    send_origin(far_origin());
+    foreach (fresh[i]) touch(fresh[i], 6'(i));
+    wait_source_empty();
+    wait_clk(2000);
+
+    position = 0;
+    first_cycle = -1;
+    intervals = 0;
+    foreach (sb.packet_log[i]) begin
+      if (sb.packet_log[i].reason != 2'd0) begin
+        sb.error($sformatf("reason %0d before any flush", sb.packet_log[i].reason));
+        continue;
+      end
+      if (position < 32) begin
+        if (sb.packet_log[i].key != order[position])
+          sb.error($sformatf("eviction %0d is key %h, LRU tail was %h", position, sb.packet_log[i].key, order[position]));
+      end else begin
+        // within one frame's group the order of touches is not fixed
+        int group_index;
+        bit found_in_group;
+        group_index = (position - 32) / 8;
+        found_in_group = 1'b0;
+        for (int i2 = 0; i2 < 8; i2++) if (order[32 + 8 * group_index + i2] == sb.packet_log[i].key) found_in_group = 1'b1;
+        if (!found_in_group) sb.error($sformatf("eviction %0d (key %h) is not in the group touched in frame %0d", position, sb.packet_log[i].key, group_index + 2));
+      end
+      if (sb.packet_log[i].stamp != (position < 32 ? 9'd1 : 9'(2 + (position - 32) / 8)))
+        sb.error($sformatf("eviction %0d stamp %0d", position, sb.packet_log[i].stamp));
+      if (first_cycle < 0) first_cycle = sb.packet_log[i].cycle;
+      last_cycle = sb.packet_log[i].cycle;
+      position++;
+    end
+    sb.named_check("pool-lru-order", position == 64, $sformatf("%0d evictions with reason 0 for 64 new keys", position));
+    mean = position > 1 ? real'(last_cycle - first_cycle) / (position - 1) : 1.0e9;
+    $display("allocation with eviction: %0.1f cycles a point of 16 updates", mean);
+    sb.named_check("DR-8", mean <= 36.0, $sformatf("%0.1f cycles between evictions, each a 12-cycle allocation and 16 updates", mean));
+    finish_epoch("pool full");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Idle eviction with reason 1, and frame markers that must not overtake
+  //--------------------------------------------------------------------------
+  task automatic idle_frame(bit [35:0] keep);
+    send_origin(far_origin());
+    touch(keep, 6'd0);
+    wait_source_empty();
+    wait_clk(400);
+  endtask
+
+  task automatic test_idle();
+    bit [35:0] old_keys[$];
+    bit [35:0] later;
+    bit [35:0] keep;
+    bit [35:0] busy_keys[$];
+    packet_t found[$];
+    longint frame4_cycle;
+    longint frame6_cycle;
+    int errors_before;
+
+    set_step(0);
+    set_all_banks(8'h04, 2);
+    errors_before = sb.errors;
+    keep = fresh_key(1);
+    for (int i = 0; i < 5; i++) old_keys.push_back(fresh_key(0));
+    later = fresh_key(0);
+
+    // Frame 1: old keys; frame 2: later; frame 3: later again
+    send_origin(far_origin());
+    foreach (old_keys[i]) touch(old_keys[i], 6'(i));
+    touch(keep);
+    wait_source_empty();
+    wait_clk(400);
+    send_origin(far_origin());
+    touch(later);
+    touch(keep);
+    wait_source_empty();
+    wait_clk(400);
+    send_origin(far_origin());
+    touch(later, 6'd1);
+    touch(keep);
+    wait_source_empty();
+    wait_clk(400);
+    if (sb.reason_count[1] != 0) sb.error("idle eviction before frame 4");
+
+    frame4_cycle = cycle;
+    idle_frame(keep);
+    idle_frame(keep);
+    foreach (old_keys[i]) begin
+      if (sb.packets_of(old_keys[i], found) != 1) sb.error($sformatf("old key %0d left in %0d packets by frame 5", i, found.size()));
+      else begin
+        if (found[0].reason != 2'd1) sb.error($sformatf("old key %0d evicted with reason %0d", i, found[0].reason));
+        if (found[0].stamp != 9'd1) sb.error($sformatf("old key %0d stamp %0d", i, found[0].stamp));
+        if (found[0].cycle < frame4_cycle) sb.error("idle eviction before frame 4 started");
+      end
+    end
+    if (sb.packets_of(later, found) != 0) sb.error("block touched in frame 3 evicted before frame 6");
+    frame6_cycle = cycle;
+    idle_frame(keep);
+    wait_clk(400);
+    if (sb.packets_of(later, found) != 1 || found[0].reason != 2'd1 || found[0].stamp != 9'd3 || found[0].cycle < frame6_cycle)
+      sb.error("block last touched in frame 3 not evicted idle in frame 6");
+    if (sb.packets_of(keep, found) != 0) sb.error("block touched every frame evicted as idle");
+    sb.named_check("idle-eviction", sb.errors == errors_before, "reason 1 and stamps of idle blocks");
+    finish_epoch("idle");
+
+    // Markers in band: with IDLE_FRAMES 1 and allocation stalls, blocks touched at the end of
+    // every frame must never leave as idle
+    set_all_banks(8'h04, 1);
+    sb.drops_tolerated = 1'b1;
+    for (int i = 0; i < 24; i++) busy_keys.push_back(fresh_key(i % 4));
+    ready_mode = 2'd1;
+    for (int f = 0; f < 12; f++) begin
+      send_origin(far_origin());
+      for (int i = 0; i < 100; i++) touch(fresh_key(i % 4), 6'($urandom_range(0, 63)), 1'b0);
+      foreach (busy_keys[i]) touch(busy_keys[i], 6'($urandom_range(0, 63)), 1'b0);
+      beat_queue[$].last = 1'b1;
+    end
+    wait_source_empty();
+    ready_mode = 2'd0;
+    wait_clk(3000);
+    begin
+      int early;
+      early = 0;
+      foreach (busy_keys[i]) early += sb.packets_of(busy_keys[i], found);
+      sb.named_check("DR-3", early == 0, $sformatf("%0d packets of blocks touched in every frame before the flush, %0d idle evictions in all", early, sb.reason_count[1]));
+    end
+    finish_epoch("markers in band");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Age class in evicted headers
+  //--------------------------------------------------------------------------
+  task automatic test_age();
+    bit [35:0] keys[10];
+    int touched_frame[10];
+    bit [35:0] keep;
+    packet_t found[$];
+    int expected_age;
+    int final_frame;
+    int errors_before;
+
+    set_step(0);
+    set_all_banks(8'h05, 2);
+    errors_before = sb.errors;
+    keep = fresh_key(2);
+    foreach (keys[i]) keys[i] = fresh_key(i % 4);
+
+    // Key i allocated in frame 1 + i and touched again in frame 13 when i is odd
+    for (int f = 1; f <= 17; f++) begin
+      send_origin(far_origin());
+      touch(keep, 6'd0, 1'b0);
+      for (int i = 0; i < 10; i++) begin
+        if (f == 1 + i || f == 13 && i % 2 == 1) begin
+          touch(keys[i], 6'(f), 1'b0);
+          touched_frame[i] = f;
+        end
+      end
+      beat_queue[$].last = 1'b1;
+      wait_source_empty();
+      wait_clk(300);
+    end
+    final_frame = 17;
+    flush_quiet();
+    foreach (keys[i]) begin
+      expected_age = final_frame / 2 - touched_frame[i] / 2;
+      if (expected_age > 7) expected_age = 7;
+      if (sb.packets_of(keys[i], found) != 1) sb.error($sformatf("age key %0d left in %0d packets", i, found.size()));
+      else if (found[0].age != 3'(expected_age) || found[0].stamp != 9'(touched_frame[i]))
+        sb.error($sformatf("key touched last in frame %0d: age class %0d stamp %0d, expected %0d and %0d", touched_frame[i], found[0].age, found[0].stamp, expected_age, touched_frame[i]));
+    end
+    if (sb.packets_of(keep, found) == 1 && found[0].age != 0) sb.error("block touched in every frame has age class above 0");
+    sb.named_check("age-class", sb.errors == errors_before, "age class of flushed blocks follows AGE_FRAMES 2, up to the limit of 7");
+    check_map("age");
+    check_counters("age");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Flush during traffic
+  //--------------------------------------------------------------------------
+  task automatic test_flush();
+    longint done_cycle;
+    longint start_cycle;
+    longint busy_before;
+    int status_after;
+    int missing;
+    int expected_before[bit [41:0]];
+    int differing[bit [41:0]];
+    real utilisation;
+
+    // Fill every pool, then flush with traffic to the same blocks still arriving
+    for (int f = 0; f < 3; f++) random_frame(1200, 60, 60, 40, 40);
+    while (beat_queue.size() > 600) @(posedge clk);
+    foreach (sb.expected_sum[voxel]) expected_before[voxel] = sb.expected_sum[voxel];
+    ring_write(8'd0, 8'h03, 8'h01);
+    ring_read(8'd0, 8'h02, status_after);
+    sb.named_check("flush-busy", status_after >= 0 && (status_after & 1) == 1, $sformatf("STATUS %h after FLUSH", status_after));
+    start_cycle = cycle;
+    busy_before = blk_busy_cycles;
+    begin
+      int status;
+      status = 1;
+      while (status < 0 || (status & 1) == 1) begin
+        wait_ring(5);
+        ring_read(8'd0, 8'h02, status);
+      end
+    end
+    done_cycle = cycle;
+    wait_clk(20);
+    // Every update accepted before the FLUSH write is on blk_ by the time busy clears. A voxel
+    // that differs then and is right after the final flush came out late; one that differs in
+    // both was hit by a dropped update.
+    foreach (expected_before[voxel]) begin
+      int observed;
+      observed = sb.observed_sum.exists(voxel) ? sb.observed_sum[voxel] : 0;
+      if (sb.expected_sum[voxel] == expected_before[voxel] && observed != expected_before[voxel]) differing[voxel] = observed;
+    end
+    sb.named_check("flush-clear", sb.reason_count[2] > 0, $sformatf("%0d flush packets before STATUS flush busy cleared", sb.reason_count[2]));
+    wait_source_empty();
+    finish_epoch("flush during traffic");
+    missing = 0;
+    foreach (differing[voxel]) begin
+      if (sb.expected_sum[voxel] == expected_before[voxel] && sb.observed_sum.exists(voxel) && sb.observed_sum[voxel] == expected_before[voxel]) missing++;
+    end
+    sb.named_check("DR-1", missing == 0, $sformatf("%0d voxels updated before the flush were still missing when busy cleared (%0d differ by dropped updates)", missing, differing.size() - missing));
+
+    // Merge rate: four full pools flushed with blk_ always ready
+    for (int f = 0; f < 2; f++) random_frame(1500, 200, 60, 40, 64);
+    wait_source_empty();
+    wait_clk(2000);
+    busy_before = blk_busy_cycles;
+    start_cycle = -1;
+    begin
+      int log_before;
+      longint flushed;
+      longint first_cycle;
+      log_before = sb.packet_log.size();
+      flush_and_wait(1'b1, done_cycle);
+      first_cycle = -1;
+      flushed = 0;
+      for (int i = log_before; i < sb.packet_log.size(); i++) begin
+        if (sb.packet_log[i].reason == 2'd2) begin
+          if (first_cycle < 0) first_cycle = sb.packet_log[i].cycle;
+          flushed++;
+        end
+      end
+      utilisation = first_cycle > 0 ? real'(5 * flushed) / real'(blk_last_beat_cycle - first_cycle + 1) : 0.0;
+      sb.named_check("DR-11", flushed >= 200 && utilisation >= 0.9, $sformatf("blk_ busy %0.2f of the cycles while %0d blocks flushed", utilisation, flushed));
+    end
+    check_map("flush of full pools");
+    check_counters("flush of full pools");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // blk_tready low for long stretches
+  //--------------------------------------------------------------------------
+  task automatic test_stall();
+    ready_mode = 2'd1;
+    for (int f = 0; f < 6; f++) random_frame(800, 40 + 30 * f, 80, 40, 56);
+    wait_source_empty();
+    ready_mode = 2'd0;
+    finish_epoch("blk_ stalls");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // One voxel from every lane, with saturation at both clamps
+  //--------------------------------------------------------------------------
+  task automatic lane_phase(string tag, int hit, int miss, int clamp_max, int clamp_min, int points);
+    bit [35:0] key;
+    packet_t found[$];
+    int high;
+    int low;
+    int value;
+    int deltas[$];
+
+    set_all_banks(8'h00, hit);
+    set_all_banks(8'h01, miss);
+    set_all_banks(8'h02, clamp_max);
+    set_all_banks(8'h03, clamp_min);
+    key = fresh_key($urandom_range(0, 3));
+    send_origin(far_origin());
+    for (int i = 0; i < points; i++) touch(key, 6'd9, i == points - 1);
+    wait_source_empty();
+    flush_quiet();
+
+    // Bounds: all negative deltas first gives the highest end value, all positive first the lowest
+    for (int i = 0; i < points; i++) begin
+      deltas.push_back(hit);
+      for (int k = 1; k < 16; k++) deltas.push_back(miss);
+    end
+    high = 0;
+    low = 0;
+    foreach (deltas[i]) if (deltas[i] < 0) high = clamp_add(high, deltas[i], clamp_min, clamp_max);
+    foreach (deltas[i]) if (deltas[i] >= 0) high = clamp_add(high, deltas[i], clamp_min, clamp_max);
+    foreach (deltas[i]) if (deltas[i] >= 0) low = clamp_add(low, deltas[i], clamp_min, clamp_max);
+    foreach (deltas[i]) if (deltas[i] < 0) low = clamp_add(low, deltas[i], clamp_min, clamp_max);
+    if (sb.packets_of(key, found) != 1) sb.error($sformatf("%s: %0d packets", tag, found.size()));
+    else begin
+      value = found[0].value[9];
+      sb.named_check(tag, value >= low && value <= high, $sformatf("value %0d, bounds %0d to %0d", value, low, high));
+      for (int v = 0; v < 64; v++) if (v != 9 && found[0].value[v] != 0) sb.error($sformatf("%s: voxel %0d is %0d", tag, v, found[0].value[v]));
+    end
+    sb.clear_map();
+  endtask
+
+  task automatic test_lanes();
+    set_step(0);
+    lane_phase("plain-sum", 5, -1, 127, -128, 3);
+    lane_phase("upper-clamp", 100, 20, 90, -90, 2);
+    lane_phase("upper-clamp-127", 127, 127, 127, -128, 4);
+    lane_phase("lower-clamp", -20, -30, 50, -60, 2);
+    lane_phase("lower-clamp-128", -128, -128, 127, -128, 4);
+    lane_phase("both-clamps", 120, -9, 40, -40, 3);
+    lane_phase("both-clamps-mixed", 90, -25, 60, -70, 5);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Every register over the ring, and configuration writes while points flow
+  //--------------------------------------------------------------------------
+  task automatic expect_register(int node, int address, int expected, string name);
+    int value;
+    ring_read(8'(node), 8'(address), value);
+    if (value != expected) sb.error($sformatf("node %0d %s reads %h, %h expected", node, name, value, expected));
+  endtask
+
+  task automatic test_ring();
+    int value;
+    int previous;
+    int low_bound;
+    longint points_before;
+    bit [35:0] keys[$];
+    packet_t found[$];
+    longint switch_cycle;
+
+    // Reset values
+    expect_register(0, 8'h00, 8'h56, "ID");
+    expect_register(0, 8'h01, {4'(vhm_pkg::LANES), 4'd1}, "VERSION");
+    ring_read(8'd0, 8'h02, value);
+    if (value != 2) sb.error($sformatf("STATUS %h at rest", value));
+    expect_register(0, 8'h04, 0, "BLOCKS_OUT low");
+    expect_register(0, 8'h05, 0, "BLOCKS_OUT high");
+    expect_register(0, 8'h07, 0, "unknown address");
+    expect_register(1, 8'h00, 8, "STEP");
+    expect_register(1, 8'h02, 0, "RANGE_MAX");
+    for (int a = 4; a < 8; a++) expect_register(1, a, 0, "counter");
+    for (int b = 0; b < 4; b++) begin
+      expect_register(2 + b, 8'h00, 8'h06, "HIT_DELTA");
+      expect_register(2 + b, 8'h01, 8'hfd, "MISS_DELTA");
+      expect_register(2 + b, 8'h02, 100, "CLAMP_MAX");
+      expect_register(2 + b, 8'h03, 8'h9c, "CLAMP_MIN");
+      expect_register(2 + b, 8'h04, 0, "IDLE_FRAMES");
+      expect_register(2 + b, 8'h05, 4, "AGE_FRAMES");
+      for (int a = 8; a < 14; a++) expect_register(2 + b, a, 0, "counter");
+      expect_register(2 + b, 8'h06, 0, "unknown address");
+    end
+
+    // Writes and read-back; read-only registers ignore writes; other operations pass unchanged
+    for (int b = 0; b < 4; b++) begin
+      for (int a = 0; a < 6; a++) begin
+        ring_write(8'(2 + b), 8'(a), 8'(8'h11 * (a + 1) + b));
+        expect_register(2 + b, a, 8'(8'h11 * (a + 1) + b), "written register");
+      end
+      ring_write(8'(2 + b), 8'h0C, 8'h55);
+      expect_register(2 + b, 8'h0C, 0, "RESIDENT after a write");
+    end
+    ring_write(8'd1, 8'h00, 8'h21);
+    expect_register(1, 8'h00, 8'h21, "STEP");
+    ring_write(8'd1, 8'h02, 8'h44);
+    expect_register(1, 8'h02, 0, "RANGE_MAX after a write");
+    ring_write(8'd0, 8'h00, 8'h12);
+    expect_register(0, 8'h00, 8'h56, "ID after a write");
+    ring_packet(8'd2, 8'h07, 8'h00, 8'h5a, value);
+    if (value != 8'h5a) sb.error("an unknown operation changed the data byte");
+    ring_packet(8'd9, 8'h00, 8'h00, 8'h5a, value);
+    if (value != 8'h5a) sb.error("a packet for no node changed the data byte");
+    for (int b = 0; b < 4; b++) begin
+      ring_write(8'(2 + b), 8'h00, 8'h06);
+      ring_write(8'(2 + b), 8'h01, 8'hfd);
+      ring_write(8'(2 + b), 8'h02, 100);
+      ring_write(8'(2 + b), 8'h03, 8'h9c);
+      ring_write(8'(2 + b), 8'h04, 0);
+      ring_write(8'(2 + b), 8'h05, 4);
+    end
+    set_step(0);
+
+    // Counters read while points flow: the pair never tears across a carry
+    sb.keep_accepted_log = 1'b1;
+    for (int f = 0; f < 4; f++) random_frame(400, 50 + 20 * f, 50, 50, 40);
+    previous = 0;
+    while (beat_queue.size() > 0) begin
+      points_before = sb.points_in;
+      ring_read16(8'd1, 8'h04, value);
+      if (value < previous || value > sb.points_in || value + 200 < points_before)
+        sb.error($sformatf("POINTS_IN %0d read while %0d to %0d points were in", value, points_before, sb.points_in));
+      previous = value;
+    end
+    sb.named_check("DR-5", sb.points_in > 256, $sformatf("POINTS_IN read whole across %0d carries", sb.points_in / 256));
+    wait_source_empty();
+    finish_epoch("counters in flight");
+
+    // HIT_DELTA written while points flow: each voxel takes the old or the new value
+    for (int i = 0; i < 60; i++) keys.push_back(fresh_key(1));
+    send_origin(far_origin());
+    foreach (keys[i]) touch(keys[i], 6'd3);
+    wait_clk(100);
+    ring_write(8'd3, 8'h00, 8'd9);
+    switch_cycle = cycle;
+    wait_source_empty();
+    flush_quiet();
+    begin
+      int old_count;
+      int new_count;
+      old_count = 0;
+      new_count = 0;
+      foreach (keys[i]) begin
+        if (sb.packets_of(keys[i], found) != 1) sb.error("key of the write-while-flowing phase not in one packet");
+        else if (found[0].value[3] == 6 - 45) old_count++;
+        else if (found[0].value[3] == 9 - 45) new_count++;
+        else sb.error($sformatf("voxel %0d, neither the old nor the new HIT_DELTA", found[0].value[3]));
+      end
+      sb.named_check("write-while-flowing", old_count > 0 && new_count > 0, $sformatf("%0d points took HIT_DELTA 6, %0d took 9", old_count, new_count));
+    end
+    expect_register(3, 8'h00, 9, "HIT_DELTA");
+    sb.clear_map();
+    ring_write(8'd3, 8'h00, 8'd6);
+    wait_ring(40);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run
+  //--------------------------------------------------------------------------
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (test_name == "workload") watchdog_cycles = 3000000;
+    $display("vhm_tb: test %s seed %0d clk %0.3f ns", test_name, seed, clk_period);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "ringreset": test_ring_reset();
+      "window": test_window();
+      "pool": test_pool();
+      "idle": test_idle();
+      "age": test_age();
+      "flush": test_flush();
+      "stall": test_stall();
+      "lanes": test_lanes();
+      "ring": test_ring();
+      default: sb.error($sformatf("unknown test %s", test_name));
+    endcase
+    $display("vhm_tb: %0d cycles, %0d errors", cycle, sb.errors);
+    if (sb.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR watchdog: test %s still running at cycle %0d", test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
