@@ -1,0 +1,57 @@
+#!/bin/bash
+# The checks that run on every landing, each one a step; ends with a count of passed and failed steps.
+cd "$(dirname "$0")/.."
+levels="vhm_bank vhm_ray vhm_top"
+function_checks="${CI_FUNCTION_CHECKS:-lock,design,bench}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  mkdir -p build/ci
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s); last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# A partial sign-off run passes only with the verdict SIGNOFF PARTIAL or OPEN.
+signoff_step() {
+  local log
+  log=$(mktemp)
+  signoff "$@" | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log"
+}
+
+# Function: lock, design rules and the bench at every level
+for level in $levels; do
+  step "function-$level" signoff_step run "signoff/$level.toml" --only "$function_checks" --out "build/ci/signoff/$level.function"
+done
+
+# Documents parse cleanly
+step docs python3 scripts/check_docs.py doc
+
+# Flow of the main partition through global placement, with the floorplan and scan check
+step flow-bank make ci-flow
+
+# Constraints and taps before routing, on what CI placed or synthesized
+step early-vhm_bank signoff_step run signoff/vhm_bank.toml --early build/flow/vhm_bank/results/3_place.odb --out build/ci/signoff/vhm_bank.early
+step synth-ray make synth-ray
+step early-vhm_ray signoff_step run signoff/vhm_ray.toml --early build/flow/vhm_ray/results/1_synth.v --out build/ci/signoff/vhm_ray.early
+step synth-top make synth-top
+step early-vhm_top signoff_step run signoff/vhm_top.toml --early build/flow/vhm_top/results/1_synth.v --out build/ci/signoff/vhm_top.early
+
+echo
+[ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
