@@ -1,0 +1,115 @@
+{
+  "top": "vhm_top",
+  "files": [
+    "rtl/vhm_pkg.sv",
+    "rtl/vhm_sync.sv",
+    "rtl/vhm_cdc_bundle.sv",
+    "rtl/vhm_clock_gate.sv",
+    "rtl/vhm_ring_node.sv",
+    "rtl/vhm_sram_2p_32x46.sv",
+    "rtl/vhm_sram_2p_128x64.sv",
+    "rtl/vhm_sram_1p_64x28.sv",
+    "rtl/vhm_bank_input.sv",
+    "rtl/vhm_bank_markers.sv",
+    "rtl/vhm_bank_startup.sv",
+    "rtl/vhm_bank_probe.sv",
+    "rtl/vhm_bank_sequencer.sv",
+    "rtl/vhm_bank_lru.sv",
+    "rtl/vhm_bank_evict.sv",
+    "rtl/vhm_bank_ring.sv",
+    "rtl/vhm_bank.sv",
+    "rtl/vhm_sram_1p_256x64.sv",
+    "rtl/vhm_ray_skid.sv",
+    "rtl/vhm_ray_buffer.sv",
+    "rtl/vhm_ray_diff.sv",
+    "rtl/vhm_ray_square.sv",
+    "rtl/vhm_ray_range.sv",
+    "rtl/vhm_ray_rsqrt.sv",
+    "rtl/vhm_ray_step.sv",
+    "rtl/vhm_ray_lane.sv",
+    "rtl/vhm_ray_ring.sv",
+    "rtl/vhm_ray.sv",
+    "rtl/vhm_cdc_command.sv",
+    "rtl/vhm_xbar_queue.sv",
+    "rtl/vhm_xbar.sv",
+    "rtl/vhm_merge_slice.sv",
+    "rtl/vhm_merge_buffer.sv",
+    "rtl/vhm_merge.sv",
+    "rtl/vhm_top_ring.sv",
+    "rtl/vhm_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vhm_tb",
+    "files": [
+      "tb/vhm_tb_model.sv",
+      "tb/vhm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=ringreset",
+      "+test=window",
+      "+test=pool",
+      "+test=idle",
+      "+test=age",
+      "+test=flush",
+      "+test=stall",
+      "+test=lanes",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/vhm_ref/map.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_32x46",
+    "fakeregfile_128x64",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vhm_top/config.mk",
+    "sdc": [
+      "constraints/vhm_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

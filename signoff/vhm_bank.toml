@@ -1,0 +1,40 @@
+# vhm_bank: the BANK partition, hardened once and placed four times in the top
+include = "signoff/vhm_bank.limits.toml"
+design = "designs/vhm_bank.json"
+
+[files]
+synth = "build/flow/vhm_bank/synth.v"
+odb = "build/flow/vhm_bank/final.odb"
+gds = "build/flow/vhm_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vhm_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vhm_bank.shift.sdc"]
+
+# Register files and the LRU RAM: the kit's abstracts with the project's two-port and write-mask models
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis, and the scan outputs are tied low in the RTL"
+
+# RAY's point buffer, for the top-level bench around this block
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
