@@ -78,8 +78,7 @@
       "+test=workload",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=ringreset",
-      "+test=window",
+      "+test=crossings",
       "+test=pool",
       "+test=idle",
       "+test=age",
@@ -92,6 +91,8 @@
   "spec": "doc/plan.rst",
   "model": "model/vhm_ref/map.py",
   "macros": [
+    "vhm_ray",
+    "vhm_bank",
     "fakeram_256x64",
     "fakeregfile_32x46",
     "fakeregfile_128x64",

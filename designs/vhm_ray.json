@@ -79,8 +79,7 @@
       "+test=workload",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=ringreset",
-      "+test=window",
+      "+test=crossings",
       "+test=pool",
       "+test=idle",
       "+test=age",

@@ -547,9 +547,15 @@ up to 17 cm at 2 m.
 
 One camera at full rate gives 1.16 million points a second, about 1% of the
 design's 120 million. The throughput target is a cycle budget, and the
-workload sets the access pattern, not the rate. To keep its run time short,
-the bench sub-samples the image and runs a few frames. Its run record gives
-the exact figures.
+workload sets the access pattern, not the rate. The bench's workload run
+traces two frames of the full image (77,056 points, about 1.2 million
+updates), which is enough for every pool to fill and evict, and measures the
+rate from the first eviction in every BANK to the last point. A second run
+takes one pixel in four along each row and each column over eight frames.
+Its blocks are reused far less, about one allocation in 13 updates instead
+of one in 130, so it loads the allocation path much harder. It prints its
+rate as sparse_lane_updates_per_kcycle. The run records give the exact
+figures.
 
 Floorplan
 =========

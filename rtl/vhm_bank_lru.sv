@@ -3,9 +3,10 @@
 // The list is doubly linked through the macro (prev, next, bucket, way, stamp per block),
 // with head, tail, the tail's whole word and the length in flops, so the ends need no null
 // pointer. A first touch in a frame marks a block pending, and pending blocks are moved to
-// the head one at a time (lowest block first). A list change claimed by the sequencer aborts
-// a move that has not written yet, which restarts later from the pending vector. A move that
-// has written finishes first, and the engine reports not ready meanwhile.
+// the head one at a time (lowest block first). A move reads all four words it changes before
+// its first write, so a list change claimed by the sequencer can drop it until then, and it
+// restarts later from the pending vector. A move that has written finishes first, which
+// takes three more port cycles, and the engine reports not ready meanwhile.
 module vhm_bank_lru
   import vhm_pkg::*;
 (
@@ -45,12 +46,12 @@ module vhm_bank_lru
     LRU_LINK_WRITE_HEAD,
     LRU_MOVE_READ_X,
     LRU_MOVE_READ_PREV,
-    LRU_MOVE_WRITE_PREV,
     LRU_MOVE_READ_NEXT,
-    LRU_MOVE_WRITE_NEXT,
-    LRU_MOVE_WRITE_X,
     LRU_MOVE_READ_HEAD,
-    LRU_MOVE_WRITE_HEAD
+    LRU_MOVE_WRITE_PREV,
+    LRU_MOVE_WRITE_NEXT,
+    LRU_MOVE_WRITE_HEAD,
+    LRU_MOVE_WRITE_X
   } lru_state_e;
 
   localparam logic [POOL_W:0] ONE = 1;
@@ -72,7 +73,9 @@ module vhm_bank_lru
 
   logic [POOL_W-1:0]       move_q;
   logic [18:0]             move_word_q;
-  logic [27:0]             prev_word_q;
+  logic [21:0]             prev_word_q;
+  logic [21:0]             next_word_q;
+  logic [21:0]             head_word_q;
   logic                    committed_q;
 
   logic                    ram_en;
@@ -84,6 +87,11 @@ module vhm_bank_lru
   logic [POOL_W-1:0]       pending_first;
   logic                    move_at_head;
   logic                    move_at_tail;
+  logic                    prev_at_head;
+  logic [POOL_W-1:0]       move_prev;
+  logic [POOL_W-1:0]       move_next;
+  logic                    move_state;
+  logic [27:0]             prev_written;
   logic                    move_write;
   logic                    move_done;
 
@@ -107,12 +115,18 @@ module vhm_bank_lru
 
   assign move_at_head = move_q == head_q;
   assign move_at_tail = move_q == tail_q;
+  assign move_prev    = move_word_q[5:0];
+  assign move_next    = move_word_q[11:6];
+  assign prev_at_head = move_prev == head_q;
+  assign prev_written = {prev_word_q[21:6], move_next, prev_word_q[5:0]};
+
+  assign move_state = state_q == LRU_MOVE_READ_X || state_q == LRU_MOVE_READ_PREV
+                      || state_q == LRU_MOVE_READ_NEXT || state_q == LRU_MOVE_READ_HEAD
+                      || state_q == LRU_MOVE_WRITE_PREV || state_q == LRU_MOVE_WRITE_NEXT
+                      || state_q == LRU_MOVE_WRITE_HEAD || state_q == LRU_MOVE_WRITE_X;
 
   // A move may be dropped until its first write
-  assign ready = state_q == LRU_IDLE
-                 || (!committed_q && (state_q == LRU_MOVE_READ_X || state_q == LRU_MOVE_READ_PREV
-                                      || state_q == LRU_MOVE_WRITE_PREV
-                                      || state_q == LRU_MOVE_WRITE_X));
+  assign ready = state_q == LRU_IDLE || (move_state && !committed_q);
 
   // Port schedule
   always_comb begin
@@ -169,69 +183,62 @@ module vhm_bank_lru
         state_next  = LRU_IDLE;
       end
 
-      // Move to head
+      // Move to head: read B, P, N and H, then write P, N, H and B
       LRU_MOVE_READ_X: begin
         ram_en     = 1'b1;
         ram_addr   = move_q;
         state_next = LRU_MOVE_READ_PREV;
       end
       LRU_MOVE_READ_PREV: begin
+        ram_en = 1'b1;
         if (move_at_head) begin
-          state_next = LRU_MOVE_WRITE_X;
-        end else begin
-          ram_en     = 1'b1;
-          ram_addr   = ram_rd_data[5:0];
-          state_next = LRU_MOVE_WRITE_PREV;
-        end
-      end
-      LRU_MOVE_WRITE_PREV: begin
-        if (move_at_tail) begin
-          state_next = LRU_MOVE_WRITE_X;
-        end else begin
-          ram_en      = 1'b1;
           ram_we      = 1'b1;
-          ram_addr    = move_word_q[5:0];
-          ram_wr_data = {ram_rd_data[27:12], move_word_q[11:6], ram_rd_data[5:0]};
+          ram_wr_data = {frame, ram_rd_data[18:0]};
           move_write  = 1'b1;
-          state_next  = LRU_MOVE_READ_NEXT;
-        end
-      end
-      LRU_MOVE_READ_NEXT: begin
-        ram_en     = 1'b1;
-        ram_addr   = move_word_q[11:6];
-        state_next = LRU_MOVE_WRITE_NEXT;
-      end
-      LRU_MOVE_WRITE_NEXT: begin
-        ram_en      = 1'b1;
-        ram_we      = 1'b1;
-        ram_addr    = move_word_q[11:6];
-        ram_wr_data = {ram_rd_data[27:6], move_word_q[5:0]};
-        state_next  = LRU_MOVE_WRITE_X;
-      end
-      LRU_MOVE_WRITE_X: begin
-        ram_en     = 1'b1;
-        ram_we     = 1'b1;
-        ram_addr   = move_q;
-        move_write = 1'b1;
-        if (move_at_head) begin
-          ram_wr_data = {frame, move_word_q[18:0]};
           move_done   = 1'b1;
           state_next  = LRU_IDLE;
         end else begin
-          ram_wr_data = {frame, move_word_q[18:12], head_q, 6'd0};
-          state_next  = LRU_MOVE_READ_HEAD;
+          ram_addr   = ram_rd_data[5:0];
+          state_next = LRU_MOVE_READ_NEXT;
         end
+      end
+      LRU_MOVE_READ_NEXT: begin
+        ram_en     = !move_at_tail;
+        ram_addr   = move_next;
+        state_next = LRU_MOVE_READ_HEAD;
       end
       LRU_MOVE_READ_HEAD: begin
         ram_en     = 1'b1;
         ram_addr   = head_q;
-        state_next = LRU_MOVE_WRITE_HEAD;
+        state_next = LRU_MOVE_WRITE_PREV;
+      end
+      LRU_MOVE_WRITE_PREV: begin
+        ram_en      = 1'b1;
+        ram_we      = 1'b1;
+        ram_addr    = move_prev;
+        ram_wr_data = prev_written;
+        move_write  = 1'b1;
+        state_next  = LRU_MOVE_WRITE_NEXT;
+      end
+      LRU_MOVE_WRITE_NEXT: begin
+        ram_en      = !move_at_tail;
+        ram_we      = !move_at_tail;
+        ram_addr    = move_next;
+        ram_wr_data = {next_word_q, move_prev};
+        state_next  = LRU_MOVE_WRITE_HEAD;
       end
       LRU_MOVE_WRITE_HEAD: begin
         ram_en      = 1'b1;
         ram_we      = 1'b1;
         ram_addr    = head_q;
-        ram_wr_data = {ram_rd_data[27:6], move_q};
+        ram_wr_data = {head_word_q[21:6], prev_at_head ? move_next : head_word_q[5:0], move_q};
+        state_next  = LRU_MOVE_WRITE_X;
+      end
+      LRU_MOVE_WRITE_X: begin
+        ram_en      = 1'b1;
+        ram_we      = 1'b1;
+        ram_addr    = move_q;
+        ram_wr_data = {frame, move_word_q[18:12], head_q, 6'd0};
         move_done   = 1'b1;
         state_next  = LRU_IDLE;
       end
@@ -294,12 +301,10 @@ module vhm_bank_lru
       end
 
       // Move to head
-      if (state_q == LRU_MOVE_WRITE_X && !claim && !move_at_head) begin
-        if (move_at_tail) begin
-          tail_q <= move_word_q[5:0];
-        end
+      if (state_q == LRU_MOVE_WRITE_NEXT && move_at_tail) begin
+        tail_q <= move_prev;
       end
-      if (state_q == LRU_MOVE_WRITE_HEAD) begin
+      if (state_q == LRU_MOVE_WRITE_X && !claim) begin
         head_q <= move_q;
       end
     end
@@ -316,8 +321,8 @@ module vhm_bank_lru
     if (ram_we && ram_addr == tail_q && count_q != '0 && state_q != LRU_LINK_WRITE) begin
       tail_word_q <= ram_wr_data;
     end
-    if (state_q == LRU_MOVE_WRITE_X && ram_we && !move_at_head && move_at_tail) begin
-      tail_word_q <= prev_word_q;
+    if (state_q == LRU_MOVE_WRITE_NEXT && move_at_tail) begin
+      tail_word_q <= prev_written;
     end
   end
 
@@ -329,8 +334,14 @@ module vhm_bank_lru
     if (state_q == LRU_MOVE_READ_PREV) begin
       move_word_q <= ram_rd_data[18:0];
     end
+    if (state_q == LRU_MOVE_READ_NEXT) begin
+      prev_word_q <= {ram_rd_data[27:12], ram_rd_data[5:0]};
+    end
+    if (state_q == LRU_MOVE_READ_HEAD) begin
+      next_word_q <= ram_rd_data[27:6];
+    end
     if (state_q == LRU_MOVE_WRITE_PREV) begin
-      prev_word_q <= ram_rd_data;
+      head_word_q <= {ram_rd_data[27:12], ram_rd_data[11:6]};
     end
     if (claim) begin
       op_link_q   <= link;

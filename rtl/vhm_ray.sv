@@ -304,6 +304,9 @@ module vhm_ray (
 
   // Lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // Icarus fails to elaborate a genvar compare on a port, so it goes through a constant
+    localparam logic HIT_LANE = lane == 0;
+
     logic [SAMPLES-1:0] mask;
 
     for (genvar j = 0; j < SAMPLES; j++) begin : g_mask
@@ -317,7 +320,7 @@ module vhm_ray (
     vhm_ray_lane u_lane (
       .clk         (clk),
       .rst_n       (rst_q),
-      .hit_lane    (lane == 0),
+      .hit_lane    (HIT_LANE),
       .take        (take),
       .take_kind   (stage_kind_q[STAGES]),
       .take_point  (point_16),

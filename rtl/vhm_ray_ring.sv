@@ -20,6 +20,9 @@ module vhm_ray_ring (
 
   import vhm_pkg::*;
 
+  // Icarus connects a package constant on a port as one bit, so it goes through a local copy
+  localparam logic [7:0] NODE_ID = NODE_RAY;
+
   localparam logic [7:0] ADDR_STEP           = 8'h00;
   localparam logic [7:0] ADDR_IN_LOW         = 8'h04;
   localparam logic [7:0] ADDR_IN_HIGH        = 8'h05;
@@ -35,7 +38,7 @@ module vhm_ray_ring (
   vhm_ring_node u_node (
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_rst_n),
-    .node_id    (NODE_RAY),
+    .node_id    (NODE_ID),
     .in_data    (ring_in_data),
     .in_valid   (ring_in_valid),
     .out_data   (ring_out_data),

@@ -14,8 +14,7 @@ BENCH_RUNS := \
 	"+test=workload" \
 	"+test=resets +seed=1" \
 	"+test=resets +seed=2" \
-	"+test=ringreset" \
-	"+test=window" \
+	"+test=crossings" \
 	"+test=pool" \
 	"+test=idle" \
 	"+test=age" \
@@ -24,7 +23,7 @@ BENCH_RUNS := \
 	"+test=lanes" \
 	"+test=ring"
 
-.PHONY: bench bench-build bench-run bench-clean
+.PHONY: bench bench-build bench-run bench-listed bench-clean
 
 bench: bench-run
 
@@ -45,14 +44,17 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_ICG) tb/bench.mk
 		$(BENCH_ICG) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
-# A run passes when its last line is BENCH PASS and nothing failed on the way
+# A run passes when its last line is BENCH PASS and nothing failed on the way. The bench ends by
+# stopping its clocks, and +verilator+quiet drops the statistics that Verilator prints after it.
+BENCH_QUIET := +verilator+quiet
+
 bench-run: $(BENCH_BIN)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 		name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
 		log=$(BENCH_DIR)/$$name.log; \
 		start=$$(date +%s.%N); \
-		timeout 60 $(BENCH_BIN) $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		timeout 60 $(BENCH_BIN) $$run $(BENCH_QUIET) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 		code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
@@ -61,6 +63,29 @@ bench-run: $(BENCH_BIN)
 		else \
 			printf 'FAIL  %-24s %6.1f s  (%s)\n' "$$name" "$$seconds" "$$log"; \
 			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# Listed misses: runs that fail against a target and stand in signoff/pending under the run's
+# name. Each must still fail on its own check, neither pass nor crash, and keep its row.
+BENCH_LISTED := "+test=sparse"
+BENCH_PENDING ?= signoff/pending
+
+bench-listed: $(BENCH_BIN)
+	@failed=0; \
+	for run in $(BENCH_LISTED); do \
+		name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+		log=$(BENCH_DIR)/$$name.log; \
+		timeout 60 $(BENCH_BIN) $$run $(BENCH_QUIET) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "PASSED $$name: remove its row from $(BENCH_PENDING)"; failed=1; \
+		elif [ "$$(tail -n 1 $$log)" != "BENCH FAIL" ] || ! grep -q '^ERROR.*CHECK .* failed' $$log; then \
+			echo "BROKEN $$name: no failed check before the end ($$log)"; failed=1; \
+		elif ! grep -q "^$$name " $(BENCH_PENDING); then \
+			echo "UNLISTED $$name: fails and has no row in $(BENCH_PENDING)"; failed=1; \
+		else \
+			echo "LISTED $$name: $$(grep -h '^ERROR.*CHECK .* failed' $$log | head -n 1 | sed 's/^ERROR cycle [0-9]*: //')"; \
 		fi; \
 	done; \
 	exit $$failed

@@ -5,8 +5,9 @@ module vhm_tb;
 
   vhm_tb_scoreboard sb = new();
 
-
-  localparam int RESET_CYCLES = 8;
+  // Minimum reset lengths, in cycles of each reset's own clock
+  localparam int CLK_RESET_CYCLES = 64;
+  localparam int RING_RESET_CYCLES = 16;
   localparam real RING_PERIOD = 10.0;
 
   // Clocks and resets
@@ -16,9 +17,13 @@ module vhm_tb;
   logic ring_rst_n = 1'b0;
   real clk_period = 1.25;
 
+  // The run ends by stopping both clocks rather than by $finish, so that Verilator prints no
+  // $finish line after the verdict
+  bit clocks_stopped = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
-    forever begin
+    while (!clocks_stopped) begin
       #(clk_period / 2.0);
       clk = ~clk;
     end
@@ -26,7 +31,7 @@ module vhm_tb;
 
   initial begin
     #0.37;
-    forever begin
+    while (!clocks_stopped) begin
       #(RING_PERIOD / 2.0);
       ring_clk = ~ring_clk;
     end
@@ -78,7 +83,7 @@ module vhm_tb;
   int     seed = 1;
   longint cycle = 0;
   longint ring_cycle = 0;
-  longint watchdog_cycles = 4000000;
+  longint watchdog_cycles = 150000;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -113,15 +118,18 @@ module vhm_tb;
       if (ring_reset_rise < 0) ring_reset_rise = ring_cycle;
       else if (ring_cycle >= ring_reset_rise + 6) ring_reset_active = 1'b0;
     end
+    if (ring_in_hard_reset() && ring_out_valid === 1'b1) sb.error("ring_out_valid high while the ring domain is in reset");
   end
 
-  // Point source: tvalid stays high whenever a beat is queued. The source is reset with rst_n,
-  // so a beat on the bus when rst_n falls is dropped and the next one is presented in the first
-  // cycle after rst_n rises.
-  beat_t beat_queue[$];
-  beat_t bus_beat;
-  bit    source_enable = 1'b1;
-  bit    bus_full;
+  // Point source: tvalid stays high whenever a beat is queued. Normally the source is reset with
+  // rst_n, so a beat on the bus when rst_n falls is dropped and the next one is presented in the
+  // first cycle after rst_n rises. With source_holds set it ignores rst_n and keeps presenting.
+  beat_t  beat_queue[$];
+  beat_t  bus_beat;
+  bit     source_enable = 1'b1;
+  bit     source_holds = 1'b0;
+  bit     bus_full;
+  longint first_accept_after_reset = -1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -137,13 +145,20 @@ module vhm_tb;
       end
     end
 
+    // Outputs held low in reset
+    if (clk_in_hard_reset() && (blk_tvalid === 1'b1 || pts_tready === 1'b1))
+      sb.error($sformatf("blk_tvalid %b pts_tready %b while the clk domain is in reset (rst_n %b, %0d cycles after it fell, %0d after it rose)",
+                         blk_tvalid, pts_tready, rst_n, cycle - clk_reset_fall, clk_reset_rise < 0 ? -1 : cycle - clk_reset_rise));
+
     bus_full = pts_tvalid;
     if (pts_tvalid && pts_tready) begin
       if (clk_in_hard_reset()) sb.error("pts_ accepted a beat while the clk domain is in reset");
       if (rst_n && clk_reset_rise >= 0) sb.model_accept(bus_beat);
+      if (rst_n && first_accept_after_reset < 0) first_accept_after_reset = cycle;
       bus_full = 1'b0;
     end
-    if (!rst_n) begin
+    if (!rst_n) first_accept_after_reset = -1;
+    if (!rst_n && !source_holds) begin
       bus_full = 1'b0;
       pts_tvalid <= 1'b0;
     end else if (!bus_full) begin
@@ -231,10 +246,12 @@ module vhm_tb;
     end
   end
 
-  // blk_tready: always high, or long random stalls
+  // blk_tready: always high, long random stalls, or held low
   always @(posedge clk) begin
     if (ready_mode == 2'd0) begin
       blk_tready <= 1'b1;
+    end else if (ready_mode == 2'd2) begin
+      blk_tready <= 1'b0;
     end else if (stall_left > 0) begin
       stall_left--;
     end else if (blk_tready) begin
@@ -253,7 +270,6 @@ module vhm_tb;
   burst_t ring_bursts[$];
 
   always @(posedge ring_clk) begin
-    if (ring_in_hard_reset() && ring_out_valid === 1'b1) sb.error("ring_out_valid high while the ring domain is in reset");
     if (ring_out_valid === 1'b1) begin
       ring_burst.push_back(ring_out_data);
     end else if (ring_burst.size() > 0) begin
@@ -375,23 +391,24 @@ module vhm_tb;
     wait_ring(40);
   endtask
 
-  // Reset pulses, released off the clock edge because both pins are asynchronous
-  task automatic pulse_clk_reset(int length);
+  // Reset pulses of exactly the given length, asserted and released off the clock edge because
+  // both pins are asynchronous
+  task automatic pulse_clk_reset(int length = CLK_RESET_CYCLES);
     @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b0;
     repeat (length) @(posedge clk);
-    #(clk_period * 0.4);
+    #(clk_period * 0.3);
     rst_n = 1'b1;
   endtask
 
-  task automatic pulse_ring_reset(int length);
+  task automatic pulse_ring_reset(int length = RING_RESET_CYCLES);
     @(posedge ring_clk);
     #(RING_PERIOD * 0.3);
     ring_rst_n = 1'b0;
     sb.model_defaults();
     repeat (length) @(posedge ring_clk);
-    #(RING_PERIOD * 0.45);
+    #(RING_PERIOD * 0.3);
     ring_rst_n = 1'b1;
   endtask
 
@@ -408,16 +425,23 @@ module vhm_tb;
     if ((status & 2) == 0) sb.error("STATUS never showed the clk domain ready");
   endtask
 
+  // Power-on: both resets from time 0, each at its minimum length
   task automatic start_up();
     sb.model_defaults();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    wait_ring(RESET_CYCLES);
-    #(RING_PERIOD * 0.45);
-    ring_rst_n = 1'b1;
-    wait_clk(RESET_CYCLES);
-    #(clk_period * 0.4);
-    rst_n = 1'b1;
+    fork
+      begin
+        repeat (CLK_RESET_CYCLES) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #(RING_PERIOD * 0.3);
+        ring_rst_n = 1'b1;
+      end
+    join
     wait_ring(8);
     wait_ready();
   endtask
@@ -536,16 +560,15 @@ module vhm_tb;
   //--------------------------------------------------------------------------
   localparam int  CAMERA_WIDTH = 224;
   localparam int  CAMERA_HEIGHT = 172;
-  localparam real FOV_H_DEG = 56.0;
-  localparam real FOV_V_DEG = 44.0;
+  localparam real FOV_H_DEG = 60.0;
   localparam real VOXEL_M = 0.02;
   localparam real RANGE_MIN_M = 0.1;
   localparam real RANGE_MAX_M = 4.0;
   localparam real FRAME_S = 1.0 / 30.0;
   localparam real PI = 3.14159265358979;
 
-  int  subsample = 4;
-  int  workload_frames = 8;
+  int  subsample = 1;
+  int  workload_frames = 2;
 
   typedef struct {
     real low[3];
@@ -640,7 +663,7 @@ module vhm_tb;
     for (int row = 0; row < CAMERA_HEIGHT; row += subsample) begin
       for (int column = 0; column < CAMERA_WIDTH; column += subsample) begin
         u = $tan(FOV_H_DEG * PI / 360.0) * (2.0 * (column + 0.5) / CAMERA_WIDTH - 1.0);
-        v = $tan(FOV_V_DEG * PI / 360.0) * (1.0 - 2.0 * (row + 0.5) / CAMERA_HEIGHT);
+        v = $tan(FOV_H_DEG * PI / 360.0) * (1.0 - 2.0 * (row + 0.5) / CAMERA_HEIGHT) * CAMERA_HEIGHT / CAMERA_WIDTH;
         for (int axis = 0; axis < 3; axis++) direction[axis] = forward[axis] + u * right[axis] + v * up[axis];
         norm = $sqrt(direction[0] * direction[0] + direction[1] * direction[1] + direction[2] * direction[2]);
         for (int axis = 0; axis < 3; axis++) direction[axis] = direction[axis] / norm;
@@ -654,7 +677,9 @@ module vhm_tb;
     end
   endfunction
 
-  task automatic test_workload();
+  // The same scan with every fourth pixel of every fourth row. Blocks are reused far less, so
+  // this is not the specification's workload and its rate goes under another name.
+  task automatic test_workload(bit sparse = 1'b0);
     int version;
     int lanes;
     longint start_cycle;
@@ -668,8 +693,13 @@ module vhm_tb;
     furniture[1] = '{'{3.4, 0.5, 0.0}, '{4.0, 1.7, 1.9}};
     furniture[2] = '{'{0.0, 3.2, 0.0}, '{0.9, 4.8, 0.8}};
     furniture[3] = '{'{1.6, 4.4, 0.0}, '{2.6, 5.0, 1.2}};
+    if (sparse) begin
+      subsample = 4;
+      workload_frames = 8;
+    end
     void'($value$plusargs("subsample=%d", subsample));
     void'($value$plusargs("frames=%d", workload_frames));
+    watchdog_cycles = 100000 + 300000 * workload_frames / (subsample * subsample);
 
     ring_read(8'd0, 8'h01, version);
     lanes = (version >> 4) & 15;
@@ -694,13 +724,19 @@ module vhm_tb;
     end else begin
       rate = 1000.0 * (end_updates - start_updates) / (end_cycle - start_cycle) / (lanes > 0 ? lanes : 1);
     end
-    $display("workload: %0d frames, %0d points, %0d updates, steady window %0d cycles from cycle %0d",
-             workload_frames, sb.points_in, sb.updates_accepted, end_cycle - start_cycle, start_cycle);
-    $display("FIGURE lane_updates_per_kcycle %0d", int'(rate));
-    $display("FIGURE lanes %0d", lanes);
-    $display("FIGURE cycles %0d", cycle);
-    sb.named_check("DR-4", rate >= 600.0, $sformatf("%0.1f updates per kcycle per lane in the steady window (target 600)", rate));
-    sb.named_check("DR-10", lanes >= 3 && lanes <= 5 && lanes == vhm_pkg::LANES, $sformatf("VERSION reports %0d lanes", lanes));
+    $display("workload: %0d frames, 1 pixel in %0d x %0d, %0d points, %0d updates, %0d packets, steady window %0d cycles from cycle %0d",
+             workload_frames, subsample, subsample, sb.points_in, sb.updates_accepted, sb.packets_total,
+             end_cycle - start_cycle, start_cycle);
+    if (sparse) begin
+      $display("FIGURE sparse_lane_updates_per_kcycle %0d", int'(rate));
+      sb.named_check("DR-4 sparse", rate >= 600.0, $sformatf("%0.1f updates per kcycle per lane with 1 pixel in %0d x %0d (target 600)", rate, subsample, subsample));
+    end else begin
+      $display("FIGURE lane_updates_per_kcycle %0d", int'(rate));
+      $display("FIGURE lanes %0d", lanes);
+      $display("FIGURE cycles %0d", cycle);
+      sb.named_check("DR-4", rate >= 600.0, $sformatf("%0.1f updates per kcycle per lane in the steady window (target 600)", rate));
+      sb.named_check("DR-10", lanes >= 3 && lanes <= 5 && lanes == vhm_pkg::LANES, $sformatf("VERSION reports %0d lanes", lanes));
+    end
     finish_epoch("workload");
   endtask
 
@@ -712,10 +748,14 @@ module vhm_tb;
   endtask
 
   task automatic test_resets();
-    bit [35:0] discard_keys[4];
+    bit [35:0] discard_keys[8];
     bit [35:0] keep;
     int value;
     int result;
+    int skew;
+    int errors_before;
+    int discarded_packets;
+    longint rise_cycle;
     packet_t found[$];
 
     // Non-default configuration, so a clk-only reset must bring it back across the crossing
@@ -725,36 +765,48 @@ module vhm_tb;
     wait_source_empty();
     finish_epoch("before resets");
 
-    // rst_n alone, in mid-traffic
+    // rst_n alone in mid-traffic. The source keeps presenting point beats through the reset
+    // and after it, and a STATUS read starts in the cycle the reset ends.
+    errors_before = sb.errors;
     traffic_burst(2000);
     wait_clk($urandom_range(300, 2500));
+    source_holds = 1'b1;
     @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b0;
     beat_queue = {};
-    for (int i = 0; i < 4; i++) begin
-      discard_keys[i] = fresh_key(i);
+    foreach (discard_keys[i]) begin
+      discard_keys[i] = fresh_key(i % 4);
       send_point(point_in(discard_keys[i], 6'd5));
     end
     keep = fresh_key(1);
     send_origin(far_origin());
     touch(keep, 6'd0, 1'b0);
     traffic_burst(200);
-    wait_clk(RESET_CYCLES);
-    #(clk_period * 0.4);
+    repeat (CLK_RESET_CYCLES) @(posedge clk);
+    #(clk_period * 0.3);
     rst_n = 1'b1;
+    rise_cycle = cycle;
+    ring_packet(8'd0, 8'h00, 8'h02, 8'h00, result);
+    sb.named_check("ring-after-rst_n", result >= 0, $sformatf("STATUS read started as rst_n rose returned %0d", result));
+    wait (first_accept_after_reset >= 0);
+    sb.named_check("pts-ready-after-rst_n", first_accept_after_reset - rise_cycle <= 81,
+                   $sformatf("first beat taken %0d clk cycles after rst_n rose (limit 80)", first_accept_after_reset - rise_cycle));
     wait_source_empty();
+    source_holds = 1'b0;
     flush_quiet();
     check_map("after rst_n alone");
+    discarded_packets = 0;
+    foreach (discard_keys[i]) discarded_packets += sb.packets_of(discard_keys[i], found);
     ring_read16(8'd1, 8'h06, value);
-    sb.named_check("discard-after-rst_n", value == 4 && sb.points_discarded == 4, $sformatf("POINTS_DISCARDED %0d", value));
-    for (int i = 0; i < 4; i++) begin
-      if (sb.packets_of(discard_keys[i], found) > 0) sb.error("a point sent before the first origin after rst_n reached the map");
-    end
-    sb.named_check("DR-6 clk side", 1'b1, "points after a clk-only reset used the ring's STEP 5 and HIT_DELTA 4 (map above)");
+    sb.named_check("R2-3 (DR-14)", value == sb.points_discarded && sb.points_discarded >= 4 && discarded_packets == 0,
+                   $sformatf("POINTS_DISCARDED %0d, %0d point beats taken before the first origin, %0d packets of their blocks",
+                             value, sb.points_discarded, discarded_packets));
     check_counters("after rst_n alone");
+    sb.named_check("DR-6 clk side", sb.errors == errors_before, "points after a clk-only reset used the ring's STEP 5 and HIT_DELTA 4");
 
     // ring_rst_n alone, in mid-traffic and mid-packet; defaults first so the map stays exact
+    errors_before = sb.errors;
     set_step(8);
     set_all_banks(8'h00, 6);
     traffic_burst(1500);
@@ -766,7 +818,7 @@ module vhm_tb;
       end
       begin
         wait_ring($urandom_range(1, 5));
-        pulse_ring_reset(RESET_CYCLES);
+        pulse_ring_reset();
       end
     join
     if (result >= 0 && result != 6) sb.error($sformatf("ring read cut by reset returned %0d", result));
@@ -780,25 +832,37 @@ module vhm_tb;
     sb.named_check("ring-reset-defaults", value == 8, $sformatf("STEP %0d after ring reset", value));
     wait_source_empty();
     finish_epoch("after ring_rst_n alone");
+    sb.named_check("ring-reset-keeps-map", sb.errors == errors_before, "a ring reset alone in mid-traffic kept the map and the counters");
 
     // Configuration written, then the ring reset: the clk side must take the defaults again
+    errors_before = sb.errors;
     set_step(3);
     set_all_banks(8'h00, 2);
-    pulse_ring_reset(RESET_CYCLES);
+    pulse_ring_reset();
     wait_ring(60);
     ring_bursts = {};
     traffic_burst(300);
     wait_source_empty();
     finish_epoch("defaults after ring reset");
-    sb.named_check("DR-6 ring side", 1'b1, "points after a ring reset used STEP 8 and HIT_DELTA 6 (map above)");
+    sb.named_check("DR-6 ring side", sb.errors == errors_before, "points after a ring reset used STEP 8 and HIT_DELTA 6");
 
-    // Both together, from a random point of the traffic
+    // Both together at their minimum lengths, from a random point of the traffic and with a
+    // random skew of up to 8 clk cycles either way
+    errors_before = sb.errors;
     set_step(6);
+    set_all_banks(8'h01, -2);
     traffic_burst(2000);
     wait_clk($urandom_range(100, 3000));
+    skew = $urandom_range(0, 16) - 8;
     fork
-      pulse_clk_reset(RESET_CYCLES);
-      pulse_ring_reset(RESET_CYCLES);
+      begin
+        if (skew > 0) wait_clk(skew);
+        pulse_clk_reset();
+      end
+      begin
+        if (skew < 0) wait_clk(-skew);
+        pulse_ring_reset();
+      end
       begin
         beat_queue = {};
         send_point(point_in(fresh_key(2), 6'd1));
@@ -809,27 +873,31 @@ module vhm_tb;
     ring_bursts = {};
     wait_source_empty();
     finish_epoch("after both resets");
-    sb.named_check("DR-2", 1'b1, "after each clk reset no earlier key reached blk_ and every new block started at zero (maps above)");
+    sb.named_check("both-resets", sb.errors == errors_before, $sformatf("both resets with skew %0d clk cycles gave the power-on defaults and an exact map", skew));
+    sb.named_check("DR-2", sb.errors == 0, "after every clk reset no earlier key reached blk_ and every new block started at zero");
   endtask
 
   //--------------------------------------------------------------------------
-  // Ring reset in each cycle of a packet and of a clock-domain transfer
+  // Resets in each cycle of a ring packet and of every transfer between the clocks
   //--------------------------------------------------------------------------
-  task automatic test_ring_reset();
+  task automatic test_crossings();
     int value;
     int result;
     int status;
+    int step;
+    int errors_before;
     bit [35:0] key;
-    longint reason2_before;
+    longint rise_cycle;
 
-    // Reset asserted in each cycle of a write packet
+    // Ring reset asserted in each cycle of a write packet
+    errors_before = sb.errors;
     for (int k = 0; k < 6; k++) begin
       ring_tolerant = 1'b1;
       fork
         ring_packet(8'd2, 8'h01, 8'h02, 8'h33, result);
         begin
           wait_ring(1 + k);
-          pulse_ring_reset(RESET_CYCLES);
+          pulse_ring_reset();
         end
       join
       wait_ring(4);
@@ -843,16 +911,10 @@ module vhm_tb;
       if ((status & 1) != 0) sb.error("flush busy after a ring reset cut a packet");
     end
 
-    // Reset ending in each cycle of a packet; the packet is either lost or taken whole
+    // Ring reset ending in each cycle of a packet; the packet is either lost or taken whole
     for (int j = 0; j < 9; j++) begin
       ring_bursts = {};
-      @(posedge ring_clk);
-      #(RING_PERIOD * 0.3);
-      ring_rst_n = 1'b0;
-      sb.model_defaults();
-      wait_ring(RESET_CYCLES);
-      #(RING_PERIOD * 0.45);
-      ring_rst_n = 1'b1;
+      pulse_ring_reset();
       wait_ring(j);
       ring_tolerant = 1'b1;
       ring_packet(8'd3, 8'h01, 8'h02, 8'h02 + 8'(j), result);
@@ -867,13 +929,14 @@ module vhm_tb;
       if (value != 8) sb.error($sformatf("STEP %0d after a write framed across a ring reset", value));
       ring_write(8'd3, 8'h02, 8'd100);
     end
-    sb.named_check("DR-7", 1'b1, "ring resets in each cycle of a packet left every next packet framed (errors above otherwise)");
+    sb.named_check("DR-7", sb.errors == errors_before, "ring resets in each cycle of a packet left every next packet framed");
 
-    // Reset in each cycle of the ring to clk configuration transfer, checked by the map
-    for (int k = 0; k < 8; k++) begin
+    // Ring reset in each cycle of the configuration transfer, checked by the map
+    errors_before = sb.errors;
+    for (int k = 0; k < 10; k++) begin
       ring_write(8'd1, 8'h00, 8'd2);
       wait_ring(k);
-      pulse_ring_reset(RESET_CYCLES);
+      pulse_ring_reset();
       wait_ring(50);
       ring_bursts = {};
       send_origin(far_origin());
@@ -882,20 +945,34 @@ module vhm_tb;
       traffic_burst(40);
       wait_source_empty();
     end
-    finish_epoch("ring reset during transfers");
+    finish_epoch("ring reset during configuration transfers");
 
-    // Reset during a flush command on its way to the clk domain: at most one flush
+    // Ring reset in each cycle of the shadow transfers: the counters read back whole
+    for (int k = 0; k < 10; k++) begin
+      ring_read(8'd0, 8'h02, status);
+      wait_ring(k);
+      pulse_ring_reset();
+      wait_ring(20);
+      ring_bursts = {};
+      ring_read16(8'd1, 8'h04, value);
+      if (value != (sb.points_in & 16'hffff)) sb.error($sformatf("POINTS_IN %0d after a ring reset %0d cycles into the shadows, %0d expected", value, k, sb.points_in));
+      ring_read16(8'd0, 8'h04, value);
+      if (value != (sb.packets_total & 16'hffff)) sb.error($sformatf("BLOCKS_OUT %0d after a ring reset %0d cycles into the shadows, %0d expected", value, k, sb.packets_total));
+    end
+    sb.named_check("ring-reset-transfers", sb.errors == errors_before, "ring resets in each cycle of the configuration and shadow transfers");
+
+    // Ring reset during a flush command on its way to the clk domain: at most one flush
+    errors_before = sb.errors;
     for (int k = 0; k < 6; k++) begin
       traffic_burst(100);
       wait_source_empty();
       wait_clk(400);
-      reason2_before = sb.reason_count[2];
       ring_tolerant = 1'b1;
       fork
         ring_packet(8'd0, 8'h01, 8'h03, 8'h01, result);
         begin
           wait_ring(4 + k);
-          pulse_ring_reset(RESET_CYCLES);
+          pulse_ring_reset();
         end
       join
       wait_ring(300);
@@ -910,7 +987,70 @@ module vhm_tb;
       end
     end
     finish_epoch("ring reset during flush");
-    sb.named_check("DR-6 command", 1'b1, "a flush cut by a ring reset flushed at most once (errors above otherwise)");
+    sb.named_check("DR-6 command", sb.errors == errors_before, "a flush cut by a ring reset flushed at most once");
+
+    // rst_n in each clk cycle of a configuration and shadow transfer period. STEP changes each
+    // time, and the point waiting at the port must be traced with the new value.
+    errors_before = sb.errors;
+    source_holds = 1'b1;
+    for (int k = 0; k < 80; k++) begin
+      step = 1 + k % 7;
+      ring_write(8'd1, 8'h00, 8'(step));
+      sb.model_step = step;
+      wait_clk(k);
+      key = fresh_key(k % 4);
+      fork
+        pulse_clk_reset();
+        begin
+          wait_clk(8);
+          beat_queue = {};
+          send_origin(far_origin());
+          send_point(point_in(key, 6'(k % 64)), 1'b1);
+        end
+      join
+      rise_cycle = cycle;
+      wait (first_accept_after_reset >= 0);
+      if (first_accept_after_reset - rise_cycle > 81)
+        sb.error($sformatf("first beat taken %0d clk cycles after rst_n rose", first_accept_after_reset - rise_cycle));
+      wait_source_empty();
+      flush_quiet();
+      sb.compare_map($sformatf("rst_n %0d clk cycles into a transfer", k), 0);
+      ring_read16(8'd1, 8'h04, value);
+      if (value != 1) sb.error($sformatf("POINTS_IN %0d after rst_n %0d cycles into a transfer", value, k));
+    end
+    source_holds = 1'b0;
+    set_step(8);
+    sb.named_check("rst_n-transfers", sb.errors == errors_before, "rst_n in each clk cycle of a transfer period: fresh configuration, counters and map");
+
+    // rst_n in each clk cycle of a flush command's crossing: the command is dropped or the
+    // flush abandoned, and no flush follows the reset
+    errors_before = sb.errors;
+    for (int k = 16; k < 80; k++) begin
+      send_origin(far_origin());
+      for (int i = 0; i < 4; i++) touch(fresh_key(i), 6'(i), i == 3);
+      wait_source_empty();
+      wait_clk(100);
+      fork
+        ring_packet(8'd0, 8'h01, 8'h03, 8'h01, result);
+        begin
+          wait_clk(k);
+          pulse_clk_reset();
+        end
+      join
+      send_origin(far_origin());
+      for (int i = 0; i < 4; i++) touch(fresh_key(i), 6'(i), i == 3);
+      rise_cycle = cycle;
+      wait_source_empty();
+      wait_clk(300);
+      foreach (sb.packet_log[i]) begin
+        if (sb.packet_log[i].reason == 2'd2)
+          sb.error($sformatf("a flush packet after rst_n %0d clk cycles into a FLUSH command", k));
+      end
+      ring_read(8'd0, 8'h02, status);
+      if ((status & 1) != 0) sb.error($sformatf("STATUS flush busy %0d after rst_n %0d clk cycles into a FLUSH command", status, k));
+    end
+    finish_epoch("rst_n during flush commands");
+    sb.named_check("rst_n-flush-command", sb.errors == errors_before, "rst_n in each clk cycle of a FLUSH command's crossing started no flush after the reset");
   endtask
 
   //--------------------------------------------------------------------------
@@ -952,6 +1092,7 @@ module vhm_tb;
         sb.expected_sum.delete({keys[8], 6'(v)});
         sb.expected_pos.delete({keys[8], 6'(v)});
         sb.expected_neg.delete({keys[8], 6'(v)});
+        sb.expected_count.delete({keys[8], 6'(v)});
       end
     end
     sb.expected_drops = 16;
@@ -1051,6 +1192,118 @@ module vhm_tb;
     $display("allocation with eviction: %0.1f cycles a point of 16 updates", mean);
     sb.named_check("DR-8", mean <= 36.0, $sformatf("%0.1f cycles between evictions, each a 12-cycle allocation and 16 updates", mean));
     finish_epoch("pool full");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // LRU moves pre-empted by allocations on a full pool
+  //--------------------------------------------------------------------------
+  // With STEP 255 a point closer than 15.9 voxels to its origin gives one update, its hit, so
+  // first touches and allocations reach BANK0 a few cycles apart in any order.
+  function automatic void near_frame(int frame_index);
+    int centre[3];
+    int voxel[3];
+    int offset[3];
+    int distance;
+    bit [35:0] key;
+    bit [59:0] points[$];
+    int pick;
+
+    centre = '{6002 + 4 * frame_index, 6002, 6002};
+    send_origin(pack_point(64 * centre[0] + 32, 64 * centre[1] + 32, 64 * centre[2] + 32));
+    for (int bx = 1496 + frame_index; bx <= 1504 + frame_index; bx++) begin
+      for (int by = 1496; by <= 1504; by++) begin
+        for (int bz = 1496; bz <= 1504; bz++) begin
+          key = make_key(bx, by, bz);
+          if (bank_of(key) != 2'd0) continue;
+          distance = 0;
+          voxel = '{bx * 4, by * 4, bz * 4};
+          for (int axis = 0; axis < 3; axis++) begin
+            offset[axis] = centre[axis] - voxel[axis];
+            if (offset[axis] < 0) offset[axis] = 0;
+            if (offset[axis] > 3) offset[axis] = 3;
+            distance += (voxel[axis] + offset[axis] - centre[axis]) * (voxel[axis] + offset[axis] - centre[axis]);
+          end
+          if (distance > 250) continue;
+          points.push_back(point_in(key, {2'(offset[2]), 2'(offset[1]), 2'(offset[0])}));
+          if ($urandom_range(0, 3) == 0) points.push_back(point_in(key, 6'($urandom_range(0, 63))));
+        end
+      end
+    end
+    points.shuffle();
+    foreach (points[i]) send_point(points[i], i == points.size() - 1);
+  endfunction
+
+  task automatic check_bank0_leaves(string tag, bit [1:0] reason, int first_packet, int resident);
+    int count;
+    int seen[bit [35:0]];
+    int repeats;
+    count = 0;
+    repeats = 0;
+    for (int i = first_packet; i < sb.packet_log.size(); i++) begin
+      if (sb.packet_log[i].bank != 2'd0) continue;
+      if (sb.packet_log[i].reason != reason) begin
+        sb.error($sformatf("%s: BANK0 packet %0d of key %h at cycle %0d with reason %0d", tag, i - first_packet,
+                           sb.packet_log[i].key, sb.packet_log[i].cycle, sb.packet_log[i].reason));
+        continue;
+      end
+      if (seen.exists(sb.packet_log[i].key)) repeats++;
+      seen[sb.packet_log[i].key] = 1;
+      count++;
+    end
+    sb.named_check($sformatf("R2-1 (DR-12) %s", tag), count == resident && repeats == 0 && resident == 64,
+                   $sformatf("RESIDENT %0d before, %0d packets with reason %0d, %0d keys twice", resident, count, reason, repeats));
+  endtask
+
+  task automatic test_lru_preempt();
+    bit [35:0] key;
+    int resident;
+    int first_packet;
+    int value;
+
+    set_step(255);
+    sb.drops_tolerated = 1'b1;
+
+    // Moving view: each frame touches the blocks that stay in view and allocates the new ones
+    for (int f = 0; f < 10; f++) begin
+      near_frame(f);
+      wait_source_empty();
+    end
+    while (cycle < blk_last_beat_cycle + 1000 || blk_tvalid) @(posedge clk);
+    wait_ring(30);
+    ring_read(8'd2, 8'h0C, resident);
+    first_packet = sb.packet_log.size();
+
+    // Every resident block must still leave by idleness
+    set_bank(0, 8'h04, 1);
+    wait_ring(40);
+    for (int f = 0; f < 4; f++) begin
+      key = fresh_key(1);
+      send_origin(point_in(key, 6'd0));
+      touch(key, 6'd0);
+      wait_source_empty();
+      wait_clk(1500);
+    end
+    check_bank0_leaves("idle", 2'd1, first_packet, resident);
+    wait_ring(30);
+    ring_read(8'd2, 8'h0C, value);
+    if (value != 0) sb.error($sformatf("R2-1: BANK0 RESIDENT %0d after every block went idle", value));
+    set_bank(0, 8'h04, 0);
+    wait_ring(40);
+
+    // And by a flush
+    for (int f = 10; f < 20; f++) begin
+      near_frame(f);
+      wait_source_empty();
+    end
+    while (cycle < blk_last_beat_cycle + 1000 || blk_tvalid) @(posedge clk);
+    wait_ring(30);
+    ring_read(8'd2, 8'h0C, resident);
+    first_packet = sb.packet_log.size();
+    flush_quiet();
+    check_bank0_leaves("flush", 2'd2, first_packet, resident);
+    check_map("LRU moves against allocations");
+    check_counters("LRU moves against allocations");
+    set_step(8);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1185,7 +1438,7 @@ module vhm_tb;
         sb.error($sformatf("key touched last in frame %0d: age class %0d stamp %0d, expected %0d and %0d", touched_frame[i], found[0].age, found[0].stamp, expected_age, touched_frame[i]));
     end
     if (sb.packets_of(keep, found) == 1 && found[0].age != 0) sb.error("block touched in every frame has age class above 0");
-    sb.named_check("age-class", sb.errors == errors_before, "age class of flushed blocks follows AGE_FRAMES 2, up to the limit of 7");
+    sb.named_check("R2-4 (DR-15)", sb.errors == errors_before, "age class cleared on touch, one step every 2 frames with AGE_FRAMES 2, held at 7");
     check_map("age");
     check_counters("age");
   endtask
@@ -1193,51 +1446,106 @@ module vhm_tb;
   //--------------------------------------------------------------------------
   // Flush during traffic
   //--------------------------------------------------------------------------
+  task automatic wait_flush_done();
+    int status;
+    status = 1;
+    while (status < 0 || (status & 1) == 1) begin
+      wait_ring(5);
+      ring_read(8'd0, 8'h02, status);
+    end
+  endtask
+
   task automatic test_flush();
     longint done_cycle;
     longint start_cycle;
     longint busy_before;
+    longint packets_at_done;
+    longint accepted_at_flush;
+    longint victims_at_flush;
     int status_after;
     int missing;
-    int expected_before[bit [41:0]];
+    int late;
+    int value;
+    int resident_total;
+    int errors_before;
+    int count_before[bit [41:0]];
     int differing[bit [41:0]];
     real utilisation;
 
-    // Fill every pool, then flush with traffic to the same blocks still arriving
+    // Flush written while RAY still holds points: blk_ is held low so the BANKs, the queues and
+    // the point buffer fill, and the last beat offered is an origin, so nothing follows the flush
+    for (int f = 0; f < 2; f++) random_frame(1200, 60, 60, 40, 40);
+    wait_source_empty();
+    while (cycle < blk_last_beat_cycle + 1000 || blk_tvalid) @(posedge clk);
+    ready_mode = 2'd2;
+    random_frame(200, 120, 60, 40, 40);
+    send_origin(far_origin());
+    begin
+      int waited;
+      waited = 0;
+      while ((beat_queue.size() > 0 || (pts_tvalid && !bus_beat.user)) && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 20000) sb.error("R2-2: the points did not fit behind blk_ held low");
+    end
+    wait_clk(1000);
+    accepted_at_flush = sb.points_in;
+    ring_write(8'd0, 8'h03, 8'h01);
+    victims_at_flush = sb.reason_count[0];
+    wait_clk(1500);
+    ready_mode = 2'd1;
+    wait_flush_done();
+    packets_at_done = sb.packets_total;
+    $display("FLUSH written with blk_ held low: %0d allocation victims left after it, %0d flush packets",
+             sb.reason_count[0] - victims_at_flush, sb.reason_count[2]);
+    ready_mode = 2'd0;
+    wait_clk(3000);
+    resident_total = 0;
+    for (int b = 0; b < 4; b++) begin
+      ring_read(8'(2 + b), 8'h0C, value);
+      resident_total += value;
+    end
+    errors_before = sb.errors;
+    check_map("flush behind buffered points");
+    // Allocation victims after the FLUSH write show that updates were still on their way
+    sb.named_check("R2-2 (DR-13)", sb.errors == errors_before && resident_total == 0 && sb.packets_total == packets_at_done
+                   && sb.points_in == accepted_at_flush && sb.reason_count[0] > victims_at_flush,
+                   $sformatf("every update accepted before the flush on blk_ when busy cleared, RESIDENT %0d in all, %0d packets and %0d points after, %0d allocations behind the FLUSH write",
+                             resident_total, sb.packets_total - packets_at_done, sb.points_in - accepted_at_flush,
+                             sb.reason_count[0] - victims_at_flush));
+    check_counters("flush behind buffered points");
+
+    // Flush with traffic to the same blocks still arriving
     for (int f = 0; f < 3; f++) random_frame(1200, 60, 60, 40, 40);
     while (beat_queue.size() > 600) @(posedge clk);
-    foreach (sb.expected_sum[voxel]) expected_before[voxel] = sb.expected_sum[voxel];
+    foreach (sb.expected_count[voxel]) count_before[voxel] = sb.expected_count[voxel];
     ring_write(8'd0, 8'h03, 8'h01);
     ring_read(8'd0, 8'h02, status_after);
     sb.named_check("flush-busy", status_after >= 0 && (status_after & 1) == 1, $sformatf("STATUS %h after FLUSH", status_after));
-    start_cycle = cycle;
-    busy_before = blk_busy_cycles;
-    begin
-      int status;
-      status = 1;
-      while (status < 0 || (status & 1) == 1) begin
-        wait_ring(5);
-        ring_read(8'd0, 8'h02, status);
-      end
-    end
+    wait_flush_done();
     done_cycle = cycle;
     wait_clk(20);
-    // Every update accepted before the FLUSH write is on blk_ by the time busy clears. A voxel
-    // that differs then and is right after the final flush came out late; one that differs in
-    // both was hit by a dropped update.
-    foreach (expected_before[voxel]) begin
+    // Every update accepted before the FLUSH write is on blk_ by the time busy clears. Only voxels
+    // that no later point has reached are judged. One that differs then and is right after the
+    // final flush came out late; one that differs in both was hit by a dropped update.
+    foreach (count_before[voxel]) begin
       int observed;
       observed = sb.observed_sum.exists(voxel) ? sb.observed_sum[voxel] : 0;
-      if (sb.expected_sum[voxel] == expected_before[voxel] && observed != expected_before[voxel]) differing[voxel] = observed;
+      if (sb.expected_count[voxel] == count_before[voxel] && observed != sb.expected_sum[voxel]) differing[voxel] = observed;
     end
     sb.named_check("flush-clear", sb.reason_count[2] > 0, $sformatf("%0d flush packets before STATUS flush busy cleared", sb.reason_count[2]));
     wait_source_empty();
     finish_epoch("flush during traffic");
     missing = 0;
     foreach (differing[voxel]) begin
-      if (sb.expected_sum[voxel] == expected_before[voxel] && sb.observed_sum.exists(voxel) && sb.observed_sum[voxel] == expected_before[voxel]) missing++;
+      if (sb.expected_count[voxel] == count_before[voxel] && sb.observed_sum.exists(voxel) && sb.observed_sum[voxel] == sb.expected_sum[voxel]) begin
+        missing++;
+        if (missing <= 5) $display("  voxel key %h offset %0d: %0d on blk_ when busy cleared, %0d after the last flush",
+                                   voxel[41:6], voxel[5:0], differing[voxel], sb.observed_sum[voxel]);
+      end
     end
-    sb.named_check("DR-1", missing == 0, $sformatf("%0d voxels updated before the flush were still missing when busy cleared (%0d differ by dropped updates)", missing, differing.size() - missing));
+    sb.named_check("DR-1", missing == 0, $sformatf("%0d voxels updated only before the flush were still missing when busy cleared (%0d differ by dropped updates)", missing, differing.size() - missing));
 
     // Merge rate: four full pools flushed with blk_ always ready
     for (int f = 0; f < 2; f++) random_frame(1500, 200, 60, 40, 64);
@@ -1318,7 +1626,126 @@ module vhm_tb;
     sb.clear_map();
   endtask
 
+  // Point stream and voxel sums written by the reference model, with the default configuration
+  task automatic test_ray_case(string name);
+    int handle;
+    int fields;
+    int user;
+    int last;
+    int hits;
+    int frees;
+    int total;
+    int beats;
+    int voxels;
+    int exact;
+    int model_differs;
+    int rtl_differs;
+    int errors_before;
+    bit [63:0] data;
+    bit [35:0] key;
+    bit [5:0] offset;
+    bit [41:0] voxel;
+    string line;
+    int file_count[bit [41:0]];
+
+    errors_before = sb.errors;
+    handle = $fopen({"tests/cases/", name, ".points"}, "r");
+    if (handle == 0) begin
+      sb.error($sformatf("cannot read tests/cases/%s.points", name));
+      return;
+    end
+    // A flush after every 16 beats keeps the map small, so that no probe window fills and no
+    // update is dropped; the sums do not depend on the order of the updates
+    beats = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() < 3 || line.substr(0, 1) == "//") continue;
+      fields = $sscanf(line, "%d %d %h", user, last, data);
+      if (fields != 3) continue;
+      beat_queue.push_back('{data, 1'(user), 1'(last)});
+      beats++;
+      if (beats % 16 == 0) begin
+        wait_source_empty();
+        flush_quiet();
+      end
+    end
+    $fclose(handle);
+    wait_source_empty();
+    flush_quiet();
+
+    handle = $fopen({"tests/cases/", name, ".expected"}, "r");
+    if (handle == 0) begin
+      sb.error($sformatf("cannot read tests/cases/%s.expected", name));
+      return;
+    end
+    voxels = 0;
+    exact = 0;
+    model_differs = 0;
+    rtl_differs = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() < 3 || line.substr(0, 1) == "//") continue;
+      fields = $sscanf(line, "%h %h %d %d %d", key, offset, hits, frees, total);
+      if (fields != 5) continue;
+      voxel = {key, offset};
+      voxels++;
+      file_count[voxel] = hits + frees;
+      if (!sb.expected_count.exists(voxel) || sb.expected_count[voxel] != hits + frees || sb.expected_sum[voxel] != total) model_differs++;
+      if (6 * hits <= 100 && 3 * frees <= 100) begin
+        exact++;
+        if ((sb.observed_sum.exists(voxel) ? sb.observed_sum[voxel] : 0) != total) begin
+          rtl_differs++;
+          if (rtl_differs <= 5) $display("  %s voxel key %h offset %0d: %0d on blk_, %0d in the file", name, key, offset,
+                                         sb.observed_sum.exists(voxel) ? sb.observed_sum[voxel] : 0, total);
+        end
+      end
+    end
+    $fclose(handle);
+    foreach (sb.expected_count[v]) if (!file_count.exists(v)) model_differs++;
+    check_map(name);
+    sb.named_check($sformatf("ray-bit-exact %s", name), rtl_differs == 0 && model_differs == 0 && voxels > 0 && sb.errors == errors_before,
+                   $sformatf("%0d beats, %0d voxels in the file, %0d judged exactly, %0d differ on blk_, %0d differ from the bench model, %0d points discarded",
+                             beats, voxels, exact, rtl_differs, model_differs, sb.points_discarded));
+    check_counters(name);
+    sb.clear_map();
+  endtask
+
+  // Random rays of 3 to 200 voxels from random origins, against the bench's own RAY arithmetic,
+  // which the files above tie to the reference model. Flushing every 16 points keeps drops rare.
+  task automatic test_ray_random(int count);
+    longint origin[3];
+    longint offset[3];
+    longint length2;
+    int errors_before;
+
+    errors_before = sb.errors;
+    sb.drops_tolerated = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      if (i % 256 == 0) begin
+        for (int axis = 0; axis < 3; axis++) origin[axis] = 64 * longint'($urandom_range(0, 8000)) - 64 * 4000 + longint'($urandom_range(0, 63));
+        send_origin(pack_point(origin[0], origin[1], origin[2]));
+      end
+      do begin
+        for (int axis = 0; axis < 3; axis++) offset[axis] = longint'($urandom_range(0, 25600)) - 12800;
+        length2 = offset[0] * offset[0] + offset[1] * offset[1] + offset[2] * offset[2];
+      end while (length2 < 192 * 192 || length2 > 12800 * 12800);
+      send_point(pack_point(origin[0] + offset[0], origin[1] + offset[1], origin[2] + offset[2]), i % 16 == 15);
+      if (i % 16 == 15) begin
+        wait_source_empty();
+        flush_quiet();
+      end
+    end
+    wait_source_empty();
+    flush_quiet();
+    check_map("random rays");
+    sb.named_check("ray-random", sb.errors == errors_before, $sformatf("%0d random points, %0d updates, voxel sums as the RAY arithmetic gives them", count, sb.updates_accepted));
+    check_counters("random rays");
+    sb.clear_map();
+    sb.drops_tolerated = 1'b0;
+  endtask
+
   task automatic test_lanes();
+    test_ray_case("ray_scatter");
+    test_ray_case("ray_axis");
+    test_ray_random(2048);
     set_step(0);
     lane_phase("plain-sum", 5, -1, 127, -128, 3);
     lane_phase("upper-clamp", 100, 20, 90, -90, 2);
@@ -1448,15 +1875,24 @@ module vhm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    if (test_name == "workload") watchdog_cycles = 3000000;
+    // Watchdog at about one and a half times each run's length
+    case (test_name)
+      "stall": watchdog_cycles = 650000;
+      "flush", "crossings", "lanes": watchdog_cycles = 300000;
+      default: watchdog_cycles = 150000;
+    endcase
     $display("vhm_tb: test %s seed %0d clk %0.3f ns", test_name, seed, clk_period);
     start_up();
     case (test_name)
       "workload": test_workload();
+      "sparse": test_workload(1'b1);
       "resets": test_resets();
-      "ringreset": test_ring_reset();
-      "window": test_window();
-      "pool": test_pool();
+      "crossings": test_crossings();
+      "pool": begin
+        test_pool();
+        test_window();
+        test_lru_preempt();
+      end
       "idle": test_idle();
       "age": test_age();
       "flush": test_flush();
@@ -1465,19 +1901,23 @@ module vhm_tb;
       "ring": test_ring();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
-    $display("vhm_tb: %0d cycles, %0d errors", cycle, sb.errors);
-    if (sb.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    wait_clk(4);
+    if (!clocks_stopped) begin
+      $display("vhm_tb: %0d cycles, %0d errors", cycle, sb.errors);
+      if (sb.errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL");
+      clocks_stopped = 1'b1;
+    end
   end
 
   // Watchdog
   always @(posedge clk) begin
-    if (cycle > watchdog_cycles) begin
+    if (cycle > watchdog_cycles && !clocks_stopped) begin
       $display("ERROR watchdog: test %s still running at cycle %0d", test_name, cycle);
       $display("BENCH FAIL");
-      $finish;
+      clocks_stopped = 1'b1;
     end
   end
+
 
 endmodule

@@ -226,8 +226,12 @@ package vhm_tb_model;
     endfunction
 
     function void named_check(string name, bit ok, string detail);
-      if (ok) $display("CHECK %s passed: %s", name, detail);
-      else error($sformatf("CHECK %s failed: %s", name, detail));
+      if (ok) begin
+        $display("CHECK %s passed: %s", name, detail);
+      end else begin
+        errors++;
+        $display("ERROR cycle %0d: CHECK %s failed: %s", cycle, name, detail);
+      end
     endfunction
 
     // Model configuration, as the clk domain is expected to use it
@@ -255,6 +259,7 @@ package vhm_tb_model;
     int  expected_sum[bit [41:0]];
     int  expected_pos[bit [41:0]];
     int  expected_neg[bit [41:0]];
+    int  expected_count[bit [41:0]];
     int  observed_sum[bit [41:0]];
     bit  key_expected[bit [35:0]];
     int  key_packets[bit [35:0]];
@@ -262,7 +267,6 @@ package vhm_tb_model;
 
     // Model counters since the last clk reset
     bit     origin_valid = 1'b0;
-    bit     frame_open = 1'b0;
     bit [59:0] origin;
     int     frames = 0;
     longint points_in = 0;
@@ -286,6 +290,7 @@ package vhm_tb_model;
       expected_sum.delete();
       expected_pos.delete();
       expected_neg.delete();
+      expected_count.delete();
       observed_sum.delete();
       key_packets.delete();
       packet_log.delete();
@@ -295,7 +300,6 @@ package vhm_tb_model;
       clear_map();
       key_expected.delete();
       origin_valid = 1'b0;
-      frame_open = 1'b0;
       frames = 0;
       points_in = 0;
       points_discarded = 0;
@@ -314,19 +318,16 @@ package vhm_tb_model;
       int delta;
 
       last_accept_cycle = cycle;
+      // Every origin beat advances the BANKs' frame, even with no points behind it
       if (beat.user) begin
         origin = beat.data[59:0];
         origin_valid = 1'b1;
-        frame_open = 1'b1;
+        frames++;
         return;
       end
       if (!origin_valid) begin
         points_discarded++;
         return;
-      end
-      if (frame_open) begin
-        frames++;
-        frame_open = 1'b0;
       end
       points_in++;
       if (keep_accepted_log) accepted_log.push_back('{beat.data[59:0], cycle, points_in});
@@ -342,7 +343,9 @@ package vhm_tb_model;
           expected_sum[voxel] = 0;
           expected_pos[voxel] = 0;
           expected_neg[voxel] = 0;
+          expected_count[voxel] = 0;
         end
+        expected_count[voxel]++;
         expected_sum[voxel] += delta;
         if (delta > 0) expected_pos[voxel] += delta;
         else expected_neg[voxel] += delta;
