@@ -61,7 +61,7 @@ the BANK pipeline, allocation and LRU engine cycle by cycle.
      - The bank of a key spreads face-adjacent blocks over the BANKs, RAY
        reads windows of 64 points in bit-reversed order, and a bank-load
        model of the workload sets queue depths and the allocation budget.
-     - +test=workload
+     - +test=workload (the sub-sampled scan +test=sparse is a listed miss)
    * - DR-5
      - A ring node has one ring_clk cycle between the address and data bytes,
        but a clk-domain value needs a synchronized handshake of several. A
@@ -79,7 +79,7 @@ the BANK pipeline, allocation and LRU engine cycle by cycle.
      - A four-phase configuration transfer that always runs after the ring
        domain leaves reset, pts_tready low until the copy lands, and
        commands that act on a rising request only.
-     - +test=resets
+     - +test=resets, +test=crossings
    * - DR-7
      - A node that leaves reset after the node and operation bytes of a
        packet reads the next bytes as node and operation, which can form a
@@ -88,7 +88,7 @@ the BANK pipeline, allocation and LRU engine cycle by cycle.
      - An idle cycle between packets, and a node that leaves reset disarmed
        until it sees valid low. The rest of a cut packet is then too short
        for any node to act on, and the master times out.
-     - +test=resets, +test=ring
+     - +test=crossings, +test=ring
    * - DR-8
      - The LRU macro has one port and no write mask, so a move to the head
        takes about 8 port cycles. An allocation one cycle into a move waits
@@ -96,9 +96,9 @@ the BANK pipeline, allocation and LRU engine cycle by cycle.
      - medium
      - Allocation has priority over moves not yet writing, pending moves are
        held in flops, and the pipeline waits only for the victim's
-       back-pointer and its own writes. The schedule gives 6 to 9 cycles of
-       hold against a budget of 12.
-     - +test=pool_full, pipeline model
+       back-pointer and its own writes. The schedule gives a hit 6 to 11
+       cycles after the miss against a budget of 12.
+     - +test=pool, pipeline model
    * - DR-9
      - Four 100 um BANKs and three 12 um channels are 436 um before margins,
        more than a 400 um outline, and the BANK was oversized.
@@ -122,7 +122,7 @@ the BANK pipeline, allocation and LRU engine cycle by cycle.
      - medium
      - Two packets of buffering per BANK (eviction buffer and merge buffer),
        and a stated limit of 0.2 evictions per cycle at blk\_.
-     - +test=backpressure, +test=pool_full
+     - +test=flush, +test=stall
    * - DR-12
      - An LRU move aborted by an allocation corrupts the list when it
        restarts. With the list H O P B N T, B is being moved when an
@@ -131,7 +131,7 @@ the BANK pipeline, allocation and LRU engine cycle by cycle.
      - high
      - A move that has made its first write finishes before any other list
        change, and the tail's back-pointer is kept in flops.
-     - pipeline model, +test=pool_full
+     - +test=pool (CHECK R2-1), pipeline model
    * - DR-13
      - A flush leaves accepted data in the map. Buffered points re-allocate
        a block after it was flushed, and a victim touched meanwhile is
@@ -140,14 +140,14 @@ the BANK pipeline, allocation and LRU engine cycle by cycle.
      - The flush travels in band behind every accepted point. Each BANK
        flushes after the flush marker of every lane, evicts touched blocks
        too, and reports completion.
-     - +test=flush, messages model
+     - +test=flush (CHECK R2-2), messages model
    * - DR-14
      - After a clk reset in mid-frame, the rest of the frame's points would
        be traced from an origin that the reset lost.
      - medium
      - RAY discards points until the first origin beat after a clk reset and
        counts them.
-     - +test=resets
+     - +test=resets (CHECK R2-3)
    * - DR-15
      - An age class written only on touch cannot identify the oldest block,
        since a stored stamp of low frame bits wraps.
@@ -155,7 +155,7 @@ the BANK pipeline, allocation and LRU engine cycle by cycle.
      - The class is cleared on touch, and a background sweep increments it
        every AGE_FRAMES frames, saturating at 7. It is shown in the eviction
        header.
-     - +test=aging
+     - +test=age (CHECK R2-4)
 
 One point was noted that is not a fault of the plan. The kit's register-file
 models are single-port and OR their writes, and fakeram7_64x28 ships no

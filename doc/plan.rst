@@ -181,6 +181,13 @@ Both minimums round up the sum by about half, to cover the synchronizer spread
 and a slow reaction. The testbench tests each reset at exactly these
 lengths.
 
+Both resets together behave as power-on only if they overlap for long enough.
+ring_rst_n takes 4 ring_clk cycles to reach the ring logic, and until then the
+ring side can still send a configuration copy with the old values. rst_n must
+therefore stay low for at least 5 ring_clk cycles (50 ns) after ring_rst_n
+falls. If it rises earlier, the clk side can load the old configuration, which
+is then replaced by the defaults at the first transfer after the ring reset.
+
 Start-up after a clk reset
 --------------------------
 
@@ -391,43 +398,46 @@ old word. The new entry is written and the held updates re-probe.
 
 The LRU macro is single-port without a write mask, so every link change is a
 read of the whole word and a write of the whole word. The schedule below
-counts from the bucket-1 miss found at stage 2 (cycle 0), with a full pool and
-a free eviction buffer. b is the victim block (the tail), P its predecessor,
-H the head and X the new block's LRU word (b is reused, so X is word b).
+counts from the double miss found at stage 3 (cycle 0), with a full pool and a
+free eviction buffer. b is the victim block (the tail), P its predecessor, H
+the head and X the new block's LRU word (b is reused, so X is word b). The
+tail's word is kept in flops, so the victim is known without a port cycle.
 
 =====  ===============================================  ============================
 Cycle  Pipeline and macros                              LRU port
 =====  ===============================================  ============================
-0      miss found, stages 0 to 2 hold, 3 to 5 drain     a move not yet writing stops
+0      double miss found, stages behind hold, stages
+       ahead drain
 1      way and block chosen, victim entry read (key     read P (address from the
        and age class) and invalidated                   tail word in flops)
-2      new entry written (next cycle if same macro)     read H
-3      last older update written                        write P (next = none),
-                                                        tail word from P
-4      pool word 2b read, zeros written                 write H (prev = X)
-5      pool word 2b+1 read, zeros written               write X (head, stamp = frame)
-6      held updates re-enter stage 1
-7      re-probe of the allocating update at stage 2
+2      new entry written, pool word 2b copied and       write X (head, stamp =
+       zeroed                                           frame), tail word from P
+3      pool word 2b+1 copied and zeroed                 read H
+4      pipeline released, the held update re-reads      write H (prev = X)
+       its bucket
+6      the allocating update hits (8 if its new entry
+       is in bucket 1)
 =====  ===============================================  ============================
 
-An allocation holds the pipeline for 6 cycles and the allocating update hits
-7 cycles after its miss (8 if its new entry is in bucket 1). The pipeline
-waits only for the victim's back-pointer, which is in flops, and for its own
-bucket and pool writes. The relinking finishes at cycle 5. The re-issued
-updates can find the next double miss at cycle 8 at the earliest, so the next
-allocation never meets an unfinished relink.
+An allocation holds the pipeline for 4 cycles, and the allocating update hits
+6 cycles after its miss (8 if its new entry is in bucket 1). The engine is
+free again at cycle 5, before the re-issued updates can find the next double
+miss, so the next allocation never meets an unfinished relink.
 
 A move to the head takes 8 port cycles (below). Allocation has priority over
 moves. A move that has not yet written stops, keeps its pending bit and
 restarts later. A move that has made its first write finishes before any
-other list change, which takes at most 3 more port cycles. The victim choice
-then waits for the tail word, so the worst allocation holds the pipeline for
-6 + 3 = 9 cycles and hits after 10 to 11. The budget is 12 cycles while blk\_ is
-free. With a free block from the free list there is nothing to copy or
+other list change, which takes at most 3 more port cycles, so the worst
+allocation hits after 9 cycles (11 in bucket 1). The budget is 12 cycles while
+blk\_ is free. With a free block from the free list there is nothing to copy or
 unlink, and the allocation is shorter.
 
-If the eviction buffer still holds the previous packet, the copy at cycle 4
-waits for it. With blk\_ free this costs at most 5 cycles once.
+If the eviction buffer still holds the previous packet, the copy at cycle 2
+waits for it. Four BANKs share blk\_, which carries one packet every 5 cycles,
+so while all of them evict the wait reaches 11 cycles. On the sparse scan of
+the testbench (one allocation per 12.7 updates) the BANKs waited 20,392
+cycles in all over 21,632 allocations, and only 7 allocations waited for the
+LRU port (at most 3 cycles each).
 
 LRU engine
 ----------

@@ -1,0 +1,248 @@
+==============================
+Grasse-VHM own sign-off checks
+==============================
+
+The signoff command judges function, timing, layout and power at every level.
+A few targets of the specification fall outside what it measures, and we
+check those with short scripts of our own in checks/. They run on the same
+databases that sign-off reads, and ``make signoff-own`` runs all of them and
+lists each one as PASS or FAIL. A check that cannot run (a missing tool, file
+or report section, a line it cannot parse, a crash or a time-out) fails.
+
+=====================  ===================================================  ===============================
+Target                 What it checks                                       Limit
+=====================  ===================================================  ===============================
+checks-xcheck          no control output of vhm_top unknown after reset     no X or Z
+checks-xcheck-netlist  the same on the three levels' netlists               no X or Z
+checks-scan-LEVEL      a pattern shifted through every chain comes out      the chain's length and
+                       after exactly the chain's length                     inversion
+checks-levels-LEVEL    utilization and SLVT share, and at the top the       46% (BANK) and 54% (RAY) within
+                       channels                                             4 points, SLVT 25%, 12 um
+checks-clocks-LEVEL    clock insertion delay and skew after the tree        figures only
+checks-ir              static IR drop of the top and a partition added      3% per rail
+checks-clock-slew      no SDC limits clock-path slew                        no such limit
+=====================  ===================================================  ===============================
+
+LEVEL is bank, ray or top.
+
+The databases are picked by ``CHECKS_STAGE``, which is ``final`` for sign-off
+(build/flow/NAME/final.odb) and can be set to ``placed`` while the flow has
+not reached the end. Every input is a make variable that can be pointed
+elsewhere: ``CHECKS_DB_NAME``, ``CHECKS_CHAINS_NAME`` (the flow's chain
+report), ``CHECKS_LIBS_NAME``, ``CHECKS_SDC_NAME`` and ``CHECKS_REPORT_NAME``
+(the level's sign-off report.json), with NAME one of vhm_bank, vhm_ray and
+vhm_top. ``CHECKS_TIMEOUT`` (900 s) bounds every tool run. Output goes to
+build/checks.
+
+``make checks-bad`` runs each check on a bad input kept in tests/cases and
+passes only when every check fails, and fails for the fault that was planted.
+
+Four-state check after reset
+============================
+
+A short Icarus simulation (``iverilog -g2012``) of vhm_top holds rst_n low for
+64 clk cycles and ring_rst_n low for 16 ring_clk cycles, both from time zero,
+which are the minimum lengths of the specification. Every input is driven to a
+known value, with the valid inputs low. From the release of the later reset
+the testbench samples between clock edges, for 600 clk cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Signal
+     - Clock
+     - Sampled
+   * - pts_tready, blk_tvalid, blk_tlast
+     - clk
+     - always
+   * - blk_tdata
+     - clk
+     - while blk_tvalid is high
+   * - scan_out[23:0]
+     - clk
+     - always
+   * - RAY's lane_valid, lane_credit and flush_req
+     - clk
+     - always, at the partition's ports
+   * - RAY's lane_data of each lane
+     - clk
+     - while the lane's lane_valid is high
+   * - each BANK's upd_valid, upd_credit, evict_tvalid, evict_tlast, evict_credit and flush_done
+     - clk
+     - always, at the partition's ports
+   * - each BANK's upd_data and evict_tdata
+     - clk
+     - while upd_valid or evict_tvalid is high
+   * - ring_out_valid
+     - ring_clk
+     - always, at the top and at every partition
+   * - ring_out_data
+     - ring_clk
+     - while ring_out_valid is high
+
+It also sends an origin beat and four points, and 16 ring_clk cycles after
+ring_rst_n rises it reads the top's ID and BANK3's RESIDENT, a clk-domain
+value read through its shadow. The run fails on any unknown sample, and also
+when a beat is not taken or a ring read does not return, since the traffic
+would then go unchecked.
+
+The RTL run uses the SRAM models in rtl/models and a model of the kit's clock
+gate (the enable is latched while CLK is low, and GCLK is CLK and the latch).
+Memory contents start unknown. The netlist run reads each level's netlist,
+written from its database, with cell models generated from the kit's Liberty
+files by Yosys (``read_liberty``), which leaves out the clock gates, so the
+same clock-gate model is added for each of them.
+
+Note that Icarus 13 reads a package constant that is passed straight to a
+port as Z, and cannot elaborate a generate loop in which a genvar comparison
+drives an input port (``.hit_lane (lane == 0)``). The RTL passes such values
+through a local parameter.
+
+Scan shift
+==========
+
+The netlist of a level, written from its database, runs in Verilator with the
+same cell models. ASAP7's scan flop has only QN, so a chain of N flops inverts
+when N is odd. With scan_en high and both clocks at 10 ns, every chain gets
+its own pseudo-random sequence for the longest chain's length plus 128 shifts.
+For each chain the testbench finds the delay at which scan_out repeats scan_in
+and its polarity, and the check passes when both equal the length in the
+flow's chain report (scan_chains.txt beside the database) and its parity. Before the simulation the script counts the scan flops
+under the level's top module, through the partitions at the top, and fails if
+the count differs from the sum of the chain lengths or if any flop has no
+scan input.
+
+At the top, chains 0 to 3 are the top's own, 4 to 7 run through RAY and
+4b + 8 to 4b + 11 through BANK b, so their lengths come from the top's, RAY's
+and the BANK's chain reports.
+
+Floorplan targets
+=================
+
+``checks/levels.tcl`` reads a level's database in OpenROAD:
+
+* Utilization is the area of cells, taps and macros over the core, leaving
+  out fill and decap, as sign-off counts it. BANK must be within 4 points of
+  46% and RAY within 4 points of 54%, the tolerance that the flow's placement
+  check uses. The top follows its blocks and has no target.
+* SLVT share is the number of standard cells whose master is SLVT over all
+  standard cells, leaving out fill, taps and decap. It must be at most 25% at
+  every level, which keeps the whole design within the limit too.
+* At the top, the four BANKs must form one column. The channel between two
+  neighbouring BANKs and the spine between RAY's east edge and the bank
+  column are measured between the blocks' outlines and must be at most 12 um.
+
+Clock insertion delay and skew
+==============================
+
+``checks/clocks.tcl`` reads the database with the slow corner's Liberty and
+the level's functional SDC, with sign-off's slow extraction of the final
+layout or else parasitics estimated from placement. It propagates the clocks
+and reports, for each clock,
+the earliest and latest arrival at the clock pins of its registers and macros
+and their difference. The specification sets no limit on either figure, so
+they are reported and not judged. The check fails when the figures are not
+available: before clock tree synthesis (some clock net still drives more than
+100 registers), or when the report cannot be parsed.
+
+IR drop across levels
+=====================
+
+The drops of the levels add, so the 3% limit per rail is shared out as 1.5%
+at each partition and 1.5% at the top. Sign-off holds every level to its
+share. ``checks/ir_split.py`` reads ir_drop_pct from the sign-off report of
+each level and adds the top's figure to the worst partition's, which must stay
+within 3%. Each figure is the level's worst rail, so the sum bounds the drop
+on either rail. A report without the ir check or the figure fails as not
+available.
+
+Clock-path slew
+===============
+
+No SDC of the project sets ``set_max_transition -clock_path``. Slew on the
+clock tree is held by the Liberty limits and by sign-off's clock and
+electrical checks, so no measurement of our own is needed. checks-clock-slew
+fails if such a limit appears in constraints/, so that a measurement at every
+clock-tree pin, corner and mode is written before the limit is relied on.
+
+Results on the placed databases
+===============================
+
+The flow has placed BANK and RAY but has not yet built their clock trees,
+and the top is not yet placed. With ``CHECKS_STAGE=placed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Check
+     - Input
+     - Result
+   * - four-state
+     - RTL
+     - pass, 19,021 samples, none unknown
+   * - four-state
+     - RTL top with the placed BANK and RAY netlists
+     - fail, scan_out unknown for up to 84 clk cycles after reset (see below)
+   * - four-state
+     - synthesized top netlist with the placed BANK and RAY netlists
+     - fail, scan_out of every BANK's chain 1 unknown to the end of the run,
+       every other signal known
+   * - scan shift
+     - BANK
+     - pass, chains of 656, 656, 656 and 200 flops, not inverted
+   * - scan shift
+     - RAY
+     - pass, chains of 1,687, 1,687, 1,687 and 103 flops, inverted
+   * - levels
+     - BANK
+     - pass, utilization 44.3%, SLVT 15.6% of 10,063 cells
+   * - levels
+     - RAY
+     - pass, utilization 50.4%, SLVT 11.7% of 44,941 cells
+   * - clock figures
+     - BANK, RAY
+     - not available, no tree is built yet
+   * - scan shift, levels, clock figures, four-state netlist
+     - top
+     - not run, no top database
+   * - IR across levels
+     - sign-off reports
+     - not available, no level has been signed off yet
+   * - clock-path slew
+     - constraints/
+     - pass, no clock-path limit
+
+In the RTL every partition ties scan_out low, so only the netlists show what
+scan_out does in function. Each chain ends on whichever flop the stitching
+places last, and in the placed netlists BANK chain 1 ends on
+u_lru.tail_word_q[13] and RAY chains 0 to 2 on pipeline registers, none of
+which is reset. Their scan_out bits stay unknown until those flops are first
+loaded. With the RTL top that took up to 84 clk cycles after both resets had
+been released. With the top's netlist the BANK's tail word was never loaded
+with a known value in the run, since it is read from the LRU RAM, whose
+contents start unknown.
+
+Bad inputs
+==========
+
+===================  ===================================  ===========================================
+Check                Bad input (tests/cases)              Seen to fail with
+===================  ===================================  ===========================================
+four-state           checks_xcheck_sync.sv, a             every control output unknown after reset
+                     synchronizer whose output reads one
+                     stage past its chain
+scan shift           checks_scan_bad.v and its chain      chain 1 of the right length with the wrong
+                     report, a 12-flop netlist            polarity, chain 2 one flop short
+levels (top)         checks_levels_bad.tcl, a made-up     BANK channels of 20 um, a 30 um spine, SLVT
+                     top database                         100%
+levels (BANK)        checks_levels_bad.tcl, a made-up     utilization 0.1%, SLVT 100%
+                     BANK database
+clock figures        the same BANK database with          no tree is built (150 registers on one net)
+                     checks_clocks_bad.sdc
+IR across levels     checks_ir_top.json,                  1.31% and 1.82% add up to 3.13%
+                     checks_ir_bank.json,
+                     checks_ir_ray.json
+clock-path slew      checks_clock_slew.sdc                the constraints limit clock-path slew
+===================  ===================================  ===========================================
