@@ -1,12 +1,22 @@
 # Placed database against the level's floorplan and scan settings
 # Every finding is printed as a FAIL line, and any finding fails the run.
 
-source $::env(VHM_ROOT)/flow/lib/open.tcl
+# The database alone serves: nothing here is timed
+source $::env(VHM_ROOT)/flow/lib/settings.tcl
 source $::env(VHM_ROOT)/flow/lib/floorplan.tcl
 source $::env(VHM_ROOT)/flow/lib/scan.tcl
+read_db $::env(VHM_DB)
+load_settings
 
 set block [ord::get_db_block]
 set failures 0
+set legalized [expr {![info exists ::env(VHM_STAGE)] || $::env(VHM_STAGE) ne "global"}]
+if {![info exists macro_core_edges]} {
+  set macro_core_edges {}
+}
+if {![info exists hold_room_tolerance]} {
+  set hold_room_tolerance 10
+}
 
 proc fail {message} {
   incr ::failures
@@ -36,9 +46,24 @@ if {abs($utilization - $target_utilization) > $utilization_tolerance} {
   pass [format "utilization %.1f%% (target %.1f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 
+# Centre line between the macros of one master, where macros of a facing pair look
+proc pool_channel_x {master} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lassign [macro_box $inst] x0 y0 x1 y1
+      set sum [expr {$sum + ($x0 + $x1) / 2}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
 # Macros
-# Inside the core, on the manufacturing grid, in an allowed orientation, apart from each other, and with
-# no cell closer than the halo.
+# Fixed inside the core, on the manufacturing grid and apart from each other, with their pins
+# facing the logic that uses them, and against their core edge where the settings name one.
+set before $failures
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -57,11 +82,25 @@ foreach inst $macros {
   if {[$inst getOrient] ni $macro_orientations} {
     fail "macro $name is in [$inst getOrient], not one of $macro_orientations"
   }
-  if {[info exists macro_orientation_of]} {
-    dict for {master orientations} $macro_orientation_of {
-      if {[[$inst getMaster] getName] eq $master && [$inst getOrient] ni $orientations} {
-        fail "macro $name ($master) is in [$inst getOrient], not one of $orientations"
-      }
+  set master [[$inst getMaster] getName]
+  if {[info exists macro_pin_sides] && [dict exists $macro_pin_sides $master]} {
+    set side [dict get $macro_pin_sides $master]
+    if {$side eq "channel"} {
+      set side [expr {($x0 + $x1) / 2 < [pool_channel_x $master] ? "east" : "west"}]
+    }
+    if {[catch {pin_edge $inst} edge] || $edge ne $side} {
+      fail "macro $name ($master) in [$inst getOrient] has its pins on the $edge, not the $side"
+    }
+  } else {
+    fail "macro $name ($master) has no pin side in the settings"
+  }
+  if {[dict exists $macro_core_edges $master]} {
+    set edge [dict get $macro_core_edges $master]
+    set reach [expr {$macro_gap + 0.3}]
+    set distance [dict get [list west [expr {$x0 - $core_x0}] east [expr {$core_x1 - $x1}] \
+      south [expr {$y0 - $core_y0}] north [expr {$core_y1 - $y1}]] $edge]
+    if {$distance > $reach} {
+      fail [format "macro %s is %.2f um from the %s core edge" $name $distance $edge]
     }
   }
   lassign [$inst getLocation] x y
@@ -79,49 +118,99 @@ foreach inst $macros {
     }
   }
 }
-set intruders 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK" || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
+
+# Keep-outs
+# Rows stop a halo short of every macro. Cells are held to the halo once they are legalized, since
+# global placement lets some overlap the macros themselves.
+set row_intrusions 0
+foreach row [$block getRows] {
+  lassign [macro_box $row] rx0 ry0 rx1 ry1
   foreach macro $macros {
     lassign [macro_box $macro] x0 y0 x1 y1
     set gap [expr {$macro_halo - 0.001}]
-    if {[to_um [$box xMin]] < $x1 + $gap && [to_um [$box xMax]] > $x0 - $gap &&
-        [to_um [$box yMin]] < $y1 + $gap && [to_um [$box yMax]] > $y0 - $gap} {
-      incr intruders
-      if {$intruders <= 5} {
-        fail "cell [$inst getName] lies inside the halo of [$macro getName]"
+    if {$rx0 < $x1 + $gap && $rx1 > $x0 - $gap && $ry0 < $y1 + $gap && $ry1 > $y0 - $gap} {
+      incr row_intrusions
+      if {$row_intrusions <= 5} {
+        fail "row [$row getName] lies inside the halo of [$macro getName]"
       }
     }
   }
 }
-if {$intruders == 0} {
-  pass "[llength $macros] macros inside the core, fixed, on the grid, apart, with clear halos"
+set intruders 0
+if {$legalized} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [macro_box $inst] cx0 cy0 cx1 cy1
+    foreach macro $macros {
+      lassign [macro_box $macro] x0 y0 x1 y1
+      set gap [expr {$macro_halo - 0.001}]
+      if {$cx0 < $x1 + $gap && $cx1 > $x0 - $gap && $cy0 < $y1 + $gap && $cy1 > $y0 - $gap} {
+        incr intruders
+        if {$intruders <= 5} {
+          fail "cell [$inst getName] lies inside the halo of [$macro getName]"
+        }
+      }
+    }
+  }
+}
+if {$failures == $before} {
+  pass "[llength $macros] macros fixed, inside the core, on the grid, apart, facing their logic, with clear halos"
 }
 
 # Hold room
-set strips 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    incr strips
+# The strip beside each macro's pin edge must stay near its density limit, so that the hold
+# buffers of the macro's inputs find room there. Cell area is taken where it overlaps the strip.
+set crowded 0
+set densities {}
+foreach macro $macros {
+  lassign [macro_box $macro] x0 y0 x1 y1
+  if {[catch {pin_edge $macro} edge]} {
+    continue
   }
+  if {$edge eq "west"} {
+    set strip [list [expr {$x0 - $macro_halo - $hold_room_width}] $y0 [expr {$x0 - $macro_halo}] $y1]
+  } else {
+    set strip [list [expr {$x1 + $macro_halo}] $y0 [expr {$x1 + $macro_halo + $hold_room_width}] $y1]
+  }
+  lassign $strip sx0 sy0 sx1 sy1
+  set covered 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [macro_box $inst] cx0 cy0 cx1 cy1
+    set width [expr {min($cx1, $sx1) - max($cx0, $sx0)}]
+    set height [expr {min($cy1, $sy1) - max($cy0, $sy0)}]
+    if {$width > 0 && $height > 0} {
+      set covered [expr {$covered + $width * $height}]
+    }
+  }
+  set density [expr {100.0 * $covered / (($sx1 - $sx0) * ($sy1 - $sy0))}]
+  if {$density > $hold_room_density + $hold_room_tolerance} {
+    fail [format "hold room beside %s is %.0f%% full (limit %d%%)" [$macro getName] $density $hold_room_density]
+    incr crowded
+  }
+  lappend densities [format %.0f $density]
 }
-if {$strips < [llength $macros]} {
-  fail "$strips hold-buffer strips for [llength $macros] macros"
+if {$crowded == 0} {
+  pass "hold room beside every macro pin edge: [join $densities {% }]%"
 }
 
 # Placement legality
-set violations [check_placement]
-if {$violations} {
-  fail "check_placement finds $violations cells out of place"
+# Global placement leaves cells off the rows, so only a legalized stage is checked.
+if {$legalized} {
+  if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+  } else {
+    pass "cells legally placed"
+  }
 }
 
 # Ports
 # Each port on its side and on a layer up to the top routing layer.
-set tech_layers [[ord::get_db_tech] getLayers]
 set top_level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
 set east {}
 foreach name [ports_matching $east_pins] {
@@ -141,9 +230,14 @@ foreach bterm [$block getBTerms] {
         fail "port $name is on [$layer getName], above $top_routing_layer"
         incr misplaced
       }
-      set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
       set die [$block getDieArea]
-      set side [expr {$x < [to_um [$die xMax]] / 2 ? "west" : "east"}]
+      if {[$box xMin] <= [$die xMin]} {
+        set side west
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+      } else {
+        set side "north or south"
+      }
       if {$side ne $expected} {
         incr misplaced
         if {$misplaced <= 5} {
@@ -174,26 +268,78 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $grid_pin_layer} {
+        fail "supply pin [$bterm getName] is on [[$box getTechLayer] getName], not $grid_pin_layer"
+        break
+      }
+    }
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    fail "supply port [$bterm getName] has no pin"
+  }
+}
 foreach net {VDD VSS} {
+  if {[$block findNet $net] eq "NULL"} {
+    fail "no supply net $net"
+    continue
+  }
+  if {!$legalized} {
+    pass "grid $net: connectivity is judged once the cells sit on the rails"
+    continue
+  }
   if {[catch {check_power_grid -net $net} message]} {
     fail "grid $net: $message"
   } else {
     pass "grid $net connected"
   }
 }
-foreach swire_net [$block getNets] {
-  if {![$swire_net isSpecial]} {
-    continue
-  }
-  foreach swire [$swire_net getSWires] {
+if {$open_supply == 0} {
+  pass "every supply pin on its net"
+}
+
+# Grid layers
+# Rails only on the rail layers, straps only on the strap layers, and nothing above the top strap.
+set top_strap_level [[[ord::get_db_tech] findLayer [lindex $grid_strap_layers end]] getRoutingLevel]
+set before $failures
+foreach net {VDD VSS} {
+  set found {}
+  foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      set layer [$wire getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-        fail "[$swire_net getName] has a strap on [$layer getName], above $top_routing_layer"
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      set shape [$wire getWireShapeType]
+      dict incr found "$shape $layer"
+      if {[[$wire getTechLayer] getRoutingLevel] > $top_strap_level} {
+        fail "$net has a wire on $layer, above [lindex $grid_strap_layers end]"
+        break
+      }
+      if {($shape eq "FOLLOWPIN" && $layer ni $grid_rail_layers) || ($shape eq "STRIPE" && $layer ni $grid_strap_layers)} {
+        fail "$net has a [string tolower $shape] on $layer"
         break
       }
     }
   }
+  foreach layer $grid_rail_layers {
+    if {![dict exists $found "FOLLOWPIN $layer"]} {
+      fail "$net has no rails on $layer"
+    }
+  }
+  foreach layer $grid_strap_layers {
+    if {![dict exists $found "STRIPE $layer"]} {
+      fail "$net has no straps on $layer"
+    }
+  }
+}
+if {$failures == $before} {
+  pass "grid rails on $grid_rail_layers, straps on $grid_strap_layers"
 }
 
 # Scan
@@ -296,8 +442,10 @@ if {[llength [plain_flops]]} {
 
 # Routing layers
 set max_layer [$block getMaxRoutingLayer]
-if {$max_layer > $top_level} {
-  fail "routing allowed up to level $max_layer, above $top_routing_layer"
+if {$max_layer != $top_level} {
+  fail "signal routing is set up to level $max_layer, not $top_routing_layer (level $top_level)"
+} else {
+  pass "signal routing up to $top_routing_layer"
 }
 
 if {$failures} {

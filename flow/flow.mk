@@ -5,16 +5,20 @@
 # never on a new date alone.
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 4
 FLOW_BUILD := $(BUILD)/flow
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 # The platform overwrites DONT_USE_CELLS from a design's settings, so it goes on the command line.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 FLOW_STAMP := VHM_ROOT=$(ROOT) sh $(ROOT)/flow/lib/stamp.sh
-FLOW_LIB_FILES := $(sort $(wildcard $(ROOT)/flow/lib/*.tcl $(ROOT)/flow/lib/*.mk $(ROOT)/flow/lib/*.sh))
+# Reports and pictures read a database and never change one, so they are no input of a stage
+FLOW_REPORT_FILES := $(addprefix $(ROOT)/flow/lib/,count_cells.tcl report_timing.tcl picture.tcl)
+FLOW_LIB_FILES := $(filter-out $(FLOW_REPORT_FILES),\
+  $(sort $(wildcard $(ROOT)/flow/lib/*.tcl $(ROOT)/flow/lib/*.mk $(ROOT)/flow/lib/*.sh)))
 FLOW_SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl))
 
 # Stage engine for one level: $(call flow_engine,WORK,LEVEL,RTL_DIRS,TARGETS)
@@ -33,6 +37,23 @@ flow_openroad = cd $(ROOT) && env VHM_ROOT=$(ROOT) VHM_WORK=$(1) VHM_LEVEL=$(2) 
 
 .PHONY: FORCE
 FORCE:
+
+# Timing in both modes and the floorplan check of one stage: $(call flow_checks,WORK,LEVEL,STAGE,DATABASE)
+# Timing fails on an unconstrained endpoint or a constraint that matches nothing, the check on any finding.
+define flow_checks
+$(1)/timing.$(3).done: $(1)/$(3).done $(ROOT)/flow/lib/report_timing.tcl $$(FLOW_SDC_FILES)
+	for mode in func shift; do \
+	  $$(call flow_openroad,$(1),$(2),$(ROOT)/flow/lib/report_timing.tcl,VHM_DB=$(1)/$(4) VHM_MODE=$$$$mode) \
+	    > $(1)/timing.$(3).$$$$mode.log 2>&1 || { tail -40 $(1)/timing.$(3).$$$$mode.log; exit 1; }; \
+	done
+	grep -h -A4 '^summary' $(1)/timing.$(3).func.log $(1)/timing.$(3).shift.log
+	touch $$@
+
+$(1)/check.$(3).done: $(1)/$(3).done $(ROOT)/flow/check_placed.tcl $(ROOT)/flow/$(2)/setup.tcl
+	$$(call flow_openroad,$(1),$(2),$(ROOT)/flow/check_placed.tcl,VHM_DB=$(1)/$(4) VHM_STAGE=$(3)) \
+	  > $(1)/check.$(3).log 2>&1; status=$$$$?; cat $(1)/check.$(3).log; test $$$$status -eq 0
+	touch $$@
+endef
 
 # Rules of one level: $(call flow_level,NAME,WORK,LEVEL,RTL_DIRS)
 define flow_level
@@ -65,48 +86,68 @@ $(2)/floorplan.done: $(2)/floorplan.key $(2)/synth.done
 $(2)/place.key: $(2)/floorplan.key FORCE
 	@$$(FLOW_STAMP) $$@ $(2)/floorplan.key
 
-$(2)/place.done: $(2)/place.key $(2)/floorplan.done
-	rm -f $(2)/results/asap7/$(3)/base/3_*
-	$$(call flow_engine,$(2),$(3),$(4),do-place)
+$(2)/global.done: $(2)/place.key $(2)/floorplan.done
+	rm -f $(2)/results/asap7/$(3)/base/3_* $(2)/place.done
+	$$(call flow_engine,$(2),$(3),$(4),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	cp $(2)/results/asap7/$(3)/base/3_3_place_gp.odb $(2)/global.odb
+	touch $$@
+
+$(2)/place.done: $(2)/global.done
+	$$(call flow_engine,$(2),$(3),$(4),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	cp $(2)/results/asap7/$(3)/base/3_place.odb $(2)/placed.odb
 	touch $$@
 
-$(2)/timing.done: $(2)/place.done
-	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/report_timing.tcl,VHM_DB=$(2)/placed.odb VHM_MODE=func) \
-	  > $(2)/timing.func.log 2>&1 || { tail -40 $(2)/timing.func.log; exit 1; }
-	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/report_timing.tcl,VHM_DB=$(2)/placed.odb VHM_MODE=shift) \
-	  > $(2)/timing.shift.log 2>&1 || { tail -40 $(2)/timing.shift.log; exit 1; }
-	grep -h -A3 '^summary' $(2)/timing.func.log $(2)/timing.shift.log
-	touch $$@
+$(call flow_checks,$(2),$(3),global,global.odb)
+$(call flow_checks,$(2),$(3),place,placed.odb)
 
-$(2)/check.done: $(2)/place.done $(ROOT)/flow/check_placed.tcl $(ROOT)/flow/$(3)/setup.tcl
-	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/check_placed.tcl,VHM_DB=$(2)/placed.odb) \
-	  2>&1 | tee $(2)/check_placed.log; test $$$${PIPESTATUS[0]} -eq 0
-	touch $$@
+$(2)/placed.png: $(2)/place.done $(ROOT)/flow/lib/picture.tcl $(ROOT)/flow/lib/picture.py
+	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/picture.tcl,VHM_DB=$(2)/placed.odb VHM_BOXES=$(2)/placed.boxes) \
+	  > $(2)/picture.log 2>&1
+	$$(PYTHON_EXE) $(ROOT)/flow/lib/picture.py $(2)/placed.boxes $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) timing-$(1) check-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global-$(1) place-$(1) timing-$(1) check-$(1) picture-$(1)
 synth-$(1): $(2)/synth.done
 floorplan-$(1): $(2)/floorplan.done
-place-$(1): $(2)/place.done $(2)/timing.done $(2)/check.done
-timing-$(1): $(2)/timing.done
-check-$(1): $(2)/check.done
+global-$(1): $(2)/global.done $(2)/timing.global.done $(2)/check.global.done
+place-$(1): $(2)/place.done $(2)/timing.place.done $(2)/check.place.done
+timing-$(1): $(2)/timing.place.done
+check-$(1): $(2)/check.place.done
+picture-$(1): $(2)/placed.png
 endef
 
 $(eval $(call flow_level,bank,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/rtl))
 $(eval $(call flow_level,ray,$(FLOW_BUILD)/vhm_ray,vhm_ray,$(ROOT)/rtl))
 $(eval $(call flow_level,top,$(FLOW_BUILD)/vhm_top,vhm_top,$(ROOT)/rtl))
-$(eval $(call flow_level,stub,$(FLOW_BUILD)/stub,vhm_bank,$(FLOW_BUILD)/stub/rtl $(ROOT)/rtl))
 
-# The placement check must reject a floorplan that breaks its settings
+# The placement check must reject a database that breaks its settings
+# Each case edits the globally placed database or the settings after they are read.
 .PHONY: check-placed-rejects
-check-placed-rejects: $(FLOW_BUILD)/vhm_bank/place.done
+check-placed-rejects: $(FLOW_BUILD)/vhm_bank/global.done
 	@for case in $(ROOT)/tests/cases/check_placed_*.tcl; do \
-	  if $(call flow_openroad,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/flow/check_placed.tcl,VHM_DB=$(FLOW_BUILD)/vhm_bank/placed.odb VHM_SETTINGS=$$case) \
-	      > $(FLOW_BUILD)/vhm_bank/$$(basename $$case .tcl).log 2>&1; then \
+	  log=$(FLOW_BUILD)/vhm_bank/$$(basename $$case .tcl).log; \
+	  if $(call flow_openroad,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/flow/check_placed.tcl,VHM_DB=$(FLOW_BUILD)/vhm_bank/global.odb VHM_STAGE=global VHM_SETTINGS=$$case) \
+	      > $$log 2>&1; then \
 	    echo "check_placed passed the bad input $$case"; exit 1; \
 	  fi; \
-	  grep -h '^FAIL' $(FLOW_BUILD)/vhm_bank/$$(basename $$case .tcl).log | head -5; \
+	  grep -q '^FAIL' $$log || { echo "check_placed stopped on $$case without a finding"; tail -5 $$log; exit 1; }; \
+	  echo "$$(basename $$case .tcl): $$(grep -h '^FAIL' $$log | head -1)"; \
 	done
 
+# The timing report must reject an SDC with a lookup that matches nothing or an unconstrained endpoint
+.PHONY: timing-rejects
+timing-rejects: $(FLOW_BUILD)/vhm_bank/global.done
+	@for case in $(ROOT)/tests/cases/report_timing_*.sdc; do \
+	  log=$(FLOW_BUILD)/vhm_bank/$$(basename $$case .sdc).log; \
+	  if $(call flow_openroad,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/flow/lib/report_timing.tcl,VHM_DB=$(FLOW_BUILD)/vhm_bank/global.odb VHM_MODE=func VHM_SDC=$$case) \
+	      > $$log 2>&1; then \
+	    echo "report_timing passed the bad input $$case"; exit 1; \
+	  fi; \
+	  echo "$$(basename $$case .sdc): $$(grep -h -m1 'FAIL\|Error' $$log)"; \
+	done
+
+# Continuous integration: the bank through global placement, its timing checks and the floorplan check
 .PHONY: ci-flow
-ci-flow: place-bank check-placed-rejects
+ci-flow: global-bank check-placed-rejects timing-rejects
+
+# The top reads its blocks through their views
+-include $(ROOT)/flow/vhm_top/views.mk

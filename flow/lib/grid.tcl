@@ -50,5 +50,3 @@ if {[llength $macro_masters]} {
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
   add_pdn_connect -grid macros -layers {M4 M5}
 }
-
-pdngen

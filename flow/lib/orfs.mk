@@ -18,7 +18,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
-export SDC_FILE = $(VHM_ROOT)/constraints/$(VHM_LEVEL).func.sdc
+# A level's flow SDC, where it has one, leaves scan_en free so that its net is buffered and shift
+# paths are repaired too. Sign-off reads the func and shift files.
+export SDC_FILE = $(firstword $(wildcard $(VHM_ROOT)/constraints/$(VHM_LEVEL).flow.sdc) \
+  $(VHM_ROOT)/constraints/$(VHM_LEVEL).func.sdc)
 
 # The register files ship no layout
 export GDS_ALLOW_EMPTY = fake.*
@@ -33,5 +36,6 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch_step.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/detail_place_step.tcl
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2

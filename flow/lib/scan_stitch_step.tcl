@@ -20,3 +20,6 @@ foreach chain $chains {
   utl::info FLW 901 "scan: $line"
 }
 close $report
+
+# Port and timing buffers of global placement join the supply nets
+global_connect

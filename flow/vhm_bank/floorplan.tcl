@@ -53,8 +53,9 @@ foreach inst [concat $buckets $pool $lru] {
 }
 
 # Ports
-# Inputs enter on the west above the bucket ways, next to the port registers and the FIFO, and
-# the eviction port leaves on the east beside the east pool pair.
+# Inputs enter on the west above the bucket ways, next to the port registers and the FIFO. The
+# eviction port, flush_done, the ring output and the scan outputs leave on the east, beside the
+# east pool pair.
 set west_from [expr {$bucket_top + $macro_halo}]
 set east [ports_matching $east_pins]
 ports_on_edge $east right $pool_y [expr {$pool_y + 2 * $pool_height + $macro_gap}]

@@ -22,11 +22,27 @@ set hold_room_width 4.0
 set hold_room_density 50
 set macro_orientations {R0 MX MY R180}
 set macro_gap 0.54
+set hold_room_tolerance 10
+
+# Macro pins and edges
+# The kit's macros have their pins on the west edge in R0. The bucket ways face the compare logic
+# to their east, the LRU RAM faces the LRU engine to its west, and each pool pair faces the update
+# channel between the pairs. The bucket ways stand on the west edge and the LRU RAM on the north.
+set macro_pin_sides {
+  fakeregfile_32x46 east
+  fakeram7_64x28 west
+  fakeregfile_128x64 channel
+}
+set macro_core_edges {
+  fakeregfile_32x46 west
+  fakeram7_64x28 north
+}
 
 # Ports
-# Updates, credits and the ring arrive from the crossbar and the ring on the west, and packets
-# leave on the east towards the eviction merge.
-set east_pins {evict_tdata* evict_tlast evict_tvalid}
+# Updates, clocks, resets, the ring input and scan inputs arrive on the west. The eviction port
+# with its credit, flush_done, the ring output and scan outputs leave on the east, towards the
+# eviction merge and the next BANK on the ring.
+set east_pins {evict_* flush_done ring_out_* scan_out*}
 set west_pins {*}
 
 # Grid
