@@ -9,6 +9,7 @@ all: help
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include checks/checks.mk
 
 help:
 	@echo "ci        the checks of every landing (README)"

@@ -104,8 +104,10 @@ Scan shift
 
 The netlist of a level, written from its database, runs in Verilator with the
 same cell models. ASAP7's scan flop has only QN, so a chain of N flops inverts
-when N is odd. With scan_en high and both clocks at 10 ns, every chain gets
-its own pseudo-random sequence for the longest chain's length plus 128 shifts.
+when N is odd. With scan_en high, the chains on clk shift first while ring_clk
+stays low, and then those on ring_clk while clk stays low, each at 10 ns, so a
+chain that strays into the other clock's domain stops. Every chain gets its
+own pseudo-random sequence for its domain's longest chain plus 128 shifts.
 For each chain the testbench finds the delay at which scan_out repeats scan_in
 and its polarity, and the check passes when both equal the length in the
 flow's chain report (scan_chains.txt beside the database) and its parity. Before the simulation the script counts the scan flops
@@ -143,13 +145,15 @@ and reports, for each clock,
 the earliest and latest arrival at the clock pins of its registers and macros
 and their difference. The specification sets no limit on either figure, so
 they are reported and not judged. The check fails when the figures are not
-available: before clock tree synthesis (some clock net still drives more than
-100 registers), or when the report cannot be parsed.
+available, that is before clock tree synthesis or when the report cannot be
+parsed. The tree counts as built when at least 90% of the clock pins sit on
+the nets that the tree builder names clknet_*, and no net drives more than
+100 of them.
 
 IR drop across levels
 =====================
 
-The drops of the levels add, so the 3% limit per rail is shared out as 1.5%
+The drops of the levels add, so the 3% limit per rail is split into 1.5%
 at each partition and 1.5% at the top. Sign-off holds every level to its
 share. ``checks/ir_split.py`` reads ir_drop_pct from the sign-off report of
 each level and adds the top's figure to the worst partition's, which must stay
@@ -166,47 +170,57 @@ electrical checks, so no measurement of our own is needed. checks-clock-slew
 fails if such a limit appears in constraints/, so that a measurement at every
 clock-tree pin, corner and mode is written before the limit is relied on.
 
-Results on the placed databases
+Results before the final layout
 ===============================
 
-The flow has placed BANK and RAY but has not yet built their clock trees,
-and the top is not yet placed. With ``CHECKS_STAGE=placed``:
+The flow has placed all three levels and has taken the BANK on through clock
+tree synthesis and global routing (``CHECKS_STAGE=grt``). The other rows are
+on the placed databases (``CHECKS_STAGE=placed``). The flow was rerun between
+some of these runs, so the BANK's figures come from more than one placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 22 30 48
 
    * - Check
      - Input
      - Result
    * - four-state
      - RTL
-     - pass, 19,021 samples, none unknown
+     - pass, 19,181 samples, none unknown
    * - four-state
-     - RTL top with the placed BANK and RAY netlists
-     - fail, scan_out unknown for up to 84 clk cycles after reset (see below)
-   * - four-state
-     - synthesized top netlist with the placed BANK and RAY netlists
-     - fail, scan_out of every BANK's chain 1 unknown to the end of the run,
-       every other signal known
+     - placed netlists of the three levels
+     - fail, 599 samples of scan_out unknown (see below), every other
+       signal known
    * - scan shift
      - BANK
-     - pass, chains of 656, 656, 656 and 200 flops, not inverted
+     - pass, chains of 672, 672, 672 and 200 flops
    * - scan shift
      - RAY
-     - pass, chains of 1,687, 1,687, 1,687 and 103 flops, inverted
+     - pass, chains of 1,687, 1,687, 1,687 and 103 flops
+   * - scan shift
+     - top, with RAY and four BANKs
+     - pass, 24 chains and 20,588 flops, the longest 2,162
    * - levels
      - BANK
-     - pass, utilization 44.3%, SLVT 15.6% of 10,063 cells
+     - pass, utilization 44.7%, SLVT 14.2% of 10,340 cells
    * - levels
      - RAY
      - pass, utilization 50.4%, SLVT 11.7% of 44,941 cells
-   * - clock figures
-     - BANK, RAY
-     - not available, no tree is built yet
-   * - scan shift, levels, clock figures, four-state netlist
+   * - levels
      - top
-     - not run, no top database
+     - pass, SLVT 4.3% of 14,475 cells, BANK channels 9.96, 10.30 and
+       9.96 um, spine 11.99 um
+   * - clock figures
+     - every placed level
+     - not available, no tree is built yet
+   * - clock figures
+     - BANK after global routing
+     - insertion delay 158 to 226 ps and skew 68 ps on clk, 61 to 74 ps and
+       14 ps on ring_clk (parasitics estimated from placement)
+   * - levels, scan shift
+     - BANK after global routing
+     - pass, utilization 47.6%, SLVT 11.7% of 12,097 cells, chains as placed
    * - IR across levels
      - sign-off reports
      - not available, no level has been signed off yet
@@ -216,13 +230,12 @@ and the top is not yet placed. With ``CHECKS_STAGE=placed``:
 
 In the RTL every partition ties scan_out low, so only the netlists show what
 scan_out does in function. Each chain ends on whichever flop the stitching
-places last, and in the placed netlists BANK chain 1 ends on
-u_lru.tail_word_q[13] and RAY chains 0 to 2 on pipeline registers, none of
-which is reset. Their scan_out bits stay unknown until those flops are first
-loaded. With the RTL top that took up to 84 clk cycles after both resets had
-been released. With the top's netlist the BANK's tail word was never loaded
-with a known value in the run, since it is read from the LRU RAM, whose
-contents start unknown.
+places last, and several of them end on flops without reset: the top's
+chains 1 and 2 on eviction merge buffer words, every BANK's chains 0 and 1 on
+LRU engine words, and RAY's chains 0 to 2 on pipeline registers. Their
+scan_out bits stay unknown until those flops are first loaded. RAY's became
+known once the points had passed, while the top's and the BANKs' were still
+unknown at the end of the 600-cycle run.
 
 Bad inputs
 ==========
@@ -233,8 +246,9 @@ Check                Bad input (tests/cases)              Seen to fail with
 four-state           checks_xcheck_sync.sv, a             every control output unknown after reset
                      synchronizer whose output reads one
                      stage past its chain
-scan shift           checks_scan_bad.v and its chain      chain 1 of the right length with the wrong
-                     report, a 12-flop netlist            polarity, chain 2 one flop short
+scan shift           checks_scan_bad.v and its chain      chain 0 stopped by a flop on ring_clk,
+                     report, a 12-flop netlist            chain 1 of the right length with the wrong
+                                                          polarity, chain 2 one flop short
 levels (top)         checks_levels_bad.tcl, a made-up     BANK channels of 20 um, a 30 um spine, SLVT
                      top database                         100%
 levels (BANK)        checks_levels_bad.tcl, a made-up     utilization 0.1%, SLVT 100%

@@ -1,8 +1,8 @@
 #!/bin/bash
-# The checks that run on every landing, each one a step; ends with a count of passed and failed steps.
+# The checks of every landing, one step each; ends with the count of passed and failed steps.
 cd "$(dirname "$0")/.."
 levels="vhm_bank vhm_ray vhm_top"
-function_checks="${CI_FUNCTION_CHECKS:-lock,design,bench}"
+function_checks="${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
 passed=0
 failed=0
 failures=()
@@ -24,7 +24,7 @@ step() {
   fi
 }
 
-# A partial sign-off run passes only with the verdict SIGNOFF PARTIAL or OPEN.
+# A partial sign-off run passes only with the verdict PARTIAL, OPEN or PASS.
 signoff_step() {
   local log
   log=$(mktemp)
@@ -33,23 +33,32 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log"
 }
 
-# Function: lock, design rules and the bench at every level
+# Reference model
+step model-tests python3 -m unittest discover -s tests -p 'test_*.py'
+
+# Function: lock, design rules, the bench and mutants at every level
 for level in $levels; do
   step "function-$level" signoff_step run "signoff/$level.toml" --only "$function_checks" --out "build/ci/signoff/$level.function"
 done
 
+# Listed bench misses still fail on their own checks and keep their rows
+step bench-listed make bench-listed
+
+# The project's own sign-off scripts fail on their bad inputs
+step checks-bad make checks-bad
+
 # Documents parse cleanly
 step docs python3 scripts/check_docs.py doc
 
-# Flow of the main partition through global placement, with the floorplan and scan check
+# The main partition through global placement, with its floorplan, scan and timing checks
 step flow-bank make ci-flow
 
-# Constraints and taps before routing, on what CI placed or synthesized
-step early-vhm_bank signoff_step run signoff/vhm_bank.toml --early build/flow/vhm_bank/results/3_place.odb --out build/ci/signoff/vhm_bank.early
+# Constraints and taps before routing: the placed BANK, the synthesized RAY and top
+step early-vhm_bank signoff_step run signoff/vhm_bank.toml --early build/flow/vhm_bank/global.odb --out build/ci/signoff/vhm_bank.early
 step synth-ray make synth-ray
-step early-vhm_ray signoff_step run signoff/vhm_ray.toml --early build/flow/vhm_ray/results/1_synth.v --out build/ci/signoff/vhm_ray.early
+step early-vhm_ray signoff_step run signoff/vhm_ray.toml --early build/flow/vhm_ray/synth.v --out build/ci/signoff/vhm_ray.early
 step synth-top make synth-top
-step early-vhm_top signoff_step run signoff/vhm_top.toml --early build/flow/vhm_top/results/1_synth.v --out build/ci/signoff/vhm_top.early
+step early-vhm_top signoff_step run signoff/vhm_top.toml --early build/flow/vhm_top/synth.v --out build/ci/signoff/vhm_top.early
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"

@@ -1,0 +1,184 @@
+# The project's own sign-off checks (doc/checks.rst)
+#
+# CHECKS_STAGE picks the databases: final for sign-off, placed while the flow is not yet through.
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECKS_STAGE ?= final
+CHECKS_PLATFORM ?= /opt/orfs/flow/platforms/asap7
+CHECKS_TIMEOUT ?= 900
+CHECKS_OPENROAD = timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit
+CHECKS_LEVELS := vhm_bank vhm_ray vhm_top
+CHECKS_MODELS := $(sort $(wildcard $(ROOT)/rtl/models/*.sv))
+CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Inputs of each level
+define checks_inputs
+CHECKS_DB_$(1) ?= $(BUILD)/flow/$(1)/$$(CHECKS_STAGE).odb
+CHECKS_CHAINS_$(1) ?= $(BUILD)/flow/$(1)/scan_chains.txt
+CHECKS_LIBS_$(1) ?= $(BUILD)/flow/$(1)/lib_files.txt
+CHECKS_SDC_$(1) ?= $(ROOT)/constraints/$(1).func.sdc
+CHECKS_REPORT_$(1) ?= $(BUILD)/signoff/$(1)/report.json
+CHECKS_SPEF_$(1) ?= $$(if $$(filter final,$$(CHECKS_STAGE)),$(BUILD)/signoff/$(1)/parasitics/slow.spef)
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_inputs,$(level))))
+
+CHECKS_NETLISTS = $(CHECKS_BUILD)/$(CHECKS_STAGE)/netlist
+CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
+
+.PHONY: signoff-own checks-bad checks-xcheck checks-xcheck-netlist checks-ir checks-clock-slew
+.PHONY: $(foreach level,bank ray top,checks-scan-$(level) checks-levels-$(level) checks-clocks-$(level))
+
+# Every check runs, and the summary lists those that failed
+CHECKS_ALL := checks-xcheck checks-xcheck-netlist \
+	checks-scan-bank checks-scan-ray checks-scan-top \
+	checks-levels-bank checks-levels-ray checks-levels-top \
+	checks-clocks-bank checks-clocks-ray checks-clocks-top \
+	checks-ir checks-clock-slew
+
+signoff-own:
+	@failed=""; \
+	for check in $(CHECKS_ALL); do \
+		echo "== $$check"; \
+		$(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "== own checks on the $(CHECKS_STAGE) databases"; \
+	for check in $(CHECKS_ALL); do \
+		case " $$failed " in *" $$check "*) echo "FAIL  $$check";; *) echo "PASS  $$check";; esac; \
+	done; \
+	test -z "$$failed"
+
+# Cell models
+$(CHECKS_CELLS): $(ROOT)/checks/cell_models.py
+	mkdir -p $(@D)
+	python3 $(ROOT)/checks/cell_models.py --lib-dir $(CHECKS_PLATFORM)/lib/NLDM --out $@
+
+# Netlists of the databases
+define checks_netlist
+$(CHECKS_NETLISTS)/$(1).v: $$(CHECKS_DB_$(1)) $(ROOT)/checks/write_netlist.tcl
+	mkdir -p $$(@D)
+	cd $(ROOT) && CHECKS_DB=$$< CHECKS_NETLIST=$$@.tmp $$(CHECKS_OPENROAD) checks/write_netlist.tcl \
+		> $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_netlist,$(level))))
+
+# Four-state check: $(call checks_xcheck,NAME,SOURCES)
+# A failed elaboration prints the simulator's own lines, since the cause is often a tool limit.
+XCHECK_RTL := $(ROOT)/rtl/vhm_pkg.sv $(filter-out %/vhm_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv))) \
+	$(CHECKS_MODELS) $(ROOT)/checks/icg_model.v
+XCHECK_NAME ?= rtl
+XCHECK_NETLIST = $(CHECKS_CELLS) $(CHECKS_MODELS) $(foreach level,$(CHECKS_LEVELS),$(CHECKS_NETLISTS)/$(level).v)
+
+define checks_xcheck
+	@mkdir -p $(CHECKS_BUILD)/xcheck/$(1)
+	@cd $(ROOT) && iverilog -g2012 -o $(CHECKS_BUILD)/xcheck/$(1)/sim.vvp -s xcheck_tb \
+		$(2) checks/xcheck_tb.sv > $(CHECKS_BUILD)/xcheck/$(1)/build.log 2>&1 \
+		|| { grep -v 'sorry: constant selects' $(CHECKS_BUILD)/xcheck/$(1)/build.log | head -20; \
+		     echo "XCHECK FAIL ($(1) does not elaborate)"; exit 1; }
+	@timeout $(CHECKS_TIMEOUT) vvp -n $(CHECKS_BUILD)/xcheck/$(1)/sim.vvp > $(CHECKS_BUILD)/xcheck/$(1)/run.log 2>&1; \
+		code=$$?; grep '^XCHECK' $(CHECKS_BUILD)/xcheck/$(1)/run.log; \
+		test $$code -eq 0 && test "$$(grep '^XCHECK' $(CHECKS_BUILD)/xcheck/$(1)/run.log | tail -1)" = "XCHECK PASS" \
+		|| { echo "XCHECK FAIL ($(1), exit $$code, $(CHECKS_BUILD)/xcheck/$(1)/run.log)"; exit 1; }
+endef
+
+checks-xcheck:
+	$(call checks_xcheck,$(XCHECK_NAME),$(XCHECK_RTL))
+
+checks-xcheck-netlist: $(XCHECK_NETLIST)
+	$(call checks_xcheck,$(CHECKS_STAGE),$(XCHECK_NETLIST))
+
+# Scan shift through every chain: $(call checks_scan,LEVEL,NETLISTS,CHAINS)
+define checks_scan
+	cd $(ROOT) && python3 checks/scan_shift.py --top $(1) $(foreach netlist,$(2),--netlist $(netlist)) \
+		$(foreach chains,$(3),--chains $(chains)) --cells $(CHECKS_CELLS) --models $(CHECKS_MODELS) \
+		--bench checks/scan_tb.sv --out $(CHECKS_BUILD)/$(CHECKS_STAGE)/scan/$(1) --timeout $(CHECKS_TIMEOUT)
+endef
+
+checks-scan-bank: $(CHECKS_CELLS) $(CHECKS_NETLISTS)/vhm_bank.v
+	$(call checks_scan,vhm_bank,$(CHECKS_NETLISTS)/vhm_bank.v,$(CHECKS_CHAINS_vhm_bank)@0)
+
+checks-scan-ray: $(CHECKS_CELLS) $(CHECKS_NETLISTS)/vhm_ray.v
+	$(call checks_scan,vhm_ray,$(CHECKS_NETLISTS)/vhm_ray.v,$(CHECKS_CHAINS_vhm_ray)@0)
+
+# Top chains 0 to 3 are the top's own, 4 to 7 pass through RAY and 8 + 4b to 11 + 4b through BANK b
+checks-scan-top: $(CHECKS_CELLS) $(foreach level,$(CHECKS_LEVELS),$(CHECKS_NETLISTS)/$(level).v)
+	$(call checks_scan,vhm_top,$(foreach level,$(CHECKS_LEVELS),$(CHECKS_NETLISTS)/$(level).v),\
+		$(CHECKS_CHAINS_vhm_top)@0 $(CHECKS_CHAINS_vhm_ray)@4 \
+		$(CHECKS_CHAINS_vhm_bank)@8 $(CHECKS_CHAINS_vhm_bank)@12 $(CHECKS_CHAINS_vhm_bank)@16 $(CHECKS_CHAINS_vhm_bank)@20)
+
+# Floorplan targets and clock figures on each database
+define checks_database
+checks-levels-$(2):
+	cd $(ROOT) && CHECKS_LEVEL=$(1) CHECKS_DB=$$(CHECKS_DB_$(1)) $$(CHECKS_OPENROAD) checks/levels.tcl
+
+checks-clocks-$(2):
+	@test -f $$(CHECKS_LIBS_$(1)) || { echo "FAIL $(1): clock figures not available, no $$(CHECKS_LIBS_$(1))"; exit 1; }
+	cd $(ROOT) && CHECKS_LEVEL=$(1) CHECKS_DB=$$(CHECKS_DB_$(1)) CHECKS_SDC=$$(CHECKS_SDC_$(1)) \
+		CHECKS_SPEF=$$(CHECKS_SPEF_$(1)) CHECKS_PLATFORM=$(CHECKS_PLATFORM) LIB_FILES="$$$$(cat $$(CHECKS_LIBS_$(1)))" \
+		$$(CHECKS_OPENROAD) checks/clocks.tcl 2>&1 | grep -v 'STA-1212'; \
+		test $$$${PIPESTATUS[0]} -eq 0
+endef
+$(eval $(call checks_database,vhm_bank,bank))
+$(eval $(call checks_database,vhm_ray,ray))
+$(eval $(call checks_database,vhm_top,top))
+
+# IR drop of the levels added up
+checks-ir:
+	cd $(ROOT) && python3 checks/ir_split.py --top $(CHECKS_REPORT_vhm_top) \
+		--block vhm_bank=$(CHECKS_REPORT_vhm_bank) --block vhm_ray=$(CHECKS_REPORT_vhm_ray) --limit 3.0 --share 1.5
+
+# Clock-path slew
+# No SDC limits clock-path slew, so nothing is measured. A limit added later fails here until the
+# measurement at every clock-tree pin, corner and mode is written.
+CHECKS_SDC_FILES ?= $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl)
+
+checks-clock-slew:
+	@if grep -l -E -e '^[^#]*set_max_transition.*-clock_path' $(CHECKS_SDC_FILES) /dev/null; then \
+		echo "FAIL the constraints above limit clock-path slew, and no check measures it"; exit 1; \
+	fi; \
+	echo "ok   no clock-path slew limit in $(words $(CHECKS_SDC_FILES)) constraint files"
+
+# Each check on its bad input: each must fail, and for the planted fault
+# $(call checks_expect_fail,NAME,MARKER,COMMAND)
+define checks_expect_fail
+	@echo "== $(1)"; \
+	log=$(CHECKS_BUILD)/cases/$(1).log; \
+	if ( $(3) ) > $$log 2>&1; then cat $$log; echo "BAD CASE PASSED  $(1)"; exit 1; fi; \
+	grep -E -e '$(2)' $$log | head -8; \
+	grep -q -E -e '$(2)' $$log || { tail -20 $$log; echo "FAILED, BUT NOT ON THE PLANTED FAULT  $(1)"; exit 1; }; \
+	echo "failed as expected  $(1)"
+endef
+
+CHECKS_CASE_LEFS := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CHECKS_CASE_LIBS := $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	$(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+
+$(CHECKS_BUILD)/cases/%.odb: $(ROOT)/tests/cases/checks_levels_bad.tcl
+	mkdir -p $(@D)
+	cd $(ROOT) && CHECKS_LEFS="$(CHECKS_CASE_LEFS)" CHECKS_CASE_LEVEL=$* CHECKS_CASE_DB=$@ \
+		$(CHECKS_OPENROAD) tests/cases/checks_levels_bad.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+checks-bad: $(CHECKS_CELLS) $(CHECKS_BUILD)/cases/vhm_top.odb $(CHECKS_BUILD)/cases/vhm_bank.odb
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@echo $(CHECKS_CASE_LIBS) > $(CHECKS_BUILD)/cases/libs.txt
+	$(call checks_expect_fail,xcheck,^XCHECK unknown,\
+		$(CHECKS_MAKE) checks-xcheck XCHECK_NAME=bad-sync \
+		XCHECK_RTL="$(filter-out %/vhm_sync.sv,$(XCHECK_RTL)) $(ROOT)/tests/cases/checks_xcheck_sync.sv")
+	$(call checks_expect_fail,scan,^SCAN chain [012] .*(expected|never),\
+		cd $(ROOT) && python3 checks/scan_shift.py --top scan_case --netlist tests/cases/checks_scan_bad.v \
+		--chains tests/cases/checks_scan_bad_chains.txt@0 --cells $(CHECKS_CELLS) --bench checks/scan_tb.sv \
+		--out $(CHECKS_BUILD)/cases/scan)
+	$(call checks_expect_fail,levels-top,^FAIL vhm_top: channel between,\
+		$(CHECKS_MAKE) checks-levels-top CHECKS_DB_vhm_top=$(CHECKS_BUILD)/cases/vhm_top.odb)
+	$(call checks_expect_fail,levels-bank,^FAIL vhm_bank: (utilization|SLVT),\
+		$(CHECKS_MAKE) checks-levels-bank CHECKS_DB_vhm_bank=$(CHECKS_BUILD)/cases/vhm_bank.odb)
+	$(call checks_expect_fail,clocks,no tree is built,\
+		$(CHECKS_MAKE) checks-clocks-bank CHECKS_DB_vhm_bank=$(CHECKS_BUILD)/cases/vhm_bank.odb \
+		CHECKS_SDC_vhm_bank=$(ROOT)/tests/cases/checks_clocks_bad.sdc \
+		CHECKS_LIBS_vhm_bank=$(CHECKS_BUILD)/cases/libs.txt)
+	$(call checks_expect_fail,ir,^FAIL top and vhm_bank add up,\
+		$(CHECKS_MAKE) checks-ir CHECKS_REPORT_vhm_top=$(ROOT)/tests/cases/checks_ir_top.json \
+		CHECKS_REPORT_vhm_bank=$(ROOT)/tests/cases/checks_ir_bank.json \
+		CHECKS_REPORT_vhm_ray=$(ROOT)/tests/cases/checks_ir_ray.json)
+	$(call checks_expect_fail,clock-slew,limit clock-path slew,\
+		$(CHECKS_MAKE) checks-clock-slew CHECKS_SDC_FILES=$(ROOT)/tests/cases/checks_clock_slew.sdc)
