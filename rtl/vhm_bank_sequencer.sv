@@ -302,14 +302,19 @@ module vhm_bank_sequencer
   // Pipeline hold
   assign hold = flush_active_q || sweep_pending_q || (state_q != SEQ_IDLE && state_q != SEQ_V3);
 
-  // Bucket macros
-  assign victim_key = bucket_rd_data[victim_way_q*ENTRY_W +: KEY_W];
-  assign victim_age = bucket_rd_data[victim_way_q*ENTRY_W+43 +: AGE_W];
-
+  // Bucket macros. Each way is compared with the latched way and written through a fixed
+  // slice. A slice at a variable offset on the left side comes out of the synthesis front end
+  // as a shift by a negative amount, which Verilator does not simulate correctly.
   always_comb begin
+    victim_key = '0;
+    victim_age = '0;
     for (int w = 0; w < WAYS; w++) begin
       entry_valid[w] = bucket_rd_data[w*ENTRY_W+42];
       entry_age[w]   = bucket_rd_data[w*ENTRY_W+43 +: AGE_W];
+      if (victim_way_q == 2'(w)) begin
+        victim_key = bucket_rd_data[w*ENTRY_W +: KEY_W];
+        victim_age = entry_age[w];
+      end
     end
   end
 
@@ -320,16 +325,20 @@ module vhm_bank_sequencer
     bucket_wr_addr = victim_bucket_q;
     bucket_wr_data = '0;
     bucket_wr_mask = '0;
-    if (state_q == SEQ_V0 && op_victim_q) begin
-      bucket_rd_en[victim_way_q] = 1'b1;
-      bucket_wr_en[victim_way_q] = 1'b1;
-      bucket_wr_mask[victim_way_q*ENTRY_W+42] = 1'b1;
-    end
     if (state_q == SEQ_V1 && op_alloc_q) begin
-      bucket_wr_en[way_q] = 1'b1;
-      bucket_wr_addr      = bucket_q;
-      bucket_wr_data[way_q*ENTRY_W +: ENTRY_W] = {AGE_W'(0), 1'b1, block_q, key_q};
-      bucket_wr_mask[way_q*ENTRY_W +: ENTRY_W] = '1;
+      bucket_wr_addr = bucket_q;
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      if (state_q == SEQ_V0 && op_victim_q && victim_way_q == 2'(w)) begin
+        bucket_rd_en[w] = 1'b1;
+        bucket_wr_en[w] = 1'b1;
+        bucket_wr_mask[w*ENTRY_W+42] = 1'b1;
+      end
+      if (state_q == SEQ_V1 && op_alloc_q && way_q == 2'(w)) begin
+        bucket_wr_en[w] = 1'b1;
+        bucket_wr_data[w*ENTRY_W +: ENTRY_W] = {AGE_W'(0), 1'b1, block_q, key_q};
+        bucket_wr_mask[w*ENTRY_W +: ENTRY_W] = '1;
+      end
     end
     if (state_q == SEQ_SWEEP) begin
       bucket_rd_addr = sweep_q[4:0];
