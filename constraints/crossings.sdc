@@ -8,10 +8,31 @@
 set crossing_bound 1250
 
 proc vhm_crossing_ends {from to} {
-  set sources [all_registers -clock $from -output_pins]
+  # A hardened block's timing view is clocked by both clocks, and its own crossings are
+  # constrained inside it, so its pins are neither sources nor ends here.
+  set to_cells {}
+  foreach cell [all_registers -clock $to -cells] {
+    dict set to_cells [get_full_name $cell] 1
+  }
+  set both {}
+  foreach cell [all_registers -clock $from -cells] {
+    if {[dict exists $to_cells [get_full_name $cell]]} {
+      dict set both [get_full_name $cell] 1
+    }
+  }
+  set sources {}
+  foreach pin [all_registers -clock $from -output_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $both [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+      lappend sources $pin
+    }
+  }
   set targets {}
   foreach pin [all_registers -clock $to -data_pins] {
-    dict set targets [get_full_name $pin] $pin
+    set name [get_full_name $pin]
+    if {![dict exists $both [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+      dict set targets $name $pin
+    }
   }
   set ends {}
   foreach pin [get_fanout -from $sources -endpoints_only -flat] {
