@@ -68,6 +68,25 @@ constant (planned 4, 3 to 5 allowed). It is chosen among the values that reach
 0.6 updates per cycle per lane in the bank-load model, nearest the planned
 cell count.
 
+The first synthesis at LANES = 4 (runs bank_place, vhm_ray_place and
+vhm_top_place) replaces the estimates:
+
+=====  ====================  =================  ======  =================================
+Level  Cells at synthesis    Flops              Copies  Placed outline
+=====  ====================  =================  ======  =================================
+Top    14,134                6,560              1       die 190.1 x 402.8 um
+RAY    45,501                5,164              1       core 70.2 x 196.6 um, 50.4%
+BANK   10,495                2,212              4       core 85.3 x 85.3 um, 44.7%
+=====  ====================  =================  ======  =================================
+
+That is about 101,600 cells in all, of which 70,100 are unique. RAY is about
+twice the estimate, because its reciprocal square root, step multipliers and
+four lanes of 30-bit position adders are all pipelined for 1.25 ns, and the
+BANK about half, because its tables sit in the SRAMs and its pipeline is
+narrow. LANES stays at 4. Five lanes miss the throughput in the bank-load
+model, and three lanes would shrink RAY and the crossbar and move the total
+further from the planned 112,000.
+
 Clocks and modes
 ================
 
@@ -646,14 +665,19 @@ the pins for delay cells.
 Power and clock plan
 ====================
 
-=====  ======  =======================================  ===========
-Level  Rails   Straps                                   Supply pins
-=====  ======  =======================================  ===========
-BANK   M1, M2  M5, M6                                   M6
-RAY    M1, M2  M4, M5                                   M5
-Top    M1, M2  M5, M6, M7 outside the blocks, M7 over   M7
+=====  ======  ===========================================  ===========
+Level  Rails   Straps                                       Supply pins
+=====  ======  ===========================================  ===========
+BANK   M1, M2  M5, M6                                       M6
+RAY    M1, M2  M5, with an M4 ring on the north and south   M5
+Top    M1, M2  M5, M6, M7 outside the blocks, M7 over       M7
                the BANKs, M6 and M7 over RAY
-=====  ======  =======================================  ===========
+=====  ======  ===========================================  ===========
+
+RAY has no M4 straps. At RAY's rail pitch, M4 straps blocked the via stacks
+from the rails to M5 beside them (PDN-0179), so RAY's M5 straps connect down
+to the rails directly, and M4 carries only the north and south sides of its
+core ring.
 
 The static IR limit of 3% per rail is split into 1.5% at each block and 1.5%
 at the top (9.5 mV each at 0.63 V), since their drops add. IR analysis uses
