@@ -4,11 +4,13 @@ const
   LANES: 2;
   BANKS: 2;
   KEYS: 2;              -- keys per bank
-  LANE_CREDITS: 2;      -- crossbar queue depth
-  BANK_CREDITS: 2;      -- BANK input FIFO depth
+  LANE_CREDITS: 1;      -- crossbar queue depth
+  BANK_CREDITS: 1;      -- BANK input FIFO depth
   BEATS: 2;             -- header and one data beat
   SKID: 1;              -- blk_ register slice
-  PROGRAM: 4;           -- lane program length
+  PROGRAM: 3;           -- lane program length
+  FLUSH_WRITES: 1;
+  RESETS: 1;
   MAX_SEQ: 7;
   MAX_COUNT: 8;
 
@@ -93,6 +95,15 @@ type
 
 var
   top_ready: boolean;
+  resets_left: 0..RESETS;
+  flush_writes_left: 0..FLUSH_WRITES;
+  flush_busy: boolean;
+  flush_requested: array [lane_t] of boolean;
+  flush_done_wire: array [bank_t] of boolean;
+  flush_done_seen: array [bank_t] of boolean;
+  lane_credit_wire: array [lane_t] of array [bank_t] of 0..LANE_CREDITS;
+  bank_credit_wire: array [bank_t] of 0..BANK_CREDITS;
+  evict_credit_wire: array [bank_t] of 0..BEATS;
   lane: array [lane_t] of lane_state_t;
   queue: array [lane_t] of array [bank_t] of queue_t;
   bank: array [bank_t] of bank_state_t;
@@ -108,12 +119,12 @@ var
   sent: count_t;
   delivered: count_t;
 
--- lane program: update, frame marker, update, flush marker
+-- lane program: update, frame marker, flush marker
 function program_kind(pc: pc_t): kind_t;
 begin
   if pc = 1 then
     return FRAME;
-  elsif pc = 3 then
+  elsif pc = 2 then
     return FLUSH;
   else
     return UPDATE;
@@ -142,11 +153,7 @@ begin
     undefine f.entry[f.count-1];
     f.count := f.count - 1;
   endalias;
-  if !top_ready then
-    error "BANK credit into a top in reset";
-  endif;
-  assert bank[b].credit + bank[b].fifo.count < BANK_CREDITS "BANK credit overflow";
-  bank[b].credit := bank[b].credit + 1;
+  bank_credit_wire[b] := bank_credit_wire[b] + 1;
 end;
 
 procedure start_packet(b: bank_t; r: reason_t);
@@ -165,21 +172,26 @@ begin
   endalias;
 end;
 
--- Start-up
+-- Reset of the clk domain. Lanes keep their place in the program, since the points after a
+-- reset are new ones, and the ring side keeps its remaining FLUSH writes.
 
-startstate "reset"
+procedure clk_reset();
 begin
   top_ready := false;
+  flush_busy := false;
   for l: lane_t do
-    lane[l].pc := 0;
+    flush_requested[l] := false;
     lane[l].frame := 0;
-    lane[l].marker_bank := 0;
     for b: bank_t do
       lane[l].credit[b] := 0;
       lane[l].seq[b] := 0;
       queue[l][b].count := 0;
       undefine queue[l][b].entry;
+      lane_credit_wire[l][b] := 0;
     endfor;
+    if lane[l].pc < PROGRAM & program_kind(lane[l].pc) != UPDATE then
+      lane[l].marker_bank := 0;
+    endif;
   endfor;
   for b: bank_t do
     alias k: bank[b] do
@@ -211,6 +223,10 @@ begin
     endalias;
     merge[b].count := 0;
     undefine merge[b].entry;
+    bank_credit_wire[b] := 0;
+    evict_credit_wire[b] := 0;
+    flush_done_wire[b] := false;
+    flush_done_seen[b] := false;
   endfor;
   merge_busy := false;
   undefine merge_bank;
@@ -222,6 +238,26 @@ begin
   blk_next := 0;
   sent := 0;
   delivered := 0;
+end;
+
+startstate "power on"
+begin
+  for l: lane_t do
+    lane[l].pc := 0;
+    lane[l].marker_bank := 0;
+  endfor;
+  resets_left := RESETS;
+  flush_writes_left := FLUSH_WRITES;
+  clk_reset();
+end;
+
+-- rst_n may be asserted in any state, once per run
+rule "clk reset"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  clk_reset();
 end;
 
 -- The crossbar queues and the merge buffers grant their credits once the top is out of reset.
@@ -281,6 +317,7 @@ endruleset;
 ruleset l: lane_t do
   rule "lane sends marker"
     lane[l].pc < PROGRAM & program_kind(lane[l].pc) != UPDATE
+    & (program_kind(lane[l].pc) = FRAME | flush_requested[l])
     & lane[l].credit[lane[l].marker_bank] > 0
   ==>
   var it: item_t;
@@ -303,6 +340,8 @@ ruleset l: lane_t do
       lane[l].marker_bank := 0;
       if it.kind = FRAME then
         lane[l].frame := lane[l].frame + 1;
+      else
+        flush_requested[l] := false;
       endif;
       lane[l].pc := lane[l].pc + 1;
     else
@@ -348,13 +387,93 @@ ruleset b: bank_t do
       undefine q.entry[q.count-1];
       q.count := q.count - 1;
     endalias;
-    assert lane[pick].credit[b] + queue[pick][b].count < LANE_CREDITS "lane credit overflow";
-    lane[pick].credit[b] := lane[pick].credit[b] + 1;
+    lane_credit_wire[pick][b] := lane_credit_wire[pick][b] + 1;
     bank[b].credit := bank[b].credit - 1;
     bank[b].round_robin := (pick + 1) % LANES;
   end;
 
+  -- credit returns
+  rule "BANK credit reaches the arbiter"
+    bank_credit_wire[b] > 0
+  ==>
+  begin
+    if !top_ready then
+      error "BANK credit into a top in reset";
+    endif;
+    if bank[b].credit = BANK_CREDITS then
+      error "BANK credit into a full counter";
+    endif;
+    bank_credit_wire[b] := bank_credit_wire[b] - 1;
+    bank[b].credit := bank[b].credit + 1;
+  end;
+
+  rule "eviction credit reaches the BANK"
+    evict_credit_wire[b] > 0
+  ==>
+  begin
+    if bank[b].evict_credit = BEATS then
+      error "eviction credit into a full counter";
+    endif;
+    evict_credit_wire[b] := evict_credit_wire[b] - 1;
+    bank[b].evict_credit := bank[b].evict_credit + 1;
+  end;
+
+  rule "flush_done reaches the top"
+    flush_done_wire[b]
+  ==>
+  begin
+    if !flush_busy then
+      error "flush_done with no flush in progress";
+    endif;
+    if flush_done_seen[b] then
+      error "second flush_done from one BANK";
+    endif;
+    flush_done_wire[b] := false;
+    flush_done_seen[b] := true;
+  end;
 endruleset;
+
+ruleset l: lane_t; b: bank_t do
+  rule "lane credit reaches the lane"
+    lane_credit_wire[l][b] > 0
+  ==>
+  begin
+    if lane[l].credit[b] = LANE_CREDITS then
+      error "lane credit into a full counter";
+    endif;
+    lane_credit_wire[l][b] := lane_credit_wire[l][b] - 1;
+    lane[l].credit[b] := lane[l].credit[b] + 1;
+  end;
+endruleset;
+
+-- Flush command from the ring: RAY places it behind every accepted point
+
+rule "FLUSH write"
+  flush_writes_left > 0 & top_ready
+==>
+begin
+  flush_writes_left := flush_writes_left - 1;
+  if !flush_busy then
+    flush_busy := true;
+    for l: lane_t do
+      flush_requested[l] := true;
+    endfor;
+  endif;
+end;
+
+rule "flush complete"
+  flush_busy & (forall b: bank_t do flush_done_seen[b] & merge[b].count = 0 endforall)
+  & skid_count = 0 & !merge_busy & !blk_open
+==>
+begin
+  if sent != delivered then
+    error "flush complete before every update left on blk_";
+  endif;
+  flush_busy := false;
+  for b: bank_t do
+    flush_done_seen[b] := false;
+  endfor;
+end;
 
 -- BANK
 
@@ -474,6 +593,7 @@ ruleset b: bank_t do
       assert k.committed = 0 "flush done before every accepted update was evicted";
       k.flushing := false;
       k.flushed_ok := true;
+      flush_done_wire[b] := true;
       for l: lane_t do
         k.flush_marker[l] := false;
       endfor;
@@ -549,8 +669,7 @@ begin
   endalias;
   skid[skid_count] := beat;
   skid_count := skid_count + 1;
-  assert bank[merge_bank].evict_credit + merge[merge_bank].count < BEATS "eviction credit overflow";
-  bank[merge_bank].evict_credit := bank[merge_bank].evict_credit + 1;
+  evict_credit_wire[merge_bank] := evict_credit_wire[merge_bank] + 1;
   if beat.index = BEATS-1 then
     merge_busy := false;
     undefine merge_bank;
@@ -589,38 +708,31 @@ begin
   endif;
 end;
 
--- Quiescence: every lane has run its program and every update has left on blk_.
-function quiescent(): boolean;
-begin
-  for l: lane_t do
-    if lane[l].pc != PROGRAM then
-      return false;
-    endif;
-  endfor;
-  for b: bank_t do
-    if bank[b].fifo.count > 0 | bank[b].resident | bank[b].evict.valid
-       | merge[b].count > 0 | queue_total(b) > 0 then
-      return false;
-    endif;
-  endfor;
-  return skid_count = 0 & !merge_busy;
-end;
-
--- The last update of each lane stays resident, so the end needs one more flush or an idle frame.
+-- The end of a run: every lane has run its program, or waits for a flush that will never be
+-- requested, and every queue, buffer and wire is empty. A state that is not the end and has
+-- no rule to fire is reported as a deadlock.
 function finished(): boolean;
 begin
   for l: lane_t do
     if lane[l].pc != PROGRAM then
-      return false;
+      if program_kind(lane[l].pc) != FLUSH | flush_requested[l] | flush_writes_left > 0 then
+        return false;
+      endif;
     endif;
+    for b: bank_t do
+      if queue[l][b].count > 0 | lane_credit_wire[l][b] > 0 then
+        return false;
+      endif;
+    endfor;
   endfor;
   for b: bank_t do
     if bank[b].fifo.count > 0 | bank[b].evict.valid | bank[b].flushing
-       | bank[b].idle_pending | merge[b].count > 0 | queue_total(b) > 0 then
+       | bank[b].idle_pending | merge[b].count > 0 | bank_credit_wire[b] > 0
+       | evict_credit_wire[b] > 0 | flush_done_wire[b] then
       return false;
     endif;
   endfor;
-  return skid_count = 0 & !merge_busy;
+  return skid_count = 0 & !merge_busy & !flush_busy & top_ready;
 end;
 
 rule "finished"
@@ -633,18 +745,17 @@ end;
 
 invariant "lane credits conserved"
   forall l: lane_t do forall b: bank_t do
-    top_ready -> lane[l].credit[b] + queue[l][b].count
-      = LANE_CREDITS
+    top_ready -> lane[l].credit[b] + queue[l][b].count + lane_credit_wire[l][b] = LANE_CREDITS
   endforall endforall;
 
 invariant "BANK credits conserved"
   forall b: bank_t do
-    bank[b].ready -> bank[b].credit + bank[b].fifo.count = BANK_CREDITS
+    bank[b].ready -> bank[b].credit + bank[b].fifo.count + bank_credit_wire[b] = BANK_CREDITS
   endforall;
 
 invariant "eviction credits conserved"
   forall b: bank_t do
-    top_ready -> bank[b].evict_credit + merge[b].count = BEATS
+    top_ready -> bank[b].evict_credit + merge[b].count + evict_credit_wire[b] = BEATS
   endforall;
 
 invariant "every committed update accounted for"
@@ -652,6 +763,3 @@ invariant "every committed update accounted for"
 
 invariant "nothing lost at the end"
   finished() -> sent = delivered + bank[0].committed + bank[1].committed;
-
-liveness "every lane finishes and the path drains"
-  finished();
