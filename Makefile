@@ -12,10 +12,13 @@ include flow/flow.mk
 include checks/checks.mk
 
 help:
-	@echo "ci        the checks of every landing (README)"
-	@echo "model     the Murphi protocol and pipeline models"
-	@echo "bench-run the testbench runs on the RTL"
-	@echo "place-bank, place-ray, synth-top   the flow through global placement"
+	@echo "ci                 the checks of every landing"
+	@echo "model, model-bad   the Murphi models, and their broken copies that must fail"
+	@echo "bench-run          the sign-off runs of the testbench on the RTL"
+	@echo "bench-listed       the listed misses of the testbench"
+	@echo "place-LEVEL        synthesis to detailed placement (LEVEL: bank, ray, top)"
+	@echo "signoff-own        the project's own sign-off scripts"
+	@echo "checks-bad         the own scripts on their bad inputs"
 
 ci:
 	scripts/ci.sh
