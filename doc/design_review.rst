@@ -29,8 +29,10 @@ the BANK pipeline, allocation and LRU engine cycle by cycle.
        with a nonzero voxel and its move to the head relinks a freed block.
      - high
      - Every eviction runs through the allocation sequencer (hold behind,
-       drain ahead), the stage-2 check covers evictions in flight, and an
-       idle victim updated in the current frame is skipped.
+       drain ahead), and every held update re-reads its bucket after the
+       release, so none acts on an evicted block. An idle victim updated
+       in the current frame is skipped, and a flush victim is evicted even
+       if it was touched.
      - +test=idle, +test=flush, pipeline model
    * - DR-2
      - SRAMs are not reset, so about half the bucket slots start valid with

@@ -357,7 +357,10 @@ resource, or says that the order is free.
    * - Case
      - Outcome
    * - One voxel, updates of one lane
-     - Commit in lane order, one a cycle.
+     - Commit in lane order, also when their block is allocated or evicted
+       between them or the BANK holds its pipeline. A resident block found
+       in bucket 0 takes one a cycle. With CLAMP_MAX = 4, a hit and then a
+       free sample of a block that is not resident leave 1, never 3.
    * - One voxel, updates of two lanes
      - Order is free. The result lies between the all-negative-first and
        all-positive-first orders, and equals the plain sum when no clamp is

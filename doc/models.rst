@@ -205,6 +205,10 @@ The fix the model now uses keeps one flop that says whether stage 3 holds
 the younger entry. Only a younger entry that passes a re-probing update, and
 is a marker or an update of the same key, re-probes behind it.
 
+The BANK's probe stage now keeps the model's rule (an age flop for stage 3 and
+a registered same-key match), and a directed case from the top-level ports
+reorders the pair on the earlier RTL and not on the fixed one.
+
 No counterexample was found for the messages, credits, flush completion
 or the clk reset.
 

@@ -387,9 +387,8 @@ Cycle  Stage
 =====  ===============================================================
 0      input register (port), FIFO
 1      hash, bucket-0 read address to the four bucket macros
-2      four ways out, four 36-bit compares, checks against allocations
-       and evictions in flight
-3      hit select, pool read address
+2      four ways out, four 36-bit compares
+3      hit select, pool read address, or re-probe
 4      pool word out, byte select, forward select, saturating add, clamp
 5      pool write (byte mask)
 =====  ===============================================================
@@ -398,11 +397,29 @@ A first-bucket hit commits one update a cycle. Its voxel is written 5 cycles
 after the port register, within the specification's limit of 7. The forward
 select covers every older update to the same voxel whose write has not landed
 when the read is issued (stages 4 and 5), so back-to-back updates of one
-voxel commit one a cycle. A first-bucket miss re-reads with bucket 1 (one
-bubble). If all eight slots of the two buckets are valid and none matches,
-the update is dropped and DROPS counts it. The stage-2 check compares pool
-indices with allocations and evictions in flight, and a hit on a block being
-evicted re-probes and then allocates.
+voxel commit one a cycle. If all eight slots of the two buckets are valid and
+none matches, the update is dropped and DROPS counts it.
+
+A first-bucket miss re-probes with bucket 1 (one bubble). The entry goes from
+stage 3 back to stage 2 and takes the stage-1 read slot, so the entry that
+was in stage 2 moves ahead of it. If that entry is younger and is a marker or
+an update of the same key, it re-probes behind the older one, so it cannot
+commit first. One flop records which of the two entries is older, and a
+same-key match of the two is registered as they enter. An older entry moves
+ahead without a re-probe, because if both re-probed, two updates of one key
+could swap places forever. Updates of different keys may pass each other.
+
+For example, a lane sends a hit A and then a free sample B of one voxel
+whose block is not resident. A misses bucket 0 and rotates, so B is in stage
+3 and A in stage 2. If an idle eviction holds the pipeline in that cycle,
+both re-probe after the release, B first. Without the rule, B would pass A
+again at A's next rotation, reach its bucket-1 miss first, allocate and
+commit before A.
+
+No pool index is compared with allocations and evictions in flight. The
+tables change only while the pipeline is held, and every entry held in stage
+2 or 3 reads its bucket 0 again after the release. An update of a block that
+was evicted meanwhile therefore misses and allocates a new block.
 
 Allocation
 ----------

@@ -4,7 +4,8 @@
 // the four keys, stage 3 selects the hit and reads the pool, stage 4 adds and clamps, and
 // stage 5 writes the voxel byte. An entry that needs its bucket read again (a bucket-0 miss,
 // or any entry that sat still while the tables could change) rotates from stage 3 back to
-// stage 2 and takes the stage-1 read slot, so the stage-2 entry moves ahead of it.
+// stage 2 and takes the stage-1 read slot, so the stage-2 entry moves ahead of it. A younger
+// marker or update of the same key that moves ahead this way re-probes behind the older one.
 // Stage 4 forwards from stages 5 and 6, which hold the two older voxel writes that had not
 // landed when its pool read was issued.
 module vhm_bank_probe
@@ -100,6 +101,8 @@ module vhm_bank_probe
   logic                 s2_stale_q;
   logic                 s3_valid_q;
   logic                 s3_redo_q;
+  logic                 s3_younger_q;
+  logic                 same_key_q;
   logic [WAYS-1:0]      s3_hit_q;
   logic [WAYS-1:0]      s3_free_q;
   logic [POOL_W-1:0]    s3_index_q [WAYS];
@@ -126,6 +129,7 @@ module vhm_bank_probe
   logic                 freeze;
   logic                 issue;
   logic                 mark_redo;
+  logic                 pass_redo;
   logic [POOL_W-1:0]    s3_block;
   logic [BUCKET_W-1:0]  s3_bucket;
   logic                 first_touch;
@@ -208,6 +212,12 @@ module vhm_bank_probe
     end
   end
 
+  // A younger marker or update of the same key that passes a re-probing update re-probes
+  // behind it, so that it cannot commit first. An older entry passes freely, since making both
+  // re-probe would let two updates of one key swap places forever.
+  assign pass_redo = s2_valid_q && s3_rotate && s3_update && !s3_younger_q
+                     && (s2_marker || same_key_q);
+
   // Next stage-2 and stage-3 entries
   always_comb begin
     s2_next       = s3_q;
@@ -218,25 +228,32 @@ module vhm_bank_probe
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid_q <= 1'b0;
-      s2_stale_q <= 1'b0;
-      s3_valid_q <= 1'b0;
-      s3_redo_q  <= 1'b0;
+      s2_valid_q   <= 1'b0;
+      s2_stale_q   <= 1'b0;
+      s3_valid_q   <= 1'b0;
+      s3_redo_q    <= 1'b0;
+      s3_younger_q <= 1'b0;
     end else if (freeze) begin
       s2_stale_q <= s2_stale_q || (s2_valid_q && !s2_marker);
       if (mark_redo) begin
         s3_redo_q <= 1'b1;
       end
-    end else if (s3_rotate) begin
-      s2_valid_q <= 1'b1;
-      s2_stale_q <= 1'b0;
-      s3_valid_q <= s2_valid_q;
-      s3_redo_q  <= s2_stale_q || (s2_marker && s3_update);
     end else begin
-      s2_valid_q <= issue;
-      s2_stale_q <= 1'b0;
-      s3_valid_q <= s2_valid_q;
-      s3_redo_q  <= s2_stale_q;
+      s2_valid_q   <= s3_rotate || issue;
+      s2_stale_q   <= 1'b0;
+      s3_valid_q   <= s2_valid_q;
+      s3_redo_q    <= s2_stale_q || pass_redo;
+      s3_younger_q <= s3_rotate && s2_valid_q && !s3_younger_q;
+    end
+  end
+
+  // Key match of the stage-2 and stage-3 entries, registered as they enter. A rotation swaps
+  // the two entries and keeps the match.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      same_key_q <= 1'b0;
+    end else if (!freeze && !s3_rotate) begin
+      same_key_q <= head.key == s2_q.key;
     end
   end
 
