@@ -60,7 +60,7 @@ module vhm_bank_lru
   lru_state_e              state_next;
   logic [POOL_W-1:0]       head_q;
   logic [POOL_W-1:0]       tail_q;
-  logic [27:0]             tail_word_q;
+  logic [21:0]             tail_word_q;
   logic [POOL_W:0]         count_q;
   logic [POOL_BLOCKS-1:0]  touched_q;
   logic [POOL_BLOCKS-1:0]  pending_q;
@@ -311,18 +311,19 @@ module vhm_bank_lru
   end
 
   // Tail word copy: loaded on a new tail, and kept equal to the macro on every write to the tail
+  // The tail's next field is always none, so the copy leaves it out like the move registers.
   always_ff @(posedge clk) begin
     if (load_tail_q) begin
-      tail_word_q <= ram_rd_data;
+      tail_word_q <= {ram_rd_data[27:12], ram_rd_data[5:0]};
     end
     if (state_q == LRU_LINK_WRITE && count_q == '0) begin
-      tail_word_q <= ram_wr_data;
+      tail_word_q <= {ram_wr_data[27:12], ram_wr_data[5:0]};
     end
     if (ram_we && ram_addr == tail_q && count_q != '0 && state_q != LRU_LINK_WRITE) begin
-      tail_word_q <= ram_wr_data;
+      tail_word_q <= {ram_wr_data[27:12], ram_wr_data[5:0]};
     end
     if (state_q == LRU_MOVE_WRITE_NEXT && move_at_tail) begin
-      tail_word_q <= prev_written;
+      tail_word_q <= {prev_written[27:12], prev_written[5:0]};
     end
   end
 
@@ -375,9 +376,9 @@ module vhm_bank_lru
   end
 
   assign tail          = tail_q;
-  assign tail_stamp    = tail_word_q[27:19];
-  assign tail_bucket   = tail_word_q[16:12];
-  assign tail_way      = tail_word_q[18:17];
+  assign tail_stamp    = tail_word_q[21:13];
+  assign tail_bucket   = tail_word_q[10:6];
+  assign tail_way      = tail_word_q[12:11];
   assign count         = count_q;
   assign touched       = touched_q;
   assign pending_empty = pending_q == '0;

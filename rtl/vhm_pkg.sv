@@ -10,12 +10,7 @@ package vhm_pkg;
   localparam int SCAN_CHAINS = 4;
   localparam int TOP_SCAN_CHAINS = SCAN_CHAINS * (2 + BANKS);
 
-  // Point beat
-  localparam int COORD_W = 20;
-  localparam int COORD_FRAC = 6;
-
-  // Voxel, block key and offset
-  localparam int VOXEL_W = 14;
+  // Block key and offset
   localparam int BLOCK_W = 12;
   localparam int KEY_W = 3 * BLOCK_W;
   localparam int OFFSET_W = 6;
@@ -61,12 +56,6 @@ package vhm_pkg;
   localparam logic [7:0] NODE_TOP  = 8'd0;
   localparam logic [7:0] NODE_RAY  = 8'd1;
   localparam logic [7:0] NODE_BANK = 8'd2;
-
-  function automatic logic [1:0] bank_of(input logic [KEY_W-1:0] key);
-    logic [1:0] sum;
-    sum = key[1:0] + key[BLOCK_W+1:BLOCK_W] + key[2*BLOCK_W+1:2*BLOCK_W];
-    return sum;
-  endfunction
 
   // Bucket 0: every key bit folded once into five bits
   function automatic logic [BUCKET_W-1:0] hash0(input logic [KEY_W-1:0] key);

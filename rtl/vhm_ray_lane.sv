@@ -77,27 +77,34 @@ module vhm_ray_lane
 
   assign finishing = !busy_q || (send && last);
 
-  // Position update, shared between the load and the step
-  logic [29:0] position_next [3];
-  logic [1:0]  bank_next;
+  // Position and bank of a load and of a step
+  // take settles late in the cycle, since it waits for every lane's finishing flag, so both sums
+  // are formed ahead of it and take only picks one.
+  logic [29:0] load_position [3];
+  logic [29:0] step_position [3];
+  logic [1:0]  load_bank;
+  logic [1:0]  step_bank;
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      logic [29:0] base;
-      logic [29:0] increment;
-      base      = take ? {take_point[20*a +: 20], 10'd0} : position_q[a];
-      increment = take ? 30'($signed(take_offset[24*a +: 24])) : 30'($signed(stride[24*a +: 24]));
-      position_next[a] = base + increment;
+      load_position[a] = {take_point[20*a +: 20], 10'd0} + 30'($signed(take_offset[24*a +: 24]));
+      step_position[a] = position_q[a] + 30'($signed(stride[24*a +: 24]));
     end
-    bank_next = position_next[0][19:18] + position_next[1][19:18] + position_next[2][19:18];
+    load_bank = load_position[0][19:18] + load_position[1][19:18] + load_position[2][19:18];
+    step_bank = step_position[0][19:18] + step_position[1][19:18] + step_position[2][19:18];
   end
 
   always_ff @(posedge clk) begin
-    if (take || point_send) begin
+    if (take) begin
       for (int a = 0; a < 3; a++) begin
-        position_q[a] <= position_next[a];
+        position_q[a] <= load_position[a];
       end
-      bank_q <= bank_next;
+      bank_q <= load_bank;
+    end else if (point_send) begin
+      for (int a = 0; a < 3; a++) begin
+        position_q[a] <= step_position[a];
+      end
+      bank_q <= step_bank;
     end
   end
 

@@ -142,7 +142,6 @@ module vhm_ray_rsqrt (
   end
 
   // c = 3 * 2^32 - b
-  logic [50:0] newton_sum;
   logic [33:0] factor_d_q;
   logic [16:0] seed_d_q;
   logic [4:0]  pair_d_q;
@@ -150,10 +149,8 @@ module vhm_ray_rsqrt (
   logic [62:0] diff_d_q;
   logic [59:0] point_d_q;
 
-  assign newton_sum = NEWTON_BIAS - {9'd0, ma_low_c_q} - {1'b0, ma_high_c_q, 8'd0};
-
   always_ff @(posedge clk) begin
-    factor_d_q <= newton_sum[49:16];
+    factor_d_q <= 34'((NEWTON_BIAS - {9'd0, ma_low_c_q} - {1'b0, ma_high_c_q, 8'd0}) >> 16);
     seed_d_q   <= seed_c_q;
     pair_d_q   <= pair_c_q;
     mask_d_q   <= mask_c_q;
@@ -181,17 +178,14 @@ module vhm_ray_rsqrt (
   end
 
   // y1 = (y0 * c) >> 33
-  logic [50:0] newton_product;
   logic [16:0] root_f_q;
   logic [4:0]  pair_f_q;
   logic [15:0] mask_f_q;
   logic [62:0] diff_f_q;
   logic [59:0] point_f_q;
 
-  assign newton_product = {9'd0, yc_low_e_q} + {1'b0, yc_mid_e_q, 8'd0} + {1'b0, yc_high_e_q, 16'd0};
-
   always_ff @(posedge clk) begin
-    root_f_q  <= newton_product[49:33];
+    root_f_q  <= 17'(({9'd0, yc_low_e_q} + {1'b0, yc_mid_e_q, 8'd0} + {1'b0, yc_high_e_q, 16'd0}) >> 33);
     pair_f_q  <= pair_e_q;
     mask_f_q  <= mask_e_q;
     diff_f_q  <= diff_e_q;

@@ -38,9 +38,9 @@ module vhm_ray_square (
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
-      logic signed [41:0] sum;
-      sum = 42'(low_q[a]) + (42'(mid_q[a]) <<< 8) + (42'(high_q[a]) <<< 16);
-      axis_q[a] <= sum[40:0];
+      logic signed [40:0] sum;
+      sum = 41'(low_q[a]) + (41'(mid_q[a]) <<< 8) + (41'(high_q[a]) <<< 16);
+      axis_q[a] <= sum;
     end
     diff_b_q  <= diff_a_q;
     point_b_q <= point_a_q;

@@ -1,7 +1,8 @@
 // Step vector S = -((d * STEP * y1) >> (12 + q/2)) per axis, as the lane multiples of S
 //
-// g = STEP * y1 is formed once per point. Each axis then multiplies d by the bytes of g in one
-// stage, sums the shifted parts in the next, shifts by 5 + the leading pair of r2, and negates.
+// g = STEP * y1 is formed once per point into one register per axis. Each axis then multiplies d
+// by the bytes of its own copy of g in one stage, sums the shifted parts in the next, shifts by
+// 5 + the leading pair of r2, and negates.
 // The last register holds L * S for each lane L and the common stride LANES * S, and feeds the
 // lanes directly.
 module vhm_ray_step (
@@ -20,15 +21,26 @@ module vhm_ray_step (
 
   import vhm_pkg::*;
 
-  // g = STEP * y1
-  logic [24:0] gain_a_q;
+  // g = STEP * y1, one copy per axis
+  logic [24:0] gain;
+  logic [74:0] gain_a_q;
   logic [4:0]  pair_a_q;
   logic [15:0] mask_a_q;
   logic [62:0] diff_a_q;
   logic [59:0] point_a_q;
 
+  assign gain = step * inverse_root;
+
+  // Each copy drives only its own axis' partial products, which keeps every bit of g at 21 loads.
+  // Synthesis merges equal registers, so the copies are marked keep.
+  for (genvar a = 0; a < 3; a++) begin : g_gain
+    (* keep *)
+    always_ff @(posedge clk) begin
+      gain_a_q[25*a +: 25] <= gain;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    gain_a_q  <= step * inverse_root;
     pair_a_q  <= pair_index;
     mask_a_q  <= emit_mask;
     diff_a_q  <= diff;
@@ -45,9 +57,9 @@ module vhm_ray_step (
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
       for (int j = 0; j < 3; j++) begin
-        part_b_q[a][j] <= $signed(diff_a_q[21*a +: 21]) * $signed({1'b0, gain_a_q[8*j +: 8]});
+        part_b_q[a][j] <= $signed(diff_a_q[21*a +: 21]) * $signed({1'b0, gain_a_q[25*a + 8*j +: 8]});
       end
-      top_b_q[a] <= $signed(diff_a_q[21*a +: 21]) & {21{gain_a_q[24]}};
+      top_b_q[a] <= $signed(diff_a_q[21*a +: 21]) & {21{gain_a_q[25*a + 24]}};
     end
     pair_b_q  <= pair_a_q;
     mask_b_q  <= mask_a_q;
@@ -80,10 +92,8 @@ module vhm_ray_step (
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
       logic signed [40:0] coarse;
-      logic signed [40:0] fine;
       coarse = 41'(product_c_q[a] >>> 5);
-      fine   = coarse >>> pair_c_q;
-      shifted_d_q[a] <= fine[21:0];
+      shifted_d_q[a] <= 22'(coarse >>> pair_c_q);
     end
     mask_d_q  <= mask_c_q;
     point_d_q <= point_c_q;

@@ -42,22 +42,53 @@ module vhm_xbar
   logic                                   ready_q;
 
   // Queues
+  // Lane 0 alone carries sample 0, the hit, so every other lane's sign is 0. Its queues leave the
+  // sign out and put a 0 back at the head.
+  logic [LANES-1:1] unused_sign;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    update_t word;
+
+    assign word = lane_data[UPD_W*lane +: UPD_W];
+
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       assign push[bank][lane] = lane_valid[lane] && lane_bank[2*lane +: 2] == 2'(bank);
 
-      vhm_xbar_queue u_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .push      (push[bank][lane]),
-        .push_data (lane_data[UPD_W*lane +: UPD_W]),
-        .pop       (pop[bank][lane]),
-        .nonempty  (request[bank][lane]),
-        .head_data (head[bank][lane])
-      );
+      if (lane == 0) begin : g_hit
+        vhm_xbar_queue u_queue (
+          .clk       (clk),
+          .rst_n     (rst_n),
+          .scan_en   (scan_en),
+          .push      (push[bank][lane]),
+          .push_data (word),
+          .pop       (pop[bank][lane]),
+          .nonempty  (request[bank][lane]),
+          .head_data (head[bank][lane])
+        );
+      end else begin : g_free
+        logic [UPD_W-2:0] stored;
+
+        vhm_xbar_queue #(
+          .WIDTH (UPD_W - 1)
+        ) u_queue (
+          .clk       (clk),
+          .rst_n     (rst_n),
+          .scan_en   (scan_en),
+          .push      (push[bank][lane]),
+          .push_data ({word.kind, word.key, word.offset}),
+          .pop       (pop[bank][lane]),
+          .nonempty  (request[bank][lane]),
+          .head_data (stored)
+        );
+
+        assign head[bank][lane] = {stored[UPD_W-2 -: 2], 1'b0, stored[UPD_W-4:0]};
+      end
 
       assign lane_credit_next[BANKS*lane + bank] = pop[bank][lane] || init_active;
+    end
+
+    if (lane != 0) begin : g_unused
+      assign unused_sign[lane] = word.sign;
     end
   end
 

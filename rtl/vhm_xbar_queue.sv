@@ -1,15 +1,17 @@
 // Four-entry update queue of one lane and one bank
 module vhm_xbar_queue
   import vhm_pkg::*;
-(
+#(
+  parameter int WIDTH = UPD_W
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             push,
-  input  logic [UPD_W-1:0] push_data,
+  input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             nonempty,
-  output logic [UPD_W-1:0] head_data
+  output logic [WIDTH-1:0] head_data
 );
 
   localparam int DEPTH = LANE_QUEUE_DEPTH;
@@ -18,7 +20,7 @@ module vhm_xbar_queue
   logic [DEPTH-1:0] read_slot_q;
   logic [2:0]       count_q;
   logic             nonempty_q;
-  logic [DEPTH-1:0][UPD_W-1:0] entry;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0] entry_clk;
 
   // Slot pointers, one-hot
@@ -51,7 +53,7 @@ module vhm_xbar_queue
 
   // Entries
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-    logic [UPD_W-1:0] data_q;
+    logic [WIDTH-1:0] data_q;
 
     vhm_clock_gate u_gate (
       .clk     (clk),
@@ -71,7 +73,7 @@ module vhm_xbar_queue
   always_comb begin
     head_data = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      head_data = head_data | (entry[slot] & {UPD_W{read_slot_q[slot]}});
+      head_data = head_data | (entry[slot] & {WIDTH{read_slot_q[slot]}});
     end
   end
 
