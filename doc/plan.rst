@@ -374,9 +374,10 @@ of all four pool macros, 8 voxels a word, so a block reads out in two cycles.
 LRU entry b holds prev 6, next 6, bucket 5, way 2 and a 9-bit frame stamp. The
 bit layouts are in Grasse-VHM interface, section Internal words.
 
-The free list, the LRU head and tail pointers, the tail's whole LRU word (so
-its bucket and way are at hand), the list length, the touched vector (64 bits, blocks touched this frame) and the pending-move
-vector are flops. An LRU word is written whole when its block is linked, so a
+The free list, the LRU head and tail pointers, the tail's LRU word without its
+next field (prev, bucket, way and stamp, so the victim's entry is at hand), the
+list length, the touched vector (64 bits, blocks touched this frame) and the
+pending-move vector are flops. An LRU word is written whole when its block is linked, so a
 stale macro word is never read.
 
 Pipeline
