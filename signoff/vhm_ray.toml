@@ -63,6 +63,13 @@ output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Only lane 0 carries sample 0, the hit, so the sign bit of every other lane is always 0. The bit
+# stays in each lane's port so that every lane carries the same update word.
+[[allow]]
+what = "constant_output"
+names = ["lane_data[87]", "lane_data[132]", "lane_data[177]"]
+reason = "the sign bits of lanes 1 to 3, which only lane 0's hit sample can set"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
