@@ -23,7 +23,7 @@ BENCH_RUNS := \
 	"+test=lanes" \
 	"+test=ring"
 
-.PHONY: bench bench-build bench-run bench-listed bench-clean
+.PHONY: bench bench-build bench-run bench-listed bench-random bench-clean
 
 bench: bench-run
 
@@ -87,6 +87,37 @@ bench-listed: $(BENCH_BIN)
 		else \
 			echo "LISTED $$name: $$(grep -h '^ERROR.*CHECK .* failed' $$log | head -n 1 | sed 's/^ERROR cycle [0-9]*: //')"; \
 		fi; \
+	done; \
+	exit $$failed
+
+# Random start states, as gate-level sign-off applies them: every flop, memory and bench variable
+# starts random (three seeds) or all ones, and every run must still pass
+BENCH_RANDOM_BIN := $(BENCH_DIR)/random/Vvhm_tb
+BENCH_RANDOM_STARTS := "+verilator+seed+1 +verilator+rand+reset+2" "+verilator+seed+2 +verilator+rand+reset+2" \
+	"+verilator+seed+3 +verilator+rand+reset+2" "+verilator+seed+4 +verilator+rand+reset+1"
+
+$(BENCH_RANDOM_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_ICG) tb/bench.mk
+	verilator --binary --timing --top-module vhm_tb -Wno-fatal -Wno-lint -Wno-style \
+		--x-initial unique --x-assign unique \
+		--timescale 1ns/1ps -j 3 --build-jobs 3 -Mdir $(BENCH_DIR)/random \
+		$(BENCH_ICG) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/random.log 2>&1 \
+		|| { tail -40 $(BENCH_DIR)/random.log; exit 1; }
+
+bench-random: $(BENCH_RANDOM_BIN)
+	@failed=0; \
+	for start in $(BENCH_RANDOM_STARTS); do \
+		for run in $(BENCH_RUNS); do \
+			name=$$(echo "$$run $$start" | sed 's/^+//; s/ +/,/g'); \
+			log=$(BENCH_DIR)/$$name.log; \
+			timeout 60 $(BENCH_RANDOM_BIN) $$start $$run $(BENCH_QUIET) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+			if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+				&& ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+				printf 'PASS  %s\n' "$$name"; \
+			else \
+				printf 'FAIL  %s  (%s)\n' "$$name" "$$log"; \
+				failed=1; \
+			fi; \
+		done; \
 	done; \
 	exit $$failed
 

@@ -263,17 +263,30 @@ module vhm_tb;
     end
   end
 
-  // Ring monitor: bursts at ring_out, and out_valid low in reset. Ring inputs change on the
-  // falling edge, so tasks can drive them without racing the design.
-  bit [7:0] ring_burst[$];
+  // Ring monitor: bursts at ring_out, each with the ring cycle of its first byte. Ring inputs
+  // change on the falling edge, so tasks can drive them without racing the design. The flops
+  // start in a random state, so ring_out is not read until the power-on reset has reached the
+  // ring logic.
   typedef bit [7:0] burst_t[$];
-  burst_t ring_bursts[$];
+
+  typedef struct {
+    longint start;
+    burst_t bytes;
+  } ring_reply_t;
+
+  bit          ring_monitor_armed = 1'b0;
+  burst_t      ring_burst;
+  longint      ring_burst_start;
+  ring_reply_t ring_bursts[$];
 
   always @(posedge ring_clk) begin
-    if (ring_out_valid === 1'b1) begin
+    if (!ring_monitor_armed) begin
+      if (ring_in_hard_reset()) ring_monitor_armed = 1'b1;
+    end else if (ring_out_valid === 1'b1) begin
+      if (ring_burst.size() == 0) ring_burst_start = ring_cycle;
       ring_burst.push_back(ring_out_data);
     end else if (ring_burst.size() > 0) begin
-      ring_bursts.push_back(ring_burst);
+      ring_bursts.push_back('{ring_burst_start, ring_burst});
       ring_burst = {};
     end
   end
@@ -297,6 +310,8 @@ module vhm_tb;
     ring_request_t request;
     bit [7:0] bytes[4];
     burst_t burst;
+    ring_reply_t reply;
+    longint sent_cycle;
     int waited;
     int result;
     forever begin
@@ -304,6 +319,10 @@ module vhm_tb;
       request = ring_requests.pop_front();
       bytes = '{request.node, request.operation, request.address, request.data};
       @(negedge ring_clk);
+
+      // Only a burst that starts after the first byte went in can be this packet's reply
+      ring_bursts = {};
+      sent_cycle = ring_cycle;
       for (int i = 0; i < 4; i++) begin
         ring_in_valid = 1'b1;
         ring_in_data = bytes[i];
@@ -312,14 +331,17 @@ module vhm_tb;
       ring_in_valid = 1'b0;
       ring_in_data = 8'h00;
       waited = 0;
-      while (ring_bursts.size() == 0 && waited < 40) begin
+      forever begin
+        while (ring_bursts.size() > 0 && ring_bursts[0].start <= sent_cycle) void'(ring_bursts.pop_front());
+        if (ring_bursts.size() > 0 || waited >= 40) break;
         @(posedge ring_clk);
         waited++;
       end
       if (ring_bursts.size() == 0) begin
         result = -1;
       end else begin
-        burst = ring_bursts.pop_front();
+        reply = ring_bursts.pop_front();
+        burst = reply.bytes;
         if (burst.size() != 4 || burst[0] != request.node || burst[1] != request.operation || burst[2] != request.address) begin
           if (!ring_tolerant) sb.error($sformatf("ring packet %h %h %h %h came back as %p", request.node, request.operation, request.address, request.data, burst));
           result = -1;
@@ -381,7 +403,10 @@ module vhm_tb;
       8'h02: sb.model_clamp_max[bank] = value;
       8'h03: sb.model_clamp_min[bank] = value;
       8'h04: sb.model_idle[bank] = value;
-      8'h05: sb.model_age[bank] = value;
+      8'h05: begin
+        if (sb.frames > 0 && sb.model_age[bank] != value) sb.age_unknown[bank] = 1'b1;
+        sb.model_age[bank] = value;
+      end
       default: ;
     endcase
   endtask
@@ -447,9 +472,12 @@ module vhm_tb;
   endtask
 
   // Flush and wait for STATUS flush busy to clear and blk_ to go quiet
+  longint flush_packets_at_clear = 0;
+
   task automatic flush_and_wait(input bit expect_busy, output longint done_cycle);
     int status;
     int tries;
+    sb.note_flush();
     ring_write(8'd0, 8'h03, 8'h01);
     ring_read(8'd0, 8'h02, status);
     if (expect_busy) sb.named_check("flush-busy", status >= 0 && (status & 1) == 1, $sformatf("STATUS %h after FLUSH", status));
@@ -464,8 +492,16 @@ module vhm_tb;
       end
     end
     done_cycle = cycle;
+    flush_packets_at_clear = sb.reason_count[2];
     while (cycle < blk_last_beat_cycle + 200 || blk_tvalid) @(posedge clk);
+    check_flush_complete("flush");
   endtask
+
+  // Once STATUS shows the flush done, every flush packet has left on blk_
+  function automatic void check_flush_complete(string tag);
+    if (sb.reason_count[2] != flush_packets_at_clear)
+      sb.error($sformatf("%s: %0d flush packets left on blk_ after STATUS flush busy read 0", tag, sb.reason_count[2] - flush_packets_at_clear));
+  endfunction
 
   task automatic flush_quiet();
     longint done;
@@ -881,6 +917,7 @@ module vhm_tb;
   // Resets in each cycle of a ring packet and of every transfer between the clocks
   //--------------------------------------------------------------------------
   task automatic test_crossings();
+    int shadow_reads;
     int value;
     int result;
     int status;
@@ -1051,51 +1088,145 @@ module vhm_tb;
     end
     finish_epoch("rst_n during flush commands");
     sb.named_check("rst_n-flush-command", sb.errors == errors_before, "rst_n in each clk cycle of a FLUSH command's crossing started no flush after the reset");
+
+    // rst_n inside a long ring_rst_n. The clk domain's counters were zero for more than 13
+    // ring_clk cycles before the ring domain left reset, so the first read of each, as early as
+    // the ring takes it, returns 0 or is cut.
+    errors_before = sb.errors;
+    shadow_reads = 0;
+    for (int k = 0; k < 42; k++) begin
+      int nodes[7] = '{2, 3, 4, 5, 1, 0, 2};
+      int addresses[7] = '{8'h0C, 8'h0C, 8'h0C, 8'h0C, 8'h04, 8'h04, 8'h0D};
+      int node;
+      int address;
+      int delay;
+      node = nodes[k % 7];
+      address = addresses[k % 7];
+      delay = 1 + k / 7;
+      if (node == 0) begin
+        send_origin(far_origin());
+        for (int b = 0; b < 4; b++) touch(fresh_key(b), 6'(b), b == 3);
+        wait_source_empty();
+        flush_quiet();
+      end
+      send_origin(far_origin());
+      for (int b = 0; b < 4; b++) touch(fresh_key(b), 6'(b), b == 3);
+      wait_source_empty();
+      wait_clk(300);
+      @(posedge ring_clk);
+      #(RING_PERIOD * 0.3);
+      ring_rst_n = 1'b0;
+      sb.model_defaults();
+      wait_ring(8);
+      pulse_clk_reset();
+      wait_ring(24);
+      @(posedge ring_clk);
+      #(RING_PERIOD * 0.3);
+      ring_rst_n = 1'b1;
+      wait_ring(delay);
+      ring_tolerant = 1'b1;
+      ring_packet(8'(node), 8'h00, 8'(address), 8'h00, result);
+      if (result >= 0) shadow_reads++;
+      if (result > 0)
+        sb.error($sformatf("node %0d address %h read %0d in ring cycle %0d after a ring reset that spanned a clk reset", node, address, result, delay));
+      wait_ring(20);
+      ring_tolerant = 1'b0;
+    end
+    finish_epoch("rst_n inside ring_rst_n");
+    sb.named_check("shadow-after-both-resets", sb.errors == errors_before, $sformatf("%0d of 42 early counter reads after a ring reset came back, none with a value from before the clk reset inside it", shadow_reads));
   endtask
 
   //--------------------------------------------------------------------------
-  // Full probe window: nine keys of one bank sharing both buckets
+  // Full probe windows in every bank. Nine keys share both buckets, and a tenth key has
+  // bucket 0 of four keys and bucket 1 of four others, each group filling its own bucket 0.
+  // The keys are drawn over all 36 bits, so a key bit lost from either hash, or a change in
+  // how the two hashes relate, leaves a window with a free way.
   //--------------------------------------------------------------------------
+  function automatic bit [35:0] random_key();
+    bit [35:0] key;
+    do key = {4'($urandom), 32'($urandom)};
+    while (key_used.exists(key));
+    return key;
+  endfunction
+
+  // A random unused key of a bank whose bucket 0 is the given one
+  function automatic bit [35:0] key_in_bucket(int bank, bit [4:0] bucket);
+    bit [35:0] key;
+    do key = random_key();
+    while (bank_of(key) != 2'(bank) || hash0(key) != bucket);
+    key_used[key] = 1'b1;
+    return key;
+  endfunction
+
   task automatic test_window();
-    bit [35:0] keys[$];
-    bit [35:0] first;
+    bit [35:0] keys[4][$];
+    bit [35:0] crossing[4][$];
     bit [35:0] candidate;
     int value;
+    int tries;
     packet_t found[$];
 
-    first = make_key(700, 300, 900);
-    keys.push_back(first);
-    for (int c = 0; keys.size() < 9 && c < 2000000; c++) begin
-      candidate = make_key(700 + c % 211, 300 + (c / 211) % 199, 900 + c / 41989);
-      if (candidate != first && bank_of(candidate) == bank_of(first) && hash0(candidate) == hash0(first) && hash1(candidate) == hash1(first))
-        keys.push_back(candidate);
+    for (int b = 0; b < 4; b++) begin
+      do keys[b][0] = random_key();
+      while (bank_of(keys[b][0]) != 2'(b));
+      key_used[keys[b][0]] = 1'b1;
+      tries = 0;
+      while (keys[b].size() < 9 && tries < 1000000) begin
+        candidate = random_key();
+        tries++;
+        if (bank_of(candidate) == 2'(b) && hash0(candidate) == hash0(keys[b][0]) && hash1(candidate) == hash1(keys[b][0])) begin
+          keys[b].push_back(candidate);
+          key_used[candidate] = 1'b1;
+        end
+      end
+      if (keys[b].size() < 9) sb.error($sformatf("no nine keys of bank %0d share both buckets", b));
+
+      // Cross window, clear of the first window's buckets: crossing[b][8] is the tenth key
+      do candidate = random_key();
+      while (bank_of(candidate) != 2'(b) || hash0(candidate) == hash0(keys[b][0]) || hash0(candidate) == hash1(keys[b][0])
+             || hash1(candidate) == hash0(keys[b][0]) || hash1(candidate) == hash1(keys[b][0]));
+      key_used[candidate] = 1'b1;
+      for (int i = 0; i < 4; i++) crossing[b].push_back(key_in_bucket(b, hash0(candidate)));
+      for (int i = 0; i < 4; i++) crossing[b].push_back(key_in_bucket(b, hash1(candidate)));
+      crossing[b].push_back(candidate);
     end
-    if (keys.size() < 9) sb.error("no nine keys share both buckets");
 
     set_step(0);
     send_origin(far_origin());
-    for (int i = 0; i < 9; i++) touch(keys[i], 6'(i));
+    for (int i = 0; i < 9; i++) for (int b = 0; b < 4; b++) touch(keys[b][i], 6'(i));
+    for (int i = 0; i < 9; i++) for (int b = 0; b < 4; b++) touch(crossing[b][i], 6'(i));
     wait_source_empty();
     wait_ring(100);
-    ring_read16(8'(2 + bank_of(first)), 8'h08, value);
-    sb.named_check("full-window-drops", value == 16, $sformatf("DROPS %0d after 16 updates to a ninth key", value));
-    ring_read(8'(2 + bank_of(first)), 8'h0C, value);
-    sb.named_check("full-window-resident", value == 8, $sformatf("RESIDENT %0d", value));
-    flush_quiet();
-    for (int i = 0; i < 8; i++) begin
-      if (sb.packets_of(keys[i], found) != 1) sb.error($sformatf("key %0d of the window left in %0d packets", i, found.size()));
+    for (int b = 0; b < 4; b++) begin
+      ring_read16(8'(2 + b), 8'h08, value);
+      sb.named_check($sformatf("full-window-drops BANK%0d", b), value == 32, $sformatf("DROPS %0d after 16 updates to each of two keys with full windows", value));
+      ring_read(8'(2 + b), 8'h0C, value);
+      sb.named_check($sformatf("full-window-resident BANK%0d", b), value == 16, $sformatf("RESIDENT %0d", value));
     end
-    if (sb.packets_of(keys[8], found) != 0) sb.error("the dropped key reached blk_");
-    // The dropped updates are taken out of the expected map
-    for (int v = 0; v < 64; v++) begin
-      if (sb.expected_sum.exists({keys[8], 6'(v)})) begin
-        sb.expected_sum.delete({keys[8], 6'(v)});
-        sb.expected_pos.delete({keys[8], 6'(v)});
-        sb.expected_neg.delete({keys[8], 6'(v)});
-        sb.expected_count.delete({keys[8], 6'(v)});
+    flush_quiet();
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (sb.packets_of(keys[b][i], found) != 1) sb.error($sformatf("key %0d of the BANK%0d window left in %0d packets", i, b, found.size()));
+        if (sb.packets_of(crossing[b][i], found) != 1) sb.error($sformatf("key %0d of the BANK%0d cross window left in %0d packets", i, b, found.size()));
+      end
+      if (sb.packets_of(keys[b][8], found) != 0) sb.error($sformatf("the dropped key of BANK%0d reached blk_", b));
+      if (sb.packets_of(crossing[b][8], found) != 0) sb.error($sformatf("the dropped cross key of BANK%0d reached blk_", b));
+
+      // The dropped updates are taken out of the expected map
+      for (int v = 0; v < 64; v++) begin
+        for (int d = 0; d < 2; d++) begin
+          bit [41:0] voxel;
+          voxel = {d == 0 ? keys[b][8] : crossing[b][8], 6'(v)};
+          if (sb.expected_sum.exists(voxel)) begin
+            sb.expected_sum.delete(voxel);
+            sb.expected_pos.delete(voxel);
+            sb.expected_neg.delete(voxel);
+            sb.expected_count.delete(voxel);
+          end
+        end
       end
     end
-    sb.expected_drops = 16;
+    sb.expected_drops = 128;
     check_map("full window");
     check_counters("full window");
   endtask
@@ -1400,8 +1531,8 @@ module vhm_tb;
   // Age class in evicted headers
   //--------------------------------------------------------------------------
   task automatic test_age();
-    bit [35:0] keys[10];
-    int touched_frame[10];
+    bit [35:0] keys[14];
+    int touched_frame[14];
     bit [35:0] keep;
     packet_t found[$];
     int expected_age;
@@ -1414,12 +1545,19 @@ module vhm_tb;
     keep = fresh_key(2);
     foreach (keys[i]) keys[i] = fresh_key(i % 4);
 
-    // Key i allocated in frame 1 + i and touched again in frame 13 when i is odd
+    // Keys 10 to 13 sit in bucket 0, the bucket of every marker
+    for (int i = 10; i < 14; i++) begin
+      do keys[i] = fresh_key(i % 4);
+      while (hash0(keys[i]) != 5'd0);
+    end
+
+    // Key i allocated in frame 1 + i and touched again in frame 13 when i is odd; keys 10 to 13
+    // allocated in frame 3 and left to age
     for (int f = 1; f <= 17; f++) begin
       send_origin(far_origin());
       touch(keep, 6'd0, 1'b0);
-      for (int i = 0; i < 10; i++) begin
-        if (f == 1 + i || f == 13 && i % 2 == 1) begin
+      for (int i = 0; i < 14; i++) begin
+        if (i < 10 && (f == 1 + i || f == 13 && i % 2 == 1) || i >= 10 && f == 3) begin
           touch(keys[i], 6'(f), 1'b0);
           touched_frame[i] = f;
         end
@@ -1453,6 +1591,7 @@ module vhm_tb;
       wait_ring(5);
       ring_read(8'd0, 8'h02, status);
     end
+    flush_packets_at_clear = sb.reason_count[2];
   endtask
 
   task automatic test_flush();
@@ -1491,12 +1630,19 @@ module vhm_tb;
     end
     wait_clk(1000);
     accepted_at_flush = sb.points_in;
+    sb.note_flush();
     ring_write(8'd0, 8'h03, 8'h01);
     victims_at_flush = sb.reason_count[0];
     wait_clk(1500);
     ready_mode = 2'd1;
     wait_flush_done();
     packets_at_done = sb.packets_total;
+    fork
+      begin
+        wait_clk(2500);
+        check_flush_complete("flush behind buffered points");
+      end
+    join_none
     $display("FLUSH written with blk_ held low: %0d allocation victims left after it, %0d flush packets",
              sb.reason_count[0] - victims_at_flush, sb.reason_count[2]);
     ready_mode = 2'd0;
@@ -1520,12 +1666,19 @@ module vhm_tb;
     for (int f = 0; f < 3; f++) random_frame(1200, 60, 60, 40, 40);
     while (beat_queue.size() > 600) @(posedge clk);
     foreach (sb.expected_count[voxel]) count_before[voxel] = sb.expected_count[voxel];
+    sb.note_flush();
     ring_write(8'd0, 8'h03, 8'h01);
     ring_read(8'd0, 8'h02, status_after);
     sb.named_check("flush-busy", status_after >= 0 && (status_after & 1) == 1, $sformatf("STATUS %h after FLUSH", status_after));
     wait_flush_done();
     done_cycle = cycle;
     wait_clk(20);
+    fork
+      begin
+        wait_clk(2000);
+        check_flush_complete("flush during traffic");
+      end
+    join_none
     // Every update accepted before the FLUSH write is on blk_ by the time busy clears. Only voxels
     // that no later point has reached are judged. One that differs then and is right after the
     // final flush came out late; one that differs in both was hit by a dropped update.
@@ -1742,10 +1895,75 @@ module vhm_tb;
     sb.drops_tolerated = 1'b0;
   endtask
 
+  // Points with a sample so close to a voxel face that the reciprocal square root one step
+  // either way moves it to the next voxel. With STEP 255 the samples are 16 voxels apart, so
+  // about one long ray in a hundred qualifies; the search covers every seed of the table.
+  function automatic bit fragile(bit [59:0] point, bit [59:0] origin, int step);
+    sample_t exact[16];
+    sample_t low[16];
+    sample_t high[16];
+    ray_samples(point, origin, step, exact);
+    ray_samples(point, origin, step, low, -1);
+    ray_samples(point, origin, step, high, 1);
+    for (int k = 0; k < 16; k++) begin
+      if (!exact[k].emit) continue;
+      if (exact[k].key != low[k].key || exact[k].offset != low[k].offset
+          || exact[k].key != high[k].key || exact[k].offset != high[k].offset) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_ray_fragile(int count);
+    longint origin[3];
+    longint offset[3];
+    longint length2;
+    bit [59:0] origin_beat;
+    bit [59:0] point;
+    int found;
+    int tries;
+    int errors_before;
+
+    errors_before = sb.errors;
+    set_step(255);
+    found = 0;
+    tries = 0;
+    while (found < count && tries < 200000) begin
+      if (found % 8 == 0 && tries % 64 == 0) begin
+        for (int axis = 0; axis < 3; axis++) origin[axis] = 64 * longint'($urandom_range(0, 8000)) - 64 * 4000 + longint'($urandom_range(0, 63));
+        origin_beat = pack_point(origin[0], origin[1], origin[2]);
+      end
+      // Ranges from 240 to 4000 voxels, so that all sixteen samples are emitted
+      length2 = 0;
+      while (length2 < 64 * 64 * 240 * 240 || length2 > 64 * 64 * 4000 * 4000) begin
+        for (int axis = 0; axis < 3; axis++) offset[axis] = longint'($urandom_range(0, 512000)) - 256000;
+        length2 = offset[0] * offset[0] + offset[1] * offset[1] + offset[2] * offset[2];
+      end
+      point = pack_point(origin[0] + offset[0], origin[1] + offset[1], origin[2] + offset[2]);
+      tries++;
+      if (!fragile(point, origin_beat, 255)) continue;
+      if (found % 8 == 0) send_origin(origin_beat);
+      send_point(point, found % 8 == 7);
+      found++;
+      if (found % 8 == 0) begin
+        wait_source_empty();
+        flush_quiet();
+      end
+    end
+    wait_source_empty();
+    flush_quiet();
+    check_map("fragile rays");
+    sb.named_check("ray-fragile", found == count && sb.errors == errors_before,
+                   $sformatf("%0d of %0d rays with a sample next to a voxel face, where the reciprocal square root must be exact", found, tries));
+    check_counters("fragile rays");
+    sb.clear_map();
+    set_step(8);
+  endtask
+
   task automatic test_lanes();
     test_ray_case("ray_scatter");
     test_ray_case("ray_axis");
     test_ray_random(2048);
+    test_ray_fragile(96);
     set_step(0);
     lane_phase("plain-sum", 5, -1, 127, -128, 3);
     lane_phase("upper-clamp", 100, 20, 90, -90, 2);

@@ -85,7 +85,8 @@ package vhm_tb_model;
 
   // Sixteen samples of one point, as the RAY arithmetic of the interface specification
   function automatic void ray_samples(input bit [59:0] point, input bit [59:0] origin,
-                                      input int step, output sample_t samples[16]);
+                                      input int step, output sample_t samples[16],
+                                      input int y1_offset = 0);
     /*verilator no_inline_task*/
     longint p[3];
     longint d[3];
@@ -126,7 +127,7 @@ package vhm_tb_model;
       a = y0 * y0;
       b = (m * a) >> 16;
       c = 3 * (longint'(1) << 32) - b;
-      y1 = (y0 * c) >> 33;
+      y1 = ((y0 * c) >> 33) + y1_offset;
       for (int axis = 0; axis < 3; axis++) begin
         s[axis] = -((d[axis] * step * y1) >>> (12 + q / 2));
       end
@@ -246,6 +247,7 @@ package vhm_tb_model;
     function void model_defaults();
       model_step = 8;
       for (int b = 0; b < 4; b++) begin
+        if (frames > 0 && model_age[b] != 4) age_unknown[b] = 1'b1;
         model_hit[b] = 6;
         model_miss[b] = -3;
         model_clamp_max[b] = 100;
@@ -282,6 +284,12 @@ package vhm_tb_model;
     longint pools_full_cycle = -1;
     longint pools_full_updates = 0;
 
+    // Header prediction: the newest frame of any accepted update of each key, the frame count
+    // when the last FLUSH was written, and the banks whose AGE_FRAMES changed after frame 0
+    int     key_last_frame[bit [35:0]];
+    int     flush_frame_floor = 0;
+    bit     age_unknown[4];
+
     // Accepted point log for tests that look at order or time
     accepted_t accepted_log[$];
     bit        keep_accepted_log = 1'b0;
@@ -308,6 +316,46 @@ package vhm_tb_model;
       for (int r = 0; r < 3; r++) reason_count[r] = 0;
       expected_drops = 0;
       bank_full_seen = '0;
+      key_last_frame.delete();
+      flush_frame_floor = 0;
+      for (int b = 0; b < 4; b++) age_unknown[b] = 1'b0;
+    endfunction
+
+    // Age sweeps at frames A, 2A, ... after the clk reset, so a class is the number of sweeps
+    // between its last touch and its eviction, held at 7
+    function int sweeps(int bank, int from_frame, int to_frame);
+      int count;
+      if (model_age[bank] <= 0 || to_frame <= from_frame) return 0;
+      count = to_frame / model_age[bank] - from_frame / model_age[bank];
+      return count > 7 ? 7 : count;
+    endfunction
+
+    function void note_flush();
+      flush_frame_floor = frames;
+    endfunction
+
+    // Stamp and age class of a header. The BANK takes an update of frame F while its own frame
+    // is F or older (a lane that is ahead), so the stamp is at most the newest frame of the key.
+    // The class counts the sweeps from the stamp to the eviction, which lies between the stamp
+    // (or the frame of the FLUSH write, or two frames on for an idle block) and the frames sent.
+    function void check_header(packet_t packet);
+      int newest;
+      int low_frame;
+      int low_age;
+      int high_age;
+      if (frames >= 512 || !key_last_frame.exists(packet.key)) return;
+      newest = key_last_frame[packet.key];
+      if (int'(packet.stamp) > newest)
+        error($sformatf("key %h left with stamp %0d, but its newest update was in frame %0d", packet.key, packet.stamp, newest));
+      if (age_unknown[packet.bank]) return;
+      low_frame = packet.stamp;
+      if (packet.reason == 2'd1) low_frame = packet.stamp + 2;
+      if (packet.reason == 2'd2 && flush_frame_floor > low_frame) low_frame = flush_frame_floor;
+      low_age = sweeps(packet.bank, packet.stamp, low_frame);
+      high_age = sweeps(packet.bank, packet.stamp, frames);
+      if (packet.age < low_age || packet.age > high_age)
+        error($sformatf("key %h (reason %0d, stamp %0d) left with age class %0d, %0d to %0d expected with AGE_FRAMES %0d at frame %0d",
+                        packet.key, packet.reason, packet.stamp, packet.age, low_age, high_age, model_age[packet.bank], frames));
     endfunction
 
     // Point acceptance: the RAY arithmetic applied to every accepted beat
@@ -339,6 +387,7 @@ package vhm_tb_model;
         bank = bank_of(samples[k].key);
         delta = samples[k].sign ? model_hit[bank] : model_miss[bank];
         key_expected[samples[k].key] = 1'b1;
+        key_last_frame[samples[k].key] = frames;
         if (!expected_sum.exists(voxel)) begin
           expected_sum[voxel] = 0;
           expected_pos[voxel] = 0;
@@ -368,6 +417,7 @@ package vhm_tb_model;
       if (!key_expected.exists(packet.key)) begin
         error($sformatf("packet for key %h, which no accepted point updated", packet.key));
       end
+      check_header(packet);
       if (!key_packets.exists(packet.key)) key_packets[packet.key] = 0;
       key_packets[packet.key]++;
       for (int v = 0; v < 64; v++) begin
