@@ -314,7 +314,17 @@ value:
 
 CLAMP_MAX wins when CLAMP_MIN is set above it. A new block starts at 0 in
 every voxel. The BANK looks the key up in bucket 0
-and bucket 1 (hash0 and hash1 of the key), four ways each. On a miss in both
+and bucket 1 (hash0 and hash1 of the key), four ways each. With k the 36-bit
+key padded with zeros to 40 bits and k' the key turned by 18 bits
+({k[17:0], k[35:18]}), the buckets are:
+
+::
+
+   hash0 = k[4:0] ^ k[9:5] ^ k[14:10] ^ ... ^ k[39:35]          # eight 5-bit groups
+   fold  = k'[3:0] ^ k'[7:4] ^ ... ^ k'[35:32]                  # nine 4-bit groups
+   hash1 = hash0 ^ {fold, 1}
+
+The low bit of the difference is always 1, so bucket 1 never equals bucket 0. On a miss in both
 it allocates a block in a free way, bucket 0 first. When all eight slots are
 valid and none holds the key, the update is dropped and DROPS counts it. A
 dropped update has no other effect.
