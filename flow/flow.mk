@@ -16,10 +16,17 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 FLOW_STAMP := VHM_ROOT=$(ROOT) sh $(ROOT)/flow/lib/stamp.sh
 # Reports and pictures read a database and never change one, so they are no input of a stage
-FLOW_REPORT_FILES := $(addprefix $(ROOT)/flow/lib/,count_cells.tcl report_timing.tcl picture.tcl)
-FLOW_LIB_FILES := $(filter-out $(FLOW_REPORT_FILES),\
+FLOW_REPORT_FILES := $(addprefix $(ROOT)/flow/lib/,count_cells.tcl report_timing.tcl picture.tcl \
+  report_layout.tcl views.tcl)
+# Settings and hooks from the clock tree on are inputs of those stages only
+FLOW_LAYOUT_FILES := $(addprefix $(ROOT)/flow/lib/,layout.mk clock_step.tcl clock_repair_step.tcl)
+FLOW_LIB_FILES := $(filter-out $(FLOW_REPORT_FILES) $(FLOW_LAYOUT_FILES),\
   $(sort $(wildcard $(ROOT)/flow/lib/*.tcl $(ROOT)/flow/lib/*.mk $(ROOT)/flow/lib/*.sh)))
 FLOW_SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl))
+# A level's stages read the shared constraint files and its own, never another level's. Its
+# views' SDC serves the hand-off only.
+flow_sdc_files = $(filter-out $(ROOT)/constraints/vhm_% %.views.sdc,$(FLOW_SDC_FILES)) \
+  $(filter-out %.views.sdc,$(sort $(wildcard $(ROOT)/constraints/$(1).*sdc)))
 
 # Stage engine for one level: $(call flow_engine,WORK,LEVEL,RTL_DIRS,TARGETS)
 flow_engine = cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
@@ -41,7 +48,7 @@ FORCE:
 # Timing in both modes and the floorplan check of one stage: $(call flow_checks,WORK,LEVEL,STAGE,DATABASE)
 # Timing fails on an unconstrained endpoint or a constraint that matches nothing, the check on any finding.
 define flow_checks
-$(1)/timing.$(3).done: $(1)/$(3).done $(ROOT)/flow/lib/report_timing.tcl $$(FLOW_SDC_FILES)
+$(1)/timing.$(3).done: $(1)/$(3).done $(ROOT)/flow/lib/report_timing.tcl $$(call flow_sdc_files,$(2))
 	for mode in func shift; do \
 	  $$(call flow_openroad,$(1),$(2),$(ROOT)/flow/lib/report_timing.tcl,VHM_DB=$(1)/$(4) VHM_MODE=$$$$mode) \
 	    > $(1)/timing.$(3).$$$$mode.log 2>&1 || { tail -40 $(1)/timing.$(3).$$$$mode.log; exit 1; }; \
@@ -59,7 +66,7 @@ endef
 define flow_level
 $(2)/synth.key: FORCE
 	@$$(FLOW_STAMP) $$@ $$(sort $$(wildcard $$(addsuffix /*.sv,$(4)))) $(ROOT)/rtl/vhm_pkg.sv \
-	  $(ROOT)/flow/$(3)/config.mk $$(FLOW_SDC_FILES) $(ROOT)/flow/lib/orfs.mk
+	  $(ROOT)/flow/$(3)/config.mk $$(call flow_sdc_files,$(3)) $(ROOT)/flow/lib/orfs.mk
 
 $(2)/synth.done: $(2)/synth.key
 	rm -rf $(2)/results $(2)/logs $(2)/reports $(2)/objects
@@ -118,6 +125,67 @@ endef
 $(eval $(call flow_level,bank,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/rtl))
 $(eval $(call flow_level,ray,$(FLOW_BUILD)/vhm_ray,vhm_ray,$(ROOT)/rtl))
 $(eval $(call flow_level,top,$(FLOW_BUILD)/vhm_top,vhm_top,$(ROOT)/rtl))
+
+# Stages from the clock tree to GDS, with their settings on top of the level's own
+flow_layout_engine = $(call flow_engine,$(1),$(2),$(3),-f $(ROOT)/flow/lib/layout.mk $(4))
+
+# Rules of one level from the clock tree on: $(call flow_layout,NAME,WORK,LEVEL,RTL_DIRS)
+# Each stage keeps its database in WORK: cts.odb, grt.odb, final.odb (routed and filled), final.gds.
+define flow_layout
+$(2)/layout.key: $(2)/place.key FORCE
+	@$$(FLOW_STAMP) $$@ $(2)/place.key $$(FLOW_LAYOUT_FILES) $$(wildcard $(ROOT)/flow/$(3)/layout.mk)
+
+$(2)/cts.done: $(2)/layout.key $(2)/place.done
+	rm -f $(2)/results/asap7/$(3)/base/[456]_* $(2)/grt.done $(2)/route.done $(2)/gds.done $(2)/views.done
+	$$(call flow_layout_engine,$(2),$(3),$(4),do-4_1_cts do-4_cts)
+	cp $(2)/results/asap7/$(3)/base/4_cts.odb $(2)/cts.odb
+	touch $$@
+
+$(2)/grt.done: $(2)/cts.done
+	$$(call flow_layout_engine,$(2),$(3),$(4),do-5_1_grt)
+	cp $(2)/results/asap7/$(3)/base/5_1_grt.odb $(2)/grt.odb
+	touch $$@
+
+# The final report writes the database and the DEF before it extracts parasitics
+$(2)/route.done: $(2)/grt.done
+	$$(call flow_layout_engine,$(2),$(3),$(4),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	cp $(2)/results/asap7/$(3)/base/6_final.odb $(2)/final.odb
+	touch $$@
+
+$(2)/gds.done: $(2)/route.done
+	$$(call flow_layout_engine,$(2),$(3),$(4),do-gds)
+	cp $(2)/results/asap7/$(3)/base/6_final.gds $(2)/final.gds
+	touch $$@
+
+# Hand-off views: each corner's Liberty and SPEF in a session of its own, then LEF, netlist and SDC
+$(2)/views.done: $(2)/route.done $(ROOT)/flow/lib/views.tcl $(ROOT)/constraints/$(3).views.sdc
+	mkdir -p $(2)/views
+	for corner in slow typical fast; do \
+	  $$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/views.tcl,VHM_DB=$(2)/final.odb VHM_VIEWS=$(2)/views VHM_CORNER=$$$$corner) \
+	    > $(2)/views/$$$$corner.log 2>&1 || { tail -20 $(2)/views/$$$$corner.log; exit 1; }; \
+	done
+	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/views.tcl,VHM_DB=$(2)/final.odb VHM_VIEWS=$(2)/views VHM_CORNER=design) \
+	  > $(2)/views/design.log 2>&1 || { tail -20 $(2)/views/design.log; exit 1; }
+	touch $$@
+
+$(2)/routed.png: $(2)/route.done $(ROOT)/flow/lib/picture.tcl $(ROOT)/flow/lib/picture.py
+	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/picture.tcl,VHM_DB=$(2)/final.odb VHM_BOXES=$(2)/routed.boxes) \
+	  > $(2)/picture.log 2>&1
+	$$(PYTHON_EXE) $(ROOT)/flow/lib/picture.py $(2)/routed.boxes $$@
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) gds-$(1) views-$(1) signoff-$(1) routed-picture-$(1)
+cts-$(1): $(2)/cts.done
+grt-$(1): $(2)/grt.done
+route-$(1): $(2)/route.done
+gds-$(1): $(2)/gds.done
+views-$(1): $(2)/views.done
+routed-picture-$(1): $(2)/routed.png
+signoff-$(1): $(2)/route.done $(2)/gds.done
+	cd $(ROOT) && signoff run signoff/$(3).toml --out $(BUILD)/signoff/$(3)
+endef
+
+$(eval $(call flow_layout,bank,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/rtl))
 
 # The placement check must reject a database that breaks its settings
 # Each case edits the globally placed database or the settings after they are read.

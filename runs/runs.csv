@@ -10,3 +10,8 @@ ray_place,detailed placement,-36.1,-274.8,12.7,,,6248,vhm_ray_place.rst
 top_place_first,detailed placement (48 unconstrained endpoints),0,0,17.6,,,3511,vhm_top_place.rst
 top_place_tied,detailed placement,0,0,17.8,,,3511,vhm_top_place.rst
 top_place,detailed placement,0,0,15.9,,,3512,vhm_top_place.rst
+bank_cts,clock tree (both corners),0,0,14.3,,,1777,bank_clock_tree.rst
+bank_grt,global route,0,0,14.6,0,,1787,bank_clock_tree.rst
+bank_route_first,sign-off (6 checks failed),184,0,8.1,0,0,1787,bank_route.rst
+bank_route_second,sign-off (netlist unreadable: name clash),,,,0,0,1809,bank_route.rst
+bank_route,sign-off (crossings and record open),180,0,9.4,0,0,1809,bank_route.rst

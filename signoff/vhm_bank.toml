@@ -71,6 +71,32 @@ output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Crossings
+# Each bundle is a four-phase transfer: the request and acknowledge levels each pass a two-flop
+# synchronizer, and the data register loads on the synchronized request while the source holds it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config_cdc.req_q", "u_ring.u_config_cdc.ack_q", "u_ring.u_status_cdc.req_q", "u_ring.u_status_cdc.ack_q"]
+reason = "request and acknowledge levels of the configuration and counter bundles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config_cdc.hold_q"]
+to = ["u_ring.u_config_cdc.dst_data"]
+reason = "configuration bundle, held from the request's rise until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_status_cdc.hold_q"]
+to = ["u_ring.u_status_cdc.dst_data"]
+reason = "counter shadow bundle, held from the request's rise until the acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["bank_id"]
+to = ["bank_id_ring_q"]
+reason = "bank_id is a strap tied in the top, which never changes while ring_clk runs"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

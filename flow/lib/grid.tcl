@@ -48,5 +48,16 @@ set macro_masters [design_masters BLOCK]
 if {[llength $macro_masters]} {
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-  add_pdn_connect -grid macros -layers {M4 M5}
+  if {[info exists grid_macro_strap_pitch]} {
+    # A macro draws its current near its middle, and a via of the core's straps can lie half a
+    # strap pitch away along a thin M4 pin. Straps of its own bring a via close to every point.
+    set layer [lindex $grid_strap_layers 0]
+    lassign [dict get $strap_shape $layer] width spacing
+    add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing \
+      -pitch $grid_macro_strap_pitch -offset [expr {$grid_macro_strap_pitch / 2}]
+    add_pdn_connect -grid macros -layers [list M4 $layer]
+    add_pdn_connect -grid macros -layers [list $layer [lindex $grid_strap_layers 1]]
+  } else {
+    add_pdn_connect -grid macros -layers {M4 M5}
+  }
 }

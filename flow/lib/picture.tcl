@@ -18,6 +18,7 @@ foreach inst [$block getInsts] {
     SDF* - DFF* { set kind flop }
     ICG* { set kind gate }
     TAPCELL* { set kind tap }
+    FILLER* - DECAP* { set kind fill }
     default { set kind cell }
   }
   puts $out [box_line $kind [$inst getBBox]]

@@ -220,7 +220,7 @@ proc chain_head_net {index} {
   return $net
 }
 
-# Hang a scan_out port, or its port buffer, on the last flop instead of the RTL's tie
+# Hang a scan_out port's buffer on the last flop instead of the RTL's tie
 proc chain_tail {index net} {
   set sink [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
   set tied [$sink getNet]
@@ -256,7 +256,23 @@ proc chain_tail {index net} {
       odb::dbNet_destroy $tied
     }
   }
-  $sink connect $net
+  if {![string match *dbBTerm* $sink]} {
+    $sink connect $net
+    return
+  }
+
+  # Port buffering skips an output that the RTL ties, so the chain's last flop drives the port
+  # through a buffer of its own, placed beside the flop
+  set block [ord::get_db_block]
+  set flop [[net_driver $net] getInst]
+  regexp {(_ASAP7_75t_.*)$} [[$flop getMaster] getName] -> suffix
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2$suffix] "scan_output_buffer_$index"]
+  set output [odb::dbNet_create $block "scan_output_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $sink connect $output
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
 }
 
 # Stitch the chains of each clock by location; returns {index clock flops}

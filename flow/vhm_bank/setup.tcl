@@ -50,6 +50,9 @@ set grid_rail_layers {M1 M2}
 set grid_strap_layers {M5 M6}
 set grid_pin_layer M6
 set grid_strap_pitch 5.4
+# A bucket way draws 0.4 mW near its middle, and with only the core's straps over it its drop
+# reached 2.2% against the 1.5% share of the BANK
+set grid_macro_strap_pitch 1.08
 
 # Scan
 # Chains 0 to 2 are on clk and chain 3 on ring_clk.
