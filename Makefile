@@ -3,7 +3,7 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 
-.PHONY: all help ci docs
+.PHONY: all help ci docs signoff
 all: help
 
 include model/model.mk
@@ -18,11 +18,22 @@ help:
 	@echo "bench-listed       the listed misses of the testbench"
 	@echo "bench-random       the sign-off runs from random, all-ones and zero start states"
 	@echo "place-LEVEL        synthesis to detailed placement (LEVEL: bank, ray, top)"
+	@echo "signoff            every level to GDS, its sign-off run, then the own scripts"
 	@echo "signoff-own        the project's own sign-off scripts"
 	@echo "checks-bad         the own scripts on their bad inputs"
 
 ci:
 	scripts/ci.sh
+
+# Every level to GDS and its whole sign-off run, blocks first, then the own scripts; each part
+# runs even when an earlier one fails, and the target fails if any did
+signoff:
+	@failed=""; \
+	for level in bank ray top; do \
+		$(MAKE) --no-print-directory signoff-$$level || failed="$$failed signoff-$$level"; \
+	done; \
+	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 docs:
 	python3 scripts/check_docs.py doc
