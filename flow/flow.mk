@@ -77,6 +77,7 @@ $(2)/synth.done: $(2)/synth.key
 	cp $(2)/results/asap7/$(3)/base/1_2_yosys.v $(2)/synth.v
 	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/scan_swap.tcl,LEF_FILES="$$$$(cat $(2)/lef_files.txt)" \
 	  VHM_NETLIST=$(2)/synth.v VHM_SCAN_NETLIST=$(2)/results/asap7/$(3)/base/1_2_yosys.v)
+	cp $(2)/results/asap7/$(3)/base/1_2_yosys.v $(2)/synth_scan.v
 	$$(call flow_engine,$(2),$(3),$(4),do-1_synth)
 	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/count_cells.tcl,VHM_DB=$(2)/results/asap7/$(3)/base/1_synth.odb) \
 	  | tee $(2)/synth.cells.txt

@@ -53,12 +53,13 @@ step docs python3 scripts/check_docs.py doc
 # The main partition through global placement, with its floorplan, scan and timing checks
 step flow-bank make ci-flow
 
-# Constraints and taps before routing: the placed BANK, the synthesized RAY and top
+# Constraints and taps before routing: the placed BANK, and RAY and the top as synthesized with
+# their scan flops, which the shift mode's constraints name
 step early-vhm_bank signoff_step run signoff/vhm_bank.toml --early build/flow/vhm_bank/global.odb --out build/ci/signoff/vhm_bank.early
 step synth-ray make synth-ray
-step early-vhm_ray signoff_step run signoff/vhm_ray.toml --early build/flow/vhm_ray/synth.v --out build/ci/signoff/vhm_ray.early
+step early-vhm_ray signoff_step run signoff/vhm_ray.toml --early build/flow/vhm_ray/synth_scan.v --out build/ci/signoff/vhm_ray.early
 step synth-top make synth-top
-step early-vhm_top signoff_step run signoff/vhm_top.toml --early build/flow/vhm_top/synth.v --out build/ci/signoff/vhm_top.early
+step early-vhm_top signoff_step run signoff/vhm_top.toml --early build/flow/vhm_top/synth_scan.v --out build/ci/signoff/vhm_top.early
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
