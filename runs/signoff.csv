@@ -1,0 +1,17 @@
+name,figure,value
+vhm_bank,bench_cycles,472500
+vhm_bank,bench_lane_updates_per_kcycle,654
+vhm_bank,bench_lanes,4
+vhm_bank,cell_area_um2,1809.17
+vhm_bank,core_area_um2,7279.5
+vhm_bank,die_area_um2,7652.75
+vhm_bank,excepted_endpoints,396
+vhm_bank,exceptions,6
+vhm_bank,hold_slack_ns,0.00936
+vhm_bank,max_delays_ns,1.25
+vhm_bank,period_ns,1.25
+vhm_bank,power_mw,49.4052
+vhm_bank,setup_slack_ns,0.180404
+vhm_bank,synth_cells,10335
+vhm_bank,timed_endpoints,11254
+vhm_bank,wire_length_um,73260.8
