@@ -206,8 +206,10 @@ the younger entry. Only a younger entry that passes a re-probing update, and
 is a marker or an update of the same key, re-probes behind it.
 
 The BANK's probe stage now keeps the model's rule (an age flop for stage 3 and
-a registered same-key match), and a directed case from the top-level ports
-reorders the pair on the earlier RTL and not on the fixed one.
+a registered same-key match). The testbench case is in +test=idle (check
+"same-lane order at an idle eviction"). It sweeps both orders of the pair
+behind 0 to 12 filler points, 26 cases, and reordered 2 of them on the earlier
+probe stage and none on the fixed one.
 
 No counterexample was found for the messages, credits, flush completion
 or the clk reset.

@@ -300,6 +300,7 @@ module vhm_tb;
     bit [7:0] operation;
     bit [7:0] address;
     bit [7:0] data;
+    int       extra;
   } ring_request_t;
 
   ring_request_t ring_requests[$];
@@ -308,7 +309,7 @@ module vhm_tb;
   // Ring master: one packet at a time, from the request queue
   initial begin
     ring_request_t request;
-    bit [7:0] bytes[4];
+    bit [7:0] bytes[6];
     burst_t burst;
     ring_reply_t reply;
     longint sent_cycle;
@@ -317,13 +318,13 @@ module vhm_tb;
     forever begin
       wait (ring_requests.size() > 0);
       request = ring_requests.pop_front();
-      bytes = '{request.node, request.operation, request.address, request.data};
+      bytes = '{request.node, request.operation, request.address, request.data, 8'ha5, 8'h01};
       @(negedge ring_clk);
 
       // Only a burst that starts after the first byte went in can be this packet's reply
       ring_bursts = {};
       sent_cycle = ring_cycle;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 4 + request.extra; i++) begin
         ring_in_valid = 1'b1;
         ring_in_data = bytes[i];
         @(negedge ring_clk);
@@ -342,7 +343,8 @@ module vhm_tb;
       end else begin
         reply = ring_bursts.pop_front();
         burst = reply.bytes;
-        if (burst.size() != 4 || burst[0] != request.node || burst[1] != request.operation || burst[2] != request.address) begin
+        if (burst.size() != 4 + request.extra || burst[0] != request.node || burst[1] != request.operation || burst[2] != request.address
+            || request.extra > 0 && burst[4] != 8'ha5 || request.extra > 1 && burst[5] != 8'h01) begin
           if (!ring_tolerant) sb.error($sformatf("ring packet %h %h %h %h came back as %p", request.node, request.operation, request.address, request.data, burst));
           result = -1;
         end else begin
@@ -355,8 +357,8 @@ module vhm_tb;
   end
 
   task automatic ring_packet(input bit [7:0] node, input bit [7:0] operation, input bit [7:0] address,
-                             input bit [7:0] data, output int result);
-    ring_requests.push_back('{node, operation, address, data});
+                             input bit [7:0] data, output int result, input int extra = 0);
+    ring_requests.push_back('{node, operation, address, data, extra});
     wait (ring_results.size() > 0);
     result = ring_results.pop_front();
   endtask
@@ -1330,7 +1332,7 @@ module vhm_tb;
   //--------------------------------------------------------------------------
   // With STEP 255 a point closer than 15.9 voxels to its origin gives one update, its hit, so
   // first touches and allocations reach BANK0 a few cycles apart in any order.
-  function automatic void near_frame(int frame_index);
+  function automatic void near_frame(int frame_index, int bank = 0);
     int centre[3];
     int voxel[3];
     int offset[3];
@@ -1345,7 +1347,7 @@ module vhm_tb;
       for (int by = 1496; by <= 1504; by++) begin
         for (int bz = 1496; bz <= 1504; bz++) begin
           key = make_key(bx, by, bz);
-          if (bank_of(key) != 2'd0) continue;
+          if (bank_of(key) != 2'(bank)) continue;
           distance = 0;
           voxel = '{bx * 4, by * 4, bz * 4};
           for (int axis = 0; axis < 3; axis++) begin
@@ -1528,6 +1530,247 @@ module vhm_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // First touches of idle blocks while an idle eviction waits for the eviction buffer
+  //--------------------------------------------------------------------------
+  // Twelve BANK0 blocks of frame 1 go idle at the frame-3 marker while blk_ is held low, so
+  // the first evictions fill the eviction path and the next one waits for it. Frame 3 touches
+  // the blocks in LRU order, one a cycle, and blk_ is released a swept number of cycles
+  // later, so that a first touch meets the start of the waiting eviction. A block whose idle
+  // packet carries a frame-3 update was evicted as idle after it was updated in that frame.
+  function automatic void place_in_order(bit [59:0] window[$], int count);
+    bit [59:0] placed[64];
+    int rank;
+    rank = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (bit_reverse6(i) < count) begin
+        placed[bit_reverse6(i)] = window[rank];
+        rank++;
+      end
+    end
+    for (int i = 0; i < count; i++) send_point(placed[i], i == count - 1);
+  endfunction
+
+  task automatic test_idle_race();
+    int centre[3];
+    int voxel[3];
+    int offset[3];
+    int distance;
+    int late;
+    int idle_packets;
+    int value;
+    bit [35:0] key;
+    bit [35:0] keys[$];
+    bit [5:0] offsets[$];
+    bit [59:0] points[$];
+    bit [59:0] touches[$];
+    bit [59:0] origin;
+    bit [59:0] other;
+    packet_t found[$];
+
+    set_step(255);
+    set_all_banks(8'h04, 1);
+    set_all_banks(8'h05, 0);
+    centre = '{7402, 7402, 7402};
+    origin = pack_point(64 * centre[0] + 32, 64 * centre[1] + 32, 64 * centre[2] + 32);
+    key = make_key(1900, 1900, 1900);
+    while (bank_of(key) == 2'd0) key = make_key(1900, 1900, int'(key[35:24]) + 1);
+    other = point_in(key, 6'd0);
+    for (int bx = 1848; bx <= 1852 && keys.size() < 12; bx++) begin
+      for (int by = 1848; by <= 1852 && keys.size() < 12; by++) begin
+        for (int bz = 1848; bz <= 1852 && keys.size() < 12; bz++) begin
+          key = make_key(bx, by, bz);
+          if (bank_of(key) != 2'd0) continue;
+          distance = 0;
+          voxel = '{bx * 4, by * 4, bz * 4};
+          for (int axis = 0; axis < 3; axis++) begin
+            offset[axis] = centre[axis] - voxel[axis];
+            if (offset[axis] < 0) offset[axis] = 0;
+            if (offset[axis] > 3) offset[axis] = 3;
+            distance += (voxel[axis] + offset[axis] - centre[axis]) * (voxel[axis] + offset[axis] - centre[axis]);
+          end
+          if (distance > 250) continue;
+          keys.push_back(key);
+          offsets.push_back({2'(offset[2]), 2'(offset[1]), 2'(offset[0])});
+          points.push_back(point_in(key, offsets[$]));
+        end
+      end
+    end
+    touches = points[1:$];
+    late = 0;
+    idle_packets = 0;
+
+    for (int release_delay = 0; release_delay < 32; release_delay++) begin
+      pulse_clk_reset();
+      wait_clk(200);
+      wait_ready();
+      send_origin(origin);
+      place_in_order(points, points.size());
+      wait_source_empty();
+      wait_clk(400);
+      send_origin(other);
+      send_point(other, 1'b1);
+      wait_source_empty();
+      wait_clk(400);
+      ready_mode = 2'd2;
+      send_origin(origin);
+      place_in_order(touches, touches.size());
+      wait_clk(20 + release_delay);
+      ready_mode = 2'd0;
+      wait_source_empty();
+      wait_clk(400);
+      flush_quiet();
+      foreach (keys[i]) begin
+        void'(sb.packets_of(keys[i], found));
+        foreach (found[j]) begin
+          value = found[j].value[offsets[i]];
+          if (found[j].reason == 2'd1) idle_packets++;
+          if (found[j].reason == 2'd1 && value != 6) begin
+            late++;
+            sb.error($sformatf("idle race, blk_ released after %0d cycles: block %0d left as idle with %0d", release_delay, i, value));
+          end
+        end
+      end
+      check_map("idle race");
+    end
+    sb.named_check("no idle eviction of a block touched in its frame", late == 0 && keys.size() == 12 && idle_packets > 0,
+                   $sformatf("%0d of %0d idle packets carried a frame-3 update", late, idle_packets));
+    set_all_banks(8'h04, 0);
+    set_all_banks(8'h05, 4);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Two updates of one voxel from one lane against the idle-eviction hold
+  //--------------------------------------------------------------------------
+  // The pair is a hit sample and a free sample of a voxel that no block holds yet, both from
+  // lane 0, and must commit in lane order. With CLAMP_MAX 4 a hit then a free sample leaves
+  // 6 clamped to 4, less 3, so 1, and a free sample then a hit leaves 3. BANK3 holds a block
+  // that went idle at the frame-3 marker, so the sequencer begins an idle eviction a few
+  // cycles after that marker, while the pair's bucket-0 misses are re-probing.
+  localparam int PAIR_BX = 1000;
+  localparam int PAIR_BY = 200;
+  localparam int PAIR_BZ = 303;
+
+  function automatic bit [59:0] voxel_point(int vx, int vy, int vz);
+    return pack_point(longint'(vx) * 64 + 32, longint'(vy) * 64 + 32, longint'(vz) * 64 + 32);
+  endfunction
+
+  // The case relies on where each point's samples land, so a change of the RAY arithmetic
+  // that moves them is reported here rather than passing unseen
+  function automatic void expect_samples(string name, bit [59:0] point, bit [59:0] origin, int count, bit [1:0] avoid,
+                                         int k_in, bit [35:0] key_in, bit [35:0] allowed = '1);
+    sample_t samples[16];
+    int emitted;
+    ray_samples(point, origin, 80, samples);
+    emitted = 0;
+    for (int k = 0; k < 16; k++) begin
+      if (!samples[k].emit) continue;
+      emitted++;
+      if (k == k_in) begin
+        if (samples[k].key != key_in) sb.error($sformatf("%s: sample %0d in key %h, not %h", name, k, samples[k].key, key_in));
+      end else if (bank_of(samples[k].key) == avoid && samples[k].key != allowed) begin
+        sb.error($sformatf("%s: sample %0d in BANK%0d", name, k, avoid));
+      end
+    end
+    if (emitted != count) sb.error($sformatf("%s: %0d samples, %0d expected", name, emitted, count));
+  endfunction
+
+  task automatic test_pair_order();
+    int vx;
+    int vy;
+    int vz;
+    bit [35:0] pair_key;
+    bit [35:0] shift_key;
+    bit [59:0] origin;
+    bit [59:0] hit_point;
+    bit [59:0] far_point;
+    bit [59:0] idle_point;
+    bit [59:0] filler;
+    bit [59:0] shift_point;
+    bit [59:0] shift_origin;
+    bit [59:0] window[$];
+    bit [59:0] placed[64];
+    int order[$];
+    packet_t found[$];
+    int value;
+    int expected;
+    int reordered;
+
+    // The pair's voxel V lies in block (PAIR_BX, PAIR_BY, PAIR_BZ) of BANK3, two voxels ahead
+    // of the origin. The far point's sample 4 is the free sample of V, and its lane-1 sample
+    // falls in block PAIR_BX + 4, which frame 2 makes resident. That first touch of a resident
+    // block is what brings the pair to BANK3 two and three cycles after the frame-3 marker.
+    vx = 4 * PAIR_BX + 1;
+    vy = 4 * PAIR_BY + 2;
+    vz = 4 * PAIR_BZ + 2;
+    pair_key = make_key(PAIR_BX, PAIR_BY, PAIR_BZ);
+    shift_key = make_key(PAIR_BX + 4, PAIR_BY, PAIR_BZ);
+    origin = voxel_point(vx - 2, vy, vz);
+    hit_point = voxel_point(vx, vy, vz);
+    far_point = voxel_point(vx + 20, vy, vz);
+    idle_point = voxel_point(vx - 2, vy + 2, vz);
+    filler = voxel_point(vx - 3, vy, vz);
+    shift_point = voxel_point(vx + 15, vy, vz);
+    shift_origin = voxel_point(vx + 15, vy, vz + 2);
+    if (bank_of(pair_key) != 2'd3) sb.error("pair key not in BANK3");
+    expect_samples("hit point", hit_point, origin, 1, 2'd3, 0, pair_key);
+    expect_samples("far point", far_point, origin, 5, 2'd3, 4, pair_key, shift_key);
+    expect_samples("shift point", shift_point, shift_origin, 1, 2'd0, 0, shift_key);
+    expect_samples("idle point", idle_point, origin, 1, 2'd0, 0, make_key(PAIR_BX - 1, PAIR_BY + 1, PAIR_BZ));
+    expect_samples("filler", filler, origin, 1, 2'd3, 0, make_key(PAIR_BX - 1, PAIR_BY, PAIR_BZ));
+
+    set_step(80);
+    set_all_banks(8'h02, 4);
+    set_all_banks(8'h04, 1);
+    set_all_banks(8'h05, 0);
+    reordered = 0;
+
+    // Both orders of the pair, behind 0 to 12 filler points in the frame-3 window
+    for (int hit_last = 0; hit_last < 2; hit_last++) begin
+      for (int gap = 0; gap <= 12; gap++) begin
+        pulse_clk_reset();
+        wait_clk(200);
+        wait_ready();
+
+        // Frame 1 makes the idle block, frame 2 the block that shifts the pair
+        send_origin(origin);
+        send_point(idle_point, 1'b1);
+        wait_source_empty();
+        wait_clk(300);
+        send_origin(shift_origin);
+        send_point(shift_point, 1'b1);
+        wait_source_empty();
+        wait_clk(300);
+
+        // Frame 3: the window is processed in bit-reversed order, so each point is placed where
+        // that order takes the fillers first and then the pair
+        window = {};
+        for (int i = 0; i < gap; i++) window.push_back(filler);
+        window.push_back(hit_last == 0 ? hit_point : far_point);
+        window.push_back(hit_last == 0 ? far_point : hit_point);
+        order = {};
+        for (int i = 0; i < 64; i++) if (bit_reverse6(i) < window.size()) order.push_back(bit_reverse6(i));
+        foreach (order[rank]) placed[order[rank]] = window[rank];
+        send_origin(origin);
+        for (int i = 0; i < window.size(); i++) send_point(placed[i], i == window.size() - 1);
+        wait_source_empty();
+        wait_clk(400);
+        flush_quiet();
+
+        expected = hit_last == 0 ? 1 : 3;
+        value = -1000;
+        if (sb.packets_of(pair_key, found) == 1) value = found[0].value[{2'(vz & 3), 2'(vy & 3), 2'(vx & 3)}];
+        else sb.error($sformatf("pair key in %0d packets", found.size()));
+        if (value != expected) begin
+          reordered++;
+          sb.error($sformatf("%s pair behind %0d fillers leaves %0d, %0d in lane order",
+                             hit_last == 0 ? "hit-free" : "free-hit", gap, value, expected));
+        end
+      end
+    end
+    sb.named_check("same-lane order at an idle eviction", reordered == 0, $sformatf("%0d of 26 pairs committed out of lane order", reordered));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Age class in evicted headers
   //--------------------------------------------------------------------------
   task automatic test_age();
@@ -1579,6 +1822,74 @@ module vhm_tb;
     sb.named_check("R2-4 (DR-15)", sb.errors == errors_before, "age class cleared on touch, one step every 2 frames with AGE_FRAMES 2, held at 7");
     check_map("age");
     check_counters("age");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Stamps of blocks whose LRU moves are still pending at the frame's last marker
+  //--------------------------------------------------------------------------
+  // With STEP 255 each near point gives one update, so lane 0 touches a new BANK0 block every
+  // cycle, far faster than the LRU engine moves them. The next origin follows the last touch
+  // at once, and every block must still leave with the stamp of the frame that touched it.
+  task automatic test_late_moves();
+    int centre[3];
+    int voxel[3];
+    int offset[3];
+    int distance;
+    int touch_frame;
+    int wrong;
+    bit [35:0] key;
+    bit [35:0] keys[$];
+    bit [59:0] points[$];
+    bit [59:0] origin;
+    packet_t found[$];
+
+    set_step(255);
+    sb.drops_tolerated = 1'b1;
+    centre = '{7002, 7002, 7002};
+    origin = pack_point(64 * centre[0] + 32, 64 * centre[1] + 32, 64 * centre[2] + 32);
+    for (int bx = 1746; bx <= 1754; bx++) begin
+      for (int by = 1746; by <= 1754; by++) begin
+        for (int bz = 1746; bz <= 1754; bz++) begin
+          key = make_key(bx, by, bz);
+          if (bank_of(key) != 2'd0) continue;
+          distance = 0;
+          voxel = '{bx * 4, by * 4, bz * 4};
+          for (int axis = 0; axis < 3; axis++) begin
+            offset[axis] = centre[axis] - voxel[axis];
+            if (offset[axis] < 0) offset[axis] = 0;
+            if (offset[axis] > 3) offset[axis] = 3;
+            distance += (voxel[axis] + offset[axis] - centre[axis]) * (voxel[axis] + offset[axis] - centre[axis]);
+          end
+          if (distance > 250 || keys.size() == 48) continue;
+          keys.push_back(key);
+          points.push_back(point_in(key, {2'(offset[2]), 2'(offset[1]), 2'(offset[0])}));
+        end
+      end
+    end
+
+    // Frame A allocates the blocks, frame A + 1 touches each once with the next origin right behind
+    send_origin(origin);
+    foreach (points[i]) send_point(points[i], i == points.size() - 1);
+    wait_source_empty();
+    wait_clk(1000);
+    touch_frame = sb.frames + 1;
+    points.shuffle();
+    send_origin(origin);
+    foreach (points[i]) send_point(points[i], i == points.size() - 1);
+    send_origin(far_origin());
+    touch(fresh_key(1));
+    wait_source_empty();
+    wait_clk(1000);
+    flush_quiet();
+
+    wrong = 0;
+    foreach (keys[i]) begin
+      if (sb.packets_of(keys[i], found) != 1 || found[0].stamp != 9'(touch_frame)) wrong++;
+    end
+    sb.named_check("stamps of late moves", wrong == 0 && keys.size() >= 32,
+                   $sformatf("%0d of %0d blocks touched in frame %0d left with another stamp", wrong, keys.size(), touch_frame));
+    check_map("late moves");
+    set_step(8);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1725,6 +2036,42 @@ module vhm_tb;
     end
     check_map("flush of full pools");
     check_counters("flush of full pools");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Flushes with lane 0 behind the others at one BANK
+  //--------------------------------------------------------------------------
+  // With STEP 255 the near points give lane 0 alone one update each, all in one BANK. blk_ is
+  // held low until the pool is full and allocations wait for their victims, and the FLUSH is
+  // written then, so the other lanes' flush markers reach that BANK ahead of lane 0's last
+  // updates. Each flush must still wait for lane 0's marker, after a flush at which lane 0 was
+  // last, so every BANK takes two such flushes in turn.
+  task automatic test_flush_lag();
+    int value;
+    int errors_before;
+
+    set_step(255);
+    sb.drops_tolerated = 1'b1;
+    errors_before = sb.errors;
+    for (int f = 0; f < 8; f++) begin
+      ready_mode = 2'd2;
+      near_frame(40 + 20 * f, f / 2);
+      wait_source_empty();
+      wait_clk(300);
+      sb.note_flush();
+      ring_write(8'd0, 8'h03, 8'h01);
+      wait_clk(300);
+      ready_mode = 2'd0;
+      wait_flush_done();
+      while (cycle < blk_last_beat_cycle + 200 || blk_tvalid) @(posedge clk);
+      check_flush_complete("flush with lane 0 behind");
+      ring_read(8'(2 + f / 2), 8'h0C, value);
+      if (value != 0) sb.error($sformatf("flush %0d with lane 0 behind: BANK%0d RESIDENT %0d when done", f, f / 2, value));
+    end
+    check_map("flushes with lane 0 behind");
+    check_counters("flushes with lane 0 behind");
+    sb.named_check("flush waits for every lane", sb.errors == errors_before, "two flushes at each BANK written while lane 0 was held there");
+    set_step(8);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2033,6 +2380,13 @@ module vhm_tb;
     if (value != 8'h5a) sb.error("an unknown operation changed the data byte");
     ring_packet(8'd9, 8'h00, 8'h00, 8'h5a, value);
     if (value != 8'h5a) sb.error("a packet for no node changed the data byte");
+
+    // Bursts of five and six bytes: the node acts on the data byte alone and passes the rest
+    ring_packet(8'd0, 8'h00, 8'h00, 8'h00, value, 1);
+    if (value != 8'h56) sb.error($sformatf("ID reads %h in a five-byte burst", value));
+    ring_packet(8'd3, 8'h01, 8'h00, 8'h2b, value, 2);
+    if (value < 0) sb.error("six-byte write lost");
+    expect_register(3, 8'h00, 8'h2b, "HIT_DELTA after a six-byte write");
     for (int b = 0; b < 4; b++) begin
       ring_write(8'(2 + b), 8'h00, 8'h06);
       ring_write(8'(2 + b), 8'h01, 8'hfd);
@@ -2087,6 +2441,51 @@ module vhm_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Windows closed by time, and a frame with no points
+  //--------------------------------------------------------------------------
+  task automatic test_spacing();
+    bit [35:0] keys[4];
+    int frames_before;
+    int value;
+
+    set_step(0);
+    foreach (keys[i]) keys[i] = fresh_key(i);
+    frames_before = sb.frames;
+
+    // Two origins back to back, then points more than 64 cycles apart, each in a window of its own
+    send_origin(far_origin());
+    send_origin(far_origin());
+    touch(keys[0], 6'd1, 1'b0);
+    wait_source_empty();
+    wait_clk(100);
+    touch(keys[1], 6'd2, 1'b0);
+    wait_source_empty();
+    wait_clk(100);
+    touch(keys[2], 6'd3, 1'b1);
+
+    // An origin whose window closes after 64 idle cycles, then a point of that frame
+    send_origin(far_origin());
+    wait_source_empty();
+    wait_clk(100);
+    touch(keys[3], 6'd4, 1'b1);
+    wait_source_empty();
+    finish_epoch("points far apart");
+    ring_read(8'd5, 8'h0D, value);
+    sb.named_check("windows closed by time", sb.frames == frames_before + 3 && value == (sb.frames & 8'hff),
+                   $sformatf("FRAME %0d after 3 origins, one with no points", value));
+
+    // A point without tlast is processed once 64 idle cycles close its window
+    keys[2] = fresh_key(2);
+    send_origin(far_origin());
+    touch(keys[2], 6'd5, 1'b0);
+    wait_source_empty();
+    wait_clk(400);
+    ring_read(8'd4, 8'h0C, value);
+    sb.named_check("window closed after 64 idle cycles", value == 1, $sformatf("BANK2 RESIDENT %0d with the point's window left open", value));
+    finish_epoch("window closed by time");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
   initial begin
@@ -2097,6 +2496,7 @@ module vhm_tb;
     case (test_name)
       "stall": watchdog_cycles = 650000;
       "flush", "crossings", "lanes": watchdog_cycles = 300000;
+      "idle": watchdog_cycles = 400000;
       default: watchdog_cycles = 150000;
     endcase
     $display("vhm_tb: test %s seed %0d clk %0.3f ns", test_name, seed, clk_period);
@@ -2111,12 +2511,25 @@ module vhm_tb;
         test_window();
         test_lru_preempt();
       end
-      "idle": test_idle();
-      "age": test_age();
-      "flush": test_flush();
+      "idle": begin
+        test_idle();
+        test_idle_race();
+        test_pair_order();
+      end
+      "age": begin
+        test_age();
+        test_late_moves();
+      end
+      "flush": begin
+        test_flush();
+        test_flush_lag();
+      end
       "stall": test_stall();
       "lanes": test_lanes();
-      "ring": test_ring();
+      "ring": begin
+        test_ring();
+        test_spacing();
+      end
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(4);
