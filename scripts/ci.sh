@@ -2,7 +2,7 @@
 # The checks of every landing, one step each; ends with the count of passed and failed steps.
 cd "$(dirname "$0")/.."
 levels="vhm_bank vhm_ray vhm_top"
-function_checks="${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+function_checks="${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 passed=0
 failed=0
 failures=()
@@ -36,7 +36,7 @@ signoff_step() {
 # Reference model
 step model-tests python3 -m unittest discover -s tests -p 'test_*.py'
 
-# Function: lock, design rules, the bench and mutants at every level
+# Function: lock, design rules, the bench, mutants and coverage at every level
 for level in $levels; do
   step "function-$level" signoff_step run "signoff/$level.toml" --only "$function_checks" --out "build/ci/signoff/$level.function"
 done
