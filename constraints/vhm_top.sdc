@@ -28,6 +28,11 @@ set points_budget [expr {0.40 * $clk_period}]
 set blocks_budget [expr {0.50 * $clk_period}]
 set ring_budget 4500
 set scan_budget [expr {0.50 * $clk_period}]
+if {$sdc_mode eq "flow"} {
+  # The flow's own mode times the scan ports at the function period, where they never switch.
+  # Their budget there is left to the shift mode, which sign-off times at 10 ns.
+  set scan_budget 0
+}
 
 # Points
 vhm_input $clk_edge $points_budget [vhm_ports {pts_tdata* pts_tuser pts_tlast pts_tvalid}]
@@ -69,14 +74,5 @@ vhm_input $ring_edge 0 [vhm_ports ring_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [vhm_ports {rst_n ring_rst_n}]
 # An asynchronous pin has no hold relation to either clock
 set_false_path -hold -from [vhm_ports {rst_n ring_rst_n}]
-
-# Hit samples
-# RAY's timing view has no arc for an output that RAY ties, so the constant is stated at its pin and
-# the queue registers behind it count as constant rather than unconstrained.
-set lanes [llength [vhm_pins u_ray/lane_valid*]]
-for {set lane 1} {$lane < $lanes} {incr lane} {
-  # Lane 0 alone carries the hit sample, so RAY ties the sign bit of every other lane low
-  set_case_analysis 0 [vhm_pins "u_ray/lane_data\[[expr {45 * $lane + 42}]\]"]
-}
 
 source constraints/crossings.sdc

@@ -15,3 +15,12 @@ bank_grt,global route,0,0,14.6,0,,1787,bank_clock_tree.rst
 bank_route_first,sign-off (6 checks failed),184,0,8.1,0,0,1787,bank_route.rst
 bank_route_second,sign-off (netlist unreadable: name clash),,,,0,0,1809,bank_route.rst
 bank_route,sign-off (crossings and record open),180,0,9.4,0,0,1809,bank_route.rst
+ray_clock_tree,clock tree (placement parasitics; func slow/fast),4.4,0,11.0,,,6572,vhm_ray_route.rst
+ray_global_route,global route (flow SDC),0.1,0,15.0,0,,6660,vhm_ray_route.rst
+ray_route,detailed route and GDS (flow SDC; final report),22.6,0,2.6,0,0,6660,vhm_ray_route.rst
+top_clock_placed_views,clock tree (stopped in DPL-0036: block views from placed databases),,,,,,,vhm_top_route.rst
+top_clock_hold_limit,clock tree (stopped in RSZ-0060 at 4884 hold buffers),,,-86.2,,,,vhm_top_route.rst
+top_clock_tree,clock tree (placement parasitics; flow SDC),151.0,0,6.3,,,4776,vhm_top_route.rst
+top_global_route,global route (flow SDC),92.4,0,5.8,0,,4776,vhm_top_route.rst
+ray_signoff,sign-off (structure crossings record failed),22.6,0,9.5,0,0,6596,vhm_ray_route.rst
+top_detail_route,detailed route (stopped in the second pass: 3416 markers),,,,0,3416,4776,vhm_top_route.rst

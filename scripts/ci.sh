@@ -58,7 +58,10 @@ step flow-bank make ci-flow
 step early-vhm_bank signoff_step run signoff/vhm_bank.toml --early build/flow/vhm_bank/global.odb --out build/ci/signoff/vhm_bank.early
 step synth-ray make synth-ray
 step early-vhm_ray signoff_step run signoff/vhm_ray.toml --early build/flow/vhm_ray/synth_scan.v --out build/ci/signoff/vhm_ray.early
-step synth-top make synth-top
+# The top reads views of RAY's floorplan and the BANK's global placement, so that CI routes neither
+step floorplan-ray make floorplan-ray
+step synth-top make synth-top RAY_VIEW_DB=build/flow/vhm_ray/results/asap7/vhm_ray/base/2_floorplan.odb \
+  BANK_VIEW_DB=build/flow/vhm_bank/global.odb
 step early-vhm_top signoff_step run signoff/vhm_top.toml --early build/flow/vhm_top/synth_scan.v --out build/ci/signoff/vhm_top.early
 
 echo

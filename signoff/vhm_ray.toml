@@ -70,6 +70,32 @@ what = "constant_output"
 names = ["lane_data[87]", "lane_data[132]", "lane_data[177]"]
 reason = "the sign bits of lanes 1 to 3, which only lane 0's hit sample can set"
 
+# A point beat carries x, y and z in bits 59:0, and the top four bits are not read.
+[[allow]]
+what = "unread_input"
+names = ["pts_tdata[60]", "pts_tdata[61]", "pts_tdata[62]", "pts_tdata[63]"]
+reason = "only bits 59:0 of a point beat carry x, y and z"
+
+# Crossings
+# Each bundle is a four-phase transfer: the request and acknowledge levels each pass a two-flop
+# synchronizer, and the data register loads on the synchronized request while the source holds it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_step_cdc.req_q", "u_ring.u_step_cdc.ack_q", "u_ring.u_count_cdc.req_q", "u_ring.u_count_cdc.ack_q"]
+reason = "request and acknowledge levels of the configuration and counter bundles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_step_cdc.hold_q"]
+to = ["u_ring.u_step_cdc.dst_data"]
+reason = "configuration bundle (STEP), held from the request's rise until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_count_cdc.hold_q"]
+to = ["u_ring.u_count_cdc.dst_data"]
+reason = "counter shadow bundle, held from the request's rise until the acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -20,8 +20,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core
-# Vias between M6 and M7 straps take a wider cut pitch than the tool's default, which breaks
-# the V6 spacing rule.
+# Vias between M6 and M7 straps take a wider cut pitch than the tool's default, whose cuts stand
+# 34 nm apart where the deck's V6 spacing rules want 45.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -31,7 +31,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch $grid_top
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Blocks
 define_pdn_grid -name ray -voltage_domains CORE -macro -cells vhm_ray \
@@ -40,4 +40,4 @@ add_pdn_connect -grid ray -layers {M5 M6}
 
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells vhm_bank \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,4 +1,4 @@
-# Abstract and timing view of a hardened block at one corner, for the top
+# Abstract and timing view of a hardened block at one corner from an unrouted database, for the top
 # Each corner is written in a session of its own, since with several corners loaded every view
 # takes the slow clock-to-output.
 
@@ -23,6 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$placed} {
   estimate_parasitics -placement
 }
+set_propagated_clock [all_clocks]
 
 # The top balances its own tree against the block's insertion delay, which the model keeps;
 # the source latency belongs to the top.
