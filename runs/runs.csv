@@ -24,3 +24,5 @@ top_clock_tree,clock tree (placement parasitics; flow SDC),151.0,0,6.3,,,4776,vh
 top_global_route,global route (flow SDC),92.4,0,5.8,0,,4776,vhm_top_route.rst
 ray_signoff,sign-off (structure crossings record failed),22.6,0,9.5,0,0,6596,vhm_ray_route.rst
 top_detail_route,detailed route (stopped in the second pass: 3416 markers),,,,0,3416,4776,vhm_top_route.rst
+ray_signoff,sign-off (SIGNOFF PASS; recorded),22.6,0,9.5,0,0,6596,vhm_ray_route.rst
+bank_signoff,sign-off (SIGNOFF PASS; recorded),180,0,9.4,0,0,1809,bank_route.rst

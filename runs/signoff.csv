@@ -15,3 +15,19 @@ vhm_bank,setup_slack_ns,0.180404
 vhm_bank,synth_cells,10335
 vhm_bank,timed_endpoints,11254
 vhm_bank,wire_length_um,73260.8
+vhm_ray,bench_cycles,472500
+vhm_ray,bench_lane_updates_per_kcycle,654
+vhm_ray,bench_lanes,4
+vhm_ray,cell_area_um2,6596.17
+vhm_ray,core_area_um2,13798.5
+vhm_ray,die_area_um2,14379.4
+vhm_ray,excepted_endpoints,176
+vhm_ray,exceptions,6
+vhm_ray,hold_slack_ns,0.009481
+vhm_ray,max_delays_ns,1.25
+vhm_ray,period_ns,1.25
+vhm_ray,power_mw,11.247
+vhm_ray,setup_slack_ns,0.022559
+vhm_ray,synth_cells,45431
+vhm_ray,timed_endpoints,21429
+vhm_ray,wire_length_um,175500

@@ -136,3 +136,35 @@ routing, drc, lvs, power and ir among them:
 * The drc check ran on 36 of 160 windows, as it does by default.
 * Four mutants survived (``u_range.step_sq_q[5]``, the bundle transfer's ``!ack_q`` term and two
   on ``point_accepted``), within the check's limits.
+
+Recorded sign-off run
+---------------------
+
+With the unread top bits of the point beat listed under [[allow]] and RAY's two ring bundles
+listed as crossings, the same routed database gave a whole run that passes. It was run with
+``--record``, which wrote RAY's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  crossings    5 of 5 items passed, 73 s
+   PASS  slack        36 of 36 items passed, 94 s
+   PASS  ir           2 of 2 items passed, 726 s
+   SIGNOFF PASS vhm_ray: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=============================  ===================
+Figure                         recorded run
+=============================  ===================
+setup WNS (func, SS)           +22.6 ps
+hold, worst                    +9.5 ps
+clk latency, skew              278 ps, 31 ps
+router violations, DRC         0, 0 (36 of 160 windows)
+placed cells, utilization      48,275, 53.4%
+IR drop, worst rail            0.44%
+power (workload)               11.2 mW
+coverage, lines and branches   100%, 100%
+mutants, all and control       28 of 30, 19 of 20
+=============================  ===================
+
+The DRC deck ran on 36 of the die's 160 windows, and 10,039 markers lie in rules that stock
+blocks break too. Slack through the point buffer rests on its typical-only view.

@@ -22,7 +22,7 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, BANK | 800 MHz at SS, setup and hold met | setup +180 ps (SS), hold +9.4 ps (FF), signed off | bank_route (sign-off) |
-| Clock, RAY | 800 MHz at SS | setup +22.6 ps (SS), hold +9.5 ps, routed | ray_route |
+| Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps, signed off | ray_route (sign-off) |
 | Clock, top | 800 MHz at SS | global route: setup +92.4 ps, hold +5.8 ps; not yet routed | top_global_route |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes) | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
@@ -30,13 +30,13 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
 | BANK utilization | 46% | 47.9% | bank_route |
 | RAY utilization | 54% | 53.4% | ray_route |
 | SLVT share | at most 25% | BANK 14.1%, RAY 11.7%, top 4.3% (placed) | bank_route, ray_route, vhm_top_place |
-| Static IR drop | 3% per rail, 1.5% per level | BANK 0.78%; RAY and top not yet judged | bank_route |
+| Static IR drop | 3% per rail, 1.5% per level | BANK 0.78%, RAY 0.44%; the top not yet judged | bank_route, ray_route |
 | Channels | at most 12 um | 9.96 to 10.30 um between BANKs, spine 11.99 um (placed) | vhm_top_place |
 | Top outline | about twice as tall as wide | 190.1 x 402.8 um (2.1) | vhm_top_place |
 | Lane to BANK port | at most 4 cycles | 4 cycles by construction (specification, section Crossbar and credit loops) | not measured by a run |
 | First-bucket hit to voxel write | at most 7 cycles | 5 cycles by construction (specification, section Pipeline) | not measured by a run |
-| Coverage | 90% of lines and branches | BANK 99.1% and 99.1%, RAY 100%, top 99.6% and 99.5% | sign-off, function group |
-| Mutants | 26 of 30, 14 of 20 in control | BANK 27 and 16, RAY 28 and 19, top 27 and 18 | sign-off, function group |
+| Coverage | 90% of lines and branches | BANK 99.1% and 99.1%, RAY 100% and 100%, top 99.6% and 99.5% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | BANK 27 and 16, RAY 28 and 19, top 27 and 18 | sign-off |
 
 ## Test command
 
@@ -61,8 +61,9 @@ Figures come from commit 73375c7 and the runs named above.
 
 - vhm_bank gives SIGNOFF PASS in a whole `signoff run` (27 checks passed, the rest not
   applicable), recorded in runs/signoff.csv.
-- vhm_ray is routed to GDS. Its first whole run failed only structure, crossings and record,
-  which its sign-off file now lists; the recorded rerun is described in runs/vhm_ray_route.rst.
+- vhm_ray gives SIGNOFF PASS in a whole `signoff run` (27 checks passed), recorded in
+  runs/signoff.csv. Its first run had failed structure, crossings and record, which its sign-off
+  file now lists (runs/vhm_ray_route.rst).
 - vhm_top has its clock tree and global route. Detailed routing has not yet converged (3,416
   markers part-way through the second pass), so the top has no final database, GDS, hand-off
   views or sign-off run, and is not signed off. Its open checks stand in
