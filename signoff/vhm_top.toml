@@ -81,6 +81,34 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Crossings
+# Both resets are asynchronous pins, each synchronized once in its own domain. The flush
+# command crosses as a request and acknowledge, and the shadow bundle as a four-phase transfer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage_q"]
+modes = ["func"]
+reason = "asynchronous clk-domain reset pin, into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage_q"]
+modes = ["func"]
+reason = "asynchronous ring_clk-domain reset pin, into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_ring.u_flush.ack_q", "u_top_ring.u_flush.req_q", "u_top_ring.u_shadow.ack_q", "u_top_ring.u_shadow.req_q"]
+reason = "request and acknowledge levels of the flush command and the status shadow bundle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_ring.u_shadow.hold_q"]
+to = ["u_top_ring.u_shadow.dst_data"]
+reason = "status shadow bundle, held from the request's rise until the acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -42,3 +42,6 @@ block-views: $(FLOW_BUILD)/vhm_ray/views.done $(BANK_VIEWS)/vhm_bank_slow.lib
 # building RAY
 RAY_VIEWS_FROM ?= $(FLOW_BUILD)/vhm_ray/views.done
 $(FLOW_BUILD)/vhm_top/synth.done: $(RAY_VIEWS_FROM) $(BANK_VIEWS)/vhm_bank_slow.lib
+
+# The blocks' own layouts go into the top's GDS
+$(FLOW_BUILD)/vhm_top/gds.done: export ADDITIONAL_GDS = $(FLOW_BUILD)/vhm_ray/final.gds $(FLOW_BUILD)/vhm_bank/final.gds
