@@ -23,7 +23,7 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
 |---|---|---|---|
 | Clock, BANK | 800 MHz at SS, setup and hold met | setup +180 ps (SS), hold +9.4 ps (FF), signed off | bank_route (sign-off) |
 | Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps, signed off | ray_route (sign-off) |
-| Clock, top | 800 MHz at SS | global route: setup +92.4 ps, hold +5.8 ps; not yet routed | top_global_route |
+| Clock, top | 800 MHz at SS, setup and hold met | routed; setup met, hold -10.7 ps at FF on 18 scan-input endpoints (open) | vhm_top_route |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes) | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
 | Placed cells | about 112,000 | about 100,900 at synthesis (RAY 45,431, BANK 10,335 x 4, top 14,134) | ray_route, bank_route, vhm_top_place |
@@ -57,17 +57,18 @@ a link to a scratch disk.
 
 ## Status
 
-Figures come from commit 73375c7 and the runs named above.
+Figures come from commit 91a3795 and the runs named above.
 
 - vhm_bank gives SIGNOFF PASS in a whole `signoff run` (27 checks passed, the rest not
   applicable), recorded in runs/signoff.csv.
 - vhm_ray gives SIGNOFF PASS in a whole `signoff run` (27 checks passed), recorded in
   runs/signoff.csv. Its first run had failed structure, crossings and record, which its sign-off
   file now lists (runs/vhm_ray_route.rst).
-- vhm_top has its clock tree and global route. Detailed routing has not yet converged (3,416
-  markers part-way through the second pass), so the top has no final database, GDS, hand-off
-  views or sign-off run, and is not signed off. Its open checks stand in
-  [signoff/pending](signoff/pending).
+- vhm_top is routed to GDS with the blocks' layouts. Its first whole run is not signed off: hold
+  misses by up to 10.7 ps at FF on 18 scan-input endpoints, 5 pins exceed the 320 ps slew limit
+  (334 ps worst) and 4 port registers lie 64.6 ps from the mean clock arrival against 62.5 ps.
+  An ECO hold repair on the routed database stopped in DRT-1231. These stand in
+  [signoff/pending](signoff/pending), with the record row, and are the next closure work.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0
@@ -78,7 +79,7 @@ Figures come from commit 73375c7 and the runs named above.
   hold limit it. It runs outside sign-off's runs, in `make bench-listed`, so that coverage and
   mutants can run on the others.
 - The project's own sign-off scripts (doc/checks.rst) run by `make signoff-own` and fail on
-  their bad inputs in CI. On the final databases only the BANK and RAY exist, so the top's
-  scan, level, clock and IR-split checks are open.
+  their bad inputs in CI. On the final databases the scan shift, four-state, level and clock
+  checks pass at every level; the IR split across levels waits for the top's run figure.
 - Slack through the SRAMs rests on their typical-only views with a 10% derate, and IR on the
   specified macro powers, so both are estimates.
