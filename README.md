@@ -8,7 +8,7 @@ have been idle for a set number of frames, or on a flush, as 128-bit AXI4-Stream
 level, vhm_top, holds the crossbar, the eviction merge and the ring master, with RAY and four copies
 of the BANK as hardened blocks (37 SRAMs in all).
 
-![vhm_top placed: RAY west, BANK0 to BANK3 north to south, crossbar in the spine, merge buffers east](runs/vhm_top_place.png)
+![vhm_top routed: RAY west, BANK0 to BANK3 north to south, the crossbar spine between them and the merge in the east channel](runs/vhm_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) is for the
