@@ -29,3 +29,4 @@ bank_signoff,sign-off (SIGNOFF PASS; recorded),180,0,9.4,0,0,1809,bank_route.rst
 top_detail_route_8,detailed route to GDS (final report; flow SDC),121.7,0,-9.9,0,0,4776,vhm_top_route.rst
 top_signoff_timing,sign-off timing and layout on the final database,188.2,0,-10.7,,0,4526,vhm_top_route.rst
 top_route_repair,repair on the routed database (stopped in DRT-1231: 1002 markers after the second pass),,,,,1002,,vhm_top_route.rst
+top_signoff,sign-off (SIGNOFF FAIL: hold -10.7 ps; slew; port skew; crossings; record),188.2,0,-10.7,,0,4526,vhm_top_route.rst

@@ -173,6 +173,28 @@ router's patches and gave 328,000 markers in the first pass. It was stopped and 
 table. The final database and GDS are therefore the ones before the repair, and the whole
 sign-off run was made on them.
 
+
+The whole sign-off run on the same final database took 34 minutes (``SIGNOFF FAIL``). Its
+testbench, coverage, mutants, design, size and goals passed, and so did gatesim, equivalence,
+LVS (metal traced to the pins), DRC (164 of the 820 windows, no marker outside the rules that
+stock blocks break) and levels, now that both blocks have passed their own runs. Those checks
+and the layout checks above fail only on the rows that still list them as pending. The
+misses are:
+
+===========  ===========================================  ====================================
+Check        Item                                         Figure
+===========  ===========================================  ====================================
+slack        hold at FF and TT, func and shift            -10.7 ps (18 endpoints), -4.0 ps (4)
+electrical   slew at SS, func and shift                   334 ps at an ICG enable, limit 320
+clocks       port_skew/func/SS/clk                        64.6 ps, limit 62.5 (4 of 138)
+crossings    unlisted/func                                24 crossings without an entry
+record       runs/signoff.csv                             no row for vhm_top
+===========  ===========================================  ====================================
+
+The crossings are the top ring node's flush and shadow handshakes (request and acknowledge
+levels and the held shadow bundle) and the two reset synchronizers, all of the kinds that the
+blocks already list. Equivalence and the RTL check compared only with scan_en at 0.
+
 Stage keys
 ----------
 
@@ -196,6 +218,7 @@ detailed route, 4 cores                                  0         3,416   4,776
 detailed route, 8 cores   +121.7    0         -9.9       0         0       4,776       final database and GDS
 sign-off, timing/layout   +188.2    0         -10.7                0       4,526       hold, slew, port skew open
 repair, routed database                                            1,002               stopped in DRT-1231
+sign-off, whole run       +188.2    0         -10.7                0       4,526       SIGNOFF FAIL, as above
 ========================  ========  ========  =========  ========  ======  ==========  ==========================
 
 The slack of the tree, global and detailed route rows is the flow's own, with the flow SDC at
@@ -214,5 +237,9 @@ What failed or went unchecked
   the global route with the repair's buffer limit raised there would avoid the repair.
 * The top's own views at the typical and fast corners are written with the blocks' slow views,
   because the views script maps the kit's corner tags and the blocks' files carry none.
+* The top's crossings need their entries in the sign-off configuration, and the run has not been
+  recorded in runs/signoff.csv.
+* DRC ran on a sample of 164 windows of 820. Mutants passed, with survivors in the BANK's LRU
+  engine and bundle transfer and in the merge buffer's empty flag.
 * Flat timing across the levels, port skew with the blocks' registers and the scan shift
   simulation of the routed top are not measured here.

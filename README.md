@@ -81,5 +81,7 @@ Figures come from commit 91a3795 and the runs named above.
 - The project's own sign-off scripts (doc/checks.rst) run by `make signoff-own` and fail on
   their bad inputs in CI. On the final databases the scan shift, four-state, level and clock
   checks pass at every level; the IR split across levels waits for the top's run figure.
+- The top's typical and fast Liberty views were written with the blocks' slow views, because the
+  view script swaps only the kit's corner names; the top's own timing in sign-off is not affected.
 - Slack through the SRAMs rests on their typical-only views with a 10% derate, and IR on the
   specified macro powers, so both are estimates.
