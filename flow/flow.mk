@@ -5,7 +5,11 @@
 # never on a new date alone.
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# Threads of each level's stages, pinned, since placement and routing repeat exactly only at one
+# thread count
+FLOW_CORES_vhm_bank := 4
+FLOW_CORES_vhm_ray := 4
+FLOW_CORES_vhm_top := 8
 FLOW_BUILD := $(BUILD)/flow
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -18,10 +22,20 @@ FLOW_STAMP := VHM_ROOT=$(ROOT) sh $(ROOT)/flow/lib/stamp.sh
 # Reports and pictures read a database and never change one, so they are no input of a stage
 FLOW_REPORT_FILES := $(addprefix $(ROOT)/flow/lib/,count_cells.tcl report_timing.tcl picture.tcl \
   report_layout.tcl views.tcl)
-# Settings and hooks from the clock tree on are inputs of those stages only
+# Settings and hooks from the clock tree on are inputs of those stages only, and the ECO's of its
+# stage only
 FLOW_LAYOUT_FILES := $(addprefix $(ROOT)/flow/lib/,layout.mk clock_step.tcl clock_repair_step.tcl)
-FLOW_LIB_FILES := $(filter-out $(FLOW_REPORT_FILES) $(FLOW_LAYOUT_FILES),\
+FLOW_ECO_FILES := $(addprefix $(ROOT)/flow/lib/,eco.tcl extract.tcl port_clock.tcl)
+# The top's hook after the clock tree reads the ECO's port-register clock buffers too
+FLOW_LAYOUT_EXTRA_vhm_top := $(ROOT)/flow/lib/port_clock.tcl
+FLOW_LIB_FILES := $(filter-out $(FLOW_REPORT_FILES) $(FLOW_LAYOUT_FILES) $(FLOW_ECO_FILES),\
   $(sort $(wildcard $(ROOT)/flow/lib/*.tcl $(ROOT)/flow/lib/*.mk $(ROOT)/flow/lib/*.sh)))
+# A level's own files by the stage that reads them; its report, picture and view scripts are
+# inputs of none
+flow_level_files = $(wildcard $(addprefix $(ROOT)/flow/$(1)/,$(2)))
+FLOW_LEVEL_SYNTH := blackbox.tcl
+FLOW_LEVEL_FLOORPLAN := floorplan.tcl outline.tcl grid.tcl setup.tcl
+FLOW_LEVEL_LAYOUT := layout.mk clock_step.tcl clock_repair_step.tcl global_route_step.tcl
 FLOW_SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl))
 # A level's stages read the shared constraint files and its own, never another level's. Its
 # views' SDC serves the hand-off only.
@@ -32,7 +46,7 @@ flow_sdc_files = $(filter-out $(ROOT)/constraints/vhm_% %.views.sdc,$(FLOW_SDC_F
 flow_engine = cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(2)/config.mk WORK_HOME=$(1) FLOW_HOME=$(FLOW_HOME) \
-  VHM_ROOT=$(ROOT) VHM_RTL_DIRS="$(3)" VHM_WORK=$(1) NUM_CORES=$(NUM_CORES) \
+  VHM_ROOT=$(ROOT) VHM_RTL_DIRS="$(3)" VHM_WORK=$(1) NUM_CORES=$(FLOW_CORES_$(2)) \
   VHM_SETTINGS=$(wildcard $(1)/settings.tcl) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(4)
 
@@ -40,7 +54,7 @@ flow_engine = cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
 flow_openroad = cd $(ROOT) && env VHM_ROOT=$(ROOT) VHM_WORK=$(1) VHM_LEVEL=$(2) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   LIB_FILES="$$(cat $(1)/lib_files.txt)" $(4) \
-  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(3)
+  $(OPENROAD) -no_init -no_splash -threads $(FLOW_CORES_$(2)) -exit $(3)
 
 .PHONY: FORCE
 FORCE:
@@ -66,7 +80,8 @@ endef
 define flow_level
 $(2)/synth.key: FORCE
 	@$$(FLOW_STAMP) $$@ $$(sort $$(wildcard $$(addsuffix /*.sv,$(4)))) $(ROOT)/rtl/vhm_pkg.sv \
-	  $(ROOT)/flow/$(3)/config.mk $$(call flow_sdc_files,$(3)) $(ROOT)/flow/lib/orfs.mk
+	  $(ROOT)/flow/$(3)/config.mk $$(call flow_sdc_files,$(3)) $(ROOT)/flow/lib/orfs.mk \
+	  $$(call flow_level_files,$(3),$$(FLOW_LEVEL_SYNTH))
 
 $(2)/synth.done: $(2)/synth.key
 	rm -rf $(2)/results $(2)/logs $(2)/reports $(2)/objects
@@ -84,7 +99,7 @@ $(2)/synth.done: $(2)/synth.key
 	touch $$@
 
 $(2)/floorplan.key: $(2)/synth.key FORCE
-	@$$(FLOW_STAMP) $$@ $(2)/synth.key $$(FLOW_LIB_FILES) $$(wildcard $(ROOT)/flow/$(3)/*.tcl)
+	@$$(FLOW_STAMP) $$@ $(2)/synth.key $$(FLOW_LIB_FILES) $$(call flow_level_files,$(3),$$(FLOW_LEVEL_FLOORPLAN))
 
 $(2)/floorplan.done: $(2)/floorplan.key $(2)/synth.done
 	rm -f $(2)/results/asap7/$(3)/base/2_* $(2)/results/asap7/$(3)/base/3_*
@@ -129,12 +144,16 @@ $(eval $(call flow_level,top,$(FLOW_BUILD)/vhm_top,vhm_top,$(ROOT)/rtl))
 
 # Stages from the clock tree to GDS, with their settings on top of the level's own
 flow_layout_engine = $(call flow_engine,$(1),$(2),$(3),-f $(ROOT)/flow/lib/layout.mk $(4))
+# The stage and flow variant that give a level's final database: $(call flow_final,NAME)
+flow_final = $(if $(FLOW_ECO_$(1)),eco,route)
+flow_variant = $(if $(FLOW_ECO_$(1)),eco,base)
 
 # Rules of one level from the clock tree on: $(call flow_layout,NAME,WORK,LEVEL,RTL_DIRS)
 # Each stage keeps its database in WORK: cts.odb, grt.odb, final.odb (routed and filled), final.gds.
 define flow_layout
 $(2)/layout.key: $(2)/place.key FORCE
-	@$$(FLOW_STAMP) $$@ $(2)/place.key $$(FLOW_LAYOUT_FILES) $$(wildcard $(ROOT)/flow/$(3)/layout.mk)
+	@$$(FLOW_STAMP) $$@ $(2)/place.key $$(FLOW_LAYOUT_FILES) $$(call flow_level_files,$(3),$$(FLOW_LEVEL_LAYOUT)) \
+	  $$(FLOW_LAYOUT_EXTRA_$(3))
 
 $(2)/cts.done: $(2)/layout.key $(2)/place.done
 	rm -f $(2)/results/asap7/$(3)/base/[456]_* $(2)/grt.done $(2)/route.done $(2)/gds.done $(2)/views.done
@@ -154,13 +173,15 @@ $(2)/route.done: $(2)/grt.done
 	cp $(2)/results/asap7/$(3)/base/6_final.odb $(2)/final.odb
 	touch $$@
 
-$(2)/gds.done: $(2)/route.done
-	$$(call flow_layout_engine,$(2),$(3),$(4),do-gds)
-	cp $(2)/results/asap7/$(3)/base/6_final.gds $(2)/final.gds
+# A level that closes its last misses by an ECO (FLOW_ECO_NAME set) takes its final database and
+# GDS from the ECO's flow variant
+$(2)/gds.done: $(2)/$(call flow_final,$(1)).done
+	$$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=$(call flow_variant,$(1)) do-gds)
+	cp $(2)/results/asap7/$(3)/$(call flow_variant,$(1))/6_final.gds $(2)/final.gds
 	touch $$@
 
 # Hand-off views: each corner's Liberty and SPEF in a session of its own, then LEF, netlist and SDC
-$(2)/views.done: $(2)/route.done $(ROOT)/flow/lib/views.tcl $(ROOT)/constraints/$(3).views.sdc
+$(2)/views.done: $(2)/$(call flow_final,$(1)).done $(ROOT)/flow/lib/views.tcl $(ROOT)/constraints/$(3).views.sdc
 	mkdir -p $(2)/views
 	for corner in slow typical fast; do \
 	  $$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/views.tcl,VHM_DB=$(2)/final.odb VHM_VIEWS=$(2)/views VHM_CORNER=$$$$corner) \
@@ -170,7 +191,7 @@ $(2)/views.done: $(2)/route.done $(ROOT)/flow/lib/views.tcl $(ROOT)/constraints/
 	  > $(2)/views/design.log 2>&1 || { tail -20 $(2)/views/design.log; exit 1; }
 	touch $$@
 
-$(2)/routed.png: $(2)/route.done $(ROOT)/flow/lib/picture.tcl $(ROOT)/flow/lib/picture.py
+$(2)/routed.png: $(2)/$(call flow_final,$(1)).done $(ROOT)/flow/lib/picture.tcl $(ROOT)/flow/lib/picture.py
 	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/picture.tcl,VHM_DB=$(2)/final.odb VHM_BOXES=$(2)/routed.boxes) \
 	  > $(2)/picture.log 2>&1
 	$$(PYTHON_EXE) $(ROOT)/flow/lib/picture.py $(2)/routed.boxes $$@
@@ -182,11 +203,51 @@ route-$(1): $(2)/route.done
 gds-$(1): $(2)/gds.done
 views-$(1): $(2)/views.done
 routed-picture-$(1): $(2)/routed.png
-signoff-$(1): $(2)/route.done $(2)/gds.done
+signoff-$(1): $(2)/$(call flow_final,$(1)).done $(2)/gds.done
 	cd $(ROOT) && signoff run signoff/$(3).toml --out $(BUILD)/signoff/$(3)
 endef
 
 $(eval $(call flow_layout,bank,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/rtl))
+
+# ECO on a level's routed database: $(call flow_eco,NAME,WORK,LEVEL,RTL_DIRS)
+# The routed and filled database and its parasitics, extracted in a session of their own, go into
+# flow/lib/eco.tcl with the level's layout settings. Where the detailed route finds
+# a pin without an access point (DRT-1231), the ECO runs again with the nets of that pin's cell
+# routed again too, up to three tries. The stock final report then writes the final database.
+define flow_eco
+$(2)/eco.key: $(2)/layout.key FORCE
+	@$$(FLOW_STAMP) $$@ $(2)/layout.key $$(FLOW_ECO_FILES)
+
+$(2)/eco.done: $(2)/eco.key $(2)/route.done
+	rm -rf $(2)/results/asap7/$(3)/eco $(2)/gds.done $(2)/views.done
+	mkdir -p $(2)/results/asap7/$(3)/eco
+	cp $(2)/results/asap7/$(3)/base/6_final.odb $(2)/results/asap7/$(3)/eco/6_0_eco_in.odb
+	cp $(2)/results/asap7/$(3)/base/6_1_fill.sdc $(2)/results/asap7/$(3)/eco/6_0_eco_in.sdc
+	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/extract.tcl,VHM_DB=$(2)/results/asap7/$(3)/eco/6_0_eco_in.odb \
+	  VHM_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef) > $(2)/eco_extract.log 2>&1 \
+	  || { tail -20 $(2)/eco_extract.log; exit 1; }
+	: > $(2)/results/asap7/$(3)/eco/pins.txt
+	for try in 1 2 3; do \
+	  rm -f $(2)/results/asap7/$(3)/eco/6_1_fill.odb; \
+	  $$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco \
+	      RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco VHM_ECO_IN=6_0_eco_in \
+	      VHM_ECO_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef VHM_ECO_PINS=$(2)/results/asap7/$(3)/eco/pins.txt run) \
+	    > $(2)/eco.$$$$try.log 2>&1; \
+	  if [ -f $(2)/results/asap7/$(3)/eco/6_1_fill.odb ]; then break; fi; \
+	  pin=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/eco.$$$$try.log | head -1); \
+	  if [ -z "$$$$pin" ] || [ $$$$try -eq 3 ]; then tail -30 $(2)/eco.$$$$try.log; exit 1; fi; \
+	  echo "eco: try $$$$try stopped in DRT-1231 on $$$$pin"; \
+	  echo "$$$$pin" >> $(2)/results/asap7/$(3)/eco/pins.txt; \
+	done
+	grep -h '^eco\|^  worst' $(2)/eco.*.log | tail -40
+	$$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco do-6_final.sdc do-6_report) > $(2)/eco_report.log 2>&1 \
+	  || { tail -20 $(2)/eco_report.log; exit 1; }
+	cp $(2)/results/asap7/$(3)/eco/6_final.odb $(2)/final.odb
+	touch $$@
+
+.PHONY: eco-$(1)
+eco-$(1): $(2)/eco.done
+endef
 
 # The placement check must reject a database that breaks its settings
 # Each case edits the globally placed database or the settings after they are read.

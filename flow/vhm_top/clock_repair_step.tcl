@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 source $::env(VHM_STAGE_SDC)
 estimate_parasitics -placement
 
+# Port registers that the tree clocks early get a clock buffer of their own, ahead of the repair
+source $::env(VHM_ROOT)/flow/lib/port_clock.tcl
+port_clock_buffers cts_port_clock
+estimate_parasitics -placement
+
 # The tree spreads the top's registers over about 130 ps along the 400 um spine, and every scan
 # hop across that spread takes hold buffers. They outnumber the repair's stock limit of a fifth of
 # the instances.

@@ -13,3 +13,12 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock_repair_step.tcl
 
 # Timing repair (ps)
 export HOLD_SLACK_MARGIN = 10
+
+# Hold repair after global route, past the stock buffer limit
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_step.tcl
+
+# Port registers more than this many ps before their clock's mean arrival get a clock buffer of
+# their own, after the tree and again in the ECO (flow/lib/port_clock.tcl). Sign-off allows
+# 62.5 ps (5% of the period); a BUFx4f adds about 20 ps at SS.
+export VHM_PORT_EARLY = 45
+export VHM_PORT_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L

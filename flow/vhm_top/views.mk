@@ -4,7 +4,10 @@
 # the database named by BANK_VIEW_DB.
 
 $(eval $(call flow_layout,ray,$(FLOW_BUILD)/vhm_ray,vhm_ray,$(ROOT)/rtl))
+# The top closes its last hold, slew and port-register misses by an ECO on the routed database
+FLOW_ECO_top := 1
 $(eval $(call flow_layout,top,$(FLOW_BUILD)/vhm_top,vhm_top,$(ROOT)/rtl))
+$(eval $(call flow_eco,top,$(FLOW_BUILD)/vhm_top,vhm_top,$(ROOT)/rtl))
 
 # RAY_VIEW_DB names an earlier RAY database, for example its floorplan, to write RAY's views here
 # instead, so that CI can synthesize the top without routing RAY.

@@ -1,0 +1,189 @@
+# ECO on a routed level: port-register clock skew, slew and hold, then a partial detailed route
+#
+# Reads the routed and filled database (VHM_ECO_IN in RESULTS_DIR) with the parasitics that the
+# stage extracted from it in a session of its own (VHM_ECO_SPEF), once for each corner, and writes
+# 6_1_fill.odb and 6_1_fill.sdc of the stage's flow variant for the stock final report.
+#
+# VHM_ECO_PINS names a file of pins, one a line, that an earlier try of this stage could not give
+# an access point (DRT-1231). The wires of every net on those pins' cells are routed again too.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(VHM_ECO_IN).odb $::env(VHM_ECO_IN).sdc
+
+# Port delays count from the tree's mean arrival, as in the hook after the clock tree
+set ::clock_tree_built 1
+source $::env(VHM_STAGE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+foreach corner $::env(CORNERS) {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(VHM_ECO_SPEF)] 1]
+  read_spef -corner $corner $::env(VHM_ECO_SPEF)
+  sta::set_path_divider /
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc eco_summary {label} {
+  puts "eco $label"
+  foreach corner $::env(CORNERS) {
+    foreach {side path_delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $path_delay -corner $corner -sort_by_slack] 0]
+      puts [format "  worst %s slack %s %.1f ps" $side $corner [get_property $path slack]]
+    }
+  }
+  report_check_types -max_slew -violators
+}
+
+eco_summary "as routed"
+
+# Cells as routed
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+# Port registers
+source $::env(VHM_ROOT)/flow/lib/port_clock.tcl
+port_clock_buffers eco_port_clock
+
+# Slew and hold
+repair_design_helper
+repair_timing_helper -hold -max_buffer_percent 50
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new, moved or resized cell are routed again, with those of the signal
+# nets on the cells that abut one, whose pin access the new neighbour changes
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if {![dict exists $routed $name] || [dict get $routed $name] ne $now} {
+    lappend changed $inst
+  }
+}
+set pins_file [expr {[info exists ::env(VHM_ECO_PINS)] ? $::env(VHM_ECO_PINS) : ""}]
+if {[llength $changed] == 0 && ($pins_file eq "" || [file size $pins_file] == 0)} {
+  # Nothing to route: the routed database stands, with its fill
+  puts "eco: no cell new, moved or resized; 0 nets routed again"
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  return
+}
+set grid [expr {5 * $dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set gx [expr {[$box xMin] / $grid}]} {$gx <= [$box xMax] / $grid} {incr gx} {
+    for {set gy [expr {[$box yMin] / $grid}]} {$gy <= [$box yMax] / $grid} {incr gy} {
+      dict lappend buckets "$gx,$gy" $inst
+    }
+  }
+}
+set touched {}
+proc eco_touch {inst signal_only} {
+  upvar touched touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$signal_only && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+set bloat [expr {$dbu / 10}]
+set neighbours {}
+foreach inst $changed {
+  eco_touch $inst 0
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $bloat}]
+  set x1 [expr {[$box xMax] + $bloat}]
+  set y0 [expr {[$box yMin] - $bloat}]
+  set y1 [expr {[$box yMax] + $bloat}]
+  for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+    for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+      if {![dict exists $buckets "$gx,$gy"]} {
+        continue
+      }
+      foreach other [dict get $buckets "$gx,$gy"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+}
+dict for {name inst} $neighbours {
+  eco_touch $inst 1
+}
+if {$pins_file ne "" && [file exists $pins_file]} {
+  set channel [open $pins_file r]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    set inst_name [file dirname [string map {\\ {}} $line]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 931 "eco: no cell $inst_name for the pin $line"
+    }
+    puts "eco: nets of $inst_name routed again, after DRT-1231 on $line"
+    eco_touch $inst 0
+  }
+  close $channel
+}
+puts "eco: [llength $changed] cells new, moved or resized, [dict size $neighbours] beside them, [dict size $touched] nets routed again"
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+eco_summary "after repair, global route parasitics of the rerouted nets"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
+  set channel [open $::env(REPORTS_DIR)/5_eco_drc.rpt r]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+if {$markers > 0} {
+  utl::error FLW 932 "eco: detailed route left $markers violations"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
