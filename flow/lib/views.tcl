@@ -7,7 +7,11 @@ set corner $::env(VHM_CORNER)
 set level $::env(VHM_LEVEL)
 set views $::env(VHM_VIEWS)
 set corner_tags {slow _SS_ typical _TT_ fast _FF_ design _SS_}
-set ::env(LIB_FILES) [string map [list _SS_ [dict get $corner_tags $corner]] $::env(LIB_FILES)]
+# The kit's libraries carry the corner in their names, and the blocks' views that a top reads end
+# in the corner's name
+set view_corner [expr {$corner eq "design" ? "slow" : $corner}]
+set ::env(LIB_FILES) [string map [list _SS_ [dict get $corner_tags $corner] _slow.lib _$view_corner.lib] \
+  $::env(LIB_FILES)]
 source $::env(VHM_ROOT)/flow/lib/open.tcl
 
 if {$corner ne "design"} {

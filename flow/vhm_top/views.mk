@@ -44,7 +44,19 @@ block-views: $(FLOW_BUILD)/vhm_ray/views.done $(BANK_VIEWS)/vhm_bank_slow.lib
 # RAY_VIEWS_FROM= on the command line runs the top against RAY's views as they stand, without
 # building RAY
 RAY_VIEWS_FROM ?= $(FLOW_BUILD)/vhm_ray/views.done
-$(FLOW_BUILD)/vhm_top/synth.done: $(RAY_VIEWS_FROM) $(BANK_VIEWS)/vhm_bank_slow.lib
+# The top's stages rerun when the blocks' views change in content, not when they are only written
+# again. The timing model writer orders a pin's arcs differently from one session to the next, so
+# the key hashes each Liberty view in a canonical form (flow/lib/liberty_canon.py).
+BLOCK_VIEW_LEFS = $(RAY_VIEWS)/vhm_ray.lef $(BANK_VIEWS)/vhm_bank.lef
+BLOCK_VIEW_LIBS = $(foreach corner,slow typical fast,$(RAY_VIEWS)/vhm_ray_$(corner).lib $(BANK_VIEWS)/vhm_bank_$(corner).lib)
+BLOCK_VIEW_CANON = $(addprefix $(FLOW_BUILD)/vhm_top/blocks/,$(addsuffix .canon,$(notdir $(BLOCK_VIEW_LIBS))))
+$(FLOW_BUILD)/vhm_top/blocks.key: $(RAY_VIEWS_FROM) $(BANK_VIEWS)/vhm_bank_slow.lib FORCE
+	@mkdir -p $(FLOW_BUILD)/vhm_top/blocks
+	@for lib in $(BLOCK_VIEW_LIBS); do \
+	  $(PYTHON_EXE) $(ROOT)/flow/lib/liberty_canon.py $$lib $(FLOW_BUILD)/vhm_top/blocks/$$(basename $$lib).canon || exit 1; \
+	done
+	@$(FLOW_STAMP) $@ $(BLOCK_VIEW_LEFS) $(BLOCK_VIEW_CANON)
+$(FLOW_BUILD)/vhm_top/synth.done: $(FLOW_BUILD)/vhm_top/blocks.key
 
 # The blocks' own layouts go into the top's GDS
 $(FLOW_BUILD)/vhm_top/gds.done: export ADDITIONAL_GDS = $(FLOW_BUILD)/vhm_ray/final.gds $(FLOW_BUILD)/vhm_bank/final.gds
