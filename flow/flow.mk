@@ -203,7 +203,7 @@ route-$(1): $(2)/route.done
 gds-$(1): $(2)/gds.done
 views-$(1): $(2)/views.done
 routed-picture-$(1): $(2)/routed.png
-signoff-$(1): $(2)/$(call flow_final,$(1)).done $(2)/gds.done
+signoff-$(1): $(2)/$(call flow_final,$(1)).done $(2)/gds.done $(2)/views.done
 	cd $(ROOT) && signoff run signoff/$(3).toml --out $(BUILD)/signoff/$(3)
 endef
 

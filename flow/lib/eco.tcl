@@ -149,8 +149,12 @@ if {$pins_file ne "" && [file exists $pins_file]} {
     if {$line eq ""} {
       continue
     }
-    set inst_name [file dirname [string map {\\ {}} $line]]
+    # The router prints the name as the database keeps it, with escaped brackets
+    set inst_name [string range $line 0 [expr {[string last / $line] - 1}]]
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       utl::error FLW 931 "eco: no cell $inst_name for the pin $line"
     }
