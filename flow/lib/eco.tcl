@@ -1,4 +1,5 @@
-# ECO on a routed level: port-register clock skew, slew and hold, then a partial detailed route
+# One ECO round on a routed level: port-register clock skew, slew and hold, then a partial detailed
+# route
 #
 # Reads the routed and filled database (VHM_ECO_IN in RESULTS_DIR) with the parasitics that the
 # stage extracted from it in a session of its own (VHM_ECO_SPEF), once for each corner, and writes
@@ -69,8 +70,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net on a new, moved or resized cell are routed again, with those of the signal
-# nets on the cells that abut one, whose pin access the new neighbour changes
+# Wires of every net on a new, moved or resized cell are routed again. Their neighbours' nets keep
+# their wires, since a net routed again may come out shorter and lose the hold it had.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -90,58 +91,18 @@ if {[llength $changed] == 0 && ($pins_file eq "" || [file size $pins_file] == 0)
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   return
 }
-set grid [expr {5 * $dbu}]
-set buckets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set gx [expr {[$box xMin] / $grid}]} {$gx <= [$box xMax] / $grid} {incr gx} {
-    for {set gy [expr {[$box yMin] / $grid}]} {$gy <= [$box yMax] / $grid} {incr gy} {
-      dict lappend buckets "$gx,$gy" $inst
-    }
-  }
-}
 set touched {}
-proc eco_touch {inst signal_only} {
+proc eco_touch {inst} {
   upvar touched touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
-    if {$signal_only && [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    dict set touched [$net getName] $net
   }
 }
-set bloat [expr {$dbu / 10}]
-set neighbours {}
 foreach inst $changed {
-  eco_touch $inst 0
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $bloat}]
-  set x1 [expr {[$box xMax] + $bloat}]
-  set y0 [expr {[$box yMin] - $bloat}]
-  set y1 [expr {[$box yMax] + $bloat}]
-  for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
-    for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
-      if {![dict exists $buckets "$gx,$gy"]} {
-        continue
-      }
-      foreach other [dict get $buckets "$gx,$gy"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-}
-dict for {name inst} $neighbours {
-  eco_touch $inst 1
+  eco_touch $inst
 }
 if {$pins_file ne "" && [file exists $pins_file]} {
   set channel [open $pins_file r]
@@ -159,11 +120,11 @@ if {$pins_file ne "" && [file exists $pins_file]} {
       utl::error FLW 931 "eco: no cell $inst_name for the pin $line"
     }
     puts "eco: nets of $inst_name routed again, after DRT-1231 on $line"
-    eco_touch $inst 0
+    eco_touch $inst
   }
   close $channel
 }
-puts "eco: [llength $changed] cells new, moved or resized, [dict size $neighbours] beside them, [dict size $touched] nets routed again"
+puts "eco: [llength $changed] cells new, moved or resized, [dict size $touched] nets routed again"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
