@@ -54,17 +54,28 @@ port_clock_buffers eco_port_clock
 repair_design_helper
 repair_timing_helper -hold -max_buffer_percent 50
 
-# Only new and resized cells move
+# Only new and resized cells move, each with a free site on either side so that it keeps clear of
+# its routed neighbours' pins. (This did not prevent the DRT-1231 stops that the stage's retry
+# handles: one SE pin in the merge buffer stopped the router with and without the padding.)
 set locked {}
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $routed $name] && [lindex [dict get $routed $name] 1] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    lappend placed $name
   }
 }
+if {[llength $placed] > 0} {
+  set_placement_padding -instances [get_cells $placed] -left 1 -right 1
+}
 detailed_placement
+if {[llength $placed] > 0} {
+  set_placement_padding -instances [get_cells $placed] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

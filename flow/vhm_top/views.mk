@@ -60,3 +60,10 @@ $(FLOW_BUILD)/vhm_top/synth.done: $(FLOW_BUILD)/vhm_top/blocks.key
 
 # The blocks' own layouts go into the top's GDS
 $(FLOW_BUILD)/vhm_top/gds.done: export ADDITIONAL_GDS = $(FLOW_BUILD)/vhm_ray/final.gds $(FLOW_BUILD)/vhm_bank/final.gds
+
+# The top's layout picture from its GDS (runs/vhm_top_routed.png is a copy)
+$(FLOW_BUILD)/vhm_top/routed_gds.png: $(FLOW_BUILD)/vhm_top/gds.done $(ROOT)/flow/vhm_top/routed_picture.py
+	$(PYTHON_EXE) $(ROOT)/flow/vhm_top/routed_picture.py $(FLOW_BUILD)/vhm_top/final.gds $@
+
+.PHONY: gds-picture-top
+gds-picture-top: $(FLOW_BUILD)/vhm_top/routed_gds.png
