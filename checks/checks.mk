@@ -7,6 +7,7 @@ CHECKS_STAGE ?= final
 CHECKS_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 CHECKS_TIMEOUT ?= 900
 CHECKS_OPENROAD = timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit
+CHECKS_STA = timeout $(CHECKS_TIMEOUT) sta -no_init -no_splash -threads 4 -exit
 CHECKS_LEVELS := vhm_bank vhm_ray vhm_top
 CHECKS_MODELS := $(sort $(wildcard $(ROOT)/rtl/models/*.sv))
 CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -18,14 +19,15 @@ CHECKS_CHAINS_$(1) ?= $(BUILD)/flow/$(1)/scan_chains.txt
 CHECKS_LIBS_$(1) ?= $(BUILD)/flow/$(1)/lib_files.txt
 CHECKS_SDC_$(1) ?= $(ROOT)/constraints/$(1).func.sdc
 CHECKS_REPORT_$(1) ?= $(BUILD)/signoff/$(1)/report.json
-CHECKS_SPEF_$(1) ?= $$(if $$(filter final,$$(CHECKS_STAGE)),$(BUILD)/signoff/$(1)/parasitics/slow.spef)
+CHECKS_SPEF_$(1) ?= $$(if $$(filter final,$$(CHECKS_STAGE)),$(BUILD)/signoff/$(1)/parasitics/SS.spef)
+CHECKS_SPEF_FAST_$(1) ?= $(BUILD)/signoff/$(1)/parasitics/FF.spef
 endef
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_inputs,$(level))))
 
 CHECKS_NETLISTS = $(CHECKS_BUILD)/$(CHECKS_STAGE)/netlist
 CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
 
-.PHONY: signoff-own checks-bad checks-xcheck checks-xcheck-netlist checks-ir checks-clock-slew
+.PHONY: signoff-own checks-bad checks-xcheck checks-xcheck-netlist checks-ir checks-clock-slew checks-flat-timing
 .PHONY: $(foreach level,bank ray top,checks-scan-$(level) checks-levels-$(level) checks-clocks-$(level))
 
 # Every check runs, and the summary lists those that failed
@@ -33,7 +35,7 @@ CHECKS_ALL := checks-xcheck checks-xcheck-netlist \
 	checks-scan-bank checks-scan-ray checks-scan-top \
 	checks-levels-bank checks-levels-ray checks-levels-top \
 	checks-clocks-bank checks-clocks-ray checks-clocks-top \
-	checks-ir checks-clock-slew
+	checks-flat-timing checks-ir checks-clock-slew
 
 signoff-own:
 	@failed=""; \
@@ -122,6 +124,37 @@ $(eval $(call checks_database,vhm_bank,bank))
 $(eval $(call checks_database,vhm_ray,ray))
 $(eval $(call checks_database,vhm_top,top))
 
+# Flat timing: the top with the blocks' netlists and every level's parasitics, both modes, slow
+# and fast. The memories have one typical view each and take the blocks' 10% derate.
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_DERATE := fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x28
+FLAT_NETLISTS = $(foreach level,$(CHECKS_LEVELS),$(CHECKS_NETLISTS)/$(level).v)
+flat_spef = -=$(BUILD)/signoff/vhm_top/parasitics/$(1).spef u_ray=$(BUILD)/signoff/vhm_ray/parasitics/$(1).spef \
+	$(foreach bank,0 1 2 3,u_bank$(bank)=$(BUILD)/signoff/vhm_bank/parasitics/$(1).spef)
+FLAT_SPEF_slow ?= $(call flat_spef,SS)
+FLAT_SPEF_fast ?= $(call flat_spef,FF)
+FLAT_LIBS ?= $(CHECKS_BUILD)/flat/libs.txt
+FLAT_TOP ?= vhm_top
+FLAT_SDC_PATTERN ?= $(ROOT)/constraints/vhm_top.%.sdc
+
+checks-flat-timing: $(FLAT_NETLISTS)
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@cat $(CHECKS_LIBS_vhm_bank) $(CHECKS_LIBS_vhm_ray) | tr ' ' '\n' | grep . | sort -u > $(CHECKS_BUILD)/flat/libs.txt
+	@failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(CHECKS_BUILD)/flat/$$mode.$$corner.log; \
+	  spef="$(FLAT_SPEF_slow)"; [ $$corner = fast ] && spef="$(FLAT_SPEF_fast)"; \
+	  cd $(ROOT) && FLAT_TOP=$(FLAT_TOP) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBS=$(FLAT_LIBS) FLAT_CORNER=$$corner \
+	    FLAT_SPEF="$$spef" FLAT_SDC=$(subst %,$$mode,$(FLAT_SDC_PATTERN)) FLAT_DERATE="$(FLAT_DERATE)" \
+	    $(CHECKS_STA) checks/flat_timing.tcl > $$log 2>&1; code=$$?; \
+	  grep '^FLAT' $$log | grep -v '^FLAT PASS'; \
+	  if [ $$code -ne 0 ] || ! grep -q '^FLAT PASS' $$log; then \
+	    failed=1; grep -q '^FLAT FAIL' $$log || { echo "FLAT FAIL $$mode $$corner (exit $$code, $$log)"; tail -5 $$log; }; \
+	  fi; \
+	done; done; \
+	test $$failed -eq 0
+
 # IR drop of the levels added up
 checks-ir:
 	cd $(ROOT) && python3 checks/ir_split.py --top $(CHECKS_REPORT_vhm_top) \
@@ -180,5 +213,10 @@ checks-bad: $(CHECKS_CELLS) $(CHECKS_BUILD)/cases/vhm_top.odb $(CHECKS_BUILD)/ca
 		$(CHECKS_MAKE) checks-ir CHECKS_REPORT_vhm_top=$(ROOT)/tests/cases/checks_ir_top.json \
 		CHECKS_REPORT_vhm_bank=$(ROOT)/tests/cases/checks_ir_bank.json \
 		CHECKS_REPORT_vhm_ray=$(ROOT)/tests/cases/checks_ir_ray.json)
+	$(call checks_expect_fail,flat-timing,^FLAT FAIL .*negative slack,\
+		$(CHECKS_MAKE) checks-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_TOP=flat_case \
+		FLAT_NETLISTS=$(ROOT)/tests/cases/checks_flat_bad.v FLAT_LIBS=$(CHECKS_BUILD)/cases/libs.txt \
+		FLAT_SPEF_slow= FLAT_DERATE= FLAT_SDC_PATTERN=$(ROOT)/tests/cases/checks_flat_bad.%.sdc \
+		CHECKS_LIBS_vhm_bank=/dev/null CHECKS_LIBS_vhm_ray=/dev/null)
 	$(call checks_expect_fail,clock-slew,limit clock-path slew,\
 		$(CHECKS_MAKE) checks-clock-slew CHECKS_SDC_FILES=$(ROOT)/tests/cases/checks_clock_slew.sdc)

@@ -15,8 +15,13 @@ read_db $::env(CHECKS_DB)
 read_sdc $::env(CHECKS_SDC)
 
 # Parasitics
-# Sign-off's slow extraction when it exists, else an estimate from placement.
-if {[info exists ::env(CHECKS_SPEF)] && [file exists $::env(CHECKS_SPEF)]} {
+# Sign-off's slow extraction when one is named (the final databases), else an estimate from
+# placement. A named file that is missing fails.
+if {[info exists ::env(CHECKS_SPEF)] && $::env(CHECKS_SPEF) ne "" && ![file exists $::env(CHECKS_SPEF)]} {
+  puts "FAIL $::env(CHECKS_LEVEL): no parasitics file $::env(CHECKS_SPEF)"
+  exit 1
+}
+if {[info exists ::env(CHECKS_SPEF)] && $::env(CHECKS_SPEF) ne ""} {
   read_spef $::env(CHECKS_SPEF)
   set parasitics "extracted ([file tail $::env(CHECKS_SPEF)])"
 } else {

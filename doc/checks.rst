@@ -19,6 +19,9 @@ checks-scan-LEVEL      a pattern shifted through every chain comes out      the 
 checks-levels-LEVEL    utilization and SLVT share, and at the top the       46% (BANK) and 54% (RAY) within
                        channels                                             4 points, SLVT 25%, 12 um
 checks-clocks-LEVEL    clock insertion delay and skew after the tree        figures only
+checks-flat-timing     setup and hold of the top with the blocks' netlists  no negative slack
+                       and every level's parasitics, func and shift, slow
+                       and fast
 checks-ir              static IR drop of the top and a partition added      3% per rail
 checks-clock-slew      no SDC limits clock-path slew                        no such limit
 =====================  ===================================================  ===============================
@@ -150,6 +153,23 @@ parsed. The tree counts as built when at least 90% of the clock pins sit on
 the nets that the tree builder names clknet_*, and no net drives more than
 100 of them.
 
+Flat timing across the levels
+=============================
+
+OpenSTA (``sta``) links the top's netlist with RAY's and the BANK's netlists,
+each written from its final database, in place of their timing views. The
+top's parasitics are read onto the top and the blocks' onto each instance
+(``read_spef -path``, all four copies of the BANK from the BANK's file), from
+sign-off's extraction at the same corner (SS.spef, FF.spef). The top's SDC of
+the mode is read as sign-off reads it after the tree, so the clocks propagate
+through the blocks' own trees, and the memories, which have one typical view,
+take the blocks' 10% derate. Each of func and shift runs at the slow and the
+fast corner, with only that corner's libraries loaded; the check fails on any
+negative setup or hold slack, and prints the worst path of each.
+
+On the BANK alone (vhm_bank as the top, its own SDC) the script reads setup
++178.9 ps at SS and hold +9.5 ps at FF, where sign-off reads +180.4 and +9.4.
+
 IR drop across levels
 =====================
 
@@ -258,5 +278,8 @@ clock figures        the same BANK database with          no tree is built (150 
 IR across levels     checks_ir_top.json,                  1.31% and 1.82% add up to 3.13%
                      checks_ir_bank.json,
                      checks_ir_ray.json
+flat timing          checks_flat_bad.v with                setup -53.1 ps and hold -17.3 ps at the
+                     checks_flat_bad.func.sdc, a block     slow corner
+                     path under a 20 ps clock
 clock-path slew      checks_clock_slew.sdc                the constraints limit clock-path slew
 ===================  ===================================  ===========================================
