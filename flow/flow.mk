@@ -211,11 +211,11 @@ $(eval $(call flow_layout,bank,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/rtl))
 
 # ECO on a level's routed database: $(call flow_eco,NAME,WORK,LEVEL,RTL_DIRS)
 # Two rounds of flow/lib/eco.tcl, each on the database before it with parasitics extracted in a
-# session of their own. The first repairs hold to the level's margin (ps), and the second, on the nets
-# that the first routed again, to ECO_LAST_HOLD_MARGIN; a round with nothing to repair routes
-# nothing. Where the detailed route finds a pin without an access point (DRT-1231), the round runs
-# again with the nets of that pin's cell routed again too, up to three tries. The stock final
-# report then writes the final database.
+# session of their own. The first repairs hold to the level's margin (ps) and routes every wire
+# again; the second repairs what the first left to ECO_LAST_HOLD_MARGIN and routes the nets of
+# changed cells, and a round with nothing to repair routes nothing. Where routing only the changed
+# nets stops on a pin without an access point (DRT-1231), the round runs again with every wire
+# routed again. The stock final report then writes the final database.
 ECO_LAST_HOLD_MARGIN := 3
 define flow_eco
 $(2)/eco.key: $(2)/layout.key FORCE
@@ -230,19 +230,18 @@ $(2)/eco.done: $(2)/eco.key $(2)/route.done
 	  $$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/extract.tcl,VHM_DB=$(2)/results/asap7/$(3)/eco/6_0_eco_in.odb \
 	    VHM_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef) > $(2)/eco_extract.$$$$round.log 2>&1 \
 	    || { tail -20 $(2)/eco_extract.$$$$round.log; exit 1; }; \
-	  : > $(2)/results/asap7/$(3)/eco/pins.txt; \
 	  margin=$$$$([ $$$$round -eq 1 ] || echo HOLD_SLACK_MARGIN=$$(ECO_LAST_HOLD_MARGIN)); \
-	  for try in 1 2 3; do \
+	  for try in 1 2; do \
+	    full=$$$$([ $$$$round -eq 1 ] || [ $$$$try -eq 2 ] && echo 1 || echo 0); \
 	    rm -f $(2)/results/asap7/$(3)/eco/6_1_fill.odb; \
-	    $$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco $$$$margin \
+	    $$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco $$$$margin VHM_ECO_FULL=$$$$full \
 	        RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$$$round VHM_ECO_IN=6_0_eco_in \
-	        VHM_ECO_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef VHM_ECO_PINS=$(2)/results/asap7/$(3)/eco/pins.txt run) \
+	        VHM_ECO_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef run) \
 	      > $(2)/eco.$$$$round.$$$$try.log 2>&1; \
 	    if [ -f $(2)/results/asap7/$(3)/eco/6_1_fill.odb ]; then break; fi; \
 	    pin=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/eco.$$$$round.$$$$try.log | head -1); \
-	    if [ -z "$$$$pin" ] || [ $$$$try -eq 3 ]; then tail -30 $(2)/eco.$$$$round.$$$$try.log; exit 1; fi; \
-	    echo "eco: round $$$$round, try $$$$try stopped in DRT-1231 on $$$$pin"; \
-	    echo "$$$$pin" >> $(2)/results/asap7/$(3)/eco/pins.txt; \
+	    if [ -z "$$$$pin" ] || [ $$$$try -eq 2 ]; then tail -30 $(2)/eco.$$$$round.$$$$try.log; exit 1; fi; \
+	    echo "eco: round $$$$round, try $$$$try stopped in DRT-1231 on $$$$pin; every wire is routed again"; \
 	  done; \
 	  grep -h '^eco\|^  worst' $(2)/eco.$$$$round.*.log | tail -30; \
 	  if [ $$$$round -eq 1 ]; then \

@@ -1,12 +1,9 @@
-# One ECO round on a routed level: port-register clock skew, slew and hold, then a partial detailed
-# route
+# One ECO round on a routed level: port-register clock skew, slew and hold, then a detailed route
+# of the changed nets, or of every net with VHM_ECO_FULL = 1
 #
 # Reads the routed and filled database (VHM_ECO_IN in RESULTS_DIR) with the parasitics that the
 # stage extracted from it in a session of its own (VHM_ECO_SPEF), once for each corner, and writes
 # 6_1_fill.odb and 6_1_fill.sdc of the stage's flow variant for the stock final report.
-#
-# VHM_ECO_PINS names a file of pins, one a line, that an earlier try of this stage could not give
-# an access point (DRT-1231). The wires of every net on those pins' cells are routed again too.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VHM_ECO_IN).odb $::env(VHM_ECO_IN).sdc
 
@@ -55,8 +52,7 @@ repair_design_helper
 repair_timing_helper -hold -max_buffer_percent 50
 
 # Only new and resized cells move, each with a free site on either side so that it keeps clear of
-# its routed neighbours' pins. (This did not prevent the DRT-1231 stops that the stage's retry
-# handles: one SE pin in the merge buffer stopped the router with and without the padding.)
+# its routed neighbours' pins. (This did not prevent the DRT-1231 stops described below.)
 set locked {}
 set placed {}
 foreach inst [$block getInsts] {
@@ -91,8 +87,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set pins_file [expr {[info exists ::env(VHM_ECO_PINS)] ? $::env(VHM_ECO_PINS) : ""}]
-if {[llength $changed] == 0 && ($pins_file eq "" || [file size $pins_file] == 0)} {
+if {[llength $changed] == 0} {
   # Nothing to route: the routed database stands, with its fill
   puts "eco: no cell new, moved or resized; 0 nets routed again"
   global_route -end_incremental
@@ -115,26 +110,6 @@ proc eco_touch {inst} {
 foreach inst $changed {
   eco_touch $inst
 }
-if {$pins_file ne "" && [file exists $pins_file]} {
-  set channel [open $pins_file r]
-  foreach line [split [read $channel] "\n"] {
-    if {$line eq ""} {
-      continue
-    }
-    # The router prints the name as the database keeps it, with escaped brackets
-    set inst_name [string range $line 0 [expr {[string last / $line] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 931 "eco: no cell $inst_name for the pin $line"
-    }
-    puts "eco: nets of $inst_name routed again, after DRT-1231 on $line"
-    eco_touch $inst
-  }
-  close $channel
-}
 puts "eco: [llength $changed] cells new, moved or resized, [dict size $touched] nets routed again"
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -144,6 +119,20 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 eco_summary "after repair, global route parasitics of the rerouted nets"
+
+# With VHM_ECO_FULL = 1 every wire goes, and the router routes the whole level again along the
+# global routes, as for the first route. Routing only the changed nets stopped in DRT-1231 on a
+# new SE pin in each of four tries on two routed tops, each time on an untouched net.
+if {[info exists ::env(VHM_ECO_FULL)] && $::env(VHM_ECO_FULL) eq "1"} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: every wire routed again ($count more nets)"
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
