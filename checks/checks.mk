@@ -207,7 +207,7 @@ checks-bad: $(CHECKS_CELLS) $(CHECKS_BUILD)/cases/vhm_top.odb $(CHECKS_BUILD)/ca
 		$(CHECKS_MAKE) checks-levels-bank CHECKS_DB_vhm_bank=$(CHECKS_BUILD)/cases/vhm_bank.odb)
 	$(call checks_expect_fail,clocks,no tree is built,\
 		$(CHECKS_MAKE) checks-clocks-bank CHECKS_DB_vhm_bank=$(CHECKS_BUILD)/cases/vhm_bank.odb \
-		CHECKS_SDC_vhm_bank=$(ROOT)/tests/cases/checks_clocks_bad.sdc \
+		CHECKS_SDC_vhm_bank=$(ROOT)/tests/cases/checks_clocks_bad.sdc CHECKS_SPEF_vhm_bank= \
 		CHECKS_LIBS_vhm_bank=$(CHECKS_BUILD)/cases/libs.txt)
 	$(call checks_expect_fail,ir,^FAIL top and vhm_bank add up,\
 		$(CHECKS_MAKE) checks-ir CHECKS_REPORT_vhm_top=$(ROOT)/tests/cases/checks_ir_top.json \

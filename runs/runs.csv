@@ -30,3 +30,9 @@ top_detail_route_8,detailed route to GDS (final report; flow SDC),121.7,0,-9.9,0
 top_signoff_timing,sign-off timing and layout on the final database,188.2,0,-10.7,,0,4526,vhm_top_route.rst
 top_route_repair,repair on the routed database (stopped in DRT-1231: 1002 markers after the second pass),,,,,1002,,vhm_top_route.rst
 top_signoff,sign-off (SIGNOFF FAIL: hold -10.7 ps; slew; port skew; crossings; record),188.2,0,-10.7,,0,4526,vhm_top_route.rst
+ray_rebuild_signoff,RAY rebuilt from its floorplan; sign-off (SIGNOFF PASS; record matches),22.6,0,9.5,0,0,6596,vhm_top_eco.rst
+top_eco_first_try3,ECO on the first routed top; sign-off slack/clocks/electrical (hold -18.6 ps at FF; slew and port skew met),189.8,0,-18.6,,0,,vhm_top_eco.rst
+top2_cts,top rebuilt: clock tree (flow SDC),86.4,0,2.9,,,,vhm_top_eco.rst
+top2_grt,top rebuilt: global route with hold repair past the buffer limit,27.0,0,9.8,0,,,vhm_top_eco.rst
+top2_route,top rebuilt: detailed route (final report; flow SDC),49.9,0,-15.1,0,0,,vhm_top_eco.rst
+top2_eco_partial,ECO on the rebuilt top routing changed nets only (stopped in DRT-1231 in three tries),,,,,670,,vhm_top_eco.rst

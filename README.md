@@ -43,7 +43,7 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
     .ci/run          # installs what is missing, then: make ci
 
 `make ci` runs every landing's checks (scripts/ci.sh): the reference model's unit tests;
-`signoff run --only lock,design,bench,mutants` at every level; the listed bench misses; the
+`signoff run --only lock,design,bench,mutants,coverage` at every level; the listed bench misses; the
 project's own sign-off scripts on their bad inputs; the document check; the flow of vhm_bank through
 global placement with its floorplan, scan and timing checks; and `signoff run --early` on the placed
 BANK and on the synthesized RAY and top. Other targets are listed by `make help`.
