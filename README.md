@@ -26,7 +26,7 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
 | Clock, top | 800 MHz at SS, setup and hold met | routed; setup met, hold -10.7 ps at FF on 18 scan-input endpoints (open) | vhm_top_route |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes) | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
-| Placed cells | about 112,000 | about 100,900 at synthesis (RAY 45,431, BANK 10,335 x 4, top 14,134) | ray_route, bank_route, vhm_top_place |
+| Placed cells | about 112,000 | about 100,800 at synthesis (RAY 45,431, BANK 10,335 x 4, top 14,050) | ray_route, bank_route, top2 (vhm_top_eco) |
 | BANK utilization | 46% | 47.9% | bank_route |
 | RAY utilization | 54% | 53.4% | ray_route |
 | SLVT share | at most 25% | BANK 14.1%, RAY 11.7%, top 4.3% (placed) | bank_route, ray_route, vhm_top_place |
@@ -51,8 +51,9 @@ BANK and on the synthesized RAY and top. Other targets are listed by `make help`
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off, together with Yosys (with
-read_slang), OpenROAD and OpenROAD-flow-scripts (the stage engine, at `$FLOW_HOME`), Verilator,
-Icarus Verilog, Python 3 with docutils, and rumur for `make model`. The build folder `build/` may be
+read_slang), OpenROAD and OpenROAD-flow-scripts (the stage engine, at `$FLOW_HOME`), OpenSTA
+(`sta`, for the flat timing check), Verilator, Icarus Verilog, Python 3 with docutils and the
+klayout module (for the layout picture), and rumur for `make model`. The build folder `build/` may be
 a link to a scratch disk.
 
 ## Status
