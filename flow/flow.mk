@@ -222,7 +222,7 @@ $(2)/eco.key: $(2)/layout.key FORCE
 	@$$(FLOW_STAMP) $$@ $(2)/layout.key $$(FLOW_ECO_FILES)
 
 $(2)/eco.done: $(2)/eco.key $(2)/route.done
-	rm -rf $(2)/results/asap7/$(3)/eco $(2)/gds.done $(2)/views.done
+	rm -rf $(2)/results/asap7/$(3)/eco $(2)/gds.done $(2)/views.done $(2)/eco.*.log
 	mkdir -p $(2)/results/asap7/$(3)/eco
 	cp $(2)/results/asap7/$(3)/base/6_final.odb $(2)/results/asap7/$(3)/eco/6_0_eco_in.odb
 	cp $(2)/results/asap7/$(3)/base/6_1_fill.sdc $(2)/results/asap7/$(3)/eco/6_0_eco_in.sdc

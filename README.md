@@ -58,18 +58,24 @@ a link to a scratch disk.
 
 ## Status
 
-Figures come from commit 91a3795 and the runs named above.
+Figures come from the runs named above and in [runs/](runs/).
 
 - vhm_bank gives SIGNOFF PASS in a whole `signoff run` (27 checks passed, the rest not
   applicable), recorded in runs/signoff.csv.
-- vhm_ray gives SIGNOFF PASS in a whole `signoff run` (27 checks passed), recorded in
-  runs/signoff.csv. Its first run had failed structure, crossings and record, which its sign-off
-  file now lists (runs/vhm_ray_route.rst).
-- vhm_top is routed to GDS with the blocks' layouts. Its first whole run is not signed off: hold
-  misses by up to 10.7 ps at FF on 18 scan-input endpoints, 5 pins exceed the 320 ps slew limit
-  (334 ps worst) and 4 port registers lie 64.6 ps from the mean clock arrival against 62.5 ps.
-  An ECO hold repair on the routed database stopped in DRT-1231. These stand in
-  [signoff/pending](signoff/pending), with the record row, and are the next closure work.
+- vhm_ray gives SIGNOFF PASS in a whole `signoff run` (28 checks passed), recorded in
+  runs/signoff.csv. It was rebuilt from its floorplan with the committed flow and came out the
+  same (runs/vhm_top_eco.rst).
+- vhm_top was rebuilt from synthesis with the committed flow, routed with no overflow and no
+  marker, and closes its last misses in a scripted ECO stage on the routed database
+  (`make eco-top`, flow/lib/eco.tcl): port registers that the tree clocks early get a clock
+  buffer, slew and hold are repaired against extracted parasitics, and the router routes every
+  wire again in a first round and the few changed nets in a second. Routing only the changed
+  nets stopped in DRT-1231 on a new pin in each of four tries (runs/vhm_top_eco.rst). The first
+  routed top's misses (hold -10.7 ps at FF, slew 334 ps, port skew 64.6 ps) stand in
+  [signoff/pending](signoff/pending) until the rebuilt top's whole run judges them.
+- Stage keys hash only the files each stage reads, threads are pinned per level (BANK and RAY 4,
+  top 8), and the top follows its blocks' views by content in a canonical form, since the timing
+  model writer orders a pin's arcs differently in each session.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0
@@ -80,9 +86,11 @@ Figures come from commit 91a3795 and the runs named above.
   hold limit it. It runs outside sign-off's runs, in `make bench-listed`, so that coverage and
   mutants can run on the others.
 - The project's own sign-off scripts (doc/checks.rst) run by `make signoff-own` and fail on
-  their bad inputs in CI. On the final databases the scan shift, four-state, level and clock
-  checks pass at every level; the IR split across levels waits for the top's run figure.
-- The top's typical and fast Liberty views were written with the blocks' slow views, because the
-  view script swaps only the kit's corner names; the top's own timing in sign-off is not affected.
+  their bad inputs in CI. The flat timing check (the top with the blocks' netlists and every
+  level's parasitics, both modes, slow and fast) is new; on the BANK alone it reads sign-off's
+  slack within 1.5 ps. The clock figures had read a parasitics file that sign-off no longer
+  writes and fell back to placement estimates; they now fail on a missing file.
+- The top's typical and fast Liberty views are now written with the blocks' views of the same
+  corner; before, they took the blocks' slow views.
 - Slack through the SRAMs rests on their typical-only views with a 10% derate, and IR on the
   specified macro powers, so both are estimates.
