@@ -36,3 +36,5 @@ top2_cts,top rebuilt: clock tree (flow SDC),86.4,0,2.9,,,,vhm_top_eco.rst
 top2_grt,top rebuilt: global route with hold repair past the buffer limit,27.0,0,9.8,0,,,vhm_top_eco.rst
 top2_route,top rebuilt: detailed route (final report; flow SDC),49.9,0,-15.1,0,0,,vhm_top_eco.rst
 top2_eco_partial,ECO on the rebuilt top routing changed nets only (stopped in DRT-1231 in three tries),,,,,670,,vhm_top_eco.rst
+top2_eco_round1,ECO round 1 on the rebuilt top (319 hold and 4 slew buffers; every wire routed again; flow timing),40.0,0,-16.5,,0,,vhm_top_eco.rst
+top2_eco_round2,ECO round 2 (15 hold buffers; changed nets only; stopped in DRT-1231 after 750 and 576 markers),,,,,576,,vhm_top_eco.rst

@@ -112,3 +112,45 @@ found a new one each time, so the stage no longer does that: its first round rou
 again along the global routes, as the first route did, and only a second round with little to do
 routes the changed nets alone. The padding of try C stays in the script; it did not prevent the
 stop.
+
+Try D: two rounds
+-----------------
+
+The first round repaired as in try A (4 slew buffers, 319 hold buffers for 429 endpoints, no
+port register over 45 ps early) and routed every wire again, 27,376 nets beside the 620 of the
+changed cells. It converged to 0 markers in 9 passes and about 70 minutes on 8 threads, beside a
+CI run:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 10504.
+   [INFO DRT-0199]   Number of violations = 1489.
+   [INFO DRT-0199]   Number of violations = 1220.
+   ...
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The second round read the routed result with new parasitics. Setup stood at +40.0 ps (SS) and
++300.3 (FF), slew had no miss and no port register was over 45 ps early (four were over 45 ps
+late). Hold, which the first round had repaired to +10 ps on global-route parasitics, read
+-16.5 ps at SS and -8.2 at FF on 40 endpoints, the worst at the D pins of one crossbar queue
+(``u_xbar.g_lane[0].g_bank[2].g_hit.u_queue.g_slot[0].data_q``): the routes of every net had
+changed, and some came out shorter. The round added 15 hold buffers (+4.4 ps at SS, +3.7 at FF
+on global-route parasitics) and routed their 30 nets, and the router stopped again in DRT-1231
+on ``u_merge.g_bank[3].u_buffer.g_slot[2].data_q[88]/SE``, the pin of try A, after 750 and 576
+markers. Its fallback, every wire routed again, was left running when the work was landed; it
+would move hold again by as much as the first round did.
+
+What stands and what comes next
+-------------------------------
+
+* The rebuilt top has a routed database with no marker before its ECO, and a first ECO round
+  with no marker, but no final database from the stage and no whole sign-off run. The first
+  routed top's misses remain in signoff/pending with what the rebuilt top's flow timing shows.
+* Routing again only what an ECO changes stops in DRT-1231 on this top, on SE pins of untouched
+  nets in the merge buffer and the crossbar queues, and routing every wire again moves hold by
+  up to 26 ps. The next attempt closes the last hold endpoints without new routing: on a routed
+  database, swapping a cell for its slower threshold flavour keeps its footprint and pins, so
+  the hold buffers on the failing paths can move from LVT to RVT with only a new GDS. A larger
+  hold margin in the first round (the 26 ps that the full route moved) is the second choice.
+* The flat timing check, the IR split and the record wait for the rebuilt top's whole run.

@@ -23,7 +23,7 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
 |---|---|---|---|
 | Clock, BANK | 800 MHz at SS, setup and hold met | setup +180 ps (SS), hold +9.4 ps (FF), signed off | bank_route (sign-off) |
 | Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps, signed off | ray_route (sign-off) |
-| Clock, top | 800 MHz at SS, setup and hold met | routed; setup met, hold -10.7 ps at FF on 18 scan-input endpoints (open) | vhm_top_route |
+| Clock, top | 800 MHz at SS, setup and hold met | first routed top: setup met, hold -10.7 ps at FF on 18 endpoints (sign-off); rebuilt top after its ECO's first round: setup +40.0 ps, hold -16.5 ps at SS on 40 endpoints (flow timing); open | vhm_top_route, top2_eco_round1 |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes) | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
 | Placed cells | about 112,000 | about 100,800 at synthesis (RAY 45,431, BANK 10,335 x 4, top 14,050) | ray_route, bank_route, top2 (vhm_top_eco) |
@@ -70,9 +70,15 @@ Figures come from the runs named above and in [runs/](runs/).
   (`make eco-top`, flow/lib/eco.tcl): port registers that the tree clocks early get a clock
   buffer, slew and hold are repaired against extracted parasitics, and the router routes every
   wire again in a first round and the few changed nets in a second. Routing only the changed
-  nets stopped in DRT-1231 on a new pin in each of four tries (runs/vhm_top_eco.rst). The first
-  routed top's misses (hold -10.7 ps at FF, slew 334 ps, port skew 64.6 ps) stand in
-  [signoff/pending](signoff/pending) until the rebuilt top's whole run judges them.
+  nets stopped in DRT-1231 on a new pin in each of four tries (runs/vhm_top_eco.rst). The
+  first round (every wire routed again) converged to no marker, with setup +40.0 ps and slew
+  and port skew met by the flow's timing, but hold moved to -16.5 ps at SS on 40 endpoints,
+  and the second round's route of 15 hold buffers stopped in DRT-1231 again. The rebuilt top
+  has no final database from the stage and no whole sign-off run yet; the first routed top's
+  misses (hold -10.7 ps at FF, slew 334 ps, port skew 64.6 ps) stand in
+  [signoff/pending](signoff/pending) with the rebuilt top's figures. The next attempt closes the
+  last hold endpoints by swapping cells on them to a slower threshold flavour, which needs no
+  new routing.
 - Stage keys hash only the files each stage reads, threads are pinned per level (BANK and RAY 4,
   top 8), and the top follows its blocks' views by content in a canonical form, since the timing
   model writer orders a pin's arcs differently in each session.
