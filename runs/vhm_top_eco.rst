@@ -116,6 +116,12 @@ stop.
 Try D: two rounds
 -----------------
 
+.. image:: vhm_top_eco_round1.png
+
+The picture is the rebuilt top after the first round, drawn from its database with
+``flow/lib/picture.tcl``: RAY in the west column, BANK0 to BANK3 north to south, the top's
+cells (blue) along the spine, in the channels and in the east column, and the grid's straps.
+
 The first round repaired as in try A (4 slew buffers, 319 hold buffers for 429 endpoints, no
 port register over 45 ps early) and routed every wire again, 27,376 nets beside the 620 of the
 changed cells. It converged to 0 markers in 9 passes and about 70 minutes on 8 threads, beside a
