@@ -25,7 +25,7 @@ FLOW_REPORT_FILES := $(addprefix $(ROOT)/flow/lib/,count_cells.tcl report_timing
 # Settings and hooks from the clock tree on are inputs of those stages only, and the ECO's of its
 # stage only
 FLOW_LAYOUT_FILES := $(addprefix $(ROOT)/flow/lib/,layout.mk clock_step.tcl clock_repair_step.tcl)
-FLOW_ECO_FILES := $(addprefix $(ROOT)/flow/lib/,eco.tcl extract.tcl port_clock.tcl)
+FLOW_ECO_FILES := $(addprefix $(ROOT)/flow/lib/,eco.tcl eco_load.tcl eco_swap.tcl extract.tcl port_clock.tcl)
 # The top's hook after the clock tree reads the ECO's port-register clock buffers too
 FLOW_LAYOUT_EXTRA_vhm_top := $(ROOT)/flow/lib/port_clock.tcl
 FLOW_LIB_FILES := $(filter-out $(FLOW_REPORT_FILES) $(FLOW_LAYOUT_FILES) $(FLOW_ECO_FILES),\
@@ -210,13 +210,14 @@ endef
 $(eval $(call flow_layout,bank,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/rtl))
 
 # ECO on a level's routed database: $(call flow_eco,NAME,WORK,LEVEL,RTL_DIRS)
-# Two rounds of flow/lib/eco.tcl, each on the database before it with parasitics extracted in a
-# session of their own. The first repairs hold to the level's margin (ps) and routes every wire
-# again; the second repairs what the first left to ECO_LAST_HOLD_MARGIN and routes the nets of
-# changed cells, and a round with nothing to repair routes nothing. Where routing only the changed
-# nets stops on a pin without an access point (DRT-1231), the round runs again with every wire
-# routed again. The stock final report then writes the final database.
+# Two rounds, each on the database before it with parasitics extracted in a session of their own.
+# The first (flow/lib/eco.tcl) repairs port-register clocks, slew and hold to the level's margin
+# and routes every wire again. Its route moves hold by up to 26 ps on the top, so the second
+# (flow/lib/eco_swap.tcl) closes what is left to ECO_LAST_HOLD_MARGIN by threshold-voltage swaps,
+# which keep every wire, and holds setup above ECO_SWAP_SETUP_FLOOR. The stock final report then
+# writes the final database.
 ECO_LAST_HOLD_MARGIN := 3
+ECO_SWAP_SETUP_FLOOR := 20
 define flow_eco
 $(2)/eco.key: $(2)/layout.key FORCE
 	@$$(FLOW_STAMP) $$@ $(2)/layout.key $$(FLOW_ECO_FILES)
@@ -230,26 +231,21 @@ $(2)/eco.done: $(2)/eco.key $(2)/route.done
 	  $$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/extract.tcl,VHM_DB=$(2)/results/asap7/$(3)/eco/6_0_eco_in.odb \
 	    VHM_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef) > $(2)/eco_extract.$$$$round.log 2>&1 \
 	    || { tail -20 $(2)/eco_extract.$$$$round.log; exit 1; }; \
+	  script=$$$$([ $$$$round -eq 1 ] && echo eco.tcl || echo eco_swap.tcl); \
 	  margin=$$$$([ $$$$round -eq 1 ] || echo HOLD_SLACK_MARGIN=$$(ECO_LAST_HOLD_MARGIN)); \
-	  for try in 1 2; do \
-	    full=$$$$([ $$$$round -eq 1 ] || [ $$$$try -eq 2 ] && echo 1 || echo 0); \
-	    rm -f $(2)/results/asap7/$(3)/eco/6_1_fill.odb; \
-	    $$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco $$$$margin VHM_ECO_FULL=$$$$full \
-	        RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$$$round VHM_ECO_IN=6_0_eco_in \
-	        VHM_ECO_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef run) \
-	      > $(2)/eco.$$$$round.$$$$try.log 2>&1; \
-	    if [ -f $(2)/results/asap7/$(3)/eco/6_1_fill.odb ]; then break; fi; \
-	    pin=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/eco.$$$$round.$$$$try.log | head -1); \
-	    if [ -z "$$$$pin" ] || [ $$$$try -eq 2 ]; then tail -30 $(2)/eco.$$$$round.$$$$try.log; exit 1; fi; \
-	    echo "eco: round $$$$round, try $$$$try stopped in DRT-1231 on $$$$pin; every wire is routed again"; \
-	  done; \
-	  grep -h '^eco\|^  worst' $(2)/eco.$$$$round.*.log | tail -30; \
+	  rm -f $(2)/results/asap7/$(3)/eco/6_1_fill.odb; \
+	  $$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco $$$$margin VHM_SWAP_SETUP_FLOOR=$$(ECO_SWAP_SETUP_FLOOR) \
+	      RUN_SCRIPT=$(ROOT)/flow/lib/$$$$script RUN_LOG_NAME_STEM=6_0_eco_$$$$round VHM_ECO_IN=6_0_eco_in \
+	      VHM_ECO_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef run) \
+	    > $(2)/eco.$$$$round.log 2>&1 || { tail -30 $(2)/eco.$$$$round.log; exit 1; }; \
+	  grep -h '^eco\|^  worst\|^swap' $(2)/eco.$$$$round.log | tail -30; \
 	  if [ $$$$round -eq 1 ]; then \
 	    mv $(2)/results/asap7/$(3)/eco/6_1_fill.odb $(2)/results/asap7/$(3)/eco/6_0_eco_in.odb; \
 	    mv $(2)/results/asap7/$(3)/eco/6_1_fill.sdc $(2)/results/asap7/$(3)/eco/6_0_eco_in.sdc; \
 	  fi; \
 	done
-	$$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco do-6_final.sdc do-6_report) > $(2)/eco_report.log 2>&1 \
+	cp $(2)/results/asap7/$(3)/eco/6_1_fill.sdc $(2)/results/asap7/$(3)/eco/6_final.sdc
+	$$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco do-6_report) > $(2)/eco_report.log 2>&1 \
 	  || { tail -20 $(2)/eco_report.log; exit 1; }
 	cp $(2)/results/asap7/$(3)/eco/6_final.odb $(2)/final.odb
 	touch $$@

@@ -1,36 +1,9 @@
-# One ECO round on a routed level: port-register clock skew, slew and hold, then a detailed route
-# of the changed nets, or of every net with VHM_ECO_FULL = 1
+# ECO round with routing on a routed level: port-register clock skew, slew and hold, then a
+# detailed route of every net
 #
-# Reads the routed and filled database (VHM_ECO_IN in RESULTS_DIR) with the parasitics that the
-# stage extracted from it in a session of its own (VHM_ECO_SPEF), once for each corner, and writes
-# 6_1_fill.odb and 6_1_fill.sdc of the stage's flow variant for the stock final report.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(VHM_ECO_IN).odb $::env(VHM_ECO_IN).sdc
-
-# Port delays count from the tree's mean arrival, as in the hook after the clock tree
-set ::clock_tree_built 1
-source $::env(VHM_STAGE_SDC)
-set_propagated_clock [all_clocks]
+# Writes 6_1_fill.odb and 6_1_fill.sdc of the stage's flow variant for the stock final report.
+source $::env(VHM_ROOT)/flow/lib/eco_load.tcl
 source $::env(FASTROUTE_TCL)
-foreach corner $::env(CORNERS) {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(VHM_ECO_SPEF)] 1]
-  read_spef -corner $corner $::env(VHM_ECO_SPEF)
-  sta::set_path_divider /
-}
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc eco_summary {label} {
-  puts "eco $label"
-  foreach corner $::env(CORNERS) {
-    foreach {side path_delay} {setup max hold min} {
-      set path [lindex [find_timing_paths -path_delay $path_delay -corner $corner -sort_by_slack] 0]
-      puts [format "  worst %s slack %s %.1f ps" $side $corner [get_property $path slack]]
-    }
-  }
-  report_check_types -max_slew -violators
-}
 
 eco_summary "as routed"
 
@@ -77,8 +50,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net on a new, moved or resized cell are routed again. Their neighbours' nets keep
-# their wires, since a net routed again may come out shorter and lose the hold it had.
+# Cells new, moved or resized, and their nets
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -110,7 +82,7 @@ proc eco_touch {inst} {
 foreach inst $changed {
   eco_touch $inst
 }
-puts "eco: [llength $changed] cells new, moved or resized, [dict size $touched] nets routed again"
+puts "eco: [llength $changed] cells new, moved or resized, on [dict size $touched] nets"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -120,19 +92,17 @@ foreach net [dict values $touched] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 eco_summary "after repair, global route parasitics of the rerouted nets"
 
-# With VHM_ECO_FULL = 1 every wire goes, and the router routes the whole level again along the
-# global routes, as for the first route. Routing only the changed nets stopped in DRT-1231 on a
-# new SE pin in each of four tries on two routed tops, each time on an untouched net.
-if {[info exists ::env(VHM_ECO_FULL)] && $::env(VHM_ECO_FULL) eq "1"} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
+# Every wire goes, and the router routes the whole level again along the global routes, as for
+# the first route. Routing only the changed nets stopped in DRT-1231 (a pin without an access
+# point) on an SE pin of an untouched net in every try on two routed tops.
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr count
   }
-  puts "eco: every wire routed again ($count more nets)"
 }
+puts "eco: every wire routed again ($count more nets)"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
