@@ -18,7 +18,10 @@ def level_drop(path):
     check = report.get("checks", {}).get("ir")
     if "ir" in report.get("not_run", []) or check is None:
         return None, f"{path} has no ir check"
+    # A check's figure is a record with its value, the report's a bare number
     figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if not isinstance(figure, (int, float)):
         return None, f"{path} has no figure ir_drop_pct (ir check {check.get('status', 'without status')})"
     return float(figure), None

@@ -25,7 +25,7 @@ FLOW_REPORT_FILES := $(addprefix $(ROOT)/flow/lib/,count_cells.tcl report_timing
 # Settings and hooks from the clock tree on are inputs of those stages only, and the ECO's of its
 # stage only
 FLOW_LAYOUT_FILES := $(addprefix $(ROOT)/flow/lib/,layout.mk clock_step.tcl clock_repair_step.tcl)
-FLOW_ECO_FILES := $(addprefix $(ROOT)/flow/lib/,eco.tcl eco_load.tcl eco_swap.tcl extract.tcl port_clock.tcl)
+FLOW_ECO_FILES := $(addprefix $(ROOT)/flow/lib/,eco.mk eco.tcl eco_load.tcl eco_swap.tcl extract.tcl port_clock.tcl)
 # The top's hook after the clock tree reads the ECO's port-register clock buffers too
 FLOW_LAYOUT_EXTRA_vhm_top := $(ROOT)/flow/lib/port_clock.tcl
 FLOW_LIB_FILES := $(filter-out $(FLOW_REPORT_FILES) $(FLOW_LAYOUT_FILES) $(FLOW_ECO_FILES),\
@@ -211,13 +211,12 @@ $(eval $(call flow_layout,bank,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/rtl))
 
 # ECO on a level's routed database: $(call flow_eco,NAME,WORK,LEVEL,RTL_DIRS)
 # Two rounds, each on the database before it with parasitics extracted in a session of their own.
-# The first (flow/lib/eco.tcl) repairs port-register clocks, slew and hold to the level's margin
-# and routes every wire again. Its route moves hold by up to 26 ps on the top, so the second
-# (flow/lib/eco_swap.tcl) closes what is left to ECO_LAST_HOLD_MARGIN by threshold-voltage swaps,
-# which keep every wire, and holds setup above ECO_SWAP_SETUP_FLOOR. The stock final report then
-# writes the final database.
-ECO_LAST_HOLD_MARGIN := 3
-ECO_SWAP_SETUP_FLOOR := 20
+# The first (flow/lib/eco.tcl) repairs port-register and register clock pins, slew and hold to
+# the level's margin and routes every wire again. Its route moves hold by up to 26 ps on the top,
+# so the second (flow/lib/eco_swap.tcl) closes what is left by threshold-voltage swaps, which keep
+# every wire. The stock final report then writes the final database. Settings are in
+# flow/lib/eco.mk.
+include $(ROOT)/flow/lib/eco.mk
 define flow_eco
 $(2)/eco.key: $(2)/layout.key FORCE
 	@$$(FLOW_STAMP) $$@ $(2)/layout.key $$(FLOW_ECO_FILES)
@@ -234,7 +233,7 @@ $(2)/eco.done: $(2)/eco.key $(2)/route.done
 	  script=$$$$([ $$$$round -eq 1 ] && echo eco.tcl || echo eco_swap.tcl); \
 	  margin=$$$$([ $$$$round -eq 1 ] || echo HOLD_SLACK_MARGIN=$$(ECO_LAST_HOLD_MARGIN)); \
 	  rm -f $(2)/results/asap7/$(3)/eco/6_1_fill.odb; \
-	  $$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco $$$$margin VHM_SWAP_SETUP_FLOOR=$$(ECO_SWAP_SETUP_FLOOR) \
+	  $$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco $$$$margin \
 	      RUN_SCRIPT=$(ROOT)/flow/lib/$$$$script RUN_LOG_NAME_STEM=6_0_eco_$$$$round VHM_ECO_IN=6_0_eco_in \
 	      VHM_ECO_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef run) \
 	    > $(2)/eco.$$$$round.log 2>&1 || { tail -30 $(2)/eco.$$$$round.log; exit 1; }; \

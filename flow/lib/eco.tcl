@@ -1,5 +1,5 @@
-# ECO round with routing on a routed level: port-register clock skew, slew and hold, then a
-# detailed route of every net
+# ECO round with routing on a routed level: port-register clock skew, clock-pin slew, slew and
+# hold, then a detailed route of every net
 #
 # Writes 6_1_fill.odb and 6_1_fill.sdc of the stage's flow variant for the stock final report.
 source $::env(VHM_ROOT)/flow/lib/eco_load.tcl
@@ -19,6 +19,26 @@ global_route -start_incremental
 # Port registers
 source $::env(VHM_ROOT)/flow/lib/port_clock.tcl
 port_clock_buffers eco_port_clock
+
+# Register clock pins
+# The tree left a few registers far from their leaf buffer. A register clock pin whose slew
+# exceeds VHM_CLOCK_PIN_SLEW ps gets a clock buffer of its own beside the register, ahead of the
+# hold repair, which sees the later clock.
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set slew [get_property $pin slew_max]
+  if {[[$inst getMaster] isBlock] || $slew <= $::env(VHM_CLOCK_PIN_SLEW)} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $::env(VHM_CLOCK_PIN_BUFFER) -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_clock_pin_buffer_$count -net_name eco_clock_pin_$count
+  puts [format "clock pin: %s %.1f ps, given a buffer of its own" [get_full_name $pin] $slew]
+  incr count
+}
 
 # Slew and hold
 repair_design_helper
