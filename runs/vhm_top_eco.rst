@@ -144,19 +144,111 @@ late). Hold, which the first round had repaired to +10 ps on global-route parasi
 changed, and some came out shorter. The round added 15 hold buffers (+4.4 ps at SS, +3.7 at FF
 on global-route parasitics) and routed their 30 nets, and the router stopped again in DRT-1231
 on ``u_merge.g_bank[3].u_buffer.g_slot[2].data_q[88]/SE``, the pin of try A, after 750 and 576
-markers. Its fallback, every wire routed again, was left running when the work was landed; it
-would move hold again by as much as the first round did.
+markers. Its fallback, every wire routed again, ran out with that session and left no result.
 
-What stands and what comes next
--------------------------------
+Second round by threshold-voltage swaps
+---------------------------------------
 
-* The rebuilt top has a routed database with no marker before its ECO, and a first ECO round
-  with no marker, but no final database from the stage and no whole sign-off run. The first
-  routed top's misses remain in signoff/pending with what the rebuilt top's flow timing shows.
-* Routing again only what an ECO changes stops in DRT-1231 on this top, on SE pins of untouched
-  nets in the merge buffer and the crossbar queues, and routing every wire again moves hold by
-  up to 26 ps. The next attempt closes the last hold endpoints without new routing: on a routed
-  database, swapping a cell for its slower threshold flavour keeps its footprint and pins, so
-  the hold buffers on the failing paths can move from LVT to RVT with only a new GDS. A larger
-  hold margin in the first round (the 26 ps that the full route moved) is the second choice.
-* The flat timing check, the IR split and the record wait for the rebuilt top's whole run.
+Every failing endpoint of the first round's result was a crossbar queue register that takes
+RAY's ``lane_data`` through one hold buffer. The launching clock reaches RAY's clock pin at
+245 ps and the queue registers at about 690 ps, through a chain of about 20 delay buffers that
+the tree added to match RAY's own insertion delay. Only the first three buffers are common, so a
+few percent between global-route and extracted wire delay on the rest moves hold by 20 ps or
+more.
+
+.. code-block:: none
+
+   244.5 ^ u_ray/clk (vhm_ray)
+   605.1 v u_ray/lane_data[26] (vhm_ray)
+   658.0 v hold6604/Y (BUFx2_ASAP7_75t_R)
+   ...
+   687.4 ^ u_xbar.g_lane[0].g_bank[2].g_hit.u_queue.g_slot[0].data_q[26]$_DFF_P_/CLK
+   -16.5   slack (VIOLATED)
+
+The kit's RVT, LVT and SLVT cells have the same footprint and pin shapes and differ only in
+their implant layers, so a swap keeps every routed wire. The second round
+(``flow/lib/eco_swap.tcl``) takes the worst failing path, tries each cell of its launching clock
+one flavour slower, each cell of its capturing clock one flavour faster and each data cell one
+flavour slower, and keeps the swap that most raises the summed hold slack below the 3 ps margin,
+as long as setup stays above 20 ps and no slew or capacitance violation is added. RAY's paths
+out have 600 ps of setup slack and its paths in 51 ps of hold at FF, so a later clock at RAY's
+pin costs nothing there. On the first round's result the round made five swaps in about a
+minute:
+
+.. code-block:: none
+
+   swap: clkbuf_leaf_22_clk BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_R ..., hold shortfall -19.1 ps
+   swap: ...g_slot[0].u_gate.u_icg ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL ..., hold shortfall -8.3 ps
+   swap: delaybuf_5_clk BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL ..., hold shortfall -3.5 ps
+   swap: delaybuf_71_clk BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL ..., hold shortfall -0.7 ps
+   swap: clkbuf_2_3__f_...g_slot[0].u_gate.gclk BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL ..., hold shortfall 0.0 ps
+   eco after swaps, as routed
+     worst setup slack slow 40.0 ps
+     worst hold slack slow 4.5 ps
+     worst hold slack fast 3.3 ps
+
+``make eco-top`` repeated the first round exactly (the same marker counts in every pass, hold
+-16.5 ps) and then made the same five swaps. No port register moved past 45 ps from the mean.
+
+Whole sign-off runs
+-------------------
+
+.. image:: vhm_top_final.png
+
+The picture is the final top, drawn from its GDS with ``make gds-picture-top``
+(``flow/vhm_top/routed_picture.py``): the top's own wires by layer and the blocks as frames.
+
+The first whole run on that database passed hold (+3.3 ps at FF), slew and port skew (46.5 ps
+against 62.5), and failed one item beyond the pending rows that no longer had a miss under them:
+
+.. code-block:: none
+
+   fail slew/func/TT: 80.128 ps (at most 60), u_xbar.g_lane[3].g_bank[2].g_free.u_queue.nonempty$_SDFF_PN0_/CLK; 1 of 6512 pins over
+
+The tree had put this register in a cluster whose leaf buffer stands about 100 um away (the
+register at (106, 106) um, the buffer at (87, 185) um), as it already was after the tree. The
+routed round now gives every register clock pin over 50 ps at the slow corner a BUFx4f of its
+own beside the register, ahead of hold repair (``flow/lib/eco.tcl``, settings in
+``flow/lib/eco.mk``). It found that pin alone (83.0 ps) and routed every wire again to 0
+markers. Its route moved hold to -10.3 ps at SS and -9.5 at FF, and the swap round closed it with
+five swaps (two of them again on RAY's leaf buffer and the queue's clock gate): hold +3.4 ps at
+SS and +3.2 at FF, setup +38.5 ps, by the flow's timing.
+
+The second whole run on the final top failed only on the pending rows for hold, slew and port
+skew, which no longer had a miss under them, and left the record open. With those rows removed,
+``signoff run signoff/vhm_top.toml --record`` passed and wrote the top's rows of
+runs/signoff.csv:
+
+.. code-block:: none
+
+   PASS  slack        30 of 30 items passed, 79 s
+   PASS  clocks       16 of 16 items passed, 159 s
+   PASS  electrical   13 of 13 items passed, 76 s
+   PASS  drc          3 of 3 items passed, 1210 s
+   SIGNOFF PASS vhm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ==================  ==================
+Figure (sign-off)          first swapped top   final top
+=========================  ==================  ==================
+setup, SS                  +34.8 ps            +34.2 ps
+hold, SS / FF              +4.5 / +3.3 ps      +3.4 / +3.2 ps
+clock-pin slew, TT         80.1 ps (1 pin)     40.3 ps
+port skew                  46.5 ps             46.5 ps
+IR drop                    1.21%               1.18%
+DRC / router markers       0 / 0               0 / 0
+power                      214.1 mW            214.1 mW
+=========================  ==================  ==================
+
+What stands
+-----------
+
+* The flat timing check (the top with its blocks' netlists and every level's sign-off
+  parasitics) passes setup in both modes at both corners and hold at SS (+1.2 ps), and misses
+  hold by 1.3 ps at FF on 3 endpoints from the crossbar's ``upd_data`` registers into BANK2's
+  input registers, which sign-off times through the BANK's view and passes. It is listed in
+  signoff/pending. On the first swapped top it had missed by 3.2 ps at SS from ``scan_in[2]``,
+  where sign-off read +24.9 ps: the flat netlist's mean clock arrival takes in the blocks'
+  registers, which moves the register that the port delays refer to.
+* The IR split passes: the top's 1.18% and the BANK's 0.78% add up to 1.96% against 3%.
+* The ECO stage reruns both rounds when either script changes, although the swap round alone
+  takes about a minute. Splitting it into two keyed stages would let the swap round rerun alone.

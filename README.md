@@ -8,7 +8,7 @@ have been idle for a set number of frames, or on a flush, as 128-bit AXI4-Stream
 level, vhm_top, holds the crossbar, the eviction merge and the ring master, with RAY and four copies
 of the BANK as hardened blocks (37 SRAMs in all).
 
-![vhm_top routed: RAY west, BANK0 to BANK3 north to south, the crossbar spine between them and the merge in the east channel](runs/vhm_top_routed.png)
+![vhm_top after its ECO: RAY west, BANK0 to BANK3 north to south, the crossbar spine between them and the merge in the east channel](runs/vhm_top_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) is for the
@@ -23,14 +23,14 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
 |---|---|---|---|
 | Clock, BANK | 800 MHz at SS, setup and hold met | setup +180 ps (SS), hold +9.4 ps (FF), signed off | bank_route (sign-off) |
 | Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps, signed off | ray_route (sign-off) |
-| Clock, top | 800 MHz at SS, setup and hold met | first routed top: setup met, hold -10.7 ps at FF on 18 endpoints (sign-off); rebuilt top after its ECO's first round: setup +40.0 ps, hold -16.5 ps at SS on 40 endpoints (flow timing); open | vhm_top_route, top2_eco_round1 |
+| Clock, top | 800 MHz at SS, setup and hold met | setup +34.2 ps (SS), hold +3.4 ps (SS) and +3.2 ps (FF) | top3_eco (sign-off) |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes) | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
 | Placed cells | about 112,000 | about 100,800 at synthesis (RAY 45,431, BANK 10,335 x 4, top 14,050) | ray_route, bank_route, top2 (vhm_top_eco) |
 | BANK utilization | 46% | 47.9% | bank_route |
 | RAY utilization | 54% | 53.4% | ray_route |
-| SLVT share | at most 25% | BANK 14.1%, RAY 11.7%, top 4.3% (placed) | bank_route, ray_route, vhm_top_place |
-| Static IR drop | 3% per rail, 1.5% per level | BANK 0.78%, RAY 0.44%; the top not yet judged | bank_route, ray_route |
+| SLVT share | at most 25% | BANK 14.1%, RAY 11.7%, top 9.0% | bank_route, ray_route, top3_eco |
+| Static IR drop | 3% per rail, 1.5% per level | BANK 0.78%, RAY 0.44%, top 1.18%; top and BANK add up to 1.96% | bank_route, ray_route, top3_eco |
 | Channels | at most 12 um | 9.96 to 10.30 um between BANKs, spine 11.99 um (placed) | vhm_top_place |
 | Top outline | about twice as tall as wide | 190.1 x 402.8 um (2.1) | vhm_top_place |
 | Lane to BANK port | at most 4 cycles | 4 cycles by construction (specification, section Crossbar and credit loops) | not measured by a run |
@@ -65,20 +65,17 @@ Figures come from the runs named above and in [runs/](runs/).
 - vhm_ray gives SIGNOFF PASS in a whole `signoff run` (28 checks passed), recorded in
   runs/signoff.csv. It was rebuilt from its floorplan with the committed flow and came out the
   same (runs/vhm_top_eco.rst).
+- vhm_top gives SIGNOFF PASS in a whole `signoff run` (29 checks passed), recorded in
+  runs/signoff.csv, with RAY and the four BANKs as hardened blocks.
 - vhm_top was rebuilt from synthesis with the committed flow, routed with no overflow and no
   marker, and closes its last misses in a scripted ECO stage on the routed database
-  (`make eco-top`, flow/lib/eco.tcl): port registers that the tree clocks early get a clock
-  buffer, slew and hold are repaired against extracted parasitics, and the router routes every
-  wire again in a first round and the few changed nets in a second. Routing only the changed
-  nets stopped in DRT-1231 on a new pin in each of four tries (runs/vhm_top_eco.rst). The
-  first round (every wire routed again) converged to no marker, with setup +40.0 ps and slew
-  and port skew met by the flow's timing, but hold moved to -16.5 ps at SS on 40 endpoints,
-  and the second round's route of 15 hold buffers stopped in DRT-1231 again. The rebuilt top
-  has no final database from the stage and no whole sign-off run yet; the first routed top's
-  misses (hold -10.7 ps at FF, slew 334 ps, port skew 64.6 ps) stand in
-  [signoff/pending](signoff/pending) with the rebuilt top's figures. The next attempt closes the
-  last hold endpoints by swapping cells on them to a slower threshold flavour, which needs no
-  new routing.
+  (`make eco-top`, runs/vhm_top_eco.rst). The first round (flow/lib/eco.tcl) gives early port
+  registers and register clock pins over 50 ps of slew a clock buffer of their own, repairs
+  slew and hold against extracted parasitics and routes every wire again, since routing only
+  the changed nets stopped in DRT-1231 in every try. That route moves hold by up to 26 ps, so
+  the second round (flow/lib/eco_swap.tcl) closes what is left by swapping cells between the
+  RVT, LVT and SLVT flavours, which share footprint and pins and keep every wire. On the final
+  top it made five swaps and left hold at +3.4 ps (SS) and +3.2 ps (FF).
 - Stage keys hash only the files each stage reads, threads are pinned per level (BANK and RAY 4,
   top 8), and the top follows its blocks' views by content in a canonical form, since the timing
   model writer orders a pin's arcs differently in each session.
@@ -92,10 +89,13 @@ Figures come from the runs named above and in [runs/](runs/).
   hold limit it. It runs outside sign-off's runs, in `make bench-listed`, so that coverage and
   mutants can run on the others.
 - The project's own sign-off scripts (doc/checks.rst) run by `make signoff-own` and fail on
-  their bad inputs in CI. The flat timing check (the top with the blocks' netlists and every
-  level's parasitics, both modes, slow and fast) is new; on the BANK alone it reads sign-off's
-  slack within 1.5 ps. The clock figures had read a parasitics file that sign-off no longer
-  writes and fell back to placement estimates; they now fail on a missing file.
+  their bad inputs in CI. On the final databases the scan shift (24 chains through the top),
+  the four-state check on the netlists, the floorplan figures, the clock figures and the IR
+  split pass. The flat timing check (the top with the blocks' netlists and every level's
+  parasitics, both modes, slow and fast) misses hold by 1.3 ps at FF on three crossbar-to-BANK2
+  paths that sign-off passes through the BANK's view; it stands in
+  [signoff/pending](signoff/pending). The IR split had read sign-off's check figure as a bare
+  number, while a check now records it with its value, and it reads both forms.
 - The top's typical and fast Liberty views are now written with the blocks' views of the same
   corner; before, they took the blocks' slow views.
 - Slack through the SRAMs rests on their typical-only views with a 10% derate, and IR on the
