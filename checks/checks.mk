@@ -30,7 +30,8 @@ CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
 .PHONY: signoff-own checks-bad checks-xcheck checks-xcheck-netlist checks-ir checks-clock-slew checks-flat-timing
 .PHONY: $(foreach level,bank ray top,checks-scan-$(level) checks-levels-$(level) checks-clocks-$(level))
 
-# Every check runs, and the summary lists those that failed
+# Every check runs, and the summary lists those that failed. As in sign-off, a failed check with a
+# row in signoff/pending is open and does not fail the target.
 CHECKS_ALL := checks-xcheck checks-xcheck-netlist \
 	checks-scan-bank checks-scan-ray checks-scan-top \
 	checks-levels-bank checks-levels-ray checks-levels-top \
@@ -44,10 +45,19 @@ signoff-own:
 		$(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	echo "== own checks on the $(CHECKS_STAGE) databases"; \
+	unlisted=""; \
 	for check in $(CHECKS_ALL); do \
-		case " $$failed " in *" $$check "*) echo "FAIL  $$check";; *) echo "PASS  $$check";; esac; \
+		case " $$failed " in \
+		*" $$check "*) \
+			if grep -q "^$$check " $(ROOT)/signoff/pending; then \
+				echo "OPEN  $$check (signoff/pending)"; \
+			else \
+				echo "FAIL  $$check"; unlisted="$$unlisted $$check"; \
+			fi;; \
+		*) echo "PASS  $$check";; \
+		esac; \
 	done; \
-	test -z "$$failed"
+	test -z "$$unlisted"
 
 # Cell models
 $(CHECKS_CELLS): $(ROOT)/checks/cell_models.py

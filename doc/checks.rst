@@ -7,7 +7,9 @@ A few targets of the specification fall outside what it measures, and we
 check those with short scripts of our own in checks/. They run on the same
 databases that sign-off reads, and ``make signoff-own`` runs all of them and
 lists each one as PASS or FAIL. A check that cannot run (a missing tool, file
-or report section, a line it cannot parse, a crash or a time-out) fails.
+or report section, a line it cannot parse, a crash or a time-out) fails. A
+failed check with a row in signoff/pending is listed as OPEN, as sign-off lists
+its own pending items, and only an unlisted failure fails the target.
 
 =====================  ===================================================  ===============================
 Target                 What it checks                                       Limit

@@ -227,6 +227,9 @@ runs/signoff.csv:
    PASS  drc          3 of 3 items passed, 1210 s
    SIGNOFF PASS vhm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+A plain run afterwards compared the record as well and gave
+``SIGNOFF PASS vhm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``.
+
 =========================  ==================  ==================
 Figure (sign-off)          first swapped top   final top
 =========================  ==================  ==================
@@ -249,6 +252,6 @@ What stands
   signoff/pending. On the first swapped top it had missed by 3.2 ps at SS from ``scan_in[2]``,
   where sign-off read +24.9 ps: the flat netlist's mean clock arrival takes in the blocks'
   registers, which moves the register that the port delays refer to.
-* The IR split passes: the top's 1.18% and the BANK's 0.78% add up to 1.96% against 3%.
+* The IR split passes: the top's 1.18% and the BANK's 0.78% add up to 1.95% against 3%.
 * The ECO stage reruns both rounds when either script changes, although the swap round alone
   takes about a minute. Splitting it into two keyed stages would let the swap round rerun alone.

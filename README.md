@@ -30,7 +30,7 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
 | BANK utilization | 46% | 47.9% | bank_route |
 | RAY utilization | 54% | 53.4% | ray_route |
 | SLVT share | at most 25% | BANK 14.1%, RAY 11.7%, top 9.0% | bank_route, ray_route, top3_eco |
-| Static IR drop | 3% per rail, 1.5% per level | BANK 0.78%, RAY 0.44%, top 1.18%; top and BANK add up to 1.96% | bank_route, ray_route, top3_eco |
+| Static IR drop | 3% per rail, 1.5% per level | BANK 0.78%, RAY 0.44%, top 1.18%; top and BANK add up to 1.95% | bank_route, ray_route, top3_eco |
 | Channels | at most 12 um | 9.96 to 10.30 um between BANKs, spine 11.99 um (placed) | vhm_top_place |
 | Top outline | about twice as tall as wide | 190.1 x 402.8 um (2.1) | vhm_top_place |
 | Lane to BANK port | at most 4 cycles | 4 cycles by construction (specification, section Crossbar and credit loops) | not measured by a run |
@@ -65,7 +65,7 @@ Figures come from the runs named above and in [runs/](runs/).
 - vhm_ray gives SIGNOFF PASS in a whole `signoff run` (28 checks passed), recorded in
   runs/signoff.csv. It was rebuilt from its floorplan with the committed flow and came out the
   same (runs/vhm_top_eco.rst).
-- vhm_top gives SIGNOFF PASS in a whole `signoff run` (29 checks passed), recorded in
+- vhm_top gives SIGNOFF PASS in a whole `signoff run` (30 checks passed), recorded in
   runs/signoff.csv, with RAY and the four BANKs as hardened blocks.
 - vhm_top was rebuilt from synthesis with the committed flow, routed with no overflow and no
   marker, and closes its last misses in a scripted ECO stage on the routed database
@@ -94,7 +94,7 @@ Figures come from the runs named above and in [runs/](runs/).
   split pass. The flat timing check (the top with the blocks' netlists and every level's
   parasitics, both modes, slow and fast) misses hold by 1.3 ps at FF on three crossbar-to-BANK2
   paths that sign-off passes through the BANK's view; it stands in
-  [signoff/pending](signoff/pending). The IR split had read sign-off's check figure as a bare
+  [signoff/pending](signoff/pending), and `make signoff-own` lists it as OPEN. The IR split had read sign-off's check figure as a bare
   number, while a check now records it with its value, and it reads both forms.
 - The top's typical and fast Liberty views are now written with the blocks' views of the same
   corner; before, they took the blocks' slow views.
