@@ -41,3 +41,4 @@ top2_eco_round2,ECO round 2 (15 hold buffers; changed nets only; stopped in DRT-
 top2_eco_swap,ECO on the rebuilt top: round 1 as top2_eco_round1; round 2 five threshold-voltage swaps; whole sign-off (clock-pin slew 80.1 ps at TT on one register),34.8,0,3.3,0,0,4587.3,vhm_top_eco.rst
 top3_eco,ECO with clock-pin buffers: round 1 (1 clock-pin; 4 slew and 319 hold buffers; every wire routed again); round 2 five swaps; whole sign-off (SIGNOFF PASS; recorded),34.2,0,3.2,0,0,4587.5,vhm_top_eco.rst
 top3_signoff_check,final top: whole sign-off after --record (SIGNOFF PASS; 30 passed; record matches),34.2,0,3.2,0,0,4587.5,vhm_top_eco.rst
+top3_swap_margin6,swap round at a 6 ps hold margin on top3_eco's routed round (10 swaps; flow timing; flat check -1.9 ps at SS; not kept),38.5,0,6.0,0,0,,vhm_top_eco.rst

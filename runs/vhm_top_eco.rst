@@ -252,6 +252,11 @@ What stands
   signoff/pending. On the first swapped top it had missed by 3.2 ps at SS from ``scan_in[2]``,
   where sign-off read +24.9 ps: the flat netlist's mean clock arrival takes in the blocks'
   registers, which moves the register that the port delays refer to.
+* A larger hold margin in the swap round does not close the flat check. The swap round at 6 ps
+  on the same routed database (by hand, in a flow variant of its own, not kept) made ten swaps
+  and left hold at +7.6 ps (SS) and +6.0 ps (FF) by the flow's timing, and the flat check then
+  missed by 1.9 ps at SS on the ``scan_in[2]`` path and by 0.1 ps at FF on the RAY scan hop. Both
+  follow the flat model's own clock references rather than the hierarchical slack.
 * The IR split passes: the top's 1.18% and the BANK's 0.78% add up to 1.95% against 3%.
 * The ECO stage reruns both rounds when either script changes, although the swap round alone
   takes about a minute. Splitting it into two keyed stages would let the swap round rerun alone.
