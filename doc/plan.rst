@@ -87,6 +87,21 @@ narrow. LANES stays at 4. Five lanes miss the throughput in the bank-load
 model, and three lanes would shrink RAY and the crossbar and move the total
 further from the planned 112,000.
 
+The outlines are fixed from the first full pass. Each block's die is the one
+that its utilization gives with that pass's cell area (cells, taps and
+macros over the core), within one point, and the top is four BANKs in a
+column with channels of at most 12 um and RAY west of them:
+
+=====  ==================  ========================  ==========================
+Level  Die at most (um2)   Basis                     Routed die (um2)
+=====  ==================  ========================  ==========================
+Top    80,000              about 200 x 400 um        76,572 (190.1 x 402.8 um)
+RAY    14,480              54%, 7,368 um2 of cells   14,379
+BANK   8,130               46%, 3,487 um2 of cells   7,653
+=====  ==================  ========================  ==========================
+
+The routed figures are sign-off's die_area_um2 of the recorded runs.
+
 Clocks and modes
 ================
 

@@ -30,3 +30,9 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x64 = 1.2 }
+
+# Outline: the die that 54% utilization gives (cells, taps and the point buffer over the core,
+# with the cell area of the first full pass, 7,368 um2), within one point of utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14480

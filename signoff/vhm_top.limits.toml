@@ -55,3 +55,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_lane_updates_per_kcycle"
 min = 600
+
+# Outline: four BANKs in a column with channels of at most 12 um, RAY west of them, about twice
+# as tall as wide (about 200 x 400 um)
+[[goal]]
+figure = "die_area_um2"
+max = 80000
