@@ -162,3 +162,145 @@ the BANK pipeline, allocation and LRU engine cycle by cycle.
 One point was noted that is not a fault of the plan. The kit's register-file
 models are single-port and OR their writes, and fakeram7_64x28 ships no
 model, so the project writes its own behavioural SRAM models.
+
+Revision 2
+==========
+
+The specification of revision 2 (Grasse-VHM specification, section Revision
+with ECOs, and Grasse-VHM interface, section Revision 2) was reviewed in the
+same way, on the requirements and the specification alone, by working
+concrete cases through it cycle by cycle. It kept eleven faults. Eight of
+them (DR-16 to DR-18, DR-20 to DR-23 and DR-25) lay wholly or partly in the
+revision 1 text, and there the fix states what the frozen RTL does, since it
+stays as it is. Severities follow the scale above, with low for an editorial
+fault. The runs in the last column are
+planned runs of the revision 2 testbench, listed in Grasse-VHM
+specification, section Tests of revision 2. None of them has been written or
+run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - The last flush marker passes update U on its re-probe, and U's full
+       window is found next. Under the window schedule U re-reads at cycle 4
+       and writes its voxel before the flush evictions can start, so the new
+       block's flush packet holds +6, not the all-zero packet that both
+       documents give.
+     - high
+     - The BANK holds stages 1 to 3 from its last flush marker until
+       flush_done, which the frozen sequencer already does and the Flush
+       section now states. The window eviction runs first, the flush takes
+       the new block as an all-zero packet (reason 2, current frame), and U
+       allocates again after flush_done. DROPS counts 1.
+     - +test=rev2_window_flush
+   * - DR-17
+     - With AGE_FRAMES = 0, block X (way 0 of bucket 0, stamp F-2) is updated
+       in frame F, and a new key fills the window 3 cycles later, before X's
+       move has written. The header stamp is F-2, but F if the window came a
+       few cycles later.
+     - high
+     - Revision 1 is stated as it is (a victim updated in the current frame
+       carries the current frame or the frame of its previous move). In
+       revision 2 the sequencer samples the victim's touched bit and then
+       takes the current frame, so every header carries the frame of the
+       block's last update, or of its allocation if it has had none.
+     - +test=rev2_window_stamp
+   * - DR-18
+     - AGE_FRAMES = 10 and 15 advances since rst_n, then AGE_FRAMES is
+       written 3. The documents give sweeps at 18 and 21, at 16, 19 and 22,
+       or only after the counter wraps. A ring reset alone gives the same
+       question.
+     - high
+     - The rule of the frozen RTL is stated: an 8-bit count of advances
+       since the last sweep, kept through a ring reset. An advance sweeps
+       when AGE_FRAMES is not 0 and the count plus one, modulo 256, is at
+       least AGE_FRAMES, so the example sweeps at 16, 19 and 22.
+     - +test=rev2_age_schedule
+   * - DR-19
+     - After 12 frames at AGE_FRAMES = 4 a slot has class 3. AGE_FRAMES is
+       set to 0, and the window's victim is that slot, not way 0 of bucket 0
+       as the interface said.
+     - medium
+     - Way 0 of bucket 0 is promised only with AGE_FRAMES = 0 since the
+       last clk reset. Classes raised earlier stay until a first touch,
+       eviction or clk reset.
+     - +test=rev2_age_schedule, +test=rev2_window
+   * - DR-20
+     - RANGE_MAX = 24 in continuous traffic and a ring reset alone. The
+       register reads 0, but RAY's working copy loads only at an idle
+       landing, so far points are still dropped, against the reset table.
+       STEP behaves the same way in revision 1.
+     - high
+     - The reset table states the frozen rule for STEP: RAY takes the default
+       only at a landing while its datapath is idle. RANGE_MAX now loads as
+       each frame token leaves the range stage, so the default 0 applies to
+       every frame whose origin beat is accepted more than 7 ring_clk cycles
+       after ring_rst_n rises.
+     - +test=rev2_range_update
+   * - DR-21
+     - RANGE_MAX = 24 written in mid-frame, with bursts of 64 points and gaps
+       of 30 clk cycles. A gap holds a landing only sometimes, so the new
+       value applies after the first, second or a later gap, and "idle" and
+       "pause" are not defined.
+     - high
+     - For RANGE_MAX, one value per frame, and the new value for every frame
+       whose origin beat is accepted more than 10 ring_clk cycles (80 clk
+       cycles) after node 1 takes the data byte. For STEP in revision 1,
+       idle is defined (reader, output register, 16 stages and lanes empty)
+       and the new value is in use after 75 idle clk cycles in a row.
+     - +test=rev2_range_update
+   * - DR-22
+     - The list runs A, B, C and the window victim is B (P = H). Built from
+       the word read at cycle 4, the cycle 7 write of H would put A.next back
+       to B. With N the tail, the tail word in flops would keep its old prev.
+     - high
+     - The frozen LRU engine already handles both, and the specification now
+       says how. The head write takes its next field from the cycle 5 write
+       when P is the head, and the tail word in flops follows every write to
+       the tail's block.
+     - +test=rev2_lru_alias
+   * - DR-23
+     - A window eviction claims v, and the last frame marker reaches stage 3
+       at about cycle 6, before the claimed move writes v at cycle 8. The
+       revision 1 sections let the frame advance, so v would be stamped with
+       the next frame.
+     - medium
+     - The frozen rule is stated in section Frames and idle eviction: the
+       last frame marker waits in stage 3 while any move is pending and
+       holds stages 1 to 3 and the FIFO behind it.
+     - +test=rev2_frame_wait
+   * - DR-24
+     - Way 2 of bucket 0 has class 3 and is updated one cycle ahead of U,
+       which evicts it with class 0 in its header. Four cycles ahead, U
+       takes another slot. The gap comes from crossbar arbitration, which
+       the ports do not show, and the interface did not say what a model can
+       check.
+     - medium
+     - The interface says that the choice uses the classes as read, that a
+       block updated by one of the few updates around U can be chosen with
+       class 0, and that a model checks the merged map. The victim itself is
+       checked where no read can be stale.
+     - +test=rev2_window
+   * - DR-25
+     - Reading POINTS_DROPPED low, POINTS_IN low and then POINTS_DROPPED high
+       returns either counter's high byte, depending on whether the capture
+       is one per node or one per counter.
+     - medium
+     - Every 16-bit register has its own high-byte capture, as in the frozen
+       RTL, and the interface gives this case as its example.
+     - +test=rev2_ring
+   * - DR-26
+     - Steps V0 to V3 were used but not defined, and the victim entry was
+       read at V0 against cycle 1 of the schedule. The case table left stage
+       1 out of the updates held behind the window.
+     - low
+     - The text uses the schedule's cycle numbers, and the row reads "in
+       stage 1 or 2 or in the FIFO".
+     - none (text only)

@@ -80,7 +80,7 @@ Bits     Content
 =======  ============================================================
 35:0     key, {bz[11:0], by[11:0], bx[11:0]}
 37:36    bank (0 to 3), equal to the bank of the key
-46:38    frame stamp, the BANK's frame number at the block's last update
+46:38    frame stamp (section Map updates)
 48:47    reason: 0 allocation victim, 1 idle, 2 flush
 51:49    age class of the entry when it was evicted
 127:52   zero
@@ -132,7 +132,11 @@ returns on ring_out, and the SoC's ring master uses it as the response.
   are ignored, and write-only registers read 0.
 * A multi-byte value has its low byte at the lower address. Reading the low
   byte captures the whole value, and reading the high byte then returns the
-  captured part. The capture register resets to 0 with the ring domain.
+  captured part. Every 16-bit register has its own capture of its high byte,
+  which resets to 0 with the ring domain, so reads of other registers in
+  between do not disturb it. For example, reading POINTS_DROPPED low, then
+  POINTS_IN low, then POINTS_DROPPED high returns POINTS_DROPPED's high byte
+  as it was at the first read.
 * After a ring reset a node is disarmed until it has seen valid low, and a
   disarmed node passes bytes unchanged with no action. The rest of a packet
   cut by the reset is at most three bytes, which no node acts on.
@@ -144,8 +148,8 @@ Top registers (node 0)
 Address    Name        Access  Reset  Meaning
 =========  ==========  ======  =====  ===============================================
 0x00       ID          RO      0x56   block identifier
-0x01       VERSION     RO      0x41   {LANES[3:0], revision[3:0]}, revision 1
-                                      (2 in the ECO revision)
+0x01       VERSION     RO      0x41,  {LANES[3:0], revision[3:0]}, 0x41 in
+                               0x42   revision 1 and 0x42 in revision 2
 0x02       STATUS      RO             bit 0 flush busy, bit 1 clk domain ready,
                                       bits 7:2 zero
 0x03       FLUSH       WO             any write starts a flush, ignored while
@@ -169,10 +173,14 @@ RAY registers (node 1)
 Address    Name              Access    Reset  Meaning
 =========  ================  ========  =====  ===========================================
 0x00       STEP              RW        8      sample spacing, unsigned, in 1/16 voxel
-0x02       RANGE_MAX         reserved         reads 0 and ignores writes in this revision
+0x02       RANGE_MAX         reserved         reads 0 and ignores writes in revision 1
+0x02       RANGE_MAX         RW        0      range limit in steps of 2^24 of r2, 0 turns
+                                              it off (revision 2)
 0x04/0x05  POINTS_IN         RO        0      point beats processed, 16-bit
 0x06/0x07  POINTS_DISCARDED  RO        0      point beats discarded while waiting for an
                                               origin, 16-bit
+0x08/0x09  POINTS_DROPPED    RO        0      point beats dropped by RANGE_MAX, 16-bit
+                                              (revision 2)
 =========  ================  ========  =====  ===========================================
 
 BANK registers (node 2 + bank)
@@ -190,19 +198,21 @@ Address    Name         Access  Reset        Meaning
 0x05       AGE_FRAMES   RW      4            frame advances per age-class step, 0 turns
                                              aging off
 0x08/0x09  DROPS        RO      0            updates dropped on a full probe window, 16-bit
+                                             (window evictions in revision 2)
 0x0A/0x0B  EVICTIONS    RO      0            packets whose last beat the BANK has sent,
                                              16-bit
 0x0C       RESIDENT     RO      0            blocks resident, 0 to 64
 0x0D       FRAME        RO      0            frame number, low 8 bits
 =========  ===========  ======  ===========  ==============================================
 
-The configuration registers (STEP and the BANK's RW registers) are ring_clk
-flops reset by ring_rst_n. The counters and RESIDENT and FRAME live in the clk
-domain, are reset by rst_n and are read through a shadow, whose age is given
-in Grasse-VHM specification, section Age of values read over the ring. Every
-16-bit counter wraps from 0xFFFF to 0. When no reset has intervened, no point
-has been sent since and STATUS bit 0 reads 0 after a flush, the sum of the
-four EVICTIONS counters equals BLOCKS_OUT modulo 2^16.
+The configuration registers (STEP, RANGE_MAX in revision 2 and the BANK's RW
+registers) are ring_clk flops reset by ring_rst_n. The counters and RESIDENT
+and FRAME live in the clk domain, are reset by rst_n and are read through a
+shadow, whose age is given in Grasse-VHM specification, section Age of values
+read over the ring. Every 16-bit counter wraps from 0xFFFF to 0. When no
+reset has intervened, no point has been sent since and STATUS bit 0 reads 0
+after a flush, the sum of the four EVICTIONS counters equals BLOCKS_OUT modulo
+2^16.
 
 RAY arithmetic
 ==============
@@ -327,7 +337,8 @@ key padded with zeros to 40 bits and k' the key turned by 18 bits
 The low bit of the difference is always 1, so bucket 1 never equals bucket 0. On a miss in both
 it allocates a block in a free way, bucket 0 first. When all eight slots are
 valid and none holds the key, the update is dropped and DROPS counts it. A
-dropped update has no other effect.
+dropped update has no other effect. Revision 2 evicts one of the eight slots
+instead (section Revision 2).
 
 When the BANK's 64 blocks are all in use, an allocation evicts the tail of
 the LRU list (reason 0). A block moves to the head when it is allocated and,
@@ -336,14 +347,29 @@ lag the updates by a few cycles, the victim cannot be predicted exactly from
 the ports, and a model checks the merged map rather than each victim.
 
 Each BANK counts frames in a 9-bit number that starts at 0 after a clk reset
-and advances when the BANK has taken a frame marker from every lane. The
-first frame after a reset is therefore frame 1. The stamp of a block is the
-frame number at its last update.
+and advances when the BANK has taken a frame marker from every lane. The first
+frame after a reset is therefore frame 1. The stamp of a block is the frame
+number at its allocation, and it is set to the current frame after the block's
+first update in each frame. That second write runs in the background after the
+update, so the header of a victim that was updated in the current frame
+carries either the current frame or the frame of its previous update (or of
+its allocation). Every other header carries the frame of the block's last
+update, or of its allocation if it has had none. Revision 2 removes the lag
+(section Revision 2).
 
 The age class of an entry is 0 when the block is allocated and is cleared to 0
-by its first update in a frame. With AGE_FRAMES = A > 0, every A-th frame
-advance (counted from the reset) increments the class of every valid entry,
-saturating at 7. A first update after an advance always leaves 0.
+by its first update in a frame. A first update after an advance always leaves
+0. A sweep increments the class of every valid entry, saturating at 7. The
+BANK counts the frame advances since its last sweep or clk reset, modulo 256,
+and a ring reset does not clear the count. Let n be that count including the
+advance at hand and A the value of AGE_FRAMES in the BANK's copy at that
+advance. The advance sweeps when A > 0 and n >= A, and the count then
+restarts from 0. The count runs on while A = 0, so a new value applies from
+the next advance against the advances already counted. For example, with A =
+10 from the reset the advances sweep at 10, and writing 3 after advance 15
+makes advances 16, 19 and 22 sweep. Setting A to 0 stops the sweeps and
+clears no class, so a class reached earlier stays until the entry's next
+first update, its eviction or a clk reset.
 
 With IDLE_FRAMES = N > 0, the tail of the LRU list is evicted (reason 1)
 while (frame - stamp) mod 512 > N, unless it has been updated in the current
@@ -383,7 +409,8 @@ resource, or says that the order is free.
    * - A touch against idle eviction
      - A block updated in the current frame is not evicted as idle.
    * - Both buckets full
-     - The update is dropped and DROPS counts it.
+     - The update is dropped and DROPS counts it. In revision 2 one of the
+       eight slots is evicted instead (section Revision 2).
    * - A flush during traffic
      - Every update of every point accepted before the flush request reaches
        RAY is in a packet that has left on blk\_ when STATUS bit 0 returns to
@@ -405,9 +432,16 @@ resource, or says that the order is free.
        (one transfer period of 9 cycles to capture it and less than one to
        cross). Those in between may use either. Two writes in separate
        packets may land in different copies, and each BANK switches at its
-       own time. RAY takes a new STEP only while its datapath is idle, so a
-       STEP written during traffic applies from the first point after the
-       next pause, and the points of one burst share one STEP.
+       own time. RAY loads a new STEP only in a cycle in which no point or
+       marker is between the point buffer's read port and the lanes, so a
+       STEP never changes under a point, and points that wait in the buffer
+       take the STEP in use when they are read. A new STEP is in use once RAY
+       has been idle in this sense for 75 clk cycles in a row, counted from
+       10 ring_clk cycles after the data byte passes node 1 at the earliest.
+       After a shorter idle interval either value can be in use, and in
+       continuous traffic the old value stays. A ring
+       reset alone brings back the default STEP in the same way
+       (Grasse-VHM specification, section Configuration copy).
    * - A read of a 16-bit counter
      - The low-byte read captures the whole value, so low then high gives one
        consistent value even when the counter moves between them.
@@ -542,3 +576,158 @@ Bits     Content
 18:17    way
 27:19    frame stamp
 =======  =================
+
+Revision 2
+==========
+
+Revision 2 is revision 1 with the two changes below, and both revisions ship.
+Ports, word and packet formats, and the registers that this section does not
+name behave as in revision 1. VERSION tells the two apart (0x41 and 0x42 with
+four lanes).
+
+Full probe window
+-----------------
+
+An update whose two buckets hold eight valid entries, none of them with its
+key, evicts one of the eight and takes its slot. The victim is the slot with
+the highest age class. Among slots of equal class, bucket 0 comes before
+bucket 1, and a lower way before a higher one. For example, with classes 2, 5,
+5 and 1 in ways 0 to 3 of bucket 0 and 5, 0, 3 and 5 in bucket 1, the victim
+is way 1 of bucket 0. With AGE_FRAMES = 0 since the last clk reset every
+class stays 0, so the victim is always way 0 of bucket 0. Classes raised
+before AGE_FRAMES was set to 0 stay (section Map updates), and the general
+rule then applies.
+
+The choice uses the classes as the update read them. A first update of one
+of the eight blocks that the BANK takes just before or just after the update
+(at most three updates, named in Grasse-VHM specification, section Revision
+with ECOs) can clear a class after it was read. That slot can then still be
+chosen, and its header gives class 0. Which updates those are depends on the
+crossbar's arbitration, which the ports do not show. A model therefore checks
+the merged map, as in revision 1. It can check the victim itself where no
+read can be stale, that is where every class of the eight slots is 0, or
+where none of the eight blocks has an update that reaches the BANK close to
+the one that fills the window.
+
+The victim leaves as an ordinary packet with reason 0, and its header gives
+its key and its class at eviction. Its block then holds the update's key, with
+every voxel at 0 before the update that caused the eviction is applied. With
+the reset configuration a hit leaves +6 in its voxel and 0 in the other 63.
+The new block has class 0, carries the current frame as its stamp and counts
+as updated in that frame, as after any allocation. RESIDENT does not change,
+and no other block is evicted for it.
+
+In revision 2 the stamp in every header is exact. It is the BANK's frame
+number at the block's last update, or at its allocation for a block that has
+had no update, for window, LRU, idle and flush victims alike. A victim updated
+in the current frame therefore carries the current frame.
+
+No update is dropped in revision 2. DROPS counts window evictions instead, one
+for each, and EVICTIONS counts their packets like any other. A header does not
+tell a window victim from an LRU victim. When no reset has intervened, no
+point has been sent since and STATUS bit 0 reads 0 after a flush, every update
+of the kept points sent before the flush is in a packet.
+
+Range limit
+-----------
+
+RAY drops every point whose squared range exceeds RANGE_MAX. With r2 as in
+section RAY arithmetic (LSB 2^-12 voxel^2), one step of RANGE_MAX is 2^24 of
+r2, or 4096 voxel^2:
+
+::
+
+   far     = (RANGE_MAX != 0) and ((r2 >> 24) > RANGE_MAX)
+   emit(k) = (not far) and ((k == 0) or (16 * (k * STEP)^2 < r2))
+
+A point is kept while r2 < (RANGE_MAX + 1) x 2^24, that is while it lies
+closer than 64 x sqrt(RANGE_MAX + 1) voxels to its frame's origin. The limit
+runs from 90.5 voxels at RANGE_MAX = 1 to 1024 voxels at 255. RANGE_MAX = 0,
+the reset value, keeps every point, as revision 1 does.
+
+For example, RANGE_MAX = 24 (0x18) puts the boundary at r2 = 25 x 2^24 =
+419,430,400, which is 320 voxels:
+
+===========  =========  ========  =======
+r2           Relation   r2 >> 24  Point
+===========  =========  ========  =======
+419,430,399  one below  24        kept
+419,430,400  boundary   25        dropped
+419,430,401  one above  25        dropped
+===========  =========  ========  =======
+
+With the origin at (0, 0, 0), the point (320, 0, 0) voxels has d = (20480, 0,
+0) and r2 = 419,430,400, so it is dropped. The point (319.984375, 0, 0), one
+LSB closer, has r2 = 419,389,441 and is kept, and (320, 0, 0.015625) has r2 =
+419,430,401 and is dropped.
+
+A dropped point sends no update, not even its hit. It is counted in POINTS_IN
+as before and in POINTS_DROPPED, and it keeps its place in its window, so the
+other points keep their order (section Point order and markers). Origin
+beats, frame markers and flush markers are not affected, and a frame whose
+points are all dropped still sends its frame markers. When no clk reset has
+intervened and RAY has finished every accepted point, POINTS_IN equals the
+number of kept points plus POINTS_DROPPED modulo 2^16, and every kept point
+has sent exactly one hit.
+
+RANGE_MAX travels in the configuration copy that carries STEP, but RAY
+takes it at frame boundaries, so every point of one frame is checked against
+one value (section Ordering rules in revision 2). STEP keeps its own rule, so
+a STEP and a RANGE_MAX written one after the other can take effect at
+different points.
+
+Ordering rules in revision 2
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A window victim's packet against the update that caused it
+     - The packet holds every update that found the victim's entry before it
+       was invalidated, and nothing of the update that caused the eviction,
+       which goes to the new block. A later update of the victim's key
+       allocates a new block, so that key appears in two packets, the window
+       eviction first.
+   * - A window eviction against the other packets of its BANK
+     - A BANK sends its packets in the order in which their evictions start,
+       because one sequencer and one eviction buffer serve them all. A window
+       eviction starts before an idle or flush eviction that is due in the
+       same cycle, and after one that has already started. Between BANKs the
+       order is free.
+   * - A window victim against a recent update
+     - The choice uses the classes as the update read them. A slot whose class
+       one of the updates just before or after it cleared can still be
+       chosen, and its header then gives class 0 even when another slot had
+       a higher class (section Full probe window).
+   * - A second full window in the same two buckets
+     - The second update chooses again. The block just allocated has class 0,
+       so it is chosen only when every slot has class 0 and it comes first in
+       the tie order.
+   * - A full window at the start of a flush
+     - A window eviction found just after the last flush marker runs before
+       the flush evictions. The BANK holds the update from its last flush
+       marker until flush_done, so the flush takes the new block as an
+       all-zero packet (reason 2, stamp the current frame). The update that
+       caused the eviction is outside the flush. It allocates again after
+       flush_done and appears in a later packet. DROPS counts 1, and
+       EVICTIONS counts the victim's packet and the all-zero one among the
+       flush packets.
+   * - A RANGE_MAX write against the points in flight
+     - RAY loads RANGE_MAX as each frame's first item, its frame token,
+       passes the range check, so all points of one frame use one value. A
+       written value has landed in the clk domain 10 ring_clk cycles (80 clk
+       cycles) after node 1 takes the write's data byte. Every frame whose
+       origin beat is accepted on pts\_ after that uses the new value. An
+       earlier frame uses the old or the new value, the same for all its
+       points. After a clk reset every frame uses the ring's current value,
+       because pts_tready stays low until a copy has landed.
+   * - A ring reset against the points in flight
+     - RANGE_MAX returns to 0 and the default lands in the clk domain at
+       most 7 ring_clk cycles (56 clk cycles) after ring_rst_n rises. No
+       point of a frame whose origin beat is accepted after that is dropped
+       for its range. An earlier frame uses the old value or 0, the same for
+       all its points. STEP returns to its default under its own rule
+       (section Ordering rules).

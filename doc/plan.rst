@@ -177,13 +177,17 @@ rst_n alone         The map, every queue and buffer, the counters, the frame
                     keep their values, and the clk domain receives a fresh
                     configuration copy before it accepts anything. RAY then
                     discards points until the first origin beat.
-ring_rst_n alone    Every ring register returns to its reset value, and the
-                    clk domain takes those defaults from the first transfer
-                    after the ring domain leaves reset. Updates in flight use
-                    the old configuration until then. A ring packet cut by
-                    the reset is lost, and the SoC's ring master times out. A
-                    flush already passed to the clk domain continues. The map
-                    and the counters, which live in the clk domain, are kept.
+ring_rst_n alone    Every ring register returns to its reset value. Each BANK
+                    takes those defaults from the first transfer after the
+                    ring domain leaves reset, and updates in flight use the
+                    old configuration until then. RAY takes the default STEP
+                    only as it takes any new STEP, at a landing while its
+                    datapath is idle (section Configuration copy), so in
+                    continuous traffic it keeps the old STEP. A ring packet
+                    cut by the reset is lost, and the SoC's ring master times
+                    out. A flush already passed to the clk domain continues.
+                    The map and the counters, which live in the clk domain,
+                    are kept.
 both                Power-on state. The clk domain waits for the configuration
                     copy, which the ring domain sends when it leaves reset, so
                     the order in which the two are released is free.
@@ -219,8 +223,9 @@ Both resets together behave as power-on only if they overlap for long enough.
 ring_rst_n takes 4 ring_clk cycles to reach the ring logic, and until then the
 ring side can still send a configuration copy with the old values. rst_n must
 therefore stay low for at least 5 ring_clk cycles (50 ns) after ring_rst_n
-falls. If it rises earlier, the clk side can load the old configuration, which
-is then replaced by the defaults at the first transfer after the ring reset.
+falls. If it rises earlier, the clk side can load the old configuration. Each
+BANK then replaces it with the defaults at the first transfer after the ring
+reset, and RAY at its first landing while idle.
 
 Start-up after a clk reset
 --------------------------
@@ -300,7 +305,29 @@ vector ``S = -d * STEP / |d|`` in units of 2^-16 voxel. Free samples stop at the
 sensor, so sample k is emitted only while (k x STEP / 16)^2 < r2, in voxels. The
 bit-exact rules are in Grasse-VHM interface, section RAY arithmetic. The
 multipliers are pipelined so that no stage holds more than one partial-product
-tree. r2 stays available to the range check that a later revision adds.
+tree. r2 stays available to the range check of revision 2 (section
+Revision with ECOs).
+
+Configuration copy
+------------------
+
+RAY works with its own STEP register, loaded from the landed copy. It loads
+on the first landing after a clk reset, and later only on a landing in a
+cycle in which its datapath is idle, that is with no point buffer read
+pending, the buffer's output register empty, all 16 geometry stages empty
+and every lane free. The range stage recomputes its 15 truncation thresholds
+in the two cycles after STEP changes, so STEP must never change under a
+point. Points that wait in the buffer do not count, and they take the STEP
+in use when they are read.
+
+A landing comes at most 72 clk cycles after the previous one (section Clocks
+and modes), and every landing that ends more than 10 ring_clk cycles after a
+write carries the written value. A STEP written during traffic is therefore
+in use once the datapath has been idle for 75 clk cycles in a row (one
+transfer period and the registered load), counted from 10 ring_clk cycles
+after the write at the earliest. After a shorter idle interval
+either value can be in use, and with no idle interval at all the old STEP
+stays. The same holds for the default STEP after a ring reset alone.
 
 Lanes
 -----
@@ -517,20 +544,40 @@ the new stamp (2 port cycles). The engine also links new blocks
 at the head, unlinks victims, and when idle reads the tail's word for the
 idle check.
 
+The engine keeps the four words it reads in registers and builds every write
+from them, so two neighbours that are the same word need care. When P is the
+head (B is second in the list), the write of H at cycle 7 takes its next field
+from the cycle 5 write (N) rather than from the word read at cycle 4, so the
+forward links stay H, N. The tail's word in flops follows every write to the
+tail's block, so when N is the tail its new prev reaches the flops at cycle 6,
+and when B is the tail, P becomes the tail with P's word at cycle 6. With two
+blocks in the list and B the tail, both apply. For example, the list A, B, C
+with B moved gives B, A, C, and C's prev in flops is A.
+
 Age class
 ---------
 
 Each bucket entry holds a 3-bit age class. It is 0 when the block is
-allocated and is cleared again by the first touch in a frame. Every
-AGE_FRAMES frame advances, a sweep reads the 32 bucket words and increments
-the class of every valid entry, saturating at 7. The sweep belongs to the
-frame advance, and the BANK takes nothing from its FIFO until it is done
-(about 34 cycles), so a touch after the advance always leaves 0. A counter of
-frame advances, reset to 0, starts the sweep when it reaches AGE_FRAMES and
-restarts from 0. AGE_FRAMES = 0 turns the sweep off. The class at eviction is
-given in the packet header.
+allocated and is cleared again by the first touch in a frame. A sweep reads
+the 32 bucket words and increments the class of every valid entry, saturating
+at 7. The sweep belongs to the frame advance, and the BANK takes nothing from
+its FIFO until it is done (about 34 cycles), so a touch after the advance
+always leaves 0. The class at eviction is given in the packet header.
 
-The class serves the later victim-choice change. On a full probe window that
+An 8-bit counter holds the frame advances since the last sweep. It is reset
+to 0 by rst_n and kept through a ring reset. At each advance the BANK takes
+AGE_FRAMES from its configuration copy. The advance sweeps when AGE_FRAMES is
+not 0 and the count plus one, modulo 256, is at least AGE_FRAMES, and the
+count then restarts from 0. Otherwise the count goes up by one, modulo 256,
+also while AGE_FRAMES is 0. A new AGE_FRAMES therefore applies from the next
+advance, against the advances already counted. For example, with AGE_FRAMES
+= 10 the advances sweep at 10, and after advance 15 the count is 5. Writing
+3 then makes advances 16, 19 and 22 sweep. A ring reset alone returns the copy
+to 4 and leaves the count alone. AGE_FRAMES = 0 stops the sweeps but clears
+no class, so a class reached earlier stays until the entry's next first touch
+or the next clk reset.
+
+The class serves the victim choice of revision 2. On a full probe window that
 change evicts the oldest of the eight probed slots, and it can only read what
 the probe already has, the bucket words. A frame number stored on touch would
 wrap, and a class written only on touch cannot tell a block untouched for one
@@ -546,8 +593,19 @@ marker counters let a lane run ahead. On each advance the touched vector
 clears. Since the markers come before the first update of a frame, the first
 frame after reset is frame 1.
 
+The last frame marker of a frame waits in stage 3 while any move is pending,
+and holds stages 1 to 3 and the FIFO behind it meanwhile. Stages 4 and 5
+drain. The frame therefore advances only after every block first touched in
+it has had its stamp written, and a move never writes the next frame's
+number into a block updated in this one.
+
+A block's stamp is written when it is linked at allocation and by its move to
+the head. A victim that was updated in the current frame and whose move has
+not yet run (a claim drops a move that has not written) still holds the stamp
+of its previous move, and its header carries that older frame.
+
 With IDLE_FRAMES = N > 0, the tail is evicted (reason 1) while (frame - tail
-stamp) mod 512 > N and the tail is not pending. Every eviction, whether an
+stamp) mod 512 > N and the tail has not been touched in the current frame. Every eviction, whether an
 allocation victim, an idle block or a flushed block, runs through the
 allocation sequencer with the same hold and drain, so an update in the
 pipeline is never lost from a packet.
@@ -557,9 +615,14 @@ Flush
 
 After it has taken a flush marker from every lane, the BANK evicts every
 resident block (reason 2), touched or not, and pulses flush_done when the last
-packet has left its eviction buffer. The BANK takes nothing from its FIFO from
-the last marker until flush_done. Before the last marker it keeps taking
-entries, so a lane that is ahead cannot block the lanes behind it. Since the
+packet has left its eviction buffer. From the last marker until flush_done the
+sequencer holds stages 1 to 3 and the BANK takes nothing from its FIFO, while
+stages 4 and 5 drain. Before the last marker it keeps taking entries, so a
+lane that is ahead cannot block the lanes behind it. An update that the last
+marker passed on a re-probe and that misses both buckets just then still
+allocates first, because allocation requests come first at the sequencer. It
+is then held, the flush evicts its new block with every voxel at 0, and it
+re-reads bucket 0 after flush_done and allocates again. Since the
 flush travels in band behind all accepted points, every update of a point
 accepted before the flush request is in a packet when the flush completes.
 
@@ -717,20 +780,342 @@ at the top (9.5 mV each at 0.63 V), since their drops add. IR analysis uses
 1.6 mW per 128x64, 1.2 mW per 256x64 and 0.4 mW per other macro, which is 8.4
 mW of macros in each BANK and 1.2 mW in RAY.
 
-clk enters at mid-west. The top's tree runs down the spine to each
-partition's clock pin on its west edge and is balanced against each
-partition's own insertion delay. ring_clk follows the same route with a much
-lighter load. Each partition hangs its SRAM clock pins on its register tree.
-SLVT is held to 25% of the cells, and LVT is the base flavour.
+clk enters at mid-west. Each partition hangs its SRAM clock pins on its
+register tree. SLVT is held to 25% of the cells, and LVT is the base flavour.
+
+Top clock tree
+--------------
+
+The top's own registers, about 6,400 on clk and 76 on ring_clk, are almost
+all in the crossbar queues beside RAY and in the spine, and in the merge in
+the east channel. Nine in ten of the clk registers sit behind the queues' and
+merge buffers' 86 clock gates. The tree builder balances these registers and
+gates on their own, from a root buffer at the clock port. The blocks' clock
+pins are kept off that tree and are hung on it afterwards.
+
+A block's registers see the clock at its pin's arrival plus the block's own
+insertion delay, which its timing view gives as the middle of its
+min_clock_tree_path and max_clock_tree_path arcs. RAY's is the deepest
+(about 260 ps at SS), the BANK's about 210 ps and the top's own tree about
+400 ps. So each block pin should see the top's mean less its own insertion:
+RAY's about 140 ps after the edge and each BANK's about 190 ps. Each pin gets
+a buffer of its own beside it, fed from the tree net whose arrival gives that
+figure, with repeaters on a branch longer than 60 um. RAY's branch leaves
+near the root and the BANKs' leave the spine, so that the paths from RAY to
+the queues and from the queues to each BANK share the upper tree. Each
+branch is timed once built and built again from another net if it misses by
+more than one delay buffer.
+
+The free registers have a tree of their own in the tree builder, whose
+leaves came out up to 45 ps before the gated ones. A leaf more than 20 ps
+before the mean takes up to three delay buffers. ring_clk is built the same
+way. Its far BANKs sit 220 um from the port, so their branches arrive about
+50 ps after the others, and the top's ring registers are delayed to the
+blocks' mean. The flow settings are in the top's layout settings, and the
+scripts find pins, registers and nets by query.
+
+The figures below are measured on the routed top at every corner (one
+loaded at a time) with sign-off's parasitics, by the clock figures check,
+and make signoff fails on any that is over:
+
+=======================================================  ==========  ==========
+Figure                                                   clk         ring_clk
+=======================================================  ==========  ==========
+Spread of the top's register arrivals at SS              100 ps      20 ps
+Spread of the top's register arrivals at FF              70 ps       20 ps
+A block's registers against the top's mean, SS and FF    30 ps       60 ps
+Slew at a block's clock pin, every corner and mode       20 ps       20 ps
+Hold buffers in the top (both clocks together)           3,000       3,000
+=======================================================  ==========  ==========
+
+The blocks' timing views are written at an input slew of 20 ps on clk and
+ring_clk, so the pin slew limit keeps the views' clock arcs valid at the top.
+ring_clk runs at 100 MHz, and its looser balance costs only a few hold
+buffers on the ring ports.
 
 Revision with ECOs
 ==================
 
-Two changes are planned after netlist freeze and ship as one ECO revision
-beside the base one. BANK's victim choice on a full probe window moves from
-dropping to evicting the oldest age class among the eight probed slots. RAY
-drops points whose squared range exceeds a new 8-bit ring field (RAY address
-0x02, reserved in the base revision). Spare gates are placed near the
-allocate logic, near RAY's range logic and near its ring node, and new flops
-join existing clock leaves and scan chains. VERSION reads revision 2 in the
-ECO revision.
+Revision 2 adds two changes to the frozen design, and both revisions ship. A
+BANK that finds a full probe window evicts the oldest of the eight probed
+slots and allocates there instead of dropping the update, and RAY drops points
+beyond a range set in a new ring field. Ports, pins, word formats and macros
+stay as they are, and whatever this section does not name behaves as in
+revision 1. The rules at the ports and registers, with the new register rows
+and both values of VERSION, are given in Grasse-VHM interface, section
+Revision 2. Here we describe how each change is built as a small edit of the
+frozen RTL and layout. The top's own change is VERSION's revision number,
+which is a constant in its ring node, so it costs a few gates in that node's
+read multiplexer.
+
+Full probe window
+-----------------
+
+In revision 1 an update whose two buckets hold eight valid entries without its
+key reaches stage 3 on its bucket-1 pass with no free way, and is dropped.
+Revision 2 turns this case into an allocation with a victim. Stage 2 already
+reads the four ways of a bucket, so it also ranks them by age class, in the
+order given in Grasse-VHM interface, section Revision 2, and stage 3 registers
+the class and way of the oldest. An entry that re-probes after its bucket-0 pass carries that slot's
+class, way and pool index into its bucket-1 pass, just as it carries the free
+ways of bucket 0 in revision 1. On the bucket-1 pass stage 3 compares the two
+oldest slots and hands the winner's bucket, way and pool block v to the
+sequencer together with the key.
+
+The sequencer runs the request like an allocation with a victim, in cycles 1
+to 4 of the schedule below. The named slot takes the place of the tail's
+bucket and way, and block v is both the victim and the new block. The
+victim's block stays in the pool and takes the new key, and the new entry goes
+into the victim's slot with age class 0, so the free list, the list length and
+RESIDENT do not change. The packet has reason 0. Its header takes the
+victim's key and class from the entry read at cycle 1, and its stamp as
+given in section Header stamp.
+
+The schedule counts from the full window found at stage 3 (cycle 0), with a
+free eviction buffer and an LRU engine that is idle or in a move that has not
+yet written. V is the victim's LRU word, P and N are its neighbours and H is
+the head.
+
+=====  ===============================================  ==============================
+Cycle  Pipeline and macros                              LRU port
+=====  ===============================================  ==============================
+0      full window found, victim slot named, stages
+       behind hold, stages ahead drain
+1      victim entry read (key and age class) and        read V
+       invalidated
+2      new entry written in the victim's slot, pool     read P, or rewrite V with the
+       word 2v copied and zeroed, header loaded         stamp if v is the head, which
+       (section Header stamp)                           ends the move
+3      pool word 2v+1 copied and zeroed                 read N
+4      pipeline released (unless a flush holds it),     read H
+       the held updates re-read bucket 0
+5                                                       write P.next = N
+6      the update hits its new block (8 if the slot     write N.prev = P, or load the
+       is in bucket 1)                                  tail word from P
+7                                                       write H.prev = V
+8                                                       write V (head, stamp = frame)
+=====  ===============================================  ==============================
+
+The pipeline holds for 4 cycles, and the update hits in the same cycle as
+after an allocation in revision 1, so the allocation budget is unchanged. The
+engine stays busy up to cycle 8. Every held entry re-reads bucket 0 from cycle
+4 on and needs two passes to find a double miss, so the next allocation cannot
+ask before cycle 9 and never waits for this move. An idle or flush eviction
+that becomes due meanwhile waits for the move to end. A flush in progress
+keeps stages 1 to 3 held past cycle 4 until flush_done (section Flush), so
+after a window eviction at the start of a flush the held updates re-read only
+when the flush is over.
+
+The victim need not be the tail of the LRU list. Its block, bucket and way
+stay the same, so taking it out of the list where it sits and linking it at
+the head is exactly a move to the head (section LRU engine). The sequencer's
+claim therefore starts that move at once for block v, and marks v touched, as
+every new block is, and also pending. Unlike a background move, the claimed
+move cannot be dropped, and the engine reports not ready until its last write.
+The pending bit keeps the frame from advancing under the move, because the
+last frame marker of a frame waits at stage 3 until no move is pending
+(section Frames and idle eviction). The new block's stamp is therefore the
+frame of its first update. When v is the tail, the move makes its predecessor
+the tail. When v is the head, the move is the two-cycle stamp rewrite. The
+words the move shares with its neighbours are handled as in every move
+(section LRU engine), which matters more here because v can sit anywhere in
+a list of as few as 8 blocks.
+
+The pulse that counts DROPS moves from the probe to the sequencer and fires
+when a window eviction starts, once for each. An update that is sent back to
+bucket 0 before its eviction starts is counted only when an eviction starts
+for it.
+
+These cases can meet a window eviction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Outcome
+   * - An update of the victim is in stage 4 or 5 when the full window is
+       found
+     - It drains and writes before the copy at cycle 2, so it is in the
+       victim's packet.
+   * - An update of the victim is in stage 1 or 2 or in the FIFO
+     - It is held, re-reads bucket 0 after the release, misses and allocates
+       a new block, which may need an eviction of its own.
+   * - A first touch clears the age class of a window slot after the update
+       has read it
+     - The choice uses the classes that the update read. Only the two entries
+       ahead of it and the one that passes it on its re-probe can do this, so
+       a block that one of them has just touched can still be the victim. Its
+       header then gives class 0.
+   * - The LRU engine is moving a block, the victim or another, and has not
+       yet written
+     - The claim drops that move, as every claim does. Another block keeps
+       its pending bit and is moved later. The victim's own move is replaced
+       by the claimed one.
+   * - The LRU engine is in a move that has written
+     - The window eviction waits for it, at most 3 cycles, and keeps its
+       victim. Nothing else can change the tables meanwhile, because the
+       pipeline is held and the waiting request comes first at the sequencer.
+   * - The eviction buffer still holds the previous packet
+     - The window eviction waits as an allocation with a victim does, and
+       keeps its victim.
+   * - An idle eviction is due in the cycle the full window is found
+     - Allocation requests come first at the sequencer, so the window
+       eviction runs first. The new block is touched and cannot be an idle
+       victim in this frame. The idle eviction follows if the tail is still
+       idle.
+   * - An age sweep is due in the same cycle, or an idle eviction or a sweep
+       has already started
+     - The update re-reads bucket 0 after it. If the idle victim was in its
+       window, it allocates in the freed way from the free list. Otherwise it
+       chooses again from the classes as they are then.
+   * - The last flush marker passes the update just before its full window is
+       found
+     - The window eviction runs first, again because allocation requests come
+       first. The flush holds stages 1 to 3 until flush_done, so the update
+       does not re-read at cycle 4. The flush evicts the new block as an
+       all-zero packet (reason 2) with the current frame as its stamp. The
+       update came after the last flush marker, so it is outside the flush,
+       and it allocates again after flush_done. DROPS counts 1.
+   * - The victim was updated in this frame and its move has not yet run
+     - The claimed move replaces it. The victim's touched bit is set, so the
+       header carries the current frame, which is the frame of that update.
+
+Header stamp
+------------
+
+In revision 1 a victim's header takes the stamp from its LRU word, which can
+lag by a frame (section Frames and idle eviction). Revision 2 makes the stamp
+exact for every victim. When an eviction starts, the sequencer samples the
+victim block's touched bit, and if it is set the header takes the current
+frame instead of the LRU word's stamp. A touched block was updated or
+allocated in the current frame. An untouched block had its move in the frame
+of its last update, because the frame cannot advance while a move is pending.
+The stamp is therefore the BANK's frame at the block's last update, or at its
+allocation for a block that has had no update. For a window victim the LRU
+word is the one read at cycle 1, and for a tail victim it is the tail word in
+flops. This costs a 64-to-1 select of the touched vector, one flop and a 9-bit
+multiplexer.
+
+Range limit
+-----------
+
+RANGE_MAX is a ring_clk register at RAY address 0x02, beside STEP, and resets
+to 0 with ring_rst_n, which turns the check off. The RAY configuration
+transfer grows from 8 to 16 bits and carries RANGE_MAX with STEP, so no
+crossing is added and the two always land in one copy. Each landing
+refreshes the clk side's copy of RANGE_MAX. The range stage works from its
+own RANGE_MAX register, which loads from that copy as a frame token leaves the
+stage. The points of a frame follow its token through the pipeline, so every
+point of one frame is checked against one value, and a frame whose origin
+beat is accepted after a value has landed uses that value. After a clk reset
+the first frame token comes after the first landing, because pts_tready stays
+low until then and RAY discards points until an origin beat, so the
+register's reset value is never used. We chose this rule over STEP's idle
+landing because a testbench can place it from the ports, and it costs only
+the enable, a frame-token decode at the stage. A written value lands within
+one transfer period and one crossing, less than 10 ring_clk cycles after the
+write. After a ring reset alone the ring side sends the defaults as it leaves
+reset, at most 5 ring_clk cycles after the pin rises, and they land less than
+2 cycles later, so within 7. The rules at the ports are given in Grasse-VHM
+interface, section Ordering rules in revision 2.
+
+The check sits in the range stage beside the truncation compare and reads the
+same registered r2 (42 bits, LSB 2^-12 voxel^2). It compares r2[41:24] with
+RANGE_MAX, which takes an OR of the top ten bits and an 8-bit magnitude
+compare. A point beyond the limit leaves the stage with its whole emit mask
+clear, sample 0 included. It keeps its slot in the geometry pipeline, but
+every lane finishes it in the cycle it is taken, so it costs one cycle at the
+lanes and sends nothing. At that take it is counted in POINTS_DROPPED, a
+16-bit clk counter that the RAY shadow transfer carries beside POINTS_IN and
+POINTS_DISCARDED (48 bits instead of 32).
+
+We compare against r2 itself rather than a square of the field, so the check
+needs no multiplier. With one step of RANGE_MAX worth 2^24 of r2, the 255
+steps reach from about 1.8 m to 20 m at the workload's 2 cm voxels, which
+covers a longer-range depth head.
+
+Building both revisions
+-----------------------
+
+rtl/ holds revision 1 and stays bit-identical to the RTL of the frozen
+netlists, so make still rebuilds the base databases from it. The RTL and test
+changes of revision 2 are one unified patch in eco/, which make applies to a
+copy of rtl/ (and of the testbench) in the build folder. Each level's change
+is then a script on its routed base database, and the result is proved
+equivalent to the patched RTL. Revision 2 has its own sign-off configuration
+at each level, with the same limits, a [frozen] table and its own targets.
+
+Placing the change
+------------------
+
+The base revision holds no spare cells. The new cells of revision 2 are
+placed in free sites next to the logic they join: the BANK's beside its probe
+and allocate logic, RAY's beside its range stage and ring node, and the top's
+in its ring node. New flops join existing clock leaves, so no clock buffer is
+added. They also join existing scan chains of their own clock domain, the
+clk-side flops a chain among 0 to 2 and the ring_clk flops (RANGE_MAX, the
+ring side of the two wider transfers and the high-byte capture) chain 3. The clock tree, the outlines
+and the pins stay frozen.
+
+=====  ===========  ===========================  ============================
+Level  Cells added  Instances moved              Estimate of the change
+=====  ===========  ===========================  ============================
+BANK   at most 500  at most 1%, about 100        30 flops, 200 gates
+RAY    at most 500  at most 1%, about 450        90 flops, 160 gates
+Top    at most 500  at most 1%, about 140        a few gates
+=====  ===========  ===========================  ============================
+
+The instance counts are 1% of the cells at synthesis. A routed database also
+holds buffers and taps, so its own 1% is somewhat larger. In the BANK, the
+flops are the slot that stages 2 and 3 carry (11 bits each), the oldest slot
+that stage 3 registers (5 bits) and the victim's touched bit, and about 50 of
+the gates are the header stamp's touched select. In RAY, they are RANGE_MAX,
+the range stage's register, the wider transfers, POINTS_DROPPED and its
+high-byte capture.
+
+Tests of revision 2
+-------------------
+
+The revision 2 testbench adds these runs to those of revision 1. They are
+planned and not yet written. Grasse-VHM design review, section Revision 2,
+gives the fault that each one covers.
+
+=========================  ===================================================
+Run                        Checks
+=========================  ===================================================
++test=rev2_window          victim by class and tie order (the interface
+                           example), way 0 of bucket 0 with AGE_FRAMES = 0
+                           since the clk reset, a second full window in one
+                           pair, the victim's packet and the new block's
+                           voxels, DROPS, EVICTIONS and RESIDENT, and the
+                           merged map where classes can be stale
++test=rev2_window_stamp    header stamp of a victim updated in the current
+                           frame, for a window victim whose move has not run
+                           and for an LRU tail victim, against the frame of
+                           its last update
++test=rev2_window_flush    full window at the start of a flush: the all-zero
+                           flush packet of the new block, the update held to
+                           flush_done and allocated again, DROPS 1
++test=rev2_age_schedule    sweep schedule from the header classes after
+                           AGE_FRAMES changes (10 then 3: advances 16, 19,
+                           22), after a ring reset alone, and classes kept
+                           when AGE_FRAMES is set to 0
++test=rev2_lru_alias       window victims second from the head, before the
+                           tail, at the tail and at the head, and lists of
+                           two and three blocks, then LRU victim order, a
+                           flush that returns every block once and RESIDENT
++test=rev2_frame_wait      last frame marker behind a claimed move: the new
+                           block's stamp is the frame of its update and not
+                           the next one, seen in a later flush header and in
+                           the frame of its idle eviction
++test=rev2_range           RANGE_MAX 0, 1, 24 and 255 at r2 one below, at
+                           and one above the limit, no hit from a dropped
+                           point, POINTS_DROPPED and POINTS_IN
++test=rev2_range_update    RANGE_MAX written during traffic and a ring reset
+                           alone during traffic: one value per frame, the new
+                           value from the bound on, and STEP's idle rule
++test=rev2_ring            VERSION 0x42, RANGE_MAX read and write, and
+                           interleaved low and high reads of two 16-bit
+                           registers in RAY and in a BANK
+=========================  ===================================================

@@ -21,21 +21,24 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_STAMP := VHM_ROOT=$(ROOT) sh $(ROOT)/flow/lib/stamp.sh
 # Reports and pictures read a database and never change one, so they are no input of a stage
 FLOW_REPORT_FILES := $(addprefix $(ROOT)/flow/lib/,count_cells.tcl report_timing.tcl picture.tcl \
-  report_layout.tcl views.tcl)
+  report_layout.tcl views.tcl views_derate.tcl)
 # Settings and hooks from the clock tree on are inputs of those stages only, and the ECO's of its
 # stage only
 FLOW_LAYOUT_FILES := $(addprefix $(ROOT)/flow/lib/,layout.mk clock_step.tcl clock_repair_step.tcl)
-FLOW_ECO_FILES := $(addprefix $(ROOT)/flow/lib/,eco.mk eco.tcl eco_load.tcl eco_swap.tcl extract.tcl port_clock.tcl)
-# The top's hook after the clock tree reads the ECO's port-register clock buffers too
-FLOW_LAYOUT_EXTRA_vhm_top := $(ROOT)/flow/lib/port_clock.tcl
-FLOW_LIB_FILES := $(filter-out $(FLOW_REPORT_FILES) $(FLOW_LAYOUT_FILES) $(FLOW_ECO_FILES),\
+FLOW_ECO_ROUTE_FILES := $(addprefix $(ROOT)/flow/lib/,eco_route.mk eco.tcl eco_load.tcl extract.tcl port_clock.tcl)
+FLOW_ECO_SWAP_FILES := $(addprefix $(ROOT)/flow/lib/,eco_swap.mk eco_swap.tcl eco_load.tcl extract.tcl)
+FLOW_ECO_FILES := $(sort $(FLOW_ECO_ROUTE_FILES) $(FLOW_ECO_SWAP_FILES))
+# The top's hook after the clock tree reads the ECO's port-register clock buffers and the scan
+# restitch too
+FLOW_LAYOUT_EXTRA_vhm_top := $(addprefix $(ROOT)/flow/lib/,port_clock.tcl scan_restitch.tcl)
+FLOW_LIB_FILES := $(filter-out $(FLOW_REPORT_FILES) $(FLOW_LAYOUT_FILES) $(FLOW_ECO_FILES) $(FLOW_LAYOUT_EXTRA_vhm_top),\
   $(sort $(wildcard $(ROOT)/flow/lib/*.tcl $(ROOT)/flow/lib/*.mk $(ROOT)/flow/lib/*.sh)))
 # A level's own files by the stage that reads them; its report, picture and view scripts are
 # inputs of none
 flow_level_files = $(wildcard $(addprefix $(ROOT)/flow/$(1)/,$(2)))
 FLOW_LEVEL_SYNTH := blackbox.tcl
 FLOW_LEVEL_FLOORPLAN := floorplan.tcl outline.tcl grid.tcl setup.tcl
-FLOW_LEVEL_LAYOUT := layout.mk clock_step.tcl clock_repair_step.tcl global_route_step.tcl
+FLOW_LEVEL_LAYOUT := layout.mk clock_step.tcl clock_trunk.tcl clock_repair_step.tcl global_route_step.tcl
 FLOW_SDC_FILES = $(sort $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*.tcl))
 # A level's stages read the shared constraint files and its own, never another level's. Its
 # views' SDC serves the hand-off only.
@@ -181,7 +184,8 @@ $(2)/gds.done: $(2)/$(call flow_final,$(1)).done
 	touch $$@
 
 # Hand-off views: each corner's Liberty and SPEF in a session of its own, then LEF, netlist and SDC
-$(2)/views.done: $(2)/$(call flow_final,$(1)).done $(ROOT)/flow/lib/views.tcl $(ROOT)/constraints/$(3).views.sdc
+$(2)/views.done: $(2)/$(call flow_final,$(1)).done $(ROOT)/flow/lib/views.tcl $(ROOT)/flow/lib/views_derate.tcl \
+  $(ROOT)/constraints/$(3).views.sdc
 	mkdir -p $(2)/views
 	for corner in slow typical fast; do \
 	  $$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/views.tcl,VHM_DB=$(2)/final.odb VHM_VIEWS=$(2)/views VHM_CORNER=$$$$corner) \
@@ -210,39 +214,36 @@ endef
 $(eval $(call flow_layout,bank,$(FLOW_BUILD)/vhm_bank,vhm_bank,$(ROOT)/rtl))
 
 # ECO on a level's routed database: $(call flow_eco,NAME,WORK,LEVEL,RTL_DIRS)
-# Two rounds, each on the database before it with parasitics extracted in a session of their own.
-# The first (flow/lib/eco.tcl) repairs port-register and register clock pins, slew and hold to
-# the level's margin and routes every wire again. Its route moves hold by up to 26 ps on the top,
-# so the second (flow/lib/eco_swap.tcl) closes what is left by threshold-voltage swaps, which keep
-# every wire. The stock final report then writes the final database. Settings are in
-# flow/lib/eco.mk.
-include $(ROOT)/flow/lib/eco.mk
+# Two rounds, each a stage with its own key, on the database before it with parasitics extracted
+# in a session of their own. The routed round (flow/lib/eco.tcl) repairs port-register and
+# register clock pins, slew and hold to the level's margin and routes every wire again. Its route
+# moves hold by up to 26 ps on the top, so the swap round (flow/lib/eco_swap.tcl) closes what is
+# left by threshold-voltage swaps, which keep every wire. The stock final report then writes the
+# final database. A change to the swap round alone reruns only that round. Settings are in
+# flow/lib/eco_route.mk and flow/lib/eco_swap.mk.
+include $(ROOT)/flow/lib/eco_swap.mk
 define flow_eco
-$(2)/eco.key: $(2)/layout.key FORCE
-	@$$(FLOW_STAMP) $$@ $(2)/layout.key $$(FLOW_ECO_FILES)
+$(2)/eco_route.key: $(2)/layout.key FORCE
+	@$$(FLOW_STAMP) $$@ $(2)/layout.key $$(FLOW_ECO_ROUTE_FILES)
 
-$(2)/eco.done: $(2)/eco.key $(2)/route.done
-	rm -rf $(2)/results/asap7/$(3)/eco $(2)/gds.done $(2)/views.done $(2)/eco.*.log
+$(2)/eco_swap.key: $(2)/eco_route.key FORCE
+	@$$(FLOW_STAMP) $$@ $(2)/eco_route.key $$(FLOW_ECO_SWAP_FILES)
+
+$(2)/eco_route.done: $(2)/eco_route.key $(2)/route.done
+	rm -rf $(2)/results/asap7/$(3)/eco $(2)/eco.done $(2)/gds.done $(2)/views.done $(2)/eco.*.log
 	mkdir -p $(2)/results/asap7/$(3)/eco
 	cp $(2)/results/asap7/$(3)/base/6_final.odb $(2)/results/asap7/$(3)/eco/6_0_eco_in.odb
 	cp $(2)/results/asap7/$(3)/base/6_1_fill.sdc $(2)/results/asap7/$(3)/eco/6_0_eco_in.sdc
-	for round in 1 2; do \
-	  $$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/extract.tcl,VHM_DB=$(2)/results/asap7/$(3)/eco/6_0_eco_in.odb \
-	    VHM_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef) > $(2)/eco_extract.$$$$round.log 2>&1 \
-	    || { tail -20 $(2)/eco_extract.$$$$round.log; exit 1; }; \
-	  script=$$$$([ $$$$round -eq 1 ] && echo eco.tcl || echo eco_swap.tcl); \
-	  margin=$$$$([ $$$$round -eq 1 ] || echo HOLD_SLACK_MARGIN=$$(ECO_LAST_HOLD_MARGIN)); \
-	  rm -f $(2)/results/asap7/$(3)/eco/6_1_fill.odb; \
-	  $$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco $$$$margin \
-	      RUN_SCRIPT=$(ROOT)/flow/lib/$$$$script RUN_LOG_NAME_STEM=6_0_eco_$$$$round VHM_ECO_IN=6_0_eco_in \
-	      VHM_ECO_SPEF=$(2)/results/asap7/$(3)/eco/6_0_eco_in.spef run) \
-	    > $(2)/eco.$$$$round.log 2>&1 || { tail -30 $(2)/eco.$$$$round.log; exit 1; }; \
-	  grep -h '^eco\|^  worst\|^swap' $(2)/eco.$$$$round.log | tail -30; \
-	  if [ $$$$round -eq 1 ]; then \
-	    mv $(2)/results/asap7/$(3)/eco/6_1_fill.odb $(2)/results/asap7/$(3)/eco/6_0_eco_in.odb; \
-	    mv $(2)/results/asap7/$(3)/eco/6_1_fill.sdc $(2)/results/asap7/$(3)/eco/6_0_eco_in.sdc; \
-	  fi; \
-	done
+	$$(call flow_eco_round,$(2),$(3),$(4),1,eco.tcl,)
+	cp $(2)/results/asap7/$(3)/eco/6_1_fill.odb $(2)/results/asap7/$(3)/eco/6_0_eco_routed.odb
+	cp $(2)/results/asap7/$(3)/eco/6_1_fill.sdc $(2)/results/asap7/$(3)/eco/6_0_eco_routed.sdc
+	touch $$@
+
+$(2)/eco.done: $(2)/eco_swap.key $(2)/eco_route.done
+	rm -f $(2)/gds.done $(2)/views.done $(2)/eco.2.log
+	cp $(2)/results/asap7/$(3)/eco/6_0_eco_routed.odb $(2)/results/asap7/$(3)/eco/6_0_eco_in.odb
+	cp $(2)/results/asap7/$(3)/eco/6_0_eco_routed.sdc $(2)/results/asap7/$(3)/eco/6_0_eco_in.sdc
+	$$(call flow_eco_round,$(2),$(3),$(4),2,eco_swap.tcl,HOLD_SLACK_MARGIN=$$(ECO_LAST_HOLD_MARGIN))
 	cp $(2)/results/asap7/$(3)/eco/6_1_fill.sdc $(2)/results/asap7/$(3)/eco/6_final.sdc
 	$$(call flow_layout_engine,$(2),$(3),$(4),FLOW_VARIANT=eco do-6_report) > $(2)/eco_report.log 2>&1 \
 	  || { tail -20 $(2)/eco_report.log; exit 1; }
@@ -251,6 +252,19 @@ $(2)/eco.done: $(2)/eco.key $(2)/route.done
 
 .PHONY: eco-$(1)
 eco-$(1): $(2)/eco.done
+endef
+
+# One ECO round on eco/6_0_eco_in: $(call flow_eco_round,WORK,LEVEL,RTL_DIRS,ROUND,SCRIPT,SETTINGS)
+define flow_eco_round
+	$(call flow_openroad,$(1),$(2),$(ROOT)/flow/lib/extract.tcl,VHM_DB=$(1)/results/asap7/$(2)/eco/6_0_eco_in.odb \
+	  VHM_SPEF=$(1)/results/asap7/$(2)/eco/6_0_eco_in.spef) > $(1)/eco_extract.$(4).log 2>&1 \
+	  || { tail -20 $(1)/eco_extract.$(4).log; exit 1; }
+	rm -f $(1)/results/asap7/$(2)/eco/6_1_fill.odb
+	$(call flow_layout_engine,$(1),$(2),$(3),FLOW_VARIANT=eco $(6) \
+	    RUN_SCRIPT=$(ROOT)/flow/lib/$(5) RUN_LOG_NAME_STEM=6_0_eco_$(4) VHM_ECO_IN=6_0_eco_in \
+	    VHM_ECO_SPEF=$(1)/results/asap7/$(2)/eco/6_0_eco_in.spef run) \
+	  > $(1)/eco.$(4).log 2>&1 || { tail -30 $(1)/eco.$(4).log; exit 1; }
+	grep -h '^eco\|^  worst\|^swap' $(1)/eco.$(4).log | tail -30
 endef
 
 # The placement check must reject a database that breaks its settings

@@ -22,3 +22,19 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_step.tcl
 # 62.5 ps (5% of the period); a BUFx4f adds about 20 ps at SS.
 export VHM_PORT_EARLY = 45
 export VHM_PORT_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+
+# Block branches (flow/vhm_top/clock_repair_step.tcl): the buffer beside each block clock pin
+# and the repeaters of a long branch, the expected delay of the branch (ps at the slow corner)
+# and of each repeater stage per reach (um), and the delay buffer that evens a branch out
+export VHM_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export VHM_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
+export VHM_BRANCH_DELAY = 45
+export VHM_BRANCH_STAGE = 30
+export VHM_BRANCH_REACH = 60
+export VHM_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export VHM_DELAY_STEP = 16
+
+# Leaves of the top's tree more than VHM_LEAF_EARLY ps before its mean take at most
+# VHM_LEAF_DELAYS delay buffers
+export VHM_LEAF_EARLY = 20
+export VHM_LEAF_DELAYS = 3

@@ -1,8 +1,4 @@
-# ECO settings (ps), read by the ECO stage only
-
-# Hold margin of the swap round, and the setup slack that its swaps must leave
-ECO_LAST_HOLD_MARGIN := 3
-export VHM_SWAP_SETUP_FLOOR := 20
+# Settings of the ECO's routed round (flow/lib/eco.tcl)
 
 # Sign-off holds the slew at a register's clock pin to 60 ps at the typical corner. On a long
 # leaf wire the slow corner reads a few ps more than the typical one (84 against 80 ps), so the
