@@ -4,3 +4,6 @@
 
 create_clock -name clk -period 1250 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# The clocks arrive at the slew that the top's clock figures allow at a block pin
+set_input_transition 20 [get_ports {clk ring_clk}]

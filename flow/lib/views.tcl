@@ -1,7 +1,8 @@
 # Hand-off views of a routed level
 # VHM_CORNER slow, typical or fast writes that corner's SPEF and Liberty; design writes the
 # abstract, the netlist and the SDC. Each corner runs in a session of its own, because with several
-# corners loaded every timing model takes the slow clock-to-output.
+# corners loaded every timing model takes the slow clock-to-output. The clocks come in at the
+# input slew that the views' SDC sets, and the top keeps its block pins within it.
 
 set corner $::env(VHM_CORNER)
 set level $::env(VHM_LEVEL)
@@ -26,6 +27,7 @@ if {$corner ne "design"} {
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+  source $::env(VHM_ROOT)/flow/lib/views_derate.tcl
   puts "view: $level $corner from $::env(VHM_DB)"
 } else {
   # Abstract, netlist and constraints
