@@ -28,7 +28,8 @@ CHECKS_NETLISTS = $(CHECKS_BUILD)/$(CHECKS_STAGE)/netlist
 CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
 
 .PHONY: signoff-own checks-bad checks-xcheck checks-xcheck-netlist checks-ir checks-clock-slew checks-flat-timing
-.PHONY: $(foreach level,bank ray top,checks-scan-$(level) checks-levels-$(level) checks-clocks-$(level))
+.PHONY: $(foreach level,bank ray top,checks-scan-$(level) checks-levels-$(level) checks-clocks-$(level) checks-clock-tree-$(level))
+.PHONY: checks-clock-figures
 
 # Every check runs, and the summary lists those that failed. As in sign-off, a failed check with a
 # row in signoff/pending is open and does not fail the target.
@@ -123,7 +124,7 @@ define checks_database
 checks-levels-$(2):
 	cd $(ROOT) && CHECKS_LEVEL=$(1) CHECKS_DB=$$(CHECKS_DB_$(1)) $$(CHECKS_OPENROAD) checks/levels.tcl
 
-checks-clocks-$(2):
+checks-clock-tree-$(2):
 	@test -f $$(CHECKS_LIBS_$(1)) || { echo "FAIL $(1): clock figures not available, no $$(CHECKS_LIBS_$(1))"; exit 1; }
 	cd $(ROOT) && CHECKS_LEVEL=$(1) CHECKS_DB=$$(CHECKS_DB_$(1)) CHECKS_SDC=$$(CHECKS_SDC_$(1)) \
 		CHECKS_SPEF=$$(CHECKS_SPEF_$(1)) CHECKS_PLATFORM=$(CHECKS_PLATFORM) LIB_FILES="$$$$(cat $$(CHECKS_LIBS_$(1)))" \
@@ -133,6 +134,60 @@ endef
 $(eval $(call checks_database,vhm_bank,bank))
 $(eval $(call checks_database,vhm_ray,ray))
 $(eval $(call checks_database,vhm_top,top))
+
+checks-clocks-bank: checks-clock-tree-bank
+checks-clocks-ray: checks-clock-tree-ray
+
+# The top's clock figures against the specification's limits
+# One session for each corner and mode, with that corner's Liberty (kit, blocks' views) and
+# sign-off's parasitics. Arrivals are judged in func at SS (late) and FF (early), the blocks' clock
+# pin slew at every corner in both modes, and the hold buffers once.
+# Limits of the specification (section Top clock tree): spread by clock and corner, block offset
+# by clock, block clock pin slew, and hold buffers
+CLOCK_SPREAD_PS ?= clk/SS 100 clk/FF 70 ring_clk/SS 20 ring_clk/FF 20
+CLOCK_BLOCK_OFFSET_PS ?= clk 30 ring_clk 60
+CLOCK_PIN_SLEW_PS ?= 20
+HOLD_BUFFERS_MAX ?= 3000
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_MODES ?= func shift
+CLOCK_DB ?= $(CHECKS_DB_vhm_top)
+CLOCK_LIBS ?= $(CHECKS_LIBS_vhm_top)
+CLOCK_SPEF_PATTERN ?= $(BUILD)/signoff/vhm_top/parasitics/%.spef
+CLOCK_SDC_PATTERN ?= $(ROOT)/constraints/vhm_top.%.sdc
+CLOCK_OUT ?= $(CHECKS_BUILD)/clock_figures
+CLOCK_OPENROAD = timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit
+
+checks-clock-figures:
+	@test -f $(CLOCK_LIBS) || { echo "FAIL clock figures not available, no $(CLOCK_LIBS)"; exit 1; }
+	@mkdir -p $(CLOCK_OUT); \
+	failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  case $$corner in SS) view=slow;; TT) view=typical;; FF) view=fast;; \
+	    *) echo "FAIL clock figures not available, no corner $$corner"; exit 1;; esac; \
+	  libs=$$(sed -e "s/_SS_/_$${corner}_/g" -e "s/_slow\.lib/_$$view.lib/g" $(CLOCK_LIBS)); \
+	  for mode in $(CLOCK_MODES); do \
+	    log=$(CLOCK_OUT)/$$corner.$$mode.log; \
+	    start=$$(date +%s); \
+	    cd $(ROOT) && CHECKS_CORNER=$$corner CHECKS_MODE=$$mode CHECKS_DB=$(CLOCK_DB) \
+	      CHECKS_SDC=$(subst %,$$mode,$(CLOCK_SDC_PATTERN)) CHECKS_SPEF=$(subst %,$$corner,$(CLOCK_SPEF_PATTERN)) \
+	      LIB_FILES="$$libs" CLOCK_SPREAD_PS="$(CLOCK_SPREAD_PS)" CLOCK_BLOCK_OFFSET_PS="$(CLOCK_BLOCK_OFFSET_PS)" \
+	      CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS) HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX) \
+	      $(CLOCK_OPENROAD) checks/clock_figures.tcl > $$log 2>&1; code=$$?; \
+	    grep -E '^(ok|FAIL|clock figures) ' $$log; \
+	    if [ $$code -ne 0 ] || ! grep -q "^clock figures $$corner $$mode: pass" $$log; then \
+	      failed=1; grep -q '^FAIL ' $$log || { echo "FAIL clock figures $$corner $$mode (exit $$code, $$log)"; tail -5 $$log; }; \
+	    fi; \
+	    echo "time $$corner $$mode $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# Both parts run, and either fails the target
+checks-clocks-top:
+	@failed=0; \
+	$(CHECKS_MAKE) checks-clock-tree-top || failed=1; \
+	$(CHECKS_MAKE) checks-clock-figures || failed=1; \
+	test $$failed -eq 0
 
 # Flat timing: the top with the blocks' netlists and every level's parasitics, both modes, slow
 # and fast. The memories have one typical view each and take the blocks' 10% derate.
@@ -156,7 +211,7 @@ checks-flat-timing: $(FLAT_NETLISTS)
 	  log=$(CHECKS_BUILD)/flat/$$mode.$$corner.log; \
 	  spef="$(FLAT_SPEF_slow)"; [ $$corner = fast ] && spef="$(FLAT_SPEF_fast)"; \
 	  cd $(ROOT) && FLAT_TOP=$(FLAT_TOP) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBS=$(FLAT_LIBS) FLAT_CORNER=$$corner \
-	    FLAT_SPEF="$$spef" FLAT_SDC=$(subst %,$$mode,$(FLAT_SDC_PATTERN)) FLAT_DERATE="$(FLAT_DERATE)" \
+	    FLAT_SPEF="$$spef" FLAT_SDC=$(subst %,$$mode,$(FLAT_SDC_PATTERN)) FLAT_SDC_OUT=$${log%.log}.sdc FLAT_DERATE="$(FLAT_DERATE)" \
 	    $(CHECKS_STA) checks/flat_timing.tcl > $$log 2>&1; code=$$?; \
 	  grep '^FLAT' $$log | grep -v '^FLAT PASS'; \
 	  if [ $$code -ne 0 ] || ! grep -q '^FLAT PASS' $$log; then \
@@ -201,7 +256,18 @@ $(CHECKS_BUILD)/cases/%.odb: $(ROOT)/tests/cases/checks_levels_bad.tcl
 	cd $(ROOT) && CHECKS_LEFS="$(CHECKS_CASE_LEFS)" CHECKS_CASE_LEVEL=$* CHECKS_CASE_DB=$@ \
 		$(CHECKS_OPENROAD) tests/cases/checks_levels_bad.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-checks-bad: $(CHECKS_CELLS) $(CHECKS_BUILD)/cases/vhm_top.odb $(CHECKS_BUILD)/cases/vhm_bank.odb
+$(CHECKS_BUILD)/cases/clock_figures.odb: $(ROOT)/tests/cases/checks_clock_top.tcl
+	mkdir -p $(@D)
+	cd $(ROOT) && CHECKS_LEFS="$(CHECKS_CASE_LEFS)" CHECKS_CASE_DB=$@ \
+		$(CHECKS_OPENROAD) tests/cases/checks_clock_top.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# The clock figures' bad case at SS: a late flop, a late and slow BANK clock pin, three hold buffers
+CLOCK_CASE = CLOCK_MODES=func CLOCK_DB=$(CHECKS_BUILD)/cases/clock_figures.odb \
+	CLOCK_LIBS=$(CHECKS_BUILD)/cases/clock_libs.txt CLOCK_SDC_PATTERN=$(ROOT)/tests/cases/checks_clock_top.sdc \
+	CLOCK_SPEF_PATTERN=$(ROOT)/tests/cases/checks_clock_top.spef HOLD_BUFFERS_MAX=2 CLOCK_OUT=$(CHECKS_BUILD)/cases/clock_figures
+
+checks-bad: $(CHECKS_CELLS) $(CHECKS_BUILD)/cases/vhm_top.odb $(CHECKS_BUILD)/cases/vhm_bank.odb \
+	$(CHECKS_BUILD)/cases/clock_figures.odb
 	@mkdir -p $(CHECKS_BUILD)/cases
 	@echo $(CHECKS_CASE_LIBS) > $(CHECKS_BUILD)/cases/libs.txt
 	$(call checks_expect_fail,xcheck,^XCHECK unknown,\
@@ -219,6 +285,14 @@ checks-bad: $(CHECKS_CELLS) $(CHECKS_BUILD)/cases/vhm_top.odb $(CHECKS_BUILD)/ca
 		$(CHECKS_MAKE) checks-clocks-bank CHECKS_DB_vhm_bank=$(CHECKS_BUILD)/cases/vhm_bank.odb \
 		CHECKS_SDC_vhm_bank=$(ROOT)/tests/cases/checks_clocks_bad.sdc CHECKS_SPEF_vhm_bank= \
 		CHECKS_LIBS_vhm_bank=$(CHECKS_BUILD)/cases/libs.txt)
+	@echo $(CHECKS_CASE_LIBS) $(ROOT)/tests/cases/checks_clock_bank_slow.lib > $(CHECKS_BUILD)/cases/clock_libs.txt
+	$(call checks_expect_fail,clock-figures-slow,^clock figures SS func: 4 failed,\
+		$(CHECKS_MAKE) checks-clock-figures CLOCK_CORNERS=SS $(CLOCK_CASE))
+	$(call checks_expect_fail,clock-figures-fast,^FAIL clock figures FF func: not available.*no min_clock_tree_path arc,\
+		$(CHECKS_MAKE) checks-clock-figures CLOCK_CORNERS=FF $(CLOCK_CASE))
+	$(call checks_expect_fail,clock-figures-spef,^FAIL clock figures SS func: not available.*no parasitics file,\
+		$(CHECKS_MAKE) checks-clock-figures CLOCK_CORNERS=SS $(CLOCK_CASE) \
+		CLOCK_SPEF_PATTERN=$(ROOT)/tests/cases/checks_clock_missing.spef)
 	$(call checks_expect_fail,ir,^FAIL top and vhm_bank add up,\
 		$(CHECKS_MAKE) checks-ir CHECKS_REPORT_vhm_top=$(ROOT)/tests/cases/checks_ir_top.json \
 		CHECKS_REPORT_vhm_bank=$(ROOT)/tests/cases/checks_ir_bank.json \
@@ -227,6 +301,16 @@ checks-bad: $(CHECKS_CELLS) $(CHECKS_BUILD)/cases/vhm_top.odb $(CHECKS_BUILD)/ca
 		$(CHECKS_MAKE) checks-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_TOP=flat_case \
 		FLAT_NETLISTS=$(ROOT)/tests/cases/checks_flat_bad.v FLAT_LIBS=$(CHECKS_BUILD)/cases/libs.txt \
 		FLAT_SPEF_slow= FLAT_DERATE= FLAT_SDC_PATTERN=$(ROOT)/tests/cases/checks_flat_bad.%.sdc \
+		CHECKS_LIBS_vhm_bank=/dev/null CHECKS_LIBS_vhm_ray=/dev/null)
+	$(call checks_expect_fail,flat-timing-reference,^FLAT .*: hold -[0-9.]+ ps. d to u_block/r1/D,\
+		$(CHECKS_MAKE) checks-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_TOP=flat_reference \
+		FLAT_NETLISTS=$(ROOT)/tests/cases/checks_flat_bad_reference.v FLAT_LIBS=$(CHECKS_BUILD)/cases/libs.txt \
+		FLAT_SPEF_slow= FLAT_DERATE= FLAT_SDC_PATTERN=$(ROOT)/tests/cases/checks_flat_bad_reference.%.sdc \
+		CHECKS_LIBS_vhm_bank=/dev/null CHECKS_LIBS_vhm_ray=/dev/null)
+	$(call checks_expect_fail,flat-timing-pin,^FLAT FAIL .*refer to u_block/r1/CLK. which is no register,\
+		$(CHECKS_MAKE) checks-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_TOP=flat_reference \
+		FLAT_NETLISTS=$(ROOT)/tests/cases/checks_flat_bad_reference.v FLAT_LIBS=$(CHECKS_BUILD)/cases/libs.txt \
+		FLAT_SPEF_slow= FLAT_DERATE= FLAT_SDC_PATTERN=$(ROOT)/tests/cases/checks_flat_bad_pin.%.sdc \
 		CHECKS_LIBS_vhm_bank=/dev/null CHECKS_LIBS_vhm_ray=/dev/null)
 	$(call checks_expect_fail,clock-slew,limit clock-path slew,\
 		$(CHECKS_MAKE) checks-clock-slew CHECKS_SDC_FILES=$(ROOT)/tests/cases/checks_clock_slew.sdc)

@@ -9,6 +9,7 @@
 #   FLAT_CORNER     slow or fast; fast reads the kit's _FF_ libraries in place of _SS_
 #   FLAT_SPEF       entries PATH=FILE; PATH is an instance, or - for the top itself
 #   FLAT_SDC        the mode's SDC, read as sign-off reads it once the tree is built
+#   FLAT_SDC_OUT    where the constraints are written as read
 #   FLAT_DERATE     library cells with one typical view, derated by 10% early and late as in
 #                   the blocks' own SDC
 # Prints FLAT lines and exits 1 on a negative setup or hold slack or a missing file. The
@@ -52,9 +53,66 @@ foreach entry $::env(FLAT_SPEF) {
   }
 }
 
+# Port delays against the top's own registers
+# Sign-off reads the blocks as timing views, so the mean clock arrival that the SDC's port delays
+# count from takes in the top's own registers only. Here the blocks' registers are in the netlist
+# too and would move that reference. While the SDC is read, register clock pins (which the SDC's
+# helper lists with sta::all_registers -clock_pins) are therefore given for the top's own cells
+# alone. Lists of data pins, outputs and cells keep every register, since the crossings inside the
+# blocks are found from them.
+set top [sta::top_instance]
+set own_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[$pin instance] parent] eq $top} {
+    dict set own_clock_pins [get_full_name $pin] $pin
+  }
+}
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set found [::sta::all_registers_flat {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $found
+  }
+  set own {}
+  foreach pin $found {
+    if {[dict exists $::own_clock_pins [get_full_name $pin]]} {
+      lappend own $pin
+    }
+  }
+  return $own
+}
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set sdc_failed [catch {read_sdc $::env(FLAT_SDC)} sdc_error]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if {$sdc_failed} {
+  flat_fail "the SDC stops: $sdc_error"
+}
 set_propagated_clock [all_clocks]
+
+# Reference pins of the port delays
+write_sdc -no_timestamp $::env(FLAT_SDC_OUT)
+set channel [open $::env(FLAT_SDC_OUT) r]
+set references [regexp -all -inline {\-reference_pin \[get_pins (\{[^\}]*\}|[^\]\s]+)\]} [read $channel]]
+close $channel
+set referred {}
+set referred_pins {}
+foreach {match name} $references {
+  set pin [string trim $name "{}"]
+  if {[lsearch -exact $referred_pins $pin] >= 0} {
+    continue
+  }
+  lappend referred_pins $pin
+  if {![dict exists $own_clock_pins $pin]} {
+    flat_fail "port delays refer to $pin, which is no register of the top's own"
+  }
+  set clocks [lsort -unique [get_property [dict get $own_clock_pins $pin] clocks]]
+  lappend referred "$pin ([join [lmap clock $clocks {get_name $clock}] {, }])"
+}
+if {[llength $referred] == 0} {
+  set referred {"the ideal clock edge"}
+}
+puts "FLAT $label: port delays refer to [join $referred {; }], of [dict size $own_clock_pins] top register clock pins"
 foreach cell $::env(FLAT_DERATE) {
   set lib_cells [get_lib_cells -quiet */$cell]
   if {[llength $lib_cells] > 0} {

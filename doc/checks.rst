@@ -20,7 +20,8 @@ checks-scan-LEVEL      a pattern shifted through every chain comes out      the 
                        after exactly the chain's length                     inversion
 checks-levels-LEVEL    utilization and SLVT share, and at the top the       46% (BANK) and 54% (RAY) within
                        channels                                             4 points, SLVT 25%, 12 um
-checks-clocks-LEVEL    clock insertion delay and skew after the tree        figures only
+checks-clocks-LEVEL    clock insertion delay and skew after the tree, and   figures only, and at the top
+                       at the top the clock figures below                   as listed below
 checks-flat-timing     setup and hold of the top with the blocks' netlists  no negative slack
                        and every level's parasitics, func and shift, slow
                        and fast
@@ -155,6 +156,83 @@ parsed. The tree counts as built when at least 90% of the clock pins sit on
 the nets that the tree builder names clknet_*, and no net drives more than
 100 of them.
 
+Clock figures of the top
+------------------------
+
+The top's tree must reach its own registers within a narrow window and
+deliver each block's clock so that the block's registers, behind the block's
+own tree, land near the top's registers. ``make checks-clocks-top`` therefore
+also runs ``checks/clock_figures.tcl`` (target checks-clock-figures) on the
+routed top. Each corner and mode is read in an OpenROAD session of its own,
+with that corner's kit Liberty, the blocks' views of that corner
+(vhm_ray_slow.lib and vhm_bank_slow.lib at SS, \*_typical.lib at TT,
+\*_fast.lib at FF) and sign-off's extraction of that corner
+(build/signoff/vhm_top/parasitics). With several corners loaded in one
+session the arrivals at the blocks' pins mix the corners' delays. The mode's
+SDC is read as sign-off reads it after the tree, so the clocks propagate.
+
+=========================  =============================================  ====================  ==============
+Figure                     Measured                                       Where                 Limit
+=========================  =============================================  ====================  ==============
+register spread            latest minus earliest clock arrival at the     func, SS (late) and   60 ps
+                           top's own registers, clk and ring_clk          FF (early)
+block offset               each block's clock pin arrival plus its        func, SS and FF       30 ps either
+                           view's insertion delay, against the mean of                          way
+                           the top's registers, clk and ring_clk
+block clock pin slew       clk and ring_clk of u_ray and u_bank0 to       SS, TT and FF, func   40 ps
+                           u_bank3, the worse of rise and fall            and shift
+hold buffers               instances named hold<N>                        the database          2,000
+=========================  =============================================  ====================  ==============
+
+The limits are the make variables CLOCK_SPREAD_PS, CLOCK_BLOCK_OFFSET_PS,
+CLOCK_PIN_SLEW_PS and HOLD_BUFFERS_MAX, with the defaults above. The top's
+registers leave out clock gates and the blocks. A block's insertion delay is
+the rising value of the max_clock_tree_path arc of its clock pin at SS and of
+the min_clock_tree_path arc at FF. The hold repair names every buffer it adds
+hold<N>. The clock tree's buffers, delay buffers and dummy loads (clkbuf\_,
+delaybuf\_, clkload) and the register clock buffers added after the tree are
+counted apart and printed without a limit.
+
+Every figure prints one ok or FAIL line with its value, and each session
+prints its wall time. The check fails on any figure over its limit, and also
+when a figure cannot be measured: a missing database, SDC, Liberty file or
+SPEF, a block without a view, a view without the arc, a pin without an
+arrival or a slew, or a limit that is not a number. CLOCK_DB, CLOCK_LIBS (the
+slow corner's list, from which the others are derived by name),
+CLOCK_SPEF_PATTERN and CLOCK_SDC_PATTERN (% for the corner or the mode),
+CLOCK_CORNERS and CLOCK_MODES point it elsewhere.
+
+On the final top the check fails. ASAP7 has one set of extraction rules, so
+the three SPEF files are the same and the slews differ only by the cells'
+corners.
+
+==========================  ======================================================
+Figure                      Final top
+==========================  ======================================================
+clk spread                  131.1 ps at SS (572.6 to 703.7 ps, mean 642.6 ps),
+                            93.7 ps at FF (313.5 to 407.3 ps, mean 355.5 ps)
+ring_clk spread             7.1 ps at SS (mean 235.5 ps), 5.2 ps at FF
+                            (mean 121.2 ps)
+clk block offset, SS        u_ray -67.9, u_bank0 -46.4, u_bank1 -41.6,
+                            u_bank2 +8.2, u_bank3 -62.9 ps
+clk block offset, FF        u_ray -13.4, u_bank0 -27.6, u_bank1 -35.9,
+                            u_bank2 +0.3, u_bank3 -37.2 ps
+ring_clk block offset, SS   u_ray +16.1, u_bank0 +39.5, u_bank1 +14.4,
+                            u_bank2 +17.4, u_bank3 +45.7 ps
+ring_clk block offset, FF   u_ray +34.8, u_bank0 +39.0, u_bank1 +16.2,
+                            u_bank2 +19.2, u_bank3 +44.5 ps
+clk pin slew, SS/TT/FF      u_ray 148.0/147.8/151.5, u_bank0 29.5/24.5/22.9,
+                            u_bank1 19.2/14.5/12.7, u_bank2 26.3/22.4/21.1,
+                            u_bank3 28.1/24.4/23.1 ps
+ring_clk pin slew,          u_ray 95.6/88.0/85.2, u_bank0 117.2/112.5/111.2,
+SS/TT/FF                    u_bank1 52.3/44.5/41.7, u_bank2 68.7/58.9/54.9,
+                            u_bank3 136.8/131.0/129.3 ps
+hold buffers                11,717 (1,494 clock-tree cells apart)
+==========================  ======================================================
+
+The slews are the same in func and shift. Each session took 17 to 21 s
+with 4 threads.
+
 Flat timing across the levels
 =============================
 
@@ -168,6 +246,28 @@ through the blocks' own trees, and the memories, which have one typical view,
 take the blocks' 10% derate. Each of func and shift runs at the slow and the
 fast corner, with only that corner's libraries loaded; the check fails on any
 negative setup or hold slack, and prints the worst path of each.
+
+The top's port delays count from the clock arrival at one register, the one
+nearest the mean arrival of the registers (``at_mean_arrival`` in the SDC).
+Sign-off reads the blocks as timing views, so its mean takes in the top's own
+registers only. In the flat netlist the blocks' registers would join the mean
+and move the reference by tens of picoseconds. While the SDC is read, the
+script therefore lists register clock pins for the cells of the top's own
+netlist alone, and the crossing constraints, which look registers up by clock,
+still see every register. The constraints as read are written next to the log
+(func.slow.sdc and so on). Every reference pin in them must be a clock pin of
+one of the top's own registers, or the check fails, and the script prints the
+pins. On the final top they are sign-off's registers for ring_clk. For clk
+they are registers of the same merge buffer (FF) or crossbar queue (SS) as
+sign-off's, and their clock arrives within 1.6 ps of it. With the blocks'
+registers counted, the clk reference had come 29 ps early at SS, and the
+ring_clk reference was a register in RAY, 30 to 47 ps late.
+
+Hold into a block reads worse flat than through the block's view. The view's
+check arcs hold the block's clock latency to the register and its data delay
+at nominal values, because the timing model is written without the 5%
+derates, while the flat netlist derates both. On BANK2's ``upd_data`` inputs
+this costs 10.4 ps at FF and 18.0 ps at SS.
 
 On the BANK alone (vhm_bank as the top, its own SDC) the script reads setup
 +178.9 ps at SS and hold +9.5 ps at FF, where sign-off reads +180.4 and +9.4.
@@ -277,11 +377,22 @@ levels (BANK)        checks_levels_bad.tcl, a made-up     utilization 0.1%, SLVT
                      BANK database
 clock figures        the same BANK database with          no tree is built (150 registers on one net)
                      checks_clocks_bad.sdc
+top clock figures    checks_clock_top.tcl, a made-up top  at SS a spread of 113.3 ps, BANK0's registers
+                     with one flop behind six buffers     +387.3 ps off the mean, 437.1 ps of slew at
+                     and a BANK clock pin of 200 fF,      its clk pin and 3 hold buffers over a limit
+                     checks_clock_top.sdc and .spef,      of 2. At FF no min_clock_tree_path arc in the
+                     checks_clock_bank_slow.lib and       fast view. With a SPEF name that does not
+                     checks_clock_bank_fast.lib           exist, no parasitics file
 IR across levels     checks_ir_top.json,                  1.31% and 1.82% add up to 3.13%
                      checks_ir_bank.json,
                      checks_ir_ray.json
 flat timing          checks_flat_bad.v with                setup -53.1 ps and hold -17.3 ps at the
                      checks_flat_bad.func.sdc, a block     slow corner
                      path under a 20 ps clock
+flat reference       checks_flat_bad_reference.v with     hold -79.1 ps from the port into the
+                     its .func.sdc, a block clocked       block, whose registers would otherwise
+                     85 ps after the top's register       move the reference (+5.8 ps)
+flat reference pin   the same netlist with                port delays that refer to u_block/r1/CLK,
+                     checks_flat_bad_pin.func.sdc         no register of the top's own
 clock-path slew      checks_clock_slew.sdc                the constraints limit clock-path slew
 ===================  ===================================  ===========================================
