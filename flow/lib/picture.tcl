@@ -1,4 +1,4 @@
-# Boxes of a placed level for its picture: kind, then x0 y0 x1 y1 in um
+# Boxes of a placed level for its picture: kind, then x0 y0 x1 y1 in um, and a macro's names
 
 read_db $::env(VHM_DB)
 set block [ord::get_db_block]
@@ -11,10 +11,16 @@ proc box_line {kind box} {
 }
 
 puts $out [box_line core [$block getCoreArea]]
+
+# Cells by kind
+# Macros and hardened blocks go by their master's class, with their names for the label.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    puts $out "[box_line macro [$inst getBBox]] [string map {\\ {}} [$inst getName]] $master"
+    continue
+  }
   switch -glob -- $master {
-    fake* { set kind $master }
     SDF* - DFF* { set kind flop }
     ICG* { set kind gate }
     TAPCELL* { set kind tap }
@@ -23,6 +29,8 @@ foreach inst [$block getInsts] {
   }
   puts $out [box_line $kind [$inst getBBox]]
 }
+
+# Straps and pins
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
