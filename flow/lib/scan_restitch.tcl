@@ -180,6 +180,21 @@ proc tree_order {flops start band reach} {
   return $ordered
 }
 
+# A hop longer than the reach gets a buffer beside the flop it feeds, so that the long scan wire
+# does not load the function's own net at the flop's output. Without it the global route read
+# 846 ps of slew on such an output.
+proc scan_hop_buffer {net inst} {
+  set block [ord::get_db_block]
+  set name scan_hop_buffer_[incr ::scan_hop_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(VHM_SCAN_HOP_BUFFER)] $name]
+  set output [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 proc buffer_driven {net} {
   set driver [net_driver $net]
   return [expr {$driver ne "" && ![string match *dbBTerm* $driver] &&
@@ -190,6 +205,7 @@ proc buffer_driven {net} {
 # latest branch within REACH um next. A chain keeps its flops, its clock and the nets at its
 # scan_in and scan_out ends; returns {index clock flops} as stitch_scan_chains does.
 proc restitch_by_clock {chain_clocks band reach} {
+  set ::scan_hop_buffers 0
   set domains [flop_domains [scan_flops]]
   set chains {}
   set spare {}
@@ -207,9 +223,14 @@ proc restitch_by_clock {chain_clocks band reach} {
       [$inst findITerm SI] disconnect
     }
     set previous $head
+    set last ""
     foreach inst $ordered {
+      if {$last ne "" && [flop_distance $inst [list $last]] > [um $::env(VHM_SCAN_HOP_REACH)]} {
+        set previous [scan_hop_buffer $previous $inst]
+      }
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
+      set last $inst
     }
     $tail disconnect
     $tail connect $previous
@@ -236,5 +257,6 @@ proc restitch_by_clock {chain_clocks band reach} {
       lappend spare $input
     }
   }
+  utl::info FLW 923 "scan: $::scan_hop_buffers hops longer than $::env(VHM_SCAN_HOP_REACH) um buffered"
   return $chains
 }

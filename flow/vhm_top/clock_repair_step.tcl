@@ -223,6 +223,9 @@ source $::env(VHM_ROOT)/flow/lib/scan.tcl
 source $::env(VHM_ROOT)/flow/lib/scan_restitch.tcl
 load_settings
 write_scan_chains [restitch_by_clock $scan_chain_clocks 2.0 50.0] $::env(VHM_WORK)/scan_chains.txt
+
+# The new clock and scan buffers join the supply nets
+global_connect
 estimate_parasitics -placement
 
 repair_timing_helper -max_buffer_percent 50
