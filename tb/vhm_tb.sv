@@ -246,7 +246,7 @@ module vhm_tb;
     end
   end
 
-  // blk_tready: always high, long random stalls, or held low
+  // blk_tready: always high, long random stalls, held low, or short random stalls
   always @(posedge clk) begin
     if (ready_mode == 2'd0) begin
       blk_tready <= 1'b1;
@@ -256,10 +256,10 @@ module vhm_tb;
       stall_left--;
     end else if (blk_tready) begin
       blk_tready <= 1'b0;
-      stall_left = 100 + $urandom_range(0, 1900);
+      stall_left = ready_mode == 2'd3 ? $urandom_range(0, 40) : 100 + $urandom_range(0, 1900);
     end else begin
       blk_tready <= 1'b1;
-      stall_left = 20 + $urandom_range(0, 400);
+      stall_left = ready_mode == 2'd3 ? $urandom_range(0, 20) : 20 + $urandom_range(0, 400);
     end
   end
 
@@ -1234,6 +1234,95 @@ module vhm_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Commit rate with hits in both buckets
+  //--------------------------------------------------------------------------
+  // With STEP 128 the samples of a point 130 voxels out along x are two blocks apart, so the
+  // even samples fall in one BANK and the odd ones in the BANK two on. Lanes 0 and 2 then bring
+  // the first BANK eight updates a point in turn, and the blocks of lane 2 sit in bucket 1
+  // behind blockers that fill their bucket 0. A bucket-0 hit takes one cycle and a bucket-1 hit
+  // two, and an update of another key that passes a re-probing one needs no re-probe of its own,
+  // so that BANK takes 12 cycles a point, three times RAY's 4.
+  task automatic test_bucket_rate(int bank);
+    sample_t samples[16];
+    bit [35:0] keys[8];
+    bit [35:0] blocker;
+    bit [59:0] origin;
+    bit [59:0] point;
+    int occupancy[32];
+    int bx;
+    int by;
+    int bz;
+    int base;
+    bit placed;
+    real cycles;
+
+    // A line whose lane-2 blocks can each be pushed into bucket 1 without filling a bucket 1
+    placed = 1'b0;
+    bx = 2000;
+    by = 2100 + ((bank - (2000 + 2100 + 2200)) & 3);
+    for (bz = 2200; bz < 2400 && !placed; bz += 4) begin
+      point = pack_point(64 * (4 * bx + 1) + 32, 64 * (4 * by + 1) + 32, 64 * (4 * bz + 1) + 32);
+      origin = pack_point(64 * (4 * bx + 1 - 130) + 32, 64 * (4 * by + 1) + 32, 64 * (4 * bz + 1) + 32);
+      ray_samples(point, origin, 128, samples);
+      placed = 1'b1;
+      foreach (samples[k]) begin
+        if (!samples[k].emit || bank_of(samples[k].key) != 2'(k % 2 == 0 ? bank : (bank + 2) % 4)) placed = 1'b0;
+        if (k % 2 == 0) keys[k / 2] = samples[k].key;
+      end
+      foreach (occupancy[i]) occupancy[i] = 0;
+      for (int j = 0; j < 8; j += 2) occupancy[hash0(keys[j])]++;
+      for (int j = 1; j < 8; j += 2) occupancy[hash0(keys[j])] = 4;
+      for (int j = 1; j < 8; j += 2) begin
+        if (occupancy[hash1(keys[j])] >= 4) placed = 1'b0;
+        occupancy[hash1(keys[j])]++;
+      end
+    end
+    if (!placed) begin
+      sb.error($sformatf("bucket rate BANK%0d: no line of blocks fits the buckets", bank));
+      return;
+    end
+
+    // Lane-0 blocks in bucket 0, then each lane-2 block behind a full bucket 0
+    set_step(0);
+    foreach (occupancy[i]) occupancy[i] = 0;
+    send_origin(far_origin());
+    for (int j = 0; j < 8; j += 2) begin
+      touch(keys[j]);
+      occupancy[hash0(keys[j])]++;
+    end
+    for (int j = 1; j < 8; j += 2) begin
+      while (occupancy[hash0(keys[j])] < 4) begin
+        blocker = key_in_bucket(bank, hash0(keys[j]));
+        touch(blocker);
+        occupancy[hash0(keys[j])]++;
+      end
+      touch(keys[j]);
+      occupancy[hash1(keys[j])]++;
+    end
+    wait_source_empty();
+    wait_clk(500);
+
+    // Ten windows of the same point. Once the point buffer and RAY's pipeline are full, points
+    // are taken as fast as the BANK commits, so the spacing of late acceptances gives its rate.
+    set_step(128);
+    sb.keep_accepted_log = 1'b1;
+    base = sb.accepted_log.size();
+    send_origin(origin);
+    for (int i = 0; i < 10 * 64; i++) send_point(point, i == 10 * 64 - 1);
+    wait_source_empty();
+    cycles = real'(sb.accepted_log[base + 10 * 64 - 1].cycle - sb.accepted_log[base + 6 * 64 - 1].cycle) / 256.0;
+    sb.keep_accepted_log = 1'b0;
+    sb.accepted_log.delete();
+    wait_clk(1000);
+    flush_quiet();
+    check_map($sformatf("bucket rate BANK%0d", bank));
+    sb.named_check($sformatf("bucket-1 hit rate BANK%0d", bank), cycles <= 12.5,
+                   $sformatf("%0.2f cycles a point of 8 updates, half of them bucket-1 hits (12 expected)", cycles));
+    sb.clear_map();
+    set_step(8);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Pool full: evictions in LRU order with reason 0, and the allocation rate
   //--------------------------------------------------------------------------
   task automatic pick_pool_keys(int bank, int count, int occupancy[32], output bit [35:0] keys[$]);
@@ -1331,7 +1420,8 @@ module vhm_tb;
   // LRU moves pre-empted by allocations on a full pool
   //--------------------------------------------------------------------------
   // With STEP 255 a point closer than 15.9 voxels to its origin gives one update, its hit, so
-  // first touches and allocations reach BANK0 a few cycles apart in any order.
+  // first touches and allocations reach the BANK a few cycles apart in any order. Each BANK
+  // takes its own turn.
   function automatic void near_frame(int frame_index, int bank = 0);
     int centre[3];
     int voxel[3];
@@ -1366,16 +1456,16 @@ module vhm_tb;
     foreach (points[i]) send_point(points[i], i == points.size() - 1);
   endfunction
 
-  task automatic check_bank0_leaves(string tag, bit [1:0] reason, int first_packet, int resident);
+  task automatic check_bank_leaves(string tag, int bank, bit [1:0] reason, int first_packet, int resident);
     int count;
     int seen[bit [35:0]];
     int repeats;
     count = 0;
     repeats = 0;
     for (int i = first_packet; i < sb.packet_log.size(); i++) begin
-      if (sb.packet_log[i].bank != 2'd0) continue;
+      if (sb.packet_log[i].bank != 2'(bank)) continue;
       if (sb.packet_log[i].reason != reason) begin
-        sb.error($sformatf("%s: BANK0 packet %0d of key %h at cycle %0d with reason %0d", tag, i - first_packet,
+        sb.error($sformatf("%s: BANK%0d packet %0d of key %h at cycle %0d with reason %0d", tag, bank, i - first_packet,
                            sb.packet_log[i].key, sb.packet_log[i].cycle, sb.packet_log[i].reason));
         continue;
       end
@@ -1383,11 +1473,11 @@ module vhm_tb;
       seen[sb.packet_log[i].key] = 1;
       count++;
     end
-    sb.named_check($sformatf("R2-1 (DR-12) %s", tag), count == resident && repeats == 0 && resident == 64,
+    sb.named_check($sformatf("R2-1 (DR-12) %s BANK%0d", tag, bank), count == resident && repeats == 0 && resident == 64,
                    $sformatf("RESIDENT %0d before, %0d packets with reason %0d, %0d keys twice", resident, count, reason, repeats));
   endtask
 
-  task automatic test_lru_preempt();
+  task automatic test_lru_preempt(int bank);
     bit [35:0] key;
     int resident;
     int first_packet;
@@ -1398,42 +1488,45 @@ module vhm_tb;
 
     // Moving view: each frame touches the blocks that stay in view and allocates the new ones
     for (int f = 0; f < 10; f++) begin
-      near_frame(f);
+      near_frame(f, bank);
       wait_source_empty();
     end
     while (cycle < blk_last_beat_cycle + 1000 || blk_tvalid) @(posedge clk);
     wait_ring(30);
-    ring_read(8'd2, 8'h0C, resident);
+    ring_read(8'(2 + bank), 8'h0C, resident);
     first_packet = sb.packet_log.size();
 
     // Every resident block must still leave by idleness
-    set_bank(0, 8'h04, 1);
+    set_bank(bank, 8'h04, 1);
     wait_ring(40);
     for (int f = 0; f < 4; f++) begin
-      key = fresh_key(1);
+      key = fresh_key((bank + 1) % 4);
       send_origin(point_in(key, 6'd0));
       touch(key, 6'd0);
       wait_source_empty();
       wait_clk(1500);
     end
-    check_bank0_leaves("idle", 2'd1, first_packet, resident);
+    check_bank_leaves("idle", bank, 2'd1, first_packet, resident);
     wait_ring(30);
-    ring_read(8'd2, 8'h0C, value);
-    if (value != 0) sb.error($sformatf("R2-1: BANK0 RESIDENT %0d after every block went idle", value));
-    set_bank(0, 8'h04, 0);
+    ring_read(8'(2 + bank), 8'h0C, value);
+    if (value != 0) sb.error($sformatf("R2-1: BANK%0d RESIDENT %0d after every block went idle", bank, value));
+    set_bank(bank, 8'h04, 0);
     wait_ring(40);
 
-    // And by a flush
+    // And by a flush, after a moving view with short blk_ stalls. Allocations then wait for the
+    // eviction path and start in any port cycle of a move.
+    ready_mode = 2'd3;
     for (int f = 10; f < 20; f++) begin
-      near_frame(f);
+      near_frame(f, bank);
       wait_source_empty();
     end
+    ready_mode = 2'd0;
     while (cycle < blk_last_beat_cycle + 1000 || blk_tvalid) @(posedge clk);
     wait_ring(30);
-    ring_read(8'd2, 8'h0C, resident);
+    ring_read(8'(2 + bank), 8'h0C, resident);
     first_packet = sb.packet_log.size();
     flush_quiet();
-    check_bank0_leaves("flush", 2'd2, first_packet, resident);
+    check_bank_leaves("flush", bank, 2'd2, first_packet, resident);
     check_map("LRU moves against allocations");
     check_counters("LRU moves against allocations");
     set_step(8);
@@ -1636,6 +1729,108 @@ module vhm_tb;
                    $sformatf("%0d of %0d idle packets carried a frame-3 update", late, idle_packets));
     set_all_banks(8'h04, 0);
     set_all_banks(8'h05, 4);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A first touch that reaches the BANK as a waiting idle eviction starts
+  //--------------------------------------------------------------------------
+  // Three BANK0 blocks of frame 1 go idle at the frame-3 marker while blk_ is held low. Two
+  // evictions fill the eviction path and the third, of block C, waits for it with the pipeline
+  // held. An update of C is then accepted and blk_ released a swept number of cycles later, so
+  // that the eviction starts in every cycle around the update's arrival. The update is in word
+  // 2b of the block, which the copy reads in the cycle that an update committed as the
+  // eviction starts would write it, so it must either be in C's idle packet or re-probe and
+  // allocate a new block.
+  task automatic test_idle_hold();
+    int centre[3];
+    int voxel[3];
+    int offset[3];
+    int distance;
+    int errors_before;
+    bit [35:0] key;
+    bit [35:0] keys[$];
+    bit [59:0] points[$];
+    bit [59:0] origin;
+    bit [59:0] other;
+    bit [59:0] update;
+    packet_t found[$];
+    int idle_packets;
+
+    set_step(255);
+    set_all_banks(8'h04, 1);
+    set_all_banks(8'h05, 0);
+    errors_before = sb.errors;
+    centre = '{7602, 7602, 7602};
+    origin = pack_point(64 * centre[0] + 32, 64 * centre[1] + 32, 64 * centre[2] + 32);
+    other = point_in(make_key(1901, 1900, 1900), 6'd0);
+    for (int bx = 1899; bx <= 1901 && keys.size() < 3; bx++) begin
+      for (int by = 1899; by <= 1901 && keys.size() < 3; by++) begin
+        for (int bz = 1899; bz <= 1901 && keys.size() < 3; bz++) begin
+          key = make_key(bx, by, bz);
+          if (bank_of(key) != 2'd0) continue;
+          distance = 0;
+          voxel = '{bx * 4, by * 4, bz * 4};
+          for (int axis = 0; axis < 3; axis++) begin
+            offset[axis] = centre[axis] - voxel[axis];
+            if (offset[axis] < 0) offset[axis] = 0;
+            if (offset[axis] > 3) offset[axis] = 3;
+            // word 2b holds voxels with oz below 2
+            if (axis == 2 && offset[axis] > 1) offset[axis] = 1;
+            distance += (voxel[axis] + offset[axis] - centre[axis]) * (voxel[axis] + offset[axis] - centre[axis]);
+          end
+          if (distance > 250) continue;
+          keys.push_back(key);
+          points.push_back(point_in(key, {2'(offset[2]), 2'(offset[1]), 2'(offset[0])}));
+        end
+      end
+    end
+    if (keys.size() < 3) begin
+      sb.error("idle hold: fewer than three BANK0 blocks near the origin");
+      return;
+    end
+    update = points[2];
+    begin
+      sample_t samples[16];
+      int emitted;
+      ray_samples(update, origin, 255, samples);
+      emitted = 0;
+      foreach (samples[k]) if (samples[k].emit) emitted++;
+      if (emitted != 1 || samples[0].key != keys[2] || samples[0].offset[5] != 1'b0)
+        sb.error($sformatf("idle hold: the update gives %0d samples, the first in key %h offset %0d", emitted, samples[0].key, samples[0].offset));
+    end
+    idle_packets = 0;
+
+    for (int release_delay = 0; release_delay < 40; release_delay++) begin
+      pulse_clk_reset();
+      wait_clk(200);
+      wait_ready();
+      send_origin(origin);
+      place_in_order(points, 3);
+      wait_source_empty();
+      wait_clk(300);
+      send_origin(other);
+      send_point(other, 1'b1);
+      wait_source_empty();
+      wait_clk(300);
+      ready_mode = 2'd2;
+      send_origin(origin);
+      wait_source_empty();
+      wait_clk(300);
+      send_point(update, 1'b1);
+      wait_source_empty();
+      wait_clk(release_delay);
+      ready_mode = 2'd0;
+      wait_clk(300);
+      flush_quiet();
+      if (sb.packets_of(keys[2], found) == 0) sb.error($sformatf("idle hold, blk_ released after %0d cycles: block C never left", release_delay));
+      foreach (found[i]) if (found[i].reason == 2'd1) idle_packets++;
+      check_map($sformatf("idle hold %0d", release_delay));
+    end
+    sb.named_check("first touch against a waiting idle eviction", sb.errors == errors_before && keys.size() == 3 && idle_packets > 0,
+                   $sformatf("blk_ released 0 to 39 cycles after the update, %0d idle packets of block C", idle_packets));
+    set_all_banks(8'h04, 0);
+    set_all_banks(8'h05, 4);
+    set_step(8);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2306,11 +2501,60 @@ module vhm_tb;
     set_step(8);
   endtask
 
+  // Short rays at several STEP values. Along an axis r2 is the square of the offset, so a point
+  // 4 k STEP / 64 voxel from its origin sits on the truncation boundary of sample k and one
+  // 1/64 voxel further out emits it. Random rays up to 16 samples long and a point on its own
+  // origin fill in between.
+  task automatic test_ray_short();
+    int steps[6] = '{1, 3, 8, 21, 100, 255};
+    longint origin[3];
+    longint position[3];
+    longint reach;
+    int sent;
+    int errors_before;
+
+    errors_before = sb.errors;
+    foreach (steps[s]) begin
+      set_step(steps[s]);
+      reach = 64 * steps[s];
+      sent = 0;
+      for (int i = 0; i < 64; i++) begin
+        if (sent % 16 == 0) begin
+          for (int axis = 0; axis < 3; axis++) origin[axis] = 64 * longint'($urandom_range(0, 8000)) - 64 * 4000 + longint'($urandom_range(0, 63));
+          send_origin(pack_point(origin[0], origin[1], origin[2]));
+        end
+        position = origin;
+        if (i < 30) begin
+          int axis;
+          axis = $urandom_range(0, 2);
+          position[axis] += ($urandom_range(0, 1) == 0 ? 1 : -1) * (4 * (1 + i / 2) * steps[s] + i % 2);
+        end else if (i < 63) begin
+          for (int axis = 0; axis < 3; axis++) position[axis] += longint'($urandom_range(0, 2 * reach)) - reach;
+        end
+        send_point(pack_point(position[0], position[1], position[2]), sent % 16 == 15);
+        sent++;
+        if (sent % 16 == 0) begin
+          wait_source_empty();
+          flush_quiet();
+        end
+      end
+    end
+    wait_source_empty();
+    flush_quiet();
+    check_map("short rays");
+    sb.named_check("ray-short", sb.errors == errors_before,
+                   $sformatf("%0d points at the truncation boundaries and within 16 samples of their origins, STEP 1 to 255", 64 * $size(steps)));
+    check_counters("short rays");
+    sb.clear_map();
+    set_step(8);
+  endtask
+
   task automatic test_lanes();
     test_ray_case("ray_scatter");
     test_ray_case("ray_axis");
     test_ray_random(2048);
     test_ray_fragile(96);
+    test_ray_short();
     set_step(0);
     lane_phase("plain-sum", 5, -1, 127, -128, 3);
     lane_phase("upper-clamp", 100, 20, 90, -90, 2);
@@ -2486,6 +2730,70 @@ module vhm_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Bit-reversed order within a window, seen through the clamp
+  //--------------------------------------------------------------------------
+  // A window of three points is processed as 0, 2, 1. Points 1 and 2 are the hit point and the
+  // far point of the pair case, whose lane-0 samples are the hit and a free sample of one
+  // BANK3 voxel, so with CLAMP_MAX 4 the voxel ends at 3 when the free sample commits first
+  // and at 1 when the hit does. The window is sent back to back and with a pause of 1 or 50
+  // cycles after its first point, which must not close it.
+  task automatic test_window_order();
+    int vx;
+    int vy;
+    int vz;
+    int value;
+    int expected;
+    bit [35:0] pair_key;
+    bit [59:0] origin;
+    bit [59:0] hit_point;
+    bit [59:0] far_point;
+    bit [59:0] filler;
+    packet_t found[$];
+
+    vx = 4 * PAIR_BX + 1;
+    vy = 4 * PAIR_BY + 2;
+    vz = 4 * PAIR_BZ + 2;
+    pair_key = make_key(PAIR_BX, PAIR_BY, PAIR_BZ);
+    origin = voxel_point(vx - 2, vy, vz);
+    hit_point = voxel_point(vx, vy, vz);
+    far_point = voxel_point(vx + 20, vy, vz);
+    filler = voxel_point(vx - 3, vy, vz);
+    expect_samples("hit point", hit_point, origin, 1, 2'd3, 0, pair_key);
+    expect_samples("far point", far_point, origin, 5, 2'd3, 4, pair_key, make_key(PAIR_BX + 4, PAIR_BY, PAIR_BZ));
+    expect_samples("filler", filler, origin, 1, 2'd3, 0, make_key(PAIR_BX - 1, PAIR_BY, PAIR_BZ));
+
+    set_step(80);
+    set_bank(3, 8'h02, 4);
+    wait_ring(40);
+    for (int trial = 0; trial < 6; trial++) begin
+      int pause;
+      bit hit_second;
+      pause = trial % 3 == 0 ? -1 : trial % 3 == 1 ? 1 : 50;
+      hit_second = trial >= 3;
+      send_origin(origin);
+      send_point(filler);
+      if (pause >= 0) begin
+        wait_source_empty();
+        wait_clk(pause);
+      end
+      send_point(hit_second ? far_point : hit_point);
+      send_point(hit_second ? hit_point : far_point, 1'b1);
+      wait_source_empty();
+      flush_quiet();
+      expected = hit_second ? 1 : 3;
+      value = -1000;
+      if (sb.packets_of(pair_key, found) == 1) value = found[0].value[{2'(vz & 3), 2'(vy & 3), 2'(vx & 3)}];
+      sb.named_check($sformatf("window order %0d", trial), value == expected,
+                     $sformatf("voxel %0d with the %s point second in a window of three, %s (%0d in bit-reversed order)",
+                               value, hit_second ? "hit" : "far", pause < 0 ? "back to back" : $sformatf("%0d idle cycles after the first", pause), expected));
+      sb.clear_map();
+    end
+    set_bank(3, 8'h02, 100);
+    set_step(8);
+    wait_ring(40);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
   initial begin
@@ -2496,7 +2804,8 @@ module vhm_tb;
     case (test_name)
       "stall": watchdog_cycles = 650000;
       "flush", "crossings", "lanes": watchdog_cycles = 300000;
-      "idle": watchdog_cycles = 400000;
+      "pool": watchdog_cycles = 350000;
+      "idle": watchdog_cycles = 500000;
       default: watchdog_cycles = 150000;
     endcase
     $display("vhm_tb: test %s seed %0d clk %0.3f ns", test_name, seed, clk_period);
@@ -2509,11 +2818,13 @@ module vhm_tb;
       "pool": begin
         test_pool();
         test_window();
-        test_lru_preempt();
+        for (int b = 0; b < 4; b++) test_lru_preempt(b);
+        for (int b = 0; b < 4; b++) test_bucket_rate(b);
       end
       "idle": begin
         test_idle();
         test_idle_race();
+        test_idle_hold();
         test_pair_order();
       end
       "age": begin
@@ -2529,6 +2840,7 @@ module vhm_tb;
       "ring": begin
         test_ring();
         test_spacing();
+        test_window_order();
       end
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
