@@ -10,6 +10,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 help:
 	@echo "ci                 the checks of every landing"

@@ -47,6 +47,10 @@ step bench-listed make bench-listed
 # The project's own sign-off scripts fail on their bad inputs
 step checks-bad make checks-bad
 
+# Revision 2 applies to the frozen RTL exactly, and a patch that would not is refused
+step rev2-rtl make rev2-rtl
+step rev2-rtl-rejects make rev2-rtl-rejects
+
 # Documents parse cleanly
 step docs python3 scripts/check_docs.py doc
 
