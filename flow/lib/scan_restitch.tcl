@@ -180,14 +180,14 @@ proc tree_order {flops start band reach} {
   return $ordered
 }
 
-# A hop longer than the reach gets a buffer beside the flop it feeds, so that the long scan wire
-# does not load the function's own net at the flop's output. Without it the global route read
-# 846 ps of slew on such an output.
+# A hop longer than the reach gets a buffer beside the flop that launches it, so that the long
+# scan wire does not load the function's own net at that flop's output. Without it the global
+# route read 846 ps of slew on such an output.
 proc scan_hop_buffer {net inst} {
   set block [ord::get_db_block]
   set name scan_hop_buffer_[incr ::scan_hop_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(VHM_SCAN_HOP_BUFFER)] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   $buffer setLocation {*}[$inst getLocation]
@@ -226,7 +226,7 @@ proc restitch_by_clock {chain_clocks band reach} {
     set last ""
     foreach inst $ordered {
       if {$last ne "" && [flop_distance $inst [list $last]] > [um $::env(VHM_SCAN_HOP_REACH)]} {
-        set previous [scan_hop_buffer $previous $inst]
+        set previous [scan_hop_buffer $previous $last]
       }
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]

@@ -1,13 +1,15 @@
 # Helpers of the top's clock branches and balance (flow/vhm_top/clock_repair_step.tcl)
 
-# A clock buffer named NAME driving net NAME, fed from INPUT (a net, or root for none)
+# A clock buffer named NAME driving net NAME_net, fed from INPUT (a net, or root for none)
+# A net must not share its instance's name: SPEF maps both in one table, and sign-off then found
+# no parasitics on such nets.
 proc trunk_buffer {name input x y {master ""}} {
   set block [ord::get_db_block]
   if {$master eq ""} {
     set master $::env(VHM_TRUNK_BUFFER)
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   if {$input ne "root"} {

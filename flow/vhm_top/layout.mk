@@ -40,5 +40,5 @@ export VHM_LEAF_EARLY = 20
 export VHM_LEAF_DELAYS = 3
 
 # Buffer of a scan hop longer than VHM_SCAN_HOP_REACH um (flow/lib/scan_restitch.tcl)
-export VHM_SCAN_HOP_BUFFER = BUFx2_ASAP7_75t_L
+export VHM_SCAN_HOP_BUFFER = BUFx4f_ASAP7_75t_L
 export VHM_SCAN_HOP_REACH = 50
