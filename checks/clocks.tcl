@@ -32,8 +32,9 @@ if {[info exists ::env(CHECKS_SPEF)] && $::env(CHECKS_SPEF) ne ""} {
 set_propagated_clock [all_clocks]
 set failures 0
 
-# A built tree puts the clock pins on the nets that the tree builder names clknet_*, in clusters far
-# below 100 sinks. Before the tree the port or a gate drives hundreds of them directly.
+# A built tree puts the clock pins on nets driven by clock buffers (the tree builder's clknet_*,
+# and at the top the branch drivers beside the block pins), in clusters far below 100 sinks.
+# Before the tree the port or a gate drives hundreds of them directly.
 set leaf_limit 100
 set tree_share 0.9
 
@@ -56,7 +57,9 @@ foreach clock $clocks {
   foreach pin $sinks {
     set net [get_full_name [get_nets -of_objects $pin]]
     dict incr loads $net
-    if {[string match clknet_* [lindex [split $net /] end]]} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[string match clknet_* [lindex [split $net /] end]]
+        || ([llength $drivers] == 1 && [string match BUF* [get_property [get_cells -of_objects $drivers] ref_name]])} {
       incr on_tree
     }
   }
