@@ -42,3 +42,15 @@ top2_eco_swap,ECO on the rebuilt top: round 1 as top2_eco_round1; round 2 five t
 top3_eco,ECO with clock-pin buffers: round 1 (1 clock-pin; 4 slew and 319 hold buffers; every wire routed again); round 2 five swaps; whole sign-off (SIGNOFF PASS; recorded),34.2,0,3.2,0,0,4587.5,vhm_top_eco.rst
 top3_signoff_check,final top: whole sign-off after --record (SIGNOFF PASS; 30 passed; record matches),34.2,0,3.2,0,0,4587.5,vhm_top_eco.rst
 top3_swap_margin6,swap round at a 6 ps hold margin on top3_eco's routed round (10 swaps; flow timing; flat check -1.9 ps at SS; not kept),38.5,0,6.0,0,0,,vhm_top_eco.rst
+top_tree_stock_blocks_off,clock tree trial: stock tree with the blocks' pins off (flow estimate; top registers 346 to 460 ps at SS),,,,,,,vhm_top_clock.rst
+top_tree_trunk_taps,clock tree trial: own trunk and region taps (top registers 270 to 519 ps before balance; dropped),,,,,,,vhm_top_clock.rst
+top_tree_branches,clock tree trial: block branches by depth and leaf balance (7151 hold buffers),133.8,0,8.9,,,,vhm_top_clock.rst
+top_tree_restitch,clock tree trial: and chains stitched along the tree (852 hold buffers),134.0,0,10.0,,,,vhm_top_clock.rst
+top_tree_route_trial,trial route of the branched tree without the restitch (old views; setup -711.8 at global route on a merge output with a 110 um scan hop),-460.4,-1239.3,,0,,,vhm_top_clock.rst
+bank_rebuild_signoff,BANK rebuilt from synthesis; sign-off (SIGNOFF PASS; record matches),180,0,9.4,0,0,1809,vhm_top_clock.rst
+ray_rebuild_signoff,RAY rebuilt from synthesis; sign-off (SIGNOFF PASS; record matches),22.6,0,9.5,0,0,6596,vhm_top_clock.rst
+top4_cts,top rebuilt from synthesis with the new tree and derated views: clock tree (flow estimate; 1444 hold buffers),214.3,0,10.0,,,,vhm_top_clock.rst
+top4_grt,top4: global route with hold repair (flow estimate),198.4,0,7.8,0,,,vhm_top_clock.rst
+top4_route,top4: detailed route to the final report (flow SDC); sign-off parasitics failed on 184 nets named after their buffers,227.3,0,-9.0,0,0,3896,vhm_top_clock.rst
+top5_grt,top5 (nets renamed; hop buffers beside the launching flop) from the clock tree: global route with hold repair (flow estimate),190.5,0,7.5,0,,,vhm_top_clock.rst
+top5_route,top5: detailed route (final report 217.8 / +0.2 ps); sign-off slack clocks parasitics pass and electrical fails on 8 slew pins (sign-off figures),200.9,0,1.0,0,0,3909,vhm_top_clock.rst

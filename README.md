@@ -21,9 +21,11 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, BANK | 800 MHz at SS, setup and hold met | setup +180 ps (SS), hold +9.4 ps (FF), signed off | bank_route (sign-off) |
-| Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps, signed off | ray_route (sign-off) |
-| Clock, top | 800 MHz at SS, setup and hold met | setup +34.2 ps (SS), hold +3.4 ps (SS) and +3.2 ps (FF) | top3_eco (sign-off) |
+| Clock, BANK | 800 MHz at SS, setup and hold met | setup +180 ps (SS), hold +9.4 ps (FF), signed off; the same after a rebuild from synthesis | bank_rebuild_signoff |
+| Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps, signed off; the same after a rebuild from synthesis | ray_rebuild_signoff |
+| Clock, top | 800 MHz at SS, setup and hold met | rebuilt top, routed, before its ECO: setup +200.9 ps (SS), hold +1.0 ps (worst of SS, TT, FF), 8 pins over the 320 ps slew limit; not yet signed off. The previous top gave +34.2 ps and +3.2 ps, signed off | top5_route (sign-off slack, clocks, electrical); top3_eco |
+| Top clock figures (own) | specification, section Top clock tree | spread 104.7 ps (SS) and 78.2 ps (FF) against 100 and 70; blocks -12.0 to +14.7 ps on clk and up to +40.1 ps on ring_clk against 30 and 60; block pin slew at most 19.4 ps against 20; 2,824 hold buffers against 3,000 (10,283 before) | top5_route (checks-clocks-top) |
+| Die area | BANK 8,130, RAY 14,480, top 80,000 um2 at most | BANK 7,653, RAY 14,379, top 76,572 um2 | bank_rebuild_signoff, ray_rebuild_signoff, top3_eco |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes) | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
 | Placed cells | about 112,000 | about 100,800 at synthesis (RAY 45,431, BANK 10,335 x 4, top 14,050) | ray_route, bank_route, top2 (vhm_top_eco) |
@@ -36,7 +38,7 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
 | Lane to BANK port | at most 4 cycles | 4 cycles by construction (specification, section Crossbar and credit loops) | not measured by a run |
 | First-bucket hit to voxel write | at most 7 cycles | 5 cycles by construction (specification, section Pipeline) | not measured by a run |
 | Coverage | 90% of lines and branches | BANK 99.1% and 99.1%, RAY 100% and 100%, top 99.6% and 99.5% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | BANK 27 and 16, RAY 28 and 19, top 27 and 18 | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | BANK 28 and 17, RAY 29 and 20, top 27 and 19; the survivors are listed in doc/verification.rst | CI at 88ca192 |
 
 ## Test command
 
@@ -60,22 +62,24 @@ a link to a scratch disk.
 
 Figures come from the runs named above and in [runs/](runs/).
 
-- vhm_bank gives SIGNOFF PASS in a whole `signoff run` (27 checks passed, the rest not
-  applicable), recorded in runs/signoff.csv.
-- vhm_ray gives SIGNOFF PASS in a whole `signoff run` (28 checks passed), recorded in
-  runs/signoff.csv. It was rebuilt from its floorplan with the committed flow and came out the
-  same (runs/vhm_top_eco.rst).
-- vhm_top gives SIGNOFF PASS in a whole `signoff run` (30 checks passed), recorded in
-  runs/signoff.csv, with RAY and the four BANKs as hardened blocks.
-- vhm_top was rebuilt from synthesis with the committed flow, routed with no overflow and no
-  marker, and closes its last misses in a scripted ECO stage on the routed database
-  (`make eco-top`, runs/vhm_top_eco.rst). The first round (flow/lib/eco.tcl) gives early port
-  registers and register clock pins over 50 ps of slew a clock buffer of their own, repairs
-  slew and hold against extracted parasitics and routes every wire again, since routing only
-  the changed nets stopped in DRT-1231 in every try. That route moves hold by up to 26 ps, so
-  the second round (flow/lib/eco_swap.tcl) closes what is left by swapping cells between the
-  RVT, LVT and SLVT flavours, which share footprint and pins and keep every wire. On the final
-  top it made five swaps and left hold at +3.4 ps (SS) and +3.2 ps (FF).
+- vhm_bank and vhm_ray were rebuilt from synthesis with the committed flow (BANK in 24 minutes
+  of stages and RAY in 53, side by side on 4 threads each) and each gave SIGNOFF PASS in a whole
+  `signoff run` (28 checks passed each), with the record check matching runs/signoff.csv.
+- vhm_top was signed off (SIGNOFF PASS, 30 checks, recorded in runs/signoff.csv) with the stock
+  clock tree and the blocks' earlier views. Its flow now builds a designed tree (specification,
+  section Top clock tree; runs/vhm_top_clock.rst): the tree builder balances only the top's own
+  registers, each block pin hangs on the tree at the depth its view's insertion calls for,
+  early leaves are delayed, and the top's chains are stitched again along the tree. The blocks'
+  views now carry their own derates and are written at a 20 ps clock slew. The top was rebuilt
+  from synthesis with both and routed with no marker. Sign-off's slack, clocks and parasitics
+  pass on that routed database before its ECO (setup +200.9 ps, hold +1.0 ps), with 2,824 hold
+  buffers in place of 10,283. Electrical fails on 8 pins over the 320 ps slew limit, which the
+  ECO stage repairs. The ECO stage and the whole sign-off run of the rebuilt top were not
+  finished, so the rebuilt top is **not signed off**.
+- The ECO stage (`make eco-top`) has two keyed stages: the routed round (flow/lib/eco.tcl)
+  repairs port-register and clock-pin buffers, slew and hold and routes every wire again, and
+  the swap round (flow/lib/eco_swap.tcl) closes what is left by threshold-voltage swaps, which
+  keep every wire. A change to the swap round reruns only that round.
 - Stage keys hash only the files each stage reads, threads are pinned per level (BANK and RAY 4,
   top 8), and the top follows its blocks' views by content in a canonical form, since the timing
   model writer orders a pin's arcs differently in each session.
@@ -89,13 +93,18 @@ Figures come from the runs named above and in [runs/](runs/).
   hold limit it. It runs outside sign-off's runs, in `make bench-listed`, so that coverage and
   mutants can run on the others.
 - The project's own sign-off scripts (doc/checks.rst) run by `make signoff-own` and fail on
-  their bad inputs in CI. On the final databases the scan shift (24 chains through the top),
-  the four-state check on the netlists, the floorplan figures, the clock figures and the IR
-  split pass. The flat timing check (the top with the blocks' netlists and every level's
-  parasitics, both modes, slow and fast) misses hold by 1.3 ps at FF on three crossbar-to-BANK2
-  paths that sign-off passes through the BANK's view; it stands in
-  [signoff/pending](signoff/pending), and `make signoff-own` lists it as OPEN. The IR split had read sign-off's check figure as a bare
-  number, while a check now records it with its value, and it reads both forms.
+  their bad inputs in CI. The flat timing check now refers port delays to the top's own
+  registers, as sign-off does. On the routed rebuilt top, before its ECO, it passes in both
+  modes at both corners (setup +22.6 ps at SS inside RAY, hold +1.0 ps at FF on a merge scan
+  hop, the same as sign-off's); the miss of -1.3 ps on the crossbar-to-BANK2 paths came from the
+  blocks' views, which lacked their derates. The top's clock figures pass but for the spread of
+  its registers' arrivals, 104.7 ps at SS and 78.2 ps at FF against 100 and 70, which stands in
+  [signoff/pending](signoff/pending). The other own checks were not run on the rebuilt top.
+- Revision 2 (doc/plan.rst, section Revision with ECOs) is specified and was reviewed by working
+  concrete cases through the requirements and the specification alone; its 11 findings are
+  fixed and recorded in doc/design_review.rst. Its RTL is eco/rev2.patch, which `make rev2-rtl`
+  applies to a copy of the frozen rtl/. Its testbench runs, its ECO on the routed databases and
+  its sign-off are not done yet.
 - The top's typical and fast Liberty views are now written with the blocks' views of the same
   corner; before, they took the blocks' slow views.
 - Slack through the SRAMs rests on their typical-only views with a 10% derate, and IR on the
