@@ -910,9 +910,9 @@ The victim need not be the tail of the LRU list. Its block, bucket and way
 stay the same, so taking it out of the list where it sits and linking it at
 the head is exactly a move to the head (section LRU engine). The sequencer's
 claim therefore starts that move at once for block v, and marks v touched, as
-every new block is, and also pending. Unlike a background move, the claimed
-move cannot be dropped, and the engine reports not ready until its last write.
-The pending bit keeps the frame from advancing under the move, because the
+every new block is. The claimed move counts as pending until its last write.
+Unlike a background move, it cannot be dropped, and the engine reports not
+ready until that write. This keeps the frame from advancing under the move, because the
 last frame marker of a frame waits at stage 3 until no move is pending
 (section Frames and idle eviction). The new block's stamp is therefore the
 frame of its first update. When v is the tail, the move makes its predecessor
@@ -994,8 +994,9 @@ of its last update, because the frame cannot advance while a move is pending.
 The stamp is therefore the BANK's frame at the block's last update, or at its
 allocation for a block that has had no update. For a window victim the LRU
 word is the one read at cycle 1, and for a tail victim it is the tail word in
-flops. This costs a 64-to-1 select of the touched vector, one flop and a 9-bit
-multiplexer.
+flops. This costs a 64-to-1 select of the touched vector, two flops (the
+sampled touched bit and whether the victim came from a window) and a 3-way
+select of the 9-bit stamp.
 
 Range limit
 -----------
@@ -1061,18 +1062,21 @@ and the pins stay frozen.
 =====  ===========  ===========================  ============================
 Level  Cells added  Instances moved              Estimate of the change
 =====  ===========  ===========================  ============================
-BANK   at most 500  at most 1%, about 100        30 flops, 200 gates
-RAY    at most 500  at most 1%, about 450        90 flops, 160 gates
+BANK   at most 500  at most 1%, about 100        30 flops, 330 gates
+RAY    at most 500  at most 1%, about 450        100 flops, 280 gates
 Top    at most 500  at most 1%, about 140        a few gates
 =====  ===========  ===========================  ============================
 
 The instance counts are 1% of the cells at synthesis. A routed database also
 holds buffers and taps, so its own 1% is somewhat larger. In the BANK, the
 flops are the slot that stages 2 and 3 carry (11 bits each), the oldest slot
-that stage 3 registers (5 bits) and the victim's touched bit, and about 50 of
-the gates are the header stamp's touched select. In RAY, they are RANGE_MAX,
-the range stage's register, the wider transfers, POINTS_DROPPED and its
-high-byte capture.
+that stage 3 registers (5 bits) and the header stamp's two flops, and about 85
+of the gates are the stamp's touched select. In RAY, they are RANGE_MAX, the
+range stage's register, the wider transfers, POINTS_DROPPED and its high-byte
+capture, and the 12 flops that carry the sample-0 bit of a dropped point's
+mask through the geometry pipeline. The estimates of the change are those of
+a flat synthesis of eco/rev2.patch in one cell flavour (BANK +330 cells, RAY
++276); the flow's own synthesis moves by several hundred cells between runs.
 
 Tests of revision 2
 -------------------
