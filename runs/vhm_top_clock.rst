@@ -142,6 +142,21 @@ The flat check passes in both modes at both corners (setup +22.6 ps at SS inside
 ps at FF on a merge scan hop, as sign-off reads it). Both were run on top5's routed database with
 its own sign-off parasitics and the blocks' from their rebuild.
 
-Not done: the top's ECO stage on top5 (started, not finished in this record), its whole sign-off
-run, and the remaining own checks (scan shift, four-state, levels, IR split) on the rebuilt top.
+The ECO stage on top5 (``make eco-top``, 43 minutes on 8 threads) changed 29 cells in its
+routed round (slew and 23 hold buffers), routed every wire again to 0 markers, and its swap
+round found nothing to swap:
+
+.. code-block:: none
+
+   eco: 29 cells new, moved or resized, on 56 nets
+   eco: every wire routed again (19137 more nets)
+   swap: hold shortfall 0.0 ps, setup floor 20.0 ps, 0 slew and capacitance violations
+   eco after swaps, as routed
+     worst setup slack slow 227.9 ps
+     worst hold slack fast 8.5 ps
+
+The final top holds 2,847 hold buffers. Its GDS and views were written (5 minutes).
+
+Not done in this record: the top's whole sign-off run on the ECO result, and the remaining own
+checks (scan shift, four-state, levels, IR split) on the rebuilt top.
 Picture: runs/vhm_top_rebuilt_routed.png.

@@ -74,8 +74,10 @@ Figures come from the runs named above and in [runs/](runs/).
   from synthesis with both and routed with no marker. Sign-off's slack, clocks and parasitics
   pass on that routed database before its ECO (setup +200.9 ps, hold +1.0 ps), with 2,824 hold
   buffers in place of 10,283. Electrical fails on 8 pins over the 320 ps slew limit, which the
-  ECO stage repairs. The ECO stage and the whole sign-off run of the rebuilt top were not
-  finished, so the rebuilt top is **not signed off**.
+  ECO stage repairs. Its ECO stage then changed 29 cells, routed every wire again to 0 markers
+  and needed no swap (setup +227.9 ps, hold +8.5 ps by the flow's extraction). Its whole
+  sign-off run was not finished in time for this record, so the rebuilt top is **not signed
+  off**.
 - The ECO stage (`make eco-top`) has two keyed stages: the routed round (flow/lib/eco.tcl)
   repairs port-register and clock-pin buffers, slew and hold and routes every wire again, and
   the swap round (flow/lib/eco_swap.tcl) closes what is left by threshold-voltage swaps, which
