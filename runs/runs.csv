@@ -55,3 +55,4 @@ top4_route,top4: detailed route to the final report (flow SDC); sign-off parasit
 top5_grt,top5 (nets renamed; hop buffers beside the launching flop) from the clock tree: global route with hold repair (flow estimate),190.5,0,7.5,0,,,vhm_top_clock.rst
 top5_route,top5: detailed route (final report 217.8 / +0.2 ps); sign-off slack clocks parasitics pass and electrical fails on 8 slew pins (sign-off figures),200.9,0,1.0,0,0,3909,vhm_top_clock.rst
 top5_eco,top5: ECO stage (routed round: 29 cells; every wire routed again, 0 markers; swap round: no swap needed; flow extraction),227.9,0,8.5,0,0,,vhm_top_clock.rst
+top5_signoff,top5 after its ECO: whole sign-off with --record (SIGNOFF PASS; 29 passed),200.3,0,9.4,0,0,3911.5,vhm_top_clock.rst

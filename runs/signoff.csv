@@ -34,16 +34,16 @@ vhm_ray,wire_length_um,175500
 vhm_top,bench_cycles,472500
 vhm_top,bench_lane_updates_per_kcycle,654
 vhm_top,bench_lanes,4
-vhm_top,cell_area_um2,4587.45
+vhm_top,cell_area_um2,3911.46
 vhm_top,core_area_um2,75295.8
 vhm_top,die_area_um2,76571.8
 vhm_top,excepted_endpoints,96
 vhm_top,exceptions,8
-vhm_top,hold_slack_ns,0.003189
+vhm_top,hold_slack_ns,0.0094
 vhm_top,max_delays_ns,1.25
 vhm_top,period_ns,1.25
-vhm_top,power_mw,214.089
-vhm_top,setup_slack_ns,0.034155
+vhm_top,power_mw,213.227
+vhm_top,setup_slack_ns,0.20031
 vhm_top,synth_cells,14050
 vhm_top,timed_endpoints,27341
-vhm_top,wire_length_um,256705
+vhm_top,wire_length_um,259452

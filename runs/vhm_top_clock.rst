@@ -157,6 +157,10 @@ round found nothing to swap:
 
 The final top holds 2,847 hold buffers. Its GDS and views were written (5 minutes).
 
-Not done in this record: the top's whole sign-off run on the ECO result, and the remaining own
-checks (scan shift, four-state, levels, IR split) on the rebuilt top.
+The whole sign-off run on the ECO result, with --record, gave
+``SIGNOFF PASS vhm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``
+(setup +200.3 ps, hold +9.4 ps, power 213.2 mW, cell area 3,911.5 um2, DRC in 30 minutes).
+
+Not done in this record: the clock figures and flat checks again on the ECO result, and the
+remaining own checks (scan shift, four-state, levels, IR split) on the rebuilt top.
 Picture: runs/vhm_top_rebuilt_routed.png.

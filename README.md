@@ -23,7 +23,7 @@ Figures from the runs named in the last column (records in [runs/](runs/), table
 |---|---|---|---|
 | Clock, BANK | 800 MHz at SS, setup and hold met | setup +180 ps (SS), hold +9.4 ps (FF), signed off; the same after a rebuild from synthesis | bank_rebuild_signoff |
 | Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps, signed off; the same after a rebuild from synthesis | ray_rebuild_signoff |
-| Clock, top | 800 MHz at SS, setup and hold met | rebuilt top, routed, before its ECO: setup +200.9 ps (SS), hold +1.0 ps (worst of SS, TT, FF), 8 pins over the 320 ps slew limit; not yet signed off. The previous top gave +34.2 ps and +3.2 ps, signed off | top5_route (sign-off slack, clocks, electrical); top3_eco |
+| Clock, top | 800 MHz at SS, setup and hold met | setup +200.3 ps (SS), hold +9.4 ps, signed off with the designed tree and derated views (was +34.2 and +3.2 ps) | top5_signoff (sign-off) |
 | Top clock figures (own) | specification, section Top clock tree | spread 104.7 ps (SS) and 78.2 ps (FF) against 100 and 70; blocks -12.0 to +14.7 ps on clk and up to +40.1 ps on ring_clk against 30 and 60; block pin slew at most 19.4 ps against 20; 2,824 hold buffers against 3,000 (10,283 before) | top5_route (checks-clocks-top) |
 | Die area | BANK 8,130, RAY 14,480, top 80,000 um2 at most | BANK 7,653, RAY 14,379, top 76,572 um2 | bank_rebuild_signoff, ray_rebuild_signoff, top3_eco |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes) | bench +test=workload |
@@ -65,8 +65,8 @@ Figures come from the runs named above and in [runs/](runs/).
 - vhm_bank and vhm_ray were rebuilt from synthesis with the committed flow (BANK in 24 minutes
   of stages and RAY in 53, side by side on 4 threads each) and each gave SIGNOFF PASS in a whole
   `signoff run` (28 checks passed each), with the record check matching runs/signoff.csv.
-- vhm_top was signed off (SIGNOFF PASS, 30 checks, recorded in runs/signoff.csv) with the stock
-  clock tree and the blocks' earlier views. Its flow now builds a designed tree (specification,
+- vhm_top was signed off earlier with the stock clock tree and the blocks' earlier views. Its
+  flow now builds a designed tree (specification,
   section Top clock tree; runs/vhm_top_clock.rst): the tree builder balances only the top's own
   registers, each block pin hangs on the tree at the depth its view's insertion calls for,
   early leaves are delayed, and the top's chains are stitched again along the tree. The blocks'
@@ -75,9 +75,10 @@ Figures come from the runs named above and in [runs/](runs/).
   pass on that routed database before its ECO (setup +200.9 ps, hold +1.0 ps), with 2,824 hold
   buffers in place of 10,283. Electrical fails on 8 pins over the 320 ps slew limit, which the
   ECO stage repairs. Its ECO stage then changed 29 cells, routed every wire again to 0 markers
-  and needed no swap (setup +227.9 ps, hold +8.5 ps by the flow's extraction). Its whole
-  sign-off run was not finished in time for this record, so the rebuilt top is **not signed
-  off**.
+  and needed no swap. Its whole sign-off run gave SIGNOFF PASS vhm_top (29 passed, recorded
+  with --record in runs/signoff.csv): setup +200.3 ps, hold +9.4 ps, power 213.2 mW, cell area
+  3,911 um2 (was 4,587). The own checks other than the clock figures and the flat check were not
+  run on it.
 - The ECO stage (`make eco-top`) has two keyed stages: the routed round (flow/lib/eco.tcl)
   repairs port-register and clock-pin buffers, slew and hold and routes every wire again, and
   the swap round (flow/lib/eco_swap.tcl) closes what is left by threshold-voltage swaps, which
