@@ -76,17 +76,25 @@
     "seconds": 40,
     "instance": "dut.u_ray",
     "plusargs": [
-      "+test=workload",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=crossings",
-      "+test=pool",
-      "+test=idle",
-      "+test=age",
-      "+test=flush",
-      "+test=stall",
-      "+test=lanes",
-      "+test=ring"
+      "+test=workload +revision=2",
+      "+test=resets +seed=1 +revision=2",
+      "+test=resets +seed=2 +revision=2",
+      "+test=crossings +revision=2",
+      "+test=pool +revision=2",
+      "+test=idle +revision=2",
+      "+test=age +revision=2",
+      "+test=flush +revision=2",
+      "+test=stall +revision=2",
+      "+test=lanes +revision=2",
+      "+test=ring +revision=2",
+      "+test=rev2_window +revision=2",
+      "+test=rev2_window_stamp +revision=2",
+      "+test=rev2_age_schedule +revision=2",
+      "+test=rev2_lru_alias +revision=2",
+      "+test=rev2_frame_wait +revision=2",
+      "+test=rev2_range +revision=2",
+      "+test=rev2_range_update +revision=2",
+      "+test=rev2_ring +revision=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -51,6 +51,12 @@ step checks-bad make checks-bad
 step rev2-rtl make rev2-rtl
 step rev2-rtl-rejects make rev2-rtl-rejects
 
+# Revision 2 bench: its runs and the base runs on its RTL, its listed misses, and its checks on
+# the revision 1 RTL, where each must fail
+step bench-rev2 make bench-rev2
+step bench-rev2-listed make bench-rev2-listed
+step bench-rev2-bad make bench-rev2-bad
+
 # Documents parse cleanly
 step docs python3 scripts/check_docs.py doc
 

@@ -78,6 +78,12 @@ module vhm_tb;
     .scan_out       (scan_out)
   );
 
+  // Revision of the design under test, 1 unless the build defines VHM_REVISION or +revision= says
+`ifndef VHM_REVISION
+`define VHM_REVISION 1
+`endif
+  int     revision = `VHM_REVISION;
+
   // Run state
   string  test_name = "workload";
   int     seed = 1;
@@ -306,6 +312,10 @@ module vhm_tb;
   ring_request_t ring_requests[$];
   int            ring_results[$];
 
+  // clk cycle in which each byte of the latest packet was driven onto ring_in
+  longint        ring_byte_cycle[6];
+  int            ring_packets_started = 0;
+
   // Ring master: one packet at a time, from the request queue
   initial begin
     ring_request_t request;
@@ -325,6 +335,8 @@ module vhm_tb;
       ring_bursts = {};
       sent_cycle = ring_cycle;
       for (int i = 0; i < 4 + request.extra; i++) begin
+        ring_byte_cycle[i] = cycle;
+        if (i == 0) ring_packets_started++;
         ring_in_valid = 1'b1;
         ring_in_data = bytes[i];
         @(negedge ring_clk);
@@ -390,11 +402,29 @@ module vhm_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // No point waits at the port and none has been taken for long enough that every frame marker
+  // has reached the BANKs
+  function automatic bit traffic_quiet();
+    return beat_queue.size() == 0 && !pts_tvalid && cycle - sb.last_accept_cycle > 600;
+  endfunction
+
+  // clk cycles that cover a number of ring_clk cycles
+  function automatic longint ring_in_clk(int count);
+    return longint'($ceil(count * RING_PERIOD / clk_period)) + 2;
+  endfunction
+
   // Configuration writes, taken by the model once they have had time to cross
   task automatic set_step(int value);
     ring_write(8'd1, 8'h00, 8'(value));
     wait_ring(40);
     sb.model_step = value;
+  endtask
+
+  // RANGE_MAX written while RAY is idle, so the next frame uses it
+  task automatic set_range(int value);
+    ring_write(8'd1, 8'h02, 8'(value));
+    wait_ring(40);
+    sb.range_change(value, cycle);
   endtask
 
   task automatic set_bank(int bank, bit [7:0] address, int value);
@@ -406,8 +436,12 @@ module vhm_tb;
       8'h03: sb.model_clamp_min[bank] = value;
       8'h04: sb.model_idle[bank] = value;
       8'h05: begin
-        if (sb.frames > 0 && sb.model_age[bank] != value) sb.age_unknown[bank] = 1'b1;
-        sb.model_age[bank] = value;
+        if (sb.revision >= 2) begin
+          sb.age_write(bank, value, traffic_quiet());
+        end else begin
+          if (sb.frames > 0 && sb.model_age[bank] != value) sb.age_unknown[bank] = 1'b1;
+          sb.model_age[bank] = value;
+        end
       end
       default: ;
     endcase
@@ -429,14 +463,17 @@ module vhm_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic pulse_ring_reset(int length = RING_RESET_CYCLES);
+  task automatic pulse_ring_reset(int length = RING_RESET_CYCLES, bit quiet = 1'b0);
     @(posedge ring_clk);
     #(RING_PERIOD * 0.3);
     ring_rst_n = 1'b0;
-    sb.model_defaults();
+    if (sb.revision >= 2) sb.model_defaults(quiet);
+    else sb.model_defaults();
     repeat (length) @(posedge ring_clk);
     #(RING_PERIOD * 0.3);
     ring_rst_n = 1'b1;
+    // RANGE_MAX is back to 0, and the default lands within 7 ring_clk cycles
+    if (sb.revision >= 2) sb.range_change(0, cycle + ring_in_clk(7));
   endtask
 
   task automatic wait_ready();
@@ -519,6 +556,7 @@ module vhm_tb;
     for (int b = 0; b < 4; b++) begin
       ring_read16(8'(2 + b), 8'h08, value);
       drops_read += value;
+      if (sb.revision >= 2) sb.drops_bank[b] = value;
     end
   endtask
 
@@ -544,8 +582,14 @@ module vhm_tb;
     if (value != (sb.packets_total & 16'hffff)) sb.error($sformatf("%s: BLOCKS_OUT %0d, %0d packets seen", tag, value, sb.packets_total));
     ring_read16(8'd1, 8'h04, value);
     if (value != (sb.points_in & 16'hffff)) sb.error($sformatf("%s: POINTS_IN %0d, %0d accepted", tag, value, sb.points_in));
-    ring_read16(8'd1, 8'h06, value);
-    if (value != (sb.points_discarded & 16'hffff)) sb.error($sformatf("%s: POINTS_DISCARDED %0d, %0d expected", tag, value, sb.points_discarded));
+    // POINTS_DROPPED follows POINTS_DISCARDED in revision 2
+    for (int counter = 0; counter < (sb.revision >= 2 ? 2 : 1); counter++) begin
+      longint expected;
+      expected = counter == 0 ? sb.points_discarded : sb.points_dropped;
+      ring_read16(8'd1, counter == 0 ? 8'h06 : 8'h08, value);
+      if (value != (expected & 16'hffff))
+        sb.error($sformatf("%s: %s %0d, %0d expected", tag, counter == 0 ? "POINTS_DISCARDED" : "POINTS_DROPPED", value, expected));
+    end
   endtask
 
   task automatic finish_epoch(string tag);
@@ -1201,11 +1245,41 @@ module vhm_tb;
     wait_ring(100);
     for (int b = 0; b < 4; b++) begin
       ring_read16(8'(2 + b), 8'h08, value);
-      sb.named_check($sformatf("full-window-drops BANK%0d", b), value == 32, $sformatf("DROPS %0d after 16 updates to each of two keys with full windows", value));
+      if (sb.revision >= 2)
+        sb.named_check($sformatf("full-window-evictions BANK%0d", b), value == 2, $sformatf("DROPS %0d after two new keys met full windows", value));
+      else
+        sb.named_check($sformatf("full-window-drops BANK%0d", b), value == 32, $sformatf("DROPS %0d after 16 updates to each of two keys with full windows", value));
       ring_read(8'(2 + b), 8'h0C, value);
       sb.named_check($sformatf("full-window-resident BANK%0d", b), value == 16, $sformatf("RESIDENT %0d", value));
     end
     flush_quiet();
+
+    // Revision 2: each new key evicts one bucket-0 slot of its window (all classes are 0) and
+    // takes it, so every key leaves once and nothing is dropped
+    if (sb.revision >= 2) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int w = 0; w < 2; w++) begin
+          int victims;
+          victims = 0;
+          for (int i = 0; i < 9; i++) begin
+            if (sb.packets_of(w == 0 ? keys[b][i] : crossing[b][i], found) != 1) begin
+              sb.error($sformatf("key %0d of the BANK%0d %s window left in %0d packets", i, b, w == 0 ? "shared" : "cross", found.size()));
+            end else if (found[0].reason == 2'd0) begin
+              victims++;
+              if (i >= 4 || found[0].age != 3'd0)
+                sb.error($sformatf("BANK%0d %s window: victim is key %0d with age class %0d, a bucket-0 key of class 0 expected",
+                                   b, w == 0 ? "shared" : "cross", i, found[0].age));
+            end
+          end
+          if (victims != 1) sb.error($sformatf("BANK%0d %s window: %0d victims for one new key", b, w == 0 ? "shared" : "cross", victims));
+        end
+      end
+      sb.expected_drops = 8;
+      check_map("full window");
+      check_counters("full window");
+      return;
+    end
+
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 8; i++) begin
         if (sb.packets_of(keys[b][i], found) != 1) sb.error($sformatf("key %0d of the BANK%0d window left in %0d packets", i, b, found.size()));
@@ -2585,7 +2659,7 @@ module vhm_tb;
 
     // Reset values
     expect_register(0, 8'h00, 8'h56, "ID");
-    expect_register(0, 8'h01, {4'(vhm_pkg::LANES), 4'd1}, "VERSION");
+    expect_register(0, 8'h01, {4'(vhm_pkg::LANES), 4'(sb.revision)}, "VERSION");
     ring_read(8'd0, 8'h02, value);
     if (value != 2) sb.error($sformatf("STATUS %h at rest", value));
     expect_register(0, 8'h04, 0, "BLOCKS_OUT low");
@@ -2594,6 +2668,7 @@ module vhm_tb;
     expect_register(1, 8'h00, 8, "STEP");
     expect_register(1, 8'h02, 0, "RANGE_MAX");
     for (int a = 4; a < 8; a++) expect_register(1, a, 0, "counter");
+    if (sb.revision >= 2) for (int a = 8; a < 10; a++) expect_register(1, a, 0, "POINTS_DROPPED");
     for (int b = 0; b < 4; b++) begin
       expect_register(2 + b, 8'h00, 8'h06, "HIT_DELTA");
       expect_register(2 + b, 8'h01, 8'hfd, "MISS_DELTA");
@@ -2617,7 +2692,12 @@ module vhm_tb;
     ring_write(8'd1, 8'h00, 8'h21);
     expect_register(1, 8'h00, 8'h21, "STEP");
     ring_write(8'd1, 8'h02, 8'h44);
-    expect_register(1, 8'h02, 0, "RANGE_MAX after a write");
+    if (sb.revision >= 2) begin
+      expect_register(1, 8'h02, 8'h44, "RANGE_MAX after a write");
+      set_range(0);
+    end else begin
+      expect_register(1, 8'h02, 0, "RANGE_MAX after a write");
+    end
     ring_write(8'd0, 8'h00, 8'h12);
     expect_register(0, 8'h00, 8'h56, "ID after a write");
     ring_packet(8'd2, 8'h07, 8'h00, 8'h5a, value);
@@ -2794,11 +2874,1932 @@ module vhm_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Revision 2 runs
+  //--------------------------------------------------------------------------
+  // Checks of the revision 2 runs. They live in the bench rather than in the model's classes,
+  // because this Verilator drops a local assignment in a class function when a call follows it
+  // in the same block.
+  // The victim of a window eviction, from the packets that a BANK sent since index first
+  function automatic bit victim_since(int first, int bank, output packet_t victim);
+    int count;
+    count = 0;
+    for (int i = first; i < sb.packet_log.size(); i++) begin
+      if (sb.packet_log[i].bank != 2'(bank)) continue;
+      count++;
+      victim = sb.packet_log[i];
+    end
+    wm.evictions[bank]++;
+    if (count != 1) begin
+      sb.error($sformatf("BANK%0d sent %0d packets for one new key of a full window", bank, count));
+      victim.key = '1;
+      return 1'b0;
+    end
+    if (victim.reason != 2'd0) begin
+      sb.error($sformatf("BANK%0d window victim %h left with reason %0d", bank, victim.key, victim.reason));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The victim is the expected slot, with its class and the frame of its last update; the new
+  // key takes that slot
+  function automatic bit check_slot_victim(string tag, int bank, int index, packet_t victim, bit [35:0] key);
+    int expected_class;
+    int found_slot;
+    bit ok;
+    expected_class = wm.slot_class(bank, index);
+    ok = victim.key == wm.slot[bank][index] && victim.age == 3'(expected_class)
+         && victim.stamp == 9'(wm.last_touch[wm.slot[bank][index]]) && victim.reason == 2'd0;
+    if (!ok) begin
+      found_slot = -1;
+      for (int s = 0; s < 8; s++) if (wm.slot[bank][s] == victim.key) found_slot = s;
+      sb.error($sformatf("%s BANK%0d: victim %h (slot %0d) with class %0d stamp %0d, slot %0d (%h) with class %0d stamp %0d expected",
+                         tag, bank, victim.key, found_slot, victim.age, victim.stamp, index, wm.slot[bank][index],
+                         expected_class, wm.last_touch[wm.slot[bank][index]]));
+    end
+    wm.slot[bank][index] = key;
+    return ok;
+  endfunction
+
+  // The victim is one of a bucket's keys of unknown way, which all have one class; it names the
+  // next way of that bucket
+  function automatic bit check_unknown_victim(string tag, int bank, int bucket_index, int way, packet_t victim, bit [35:0] key);
+    int index;
+    int expected_class;
+    bit ok;
+    index = -1;
+    foreach (wm.unknown[2 * bank + bucket_index][i]) if (wm.unknown[2 * bank + bucket_index][i] == victim.key) index = i;
+    expected_class = wm.class_of(bank, wm.unknown[2 * bank + bucket_index][0]);
+    ok = index >= 0 && victim.age == 3'(expected_class) && victim.reason == 2'd0;
+    if (index >= 0) ok = ok && victim.stamp == 9'(wm.last_touch[victim.key]);
+    if (!ok) begin
+      sb.error($sformatf("%s BANK%0d: victim %h with class %0d stamp %0d, one of the %0d untouched keys of bucket %0d with class %0d expected",
+                         tag, bank, victim.key, victim.age, victim.stamp, wm.unknown[2 * bank + bucket_index].size(), bucket_index, expected_class));
+    end else begin
+      wm.unknown[2 * bank + bucket_index].delete(index);
+    end
+    wm.slot[bank][4 * bucket_index + way] = key;
+    return ok;
+  endfunction
+
+  // The slot that the rule picks with the classes as they are now
+  function automatic int oldest_now(int bank);
+    int classes[8];
+    for (int s = 0; s < 8; s++) classes[s] = wm.slot_class(bank, s);
+    return oldest_slot(classes);
+  endfunction
+
+  // A packet that holds every update of its key since the block was allocated, and no other
+  function automatic bit packet_complete(packet_t packet);
+    bit [41:0] voxel;
+    for (int v = 0; v < 64; v++) begin
+      voxel = {packet.key, 6'(v)};
+      if (packet.value[v] != (sb.expected_sum.exists(voxel) ? sb.expected_sum[voxel] : 0)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit packet_zero(packet_t packet);
+    foreach (packet.value[v]) if (packet.value[v] != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Revision 2 stamps are exact: a packet that holds its key's update of frame F carries F, and
+  // one without it carries the frame of the key's update before
+  function automatic bit stamp_by_content(string tag, packet_t packet, int offset, int frame, int earlier);
+    int expected;
+    expected = packet.value[offset] != 0 ? frame : earlier;
+    if (packet.stamp != 9'(expected)) begin
+      sb.error($sformatf("%s: key %h left with stamp %0d, %0d expected (its update of frame %0d %s in the packet)",
+                         tag, packet.key, packet.stamp, expected, frame, packet.value[offset] != 0 ? "is" : "is not"));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every packet from index first of a key with a known last touch carries that frame
+  function automatic int check_stamps(string tag, int first);
+    int wrong;
+    wrong = 0;
+    for (int i = first; i < sb.packet_log.size(); i++) begin
+      if (!wm.last_touch.exists(sb.packet_log[i].key)) continue;
+      if (sb.packet_log[i].stamp != 9'(wm.last_touch[sb.packet_log[i].key])) begin
+        wrong++;
+        sb.error($sformatf("%s: key %h (reason %0d) left with stamp %0d, its last update was in frame %0d",
+                           tag, sb.packet_log[i].key, sb.packet_log[i].reason, sb.packet_log[i].stamp, wm.last_touch[sb.packet_log[i].key]));
+      end
+    end
+    return wrong;
+  endfunction
+
+  // Packets from index first of one BANK, in order, against an expected key list and reason
+  function automatic bit check_order(string tag, int first, int bank, bit [35:0] expected[$], bit [1:0] reason);
+    int position;
+    bit ok;
+    position = 0;
+    ok = 1'b1;
+    for (int i = first; i < sb.packet_log.size(); i++) begin
+      if (sb.packet_log[i].bank != 2'(bank)) continue;
+      if (position >= expected.size() || sb.packet_log[i].key != expected[position] || sb.packet_log[i].reason != reason) begin
+        ok = 1'b0;
+        sb.error($sformatf("%s: packet %0d of BANK%0d is %h with reason %0d, %h with reason %0d expected", tag, position, bank,
+                           sb.packet_log[i].key, sb.packet_log[i].reason, position < expected.size() ? expected[position] : '0, reason));
+      end
+      position++;
+    end
+    if (position != expected.size()) begin
+      ok = 1'b0;
+      sb.error($sformatf("%s: %0d packets from BANK%0d for a list of %0d", tag, position, bank, expected.size()));
+    end
+    return ok;
+  endfunction
+
+  // Class at the flush of probe blocks allocated once each, from a list of sweep frames
+  function automatic int age_probe_check(string tag, bit [35:0] probes[$], int sweeps[$], int final_frame);
+    int expected;
+    int wrong;
+    packet_t found[$];
+    wrong = 0;
+    foreach (probes[i]) begin
+      expected = 0;
+      foreach (sweeps[s]) if (sweeps[s] > wm.last_touch[probes[i]] && sweeps[s] <= final_frame) expected++;
+      if (expected > 7) expected = 7;
+      if (sb.packets_of(probes[i], found) != 1 || found[0].age != 3'(expected)) begin
+        wrong++;
+        sb.error($sformatf("%s: probe of frame %0d in BANK%0d left in %0d packets with class %0d, %0d expected", tag,
+                           wm.last_touch[probes[i]], bank_of(probes[i]), found.size(), found.size() > 0 ? found[0].age : 0, expected));
+      end
+    end
+    return wrong;
+  endfunction
+
+  // Held points settled from the observed map. Each held point owns its blocks, so its voxels
+  // on blk_ show whether it was kept and with which STEP. The RANGE_MAX values that agree with
+  // its outcome must include one that its frame may use, and every point of one frame must
+  // agree on one value. Frames take the log's values in order, never going back.
+  function automatic void settle_held(string tag);
+    bit [255:0] frame_agrees[int];
+    bit [255:0] allowed;
+    bit [255:0] agrees;
+    sample_t samples[16];
+    int expected[bit [41:0]];
+    bit [35:0] keys[bit [35:0]];
+    bit matched_kept[2];
+    bit matched_dropped;
+    bit [41:0] voxel;
+    bit shared;
+    int observed;
+    int steps[2];
+    int chosen;
+    int last_index;
+    int index;
+    sb.settled_kept = 0;
+    sb.settled_dropped = 0;
+    sb.settled_step_new = 0;
+    sb.settled_step_old = 0;
+    sb.frame_value.delete();
+    foreach (sb.held_points[i]) begin
+      steps[0] = sb.held_points[i].step_old;
+      steps[1] = sb.held_points[i].step_new;
+      keys.delete();
+      for (int pass = 0; pass < 2; pass++) begin
+        ray_samples(sb.held_points[i].point, sb.held_points[i].origin, steps[pass], samples);
+        foreach (samples[k]) if (samples[k].emit) keys[samples[k].key] = samples[k].key;
+      end
+      shared = 1'b0;
+      foreach (keys[key]) if (sb.key_refs.exists(key) && sb.key_refs[key] > 1) shared = 1'b1;
+      if (shared) sb.error($sformatf("%s: held point %h of frame %0d shares a block with another point, so blk_ cannot settle it",
+                                  tag, sb.held_points[i].point, sb.held_points[i].frame));
+
+      // Dropped: nothing of it on blk_
+      matched_dropped = 1'b1;
+      foreach (keys[key]) if (sb.key_packets.exists(key)) matched_dropped = 1'b0;
+
+      // Kept with either STEP: its own updates and nothing else in its blocks
+      for (int pass = 0; pass < 2; pass++) begin
+        expected.delete();
+        ray_samples(sb.held_points[i].point, sb.held_points[i].origin, steps[pass], samples);
+        foreach (samples[k]) begin
+          if (!samples[k].emit) continue;
+          voxel = {samples[k].key, samples[k].offset};
+          if (!expected.exists(voxel)) expected[voxel] = 0;
+          expected[voxel] += samples[k].sign ? sb.model_hit[bank_of(samples[k].key)] : sb.model_miss[bank_of(samples[k].key)];
+        end
+        matched_kept[pass] = 1'b1;
+        foreach (keys[key]) begin
+          for (int v = 0; v < 64; v++) begin
+            voxel = {key, 6'(v)};
+            observed = sb.observed_sum.exists(voxel) ? sb.observed_sum[voxel] : 0;
+            if (observed != (expected.exists(voxel) ? expected[voxel] : 0)) matched_kept[pass] = 1'b0;
+          end
+        end
+      end
+
+      allowed = sb.range_allowed(sb.frame_cycle.exists(sb.held_points[i].frame) ? sb.frame_cycle[sb.held_points[i].frame] : sb.held_points[i].cycle);
+      agrees = '0;
+      for (int value = 0; value < 256; value++) begin
+        if (!allowed[value]) continue;
+        if (range_far(range_squared(sb.held_points[i].point, sb.held_points[i].origin), value)) begin
+          if (matched_dropped) agrees[value] = 1'b1;
+        end else if (matched_kept[0] || matched_kept[1]) begin
+          agrees[value] = 1'b1;
+        end
+      end
+      if (agrees == '0) begin
+        sb.error($sformatf("%s: point %h of frame %0d matches no RANGE_MAX its frame may use and no STEP (%0d or %0d): kept %b%b, nothing on blk_ %b",
+                        tag, sb.held_points[i].point, sb.held_points[i].frame, steps[0], steps[1], matched_kept[0], matched_kept[1], matched_dropped));
+        continue;
+      end
+      if (!frame_agrees.exists(sb.held_points[i].frame)) frame_agrees[sb.held_points[i].frame] = '1;
+      frame_agrees[sb.held_points[i].frame] &= agrees;
+
+      // Added to the expected map as it came out
+      chosen = matched_kept[0] ? 0 : 1;
+      if (matched_kept[0] || matched_kept[1]) begin
+        sb.apply_point(sb.held_points[i].point, sb.held_points[i].origin, steps[chosen], sb.held_points[i].frame, 1'b0);
+        sb.settled_kept++;
+        if (steps[0] != steps[1]) begin
+          if (matched_kept[1] && !matched_kept[0]) sb.settled_step_new++;
+          else if (matched_kept[0] && !matched_kept[1]) sb.settled_step_old++;
+        end
+      end else begin
+        sb.points_dropped++;
+        sb.settled_dropped++;
+      end
+    end
+
+    // One value per frame, and frames in order never return to an older entry of the log
+    last_index = 0;
+    foreach (frame_agrees[frame]) begin
+      if (frame_agrees[frame] == '0) begin
+        sb.error($sformatf("%s: the points of frame %0d used more than one RANGE_MAX", tag, frame));
+        continue;
+      end
+      index = -1;
+      for (int i = sb.range_first(sb.frame_cycle[frame]); i < sb.range_log.size() && index < 0; i++) begin
+        if (i >= last_index && frame_agrees[frame][sb.range_log[i].value]) index = i;
+      end
+      if (index < 0) begin
+        sb.error($sformatf("%s: frame %0d used RANGE_MAX %s after a later frame used a newer value", tag, frame, mask_text(frame_agrees[frame])));
+      end else begin
+        last_index = index;
+        sb.frame_value[frame] = sb.range_log[index].value;
+      end
+    end
+    sb.held_points.delete();
+  endfunction
+
+  function automatic string mask_text(bit [255:0] mask);
+    string text;
+    text = "";
+    for (int value = 0; value < 256; value++) if (mask[value]) text = {text, $sformatf(" %0d", value)};
+    return text;
+  endfunction
+
+
+  // Bench operations that the revision 2 runs use often are run by one process, which keeps
+  // the bench quick to build, since every call of a task is compiled in place
+  typedef struct {
+    int    kind;
+    string tag;
+    int    a;
+    int    b;
+    int    c;
+  } bench_op_t;
+
+  localparam int OP_FLUSH = 0;
+  localparam int OP_MAP = 1;
+  localparam int OP_COUNTERS = 2;
+  localparam int OP_BANKS = 4;
+  localparam int OP_BANK = 5;
+  localparam int OP_STEP = 6;
+  localparam int OP_RANGE = 7;
+  localparam int OP_READ = 8;
+  localparam int OP_READ16 = 9;
+  localparam int OP_WRITE = 10;
+  localparam int OP_CLK_RESET = 11;
+  localparam int OP_RING_RESET = 12;
+  localparam int OP_WINDOW_COUNTERS = 13;
+  localparam int OP_FLUSH_DONE = 14;
+
+  // The processes wait on events, because Verilator evaluates a wait condition at every step
+  bench_op_t bench_ops[$];
+  int        bench_op_value;
+  int        bench_ops_done = 0;
+  event      bench_op_requested;
+  event      bench_op_finished;
+  vhm_tb_window_model wm;
+
+  initial begin
+    bench_op_t op;
+    int value;
+    forever begin
+      while (bench_ops.size() == 0) @(bench_op_requested);
+      op = bench_ops[0];
+      value = 0;
+      case (op.kind)
+        OP_FLUSH: flush_quiet();
+        OP_MAP: check_map(op.tag);
+        OP_COUNTERS: check_counters(op.tag);
+        OP_BANKS: set_all_banks(8'(op.a), op.b);
+        OP_BANK: set_bank(op.a, 8'(op.b), op.c);
+        OP_STEP: set_step(op.a);
+        OP_RANGE: set_range(op.a);
+        OP_READ: ring_read(8'(op.a), 8'(op.b), value);
+        OP_READ16: ring_read16(8'(op.a), 8'(op.b), value);
+        OP_WRITE: ring_write(8'(op.a), 8'(op.b), 8'(op.c));
+        OP_CLK_RESET: begin
+          pulse_clk_reset();
+          wait_clk(200);
+          wait_ready();
+        end
+        OP_RING_RESET: begin
+          pulse_ring_reset(RING_RESET_CYCLES, op.a != 0);
+          wait_ring(op.b);
+          ring_bursts = {};
+        end
+        OP_WINDOW_COUNTERS: check_window_counters(op.tag, op.a);
+        OP_FLUSH_DONE: wait_flush_done();
+        default: sb.error($sformatf("unknown bench operation %0d", op.kind));
+      endcase
+      bench_op_value = value;
+      void'(bench_ops.pop_front());
+      bench_ops_done++;
+      -> bench_op_finished;
+    end
+  end
+
+  task automatic bench_op(int kind, string tag = "", int a = 0, int b = 0, int c = 0);
+    int done;
+    done = bench_ops_done;
+    bench_ops.push_back('{kind, tag, a, b, c});
+    -> bench_op_requested;
+    while (bench_ops_done == done) @(bench_op_finished);
+  endtask
+
+  task automatic op_epoch(string tag);
+    bench_op(OP_FLUSH);
+    bench_op(OP_MAP, tag);
+    bench_op(OP_COUNTERS, tag);
+  endtask
+
+  task automatic op_read(int node, int address, output int value);
+    bench_op(OP_READ, "", node, address);
+    value = bench_op_value;
+  endtask
+
+  task automatic op_read16(int node, int address, output int value);
+    bench_op(OP_READ16, "", node, address);
+    value = bench_op_value;
+  endtask
+
+  // DROPS counts the window evictions, EVICTIONS every packet; a negative resident skips RESIDENT
+  task automatic check_window_counters(string tag, int resident);
+    int drops;
+    int held;
+    int evictions;
+    bit ok;
+    wait_ring(30);
+    ok = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      ring_read16(8'(2 + b), 8'h08, drops);
+      ring_read16(8'(2 + b), 8'h0A, evictions);
+      ring_read(8'(2 + b), 8'h0C, held);
+      if (drops != wm.evictions[b] || evictions != (sb.packets_bank[b] & 16'hffff) || resident >= 0 && held != resident) begin
+        ok = 1'b0;
+        sb.error($sformatf("%s BANK%0d: DROPS %0d EVICTIONS %0d RESIDENT %0d, %0d, %0d and %0d expected",
+                           tag, b, drops, evictions, held, wm.evictions[b], sb.packets_bank[b], resident));
+      end
+    end
+    sb.named_check($sformatf("window counters %s", tag), ok,
+                   $sformatf("DROPS counts the window evictions (%0d in BANK0), EVICTIONS every packet%s", wm.evictions[0],
+                             resident >= 0 ? $sformatf(", RESIDENT %0d", resident) : ""));
+  endtask
+
+  function automatic void touch_key(bit [35:0] key, int frame);
+    touch(key, 6'(wm.touch_offset(key)));
+    wm.last_touch[key] = frame;
+  endfunction
+
+  // The point on a frame's origin has one sample, its hit, which lane 0 sends
+  function automatic bit [59:0] own_origin(bit [35:0] key, output int offset);
+    offset = wm.touch_offset(key);
+    return point_in(key, 6'(offset));
+  endfunction
+
+  task automatic next_frame(output int frame, input bit [59:0] position = far_origin());
+    send_origin(position);
+    wait_source_empty();
+    frame = sb.frames;
+  endtask
+
+  task automatic settle(int cycles = 300);
+    wait_source_empty();
+    wait_clk(cycles);
+  endtask
+
+  function automatic void fill_window(int bank, int frame, bit keep = 1'b0);
+    bit [35:0] keys[$];
+    wm.window_keys(bank, keep, keys);
+    foreach (keys[i]) touch_key(keys[i], frame);
+  endfunction
+
+  // A new key of each listed BANK's pair once the pipeline has drained, and the one packet that
+  // each of them sends for it
+  task automatic window_evict(bit [3:0] banks, int frame, output packet_t victims[4], output bit [35:0] newcomers[4]);
+    int first;
+    first = sb.packet_log.size();
+    for (int b = 0; b < 4; b++) begin
+      if (!banks[b]) continue;
+      newcomers[b] = wm.newcomer(b);
+      touch_key(newcomers[b], frame);
+    end
+    settle(300);
+    for (int b = 0; b < 4; b++) if (banks[b]) void'(victim_since(first, b, victims[b]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Revision 2: victims of full probe windows
+  //--------------------------------------------------------------------------
+  // Classes are set by the frame of each slot's last touch with AGE_FRAMES 1, which sweeps at
+  // every advance. A slot of class 7 stays untouched for the whole pattern of at least 8 frames.
+  function automatic void window_classes(int pattern, output int classes[4][8], output string name, output int length);
+    int base;
+    int fixed[6][8] = '{'{2, 5, 5, 1, 5, 0, 3, 5}, '{3, 1, 0, 4, 4, 2, 4, 1}, '{5, 0, 0, 0, 0, 7, 0, 0},
+                        '{7, 7, 7, 7, 7, 7, 7, 7}, '{2, 2, 2, 2, 3, 1, 3, 0}, '{0, 0, 0, 6, 6, 6, 6, 6}};
+    string names[6] = '{"interface example", "bucket order", "saturated class", "all at 7", "bucket 1 ahead", "last way of bucket 0"};
+    length = pattern == 2 ? 10 : 8;
+    name = pattern < 6 ? names[pattern] : $sformatf("random pattern %0d", pattern - 6);
+    for (int b = 0; b < 4; b++) begin
+      base = $urandom_range(0, 6);
+      for (int s = 0; s < 8; s++) begin
+        if (pattern < 6) classes[b][s] = fixed[pattern][s];
+        else if (pattern % 3 == 0) classes[b][s] = $urandom_range(0, 7);
+        else if (pattern % 3 == 1) classes[b][s] = base + $urandom_range(0, 1);
+        else classes[b][s] = $urandom_range(0, 3) == 0 ? base + 1 : base;
+      end
+    end
+  endfunction
+
+  // One pattern, or with length 0 another new key at once, with the classes as they are
+  task automatic window_pattern(string tag, int classes[4][8], int length, output int matched);
+    int frame;
+    int last_frame;
+    int expected[4];
+    packet_t victims[4];
+    bit [35:0] newcomers[4];
+    last_frame = sb.frames + length;
+    for (int f = sb.frames + 1; f <= last_frame; f++) begin
+      next_frame(frame);
+      for (int b = 0; b < 4; b++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (classes[b][s] < 7 && frame == last_frame - classes[b][s]) touch_key(wm.slot[b][s], frame);
+        end
+      end
+      settle(150);
+    end
+    settle(150);
+    for (int b = 0; b < 4; b++) begin
+      if (length > 0) begin
+        for (int s = 0; s < 8; s++) begin
+          if (wm.slot_class(b, s) != classes[b][s])
+            sb.error($sformatf("%s BANK%0d: the bench set class %0d for slot %0d, not %0d", tag, b, wm.slot_class(b, s), s, classes[b][s]));
+        end
+      end
+      expected[b] = oldest_now(b);
+    end
+    window_evict(4'hf, sb.frames, victims, newcomers);
+    matched = 0;
+    for (int b = 0; b < 4; b++) if (check_slot_victim(tag, b, expected[b], victims[b], newcomers[b])) matched++;
+  endtask
+
+  task automatic test_rev2_window();
+    int frame;
+    int matched;
+    int total;
+    int length;
+    int classes[4][8];
+    int example[8] = '{2, 5, 5, 1, 5, 0, 3, 5};
+    string name;
+    bit ok;
+    packet_t victims[4];
+    bit [35:0] newcomers[4];
+
+    // The rule against the interface example: way 1 of bucket 0, then way 2 of bucket 0
+    if (oldest_slot(example) != 1) sb.error($sformatf("window rule: slot %0d for the interface example", oldest_slot(example)));
+    example[1] = 0;
+    if (oldest_slot(example) != 2) sb.error($sformatf("window rule: slot %0d for the second window of the example", oldest_slot(example)));
+
+    // AGE_FRAMES 0 since the clk reset: every class stays 0
+    bench_op(OP_STEP, "", 0);
+    bench_op(OP_BANKS, "", 8'h05, 0);
+    bench_op(OP_CLK_RESET);
+    for (int b = 0; b < 4; b++) wm.evictions[b] = 0;
+    next_frame(frame);
+    for (int b = 0; b < 4; b++) fill_window(b, frame);
+    settle(300);
+    window_evict(4'hf, frame, victims, newcomers);
+    ok = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (!check_unknown_victim("first victim", b, 0, 0, victims[b], newcomers[b])) ok = 1'b0;
+      if (victims[b].key == wm.history[b][0]) $display("BANK%0d: the first victim is the first key allocated in bucket 0", b);
+    end
+    sb.named_check("R2 way 0 of bucket 0", ok, "with every class 0 the first new key of each full window evicted a bucket-0 key of class 0");
+    bench_op(OP_WINDOW_COUNTERS, "after one window eviction", 8);
+
+    // The block just allocated is way 0 and has class 0, so the next new key evicts it
+    window_evict(4'hf, frame, victims, newcomers);
+    ok = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (!packet_complete(victims[b])) begin
+        ok = 1'b0;
+        sb.error($sformatf("BANK%0d: the new block of key %h left without exactly its own updates from zero", b, victims[b].key));
+      end
+      if (!check_slot_victim("second window", b, 0, victims[b], newcomers[b])) ok = 1'b0;
+    end
+    sb.named_check("R2 second window, all class 0", ok, "the block allocated by a window eviction was the next victim, holding only its own updates");
+
+    // Frames go by with AGE_FRAMES 0. Way 0 of bucket 0 is touched last, so it is the youngest
+    // block by stamp and LRU order, and it is still the victim.
+    for (int f = 0; f < 5; f++) begin
+      next_frame(frame);
+      for (int b = 0; b < 4; b++) begin
+        if (f == 4) touch_key(wm.slot[b][0], frame);
+        else if (f % 2 == 0) foreach (wm.unknown[2 * b + 1][i]) touch_key(wm.unknown[2 * b + 1][i], frame);
+      end
+      settle(150);
+    end
+    settle(150);
+    window_evict(4'hf, frame, victims, newcomers);
+    ok = 1'b1;
+    for (int b = 0; b < 4; b++) if (!check_slot_victim("AGE_FRAMES 0", b, 0, victims[b], newcomers[b])) ok = 1'b0;
+    sb.named_check("R2 AGE_FRAMES 0 since the clk reset", ok, "after five more frames the youngest block, way 0 of bucket 0, was still the victim");
+    bench_op(OP_WINDOW_COUNTERS, "with AGE_FRAMES 0", 8);
+
+    // AGE_FRAMES 1: bucket 0 ways 1 to 3, then bucket 1 ways 0 to 3, each found as the lowest
+    // way among untouched keys of one class while every known slot is younger
+    wait_clk(600);
+    bench_op(OP_BANKS, "", 8'h05, 1);
+    ok = 1'b1;
+    for (int step = 0; step < 7; step++) begin
+      int bucket;
+      int way;
+      bucket = step < 3 ? 0 : 1;
+      way = step < 3 ? step + 1 : step - 3;
+      next_frame(frame);
+      for (int b = 0; b < 4; b++) begin
+        for (int s = 0; s < 8; s++) if (s < 4 * bucket + way && (bucket == 1 || s < 4)) touch_key(wm.slot[b][s], frame);
+        if (bucket == 0) foreach (wm.unknown[2 * b + 1][i]) touch_key(wm.unknown[2 * b + 1][i], frame);
+      end
+      settle(150);
+      next_frame(frame);
+      settle(150);
+      window_evict(4'hf, frame, victims, newcomers);
+      for (int b = 0; b < 4; b++) if (!check_unknown_victim($sformatf("bucket %0d way %0d", bucket, way), b, bucket, way, victims[b], newcomers[b])) ok = 1'b0;
+    end
+    sb.named_check("R2 oldest class, lowest way among equals", ok, "seven window evictions a BANK found the ways of both buckets in order");
+
+    // The interface example and its second window, fixed patterns for the tie order, then random
+    // classes with many ties
+    total = 0;
+    for (int pattern = 0; pattern < 16; pattern++) begin
+      window_classes(pattern, classes, name, length);
+      window_pattern(name, classes, length, matched);
+      total += matched;
+      if (pattern == 0) begin
+        sb.named_check("R2 interface example", matched == 4, $sformatf("%0d of 4 BANKs evicted way 1 of bucket 0 with class 5", matched));
+        window_pattern("second window in one pair", classes, 0, matched);
+        sb.named_check("R2 second full window", matched == 4, $sformatf("%0d of 4 BANKs chose way 2 of bucket 0 and not the block just allocated", matched));
+      end
+    end
+    sb.named_check("R2 tie order and random classes", total == 64,
+                   $sformatf("%0d of 64 victims as the rule gives: bucket order, class 7 held, all equal, bucket 1 ahead, way 3, ten random patterns", total));
+
+    // Classes raised before AGE_FRAMES is set to 0 stay, so the general rule still applies
+    window_classes(6, classes, name, length);
+    window_pattern("before AGE_FRAMES 0", classes, length, matched);
+    wait_clk(600);
+    bench_op(OP_BANKS, "", 8'h05, 0);
+    for (int f = 0; f < 3; f++) begin
+      next_frame(frame);
+      settle(150);
+    end
+    window_pattern("AGE_FRAMES set to 0", classes, 0, matched);
+    sb.named_check("R2 classes kept (DR-19)", matched == 4, $sformatf("%0d of 4 BANKs chose by the classes reached before AGE_FRAMES was set to 0", matched));
+    wait_clk(600);
+    bench_op(OP_BANKS, "", 8'h05, 1);
+    bench_op(OP_WINDOW_COUNTERS, "after the class patterns", 8);
+
+    // Updates of window slots just before and after new keys, so some classes are read stale.
+    // Only the merged map, the counters and the victims' keys are checked here.
+    sb.drops_tolerated = 1'b1;
+    for (int f = 0; f < 3; f++) begin
+      bit [59:0] items[$];
+      bit [35:0] key;
+      items = {};
+      next_frame(frame);
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < 9; i++) begin
+          key = i < 6 ? wm.slot[b][$urandom_range(0, 7)] : wm.newcomer(b);
+          items.push_back(point_in(key, 6'(wm.touch_offset(key))));
+        end
+      end
+      items.shuffle();
+      foreach (items[i]) send_point(items[i], i % 3 == 2);
+      settle(600);
+    end
+    bench_op(OP_FLUSH);
+    bench_op(OP_MAP, "stale window classes");
+    ok = 1'b1;
+    foreach (sb.packet_log[i]) begin
+      bit known;
+      if (sb.packet_log[i].reason != 2'd0) continue;
+      known = 1'b0;
+      foreach (wm.history[sb.packet_log[i].bank][j]) if (wm.history[sb.packet_log[i].bank][j] == sb.packet_log[i].key) known = 1'b1;
+      if (!known) ok = 1'b0;
+    end
+    sb.named_check("R2 stale classes", ok && sb.reason_count[0] > 0, $sformatf("merged map exact with %0d window victims, every one a key of its window", sb.reason_count[0]));
+
+    // rst_n alone while new keys and touches flow, then full windows in the same buckets
+    next_frame(frame);
+    for (int b = 0; b < 4; b++) fill_window(b, frame);
+    for (int i = 0; i < 40; i++) begin
+      bit [35:0] key;
+      key = i % 3 == 0 ? wm.newcomer(i % 4) : wm.unknown[2 * (i % 4) + i % 2][$urandom_range(0, 3)];
+      touch(key, 6'(wm.touch_offset(key)), i % 5 == 4);
+    end
+    // The reset pulse is written out, because a fork here does not build in this Verilator
+    wait_clk($urandom_range(100, 600));
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    wait_clk(4);
+    beat_queue = {};
+    repeat (CLK_RESET_CYCLES - 4) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    wait_clk(200);
+    wait_ready();
+    sb.drops_tolerated = 1'b0;
+    for (int b = 0; b < 4; b++) wm.evictions[b] = 0;
+    next_frame(frame);
+    for (int b = 0; b < 4; b++) fill_window(b, frame, 1'b1);
+    settle(300);
+    window_evict(4'hf, frame, victims, newcomers);
+    ok = 1'b1;
+    for (int b = 0; b < 4; b++) if (!check_unknown_victim("after rst_n", b, 0, 0, victims[b], newcomers[b])) ok = 1'b0;
+    sb.named_check("R2 full window after rst_n alone", ok, "the buckets were cleared, and the new full windows evicted a bucket-0 key of class 0");
+    bench_op(OP_WINDOW_COUNTERS, "after rst_n alone", 8);
+    sb.expected_drops = 4;
+    op_epoch("full window after rst_n");
+    bench_op(OP_BANKS, "", 8'h05, 4);
+    bench_op(OP_STEP, "", 8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Revision 2: header stamps of victims updated in the current frame
+  //--------------------------------------------------------------------------
+  // The frame's origin lies on the victim's voxel, so the victim's touch is one hit on lane 0.
+  // The new key follows at once or behind points of other BANKs, each of which holds every lane
+  // for 4 cycles, so its eviction meets the victim's move to the head before or after it writes.
+  // HIT_DELTA 7 and MISS_DELTA -2 leave no partial sum of one point at 0, so a packet shows
+  // whether it holds an update of the frame.
+  task automatic stamp_trial(int bank, int gap, bit others, bit [35:0] touched, bit [35:0] newcomer,
+                             output int updated, output int wrong, output bit [35:0] other);
+    int frame;
+    int earlier;
+    int offset;
+    int newcomer_offset;
+    int first;
+    bit first_of_touched;
+    bit [59:0] origin;
+    next_frame(frame);
+    settle(100);
+    earlier = wm.last_touch[touched];
+    origin = own_origin(touched, offset);
+    newcomer_offset = wm.touch_offset(newcomer);
+    first = sb.packet_log.size();
+    send_origin(origin);
+    send_point(origin, 1'b1);
+    for (int i = 0; i < gap; i++) touch(wm.clear_key((bank + 1 + i % 3) % 4), 6'(i));
+    touch(newcomer, 6'(newcomer_offset));
+    settle(400);
+    frame = sb.frames;
+    updated = 0;
+    wrong = 0;
+    other = '0;
+    first_of_touched = 1'b1;
+    for (int i = first; i < sb.packet_log.size(); i++) begin
+      if (sb.packet_log[i].bank != 2'(bank)) continue;
+      if (sb.packet_log[i].reason != 2'd0 || sb.packet_log[i].age != 3'd0) begin
+        wrong++;
+        sb.error($sformatf("stamp trial BANK%0d: packet of %h with reason %0d class %0d", bank, sb.packet_log[i].key,
+                           sb.packet_log[i].reason, sb.packet_log[i].age));
+      end
+      if (sb.packet_log[i].key == touched) begin
+        if (first_of_touched && sb.packet_log[i].value[offset] != 0) updated = 1;
+        if (!stamp_by_content($sformatf("stamp trial BANK%0d gap %0d", bank, gap), sb.packet_log[i], offset, frame, earlier)) wrong++;
+        first_of_touched = 1'b0;
+      end else if (sb.packet_log[i].key == newcomer) begin
+        if (sb.packet_log[i].value[newcomer_offset] == 0 || sb.packet_log[i].stamp != 9'(frame)) begin
+          wrong++;
+          sb.error($sformatf("stamp trial BANK%0d: the new key's block left with stamp %0d and %0d in its voxel", bank,
+                             sb.packet_log[i].stamp, sb.packet_log[i].value[newcomer_offset]));
+        end
+      end else begin
+        other = sb.packet_log[i].key;
+        if (!others || sb.packet_log[i].stamp != 9'(wm.last_touch[other])) begin
+          wrong++;
+          sb.error($sformatf("stamp trial BANK%0d: %h left with stamp %0d", bank, other, sb.packet_log[i].stamp));
+        end
+      end
+      if (!others) wm.evictions[bank]++;
+      if (!others) wm.slot[bank][0] = sb.packet_log[i].key == touched ? newcomer : touched;
+    end
+    wm.last_touch[touched] = frame;
+    wm.last_touch[newcomer] = frame;
+  endtask
+
+  task automatic test_rev2_window_stamp();
+    int frame;
+    int fill_frame;
+    int first;
+    int updated;
+    int updated_total;
+    int wrong;
+    int wrong_total;
+    int occupancy[32];
+    bit [35:0] pool[$];
+    bit [35:0] newcomer;
+    bit [35:0] other;
+    packet_t victims[4];
+    bit [35:0] newcomers[4];
+
+    bench_op(OP_STEP, "", 0);
+    bench_op(OP_BANKS, "", 8'h00, 7);
+    bench_op(OP_BANKS, "", 8'h01, -2);
+    bench_op(OP_BANKS, "", 8'h05, 0);
+    bench_op(OP_CLK_RESET);
+    for (int b = 0; b < 4; b++) wm.evictions[b] = 0;
+    next_frame(fill_frame);
+    for (int b = 0; b < 4; b++) fill_window(b, fill_frame);
+    settle(300);
+    window_evict(4'hf, fill_frame, victims, newcomers);
+    for (int b = 0; b < 4; b++) void'(check_unknown_victim("first victim", b, 0, 0, victims[b], newcomers[b]));
+
+    // Window victims: way 0 of bucket 0 (every class is 0), touched in the frame of the eviction.
+    // A block whose move was claimed by the eviction of another slot keeps its stamp too.
+    updated_total = 0;
+    wrong_total = 0;
+    for (int trial = 0; trial < 20; trial++) begin
+      int b;
+      b = trial % 4;
+      newcomer = wm.newcomer(b);
+      if (trial < 16) begin
+        stamp_trial(b, trial / 4, 1'b0, wm.slot[b][0], newcomer, updated, wrong, other);
+      end else begin
+        // another slot moves, and way 0 of bucket 0 is evicted untouched
+        stamp_trial(b, 0, 1'b1, wm.unknown[2 * b + 1][0], newcomer, updated, wrong, other);
+        if (other != wm.slot[b][0]) begin
+          wrong++;
+          sb.error($sformatf("stamp trial BANK%0d: %h evicted while another slot moved, way 0 of bucket 0 (%h) expected", b, other, wm.slot[b][0]));
+        end
+        wm.evictions[b]++;
+        wm.slot[b][0] = newcomer;
+      end
+      updated_total += updated;
+      wrong_total += wrong;
+    end
+    sb.named_check("R2 window victim stamp (DR-17)", wrong_total == 0 && updated_total > 0,
+                   $sformatf("16 window victims touched in the frame, %0d evicted with that update, 4 with another slot moving, every stamp the frame of the last update",
+                             updated_total));
+    bench_op(OP_WINDOW_COUNTERS, "after the stamp trials", -1);
+    first = sb.packet_log.size();
+    bench_op(OP_FLUSH);
+    sb.named_check("R2 stamps after claimed moves", check_stamps("flush after the stamp trials", first) == 0,
+                   "every block of the windows, those whose moves a claim dropped among them, left with the frame of its last update");
+
+    // LRU tail victims touched in the frame: each BANK in turn with a full pool, whose tail is
+    // touched just before the allocation of a new key
+    updated_total = 0;
+    wrong_total = 0;
+    for (int b = 0; b < 4; b++) begin
+      foreach (occupancy[i]) occupancy[i] = 0;
+      pick_pool_keys(b, 65, occupancy, pool);
+      newcomer = pool.pop_back();
+      next_frame(fill_frame);
+      foreach (pool[i]) touch_key(pool[i], fill_frame);
+      settle(800);
+      stamp_trial(b, b, 1'b1, pool[0], newcomer, updated, wrong, other);
+      updated_total += updated;
+      first = sb.packet_log.size();
+      bench_op(OP_FLUSH);
+      wrong_total += wrong + check_stamps($sformatf("flush of the BANK%0d pool", b), first);
+    end
+    sb.named_check("R2 LRU victim stamp", wrong_total == 0,
+                   $sformatf("4 LRU tails touched just before an allocation, %0d evicted with that update, every stamp the frame of the last update", updated_total));
+    sb.expected_drops = wm.evictions[0] + wm.evictions[1] + wm.evictions[2] + wm.evictions[3];
+    sb.drops_tolerated = 1'b0;
+    bench_op(OP_MAP, "window and tail stamps");
+    bench_op(OP_COUNTERS, "window and tail stamps");
+    bench_op(OP_BANKS, "", 8'h00, 6);
+    bench_op(OP_BANKS, "", 8'h01, -3);
+    bench_op(OP_BANKS, "", 8'h05, 4);
+    bench_op(OP_STEP, "", 8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Revision 2: a full window found as a flush starts
+  //--------------------------------------------------------------------------
+  // A new key U of a full window is accepted a swept number of cycles after the FLUSH packet
+  // starts on ring_in, so early trials put it inside the flush and late ones outside. In the
+  // first 20 trials U is the one point on its frame's origin, one update on lane 0. In the next
+  // 40 U is 16 updates on every lane, behind one to three points whose blocks sit in their
+  // bucket 1, so their updates re-probe just ahead of the flush markers. In the last 40, with
+  // STEP 255, U and a point X next to it are one update each on lane 0, X in a block of its
+  // bucket 1, so lane 0 brings X, its flush marker and U in a row.
+  task automatic find_near_pair(int bank, int frame, output bit [35:0] newcomer, output bit [35:0] behind, output bit [59:0] point);
+    int block[3];
+    int voxel[3];
+    int nearest[3];
+    int distance;
+    bit found;
+    bit [35:0] key;
+    found = 1'b0;
+    while (!found) begin
+      newcomer = wm.newcomer(bank);
+      block = '{int'(newcomer[11:0]), int'(newcomer[23:12]), int'(newcomer[35:24])};
+      for (int dx = -3; dx <= 3 && !found; dx++) begin
+        for (int dy = -3; dy <= 3 && !found; dy++) begin
+          for (int dz = -3; dz <= 3 && !found; dz++) begin
+            key = make_key(block[0] + dx, block[1] + dy, block[2] + dz);
+            if (bank_of(key) != 2'(bank) || hash0(key) != wm.bucket[bank][0] || hash1(key) == wm.bucket[bank][1] || wm.used.exists(key)) continue;
+            distance = 0;
+            for (int axis = 0; axis < 3; axis++) begin
+              voxel[axis] = 4 * block[axis];
+              nearest[axis] = 4 * (block[axis] + (axis == 0 ? dx : axis == 1 ? dy : dz));
+              if (voxel[axis] > nearest[axis] + 3) nearest[axis] = nearest[axis] + 3;
+              else if (voxel[axis] > nearest[axis]) nearest[axis] = voxel[axis];
+              distance += (nearest[axis] - voxel[axis]) * (nearest[axis] - voxel[axis]);
+            end
+            if (distance > 0 && distance < 225) begin
+              found = 1'b1;
+              behind = key;
+              point = point_in(key, {2'(nearest[2] & 3), 2'(nearest[1] & 3), 2'(nearest[0] & 3)});
+            end
+          end
+        end
+      end
+    end
+    wm.used[behind] = 1'b1;
+    touch_key(behind, frame);
+  endtask
+
+  task automatic test_rev2_window_flush();
+    int frame;
+    int fill_frame;
+    int offset;
+    int first;
+    int cleared;
+    int started;
+    int drops_before;
+    int drops_after;
+    int counts[4];
+    int wrong;
+    int victims;
+    int victims_total;
+    int flush_packets;
+    int outcome;
+    int total;
+    bit inside_flush;
+    longint accepted;
+    longint flush_edge;
+    bit [35:0] newcomer;
+    bit [35:0] behind;
+    bit [35:0] behind_keys[$];
+    bit [59:0] behind_point;
+    bit [59:0] origin;
+    packet_t in_flush[$];
+    packet_t later[$];
+
+    bench_op(OP_STEP, "", 0);
+    bench_op(OP_BANKS, "", 8'h05, 0);
+    bench_op(OP_CLK_RESET);
+    sb.keep_accepted_log = 1'b1;
+    counts = '{0, 0, 0, 0};
+    wrong = 0;
+    victims_total = 0;
+    for (int trial = 0; trial < 100; trial++) begin
+      int b;
+      bit spread;
+      bit near;
+      b = trial % 4;
+      spread = trial >= 20 && trial < 60;
+      near = trial >= 60;
+      next_frame(fill_frame);
+      fill_window(b, fill_frame);
+      behind_keys = {};
+      for (int i = 0; spread && i < 1 + trial % 3; i++) begin
+        behind = wm.bucket_key(b, wm.bucket[b][0]);
+        while (hash1(behind) == wm.bucket[b][1]) behind = wm.bucket_key(b, wm.bucket[b][0]);
+        touch_key(behind, fill_frame);
+        behind_keys.push_back(behind);
+      end
+      if (near) find_near_pair(b, fill_frame, newcomer, behind, behind_point);
+      settle(400);
+      if (!near) newcomer = wm.newcomer(b);
+      if (near) begin
+        bench_op(OP_STEP, "", 255);
+        origin = own_origin(newcomer, offset);
+        next_frame(frame, origin);
+        send_point(behind_point, 1'b1);
+        wm.last_touch[behind] = frame;
+      end else if (spread) begin
+        next_frame(frame);
+        offset = wm.touch_offset(newcomer);
+        origin = point_in(newcomer, 6'(offset));
+      end else begin
+        origin = own_origin(newcomer, offset);
+        next_frame(frame, origin);
+      end
+      settle(200);
+      op_read16(2 + b, 8'h08, drops_before);
+      first = sb.packet_log.size();
+      foreach (behind_keys[i]) touch_key(behind_keys[i], frame);
+
+      // The FLUSH packet goes to the ring master's queue, and U follows its first byte
+      started = ring_packets_started;
+      sb.note_flush();
+      ring_requests.push_back('{8'd0, 8'h01, 8'h03, 8'h01, 0});
+      while (ring_packets_started == started) @(posedge clk);
+      wait_clk(near ? 20 + (trial - 60) : spread ? 12 + (trial - 20) : 16 + 2 * trial);
+      send_point(origin, 1'b1);
+      while (ring_results.size() == 0) @(posedge clk);
+      if (ring_results.pop_front() < 0) sb.error($sformatf("flush trial %0d: FLUSH write lost", trial));
+      flush_edge = ring_byte_cycle[3];
+      wait_source_empty();
+      accepted = sb.accepted_log[sb.accepted_log.size() - 1].cycle;
+      bench_op(OP_FLUSH_DONE);
+      cleared = sb.packet_log.size();
+      while (cycle < blk_last_beat_cycle + 200 || blk_tvalid) @(posedge clk);
+      bench_op(OP_FLUSH);
+      op_read16(2 + b, 8'h08, drops_after);
+      if (near) bench_op(OP_STEP, "", 0);
+      inside_flush = accepted < flush_edge;
+      wm.last_touch[newcomer] = frame;
+      total = sb.expected_sum[{newcomer, 6'(offset)}];
+
+      // The first flush: at most one victim, a bucket-0 key ahead of every flush packet
+      victims = 0;
+      flush_packets = 0;
+      in_flush = {};
+      later = {};
+      for (int i = first; i < cleared; i++) begin
+        if (sb.packet_log[i].bank != 2'(b)) continue;
+        if (sb.packet_log[i].reason == 2'd0) begin
+          bit bucket0;
+          victims++;
+          bucket0 = 1'b0;
+          foreach (wm.unknown[2 * b][j]) if (wm.unknown[2 * b][j] == sb.packet_log[i].key) bucket0 = 1'b1;
+          if (flush_packets > 0 || !bucket0 || sb.packet_log[i].age != 3'd0 || sb.packet_log[i].stamp != 9'(fill_frame)) begin
+            wrong++;
+            sb.error($sformatf("flush trial %0d: victim %h (bucket 0 %b, class %0d, stamp %0d) after %0d flush packets", trial,
+                               sb.packet_log[i].key, bucket0, sb.packet_log[i].age, sb.packet_log[i].stamp, flush_packets));
+          end
+        end else begin
+          flush_packets++;
+          if (sb.packet_log[i].key == newcomer) in_flush.push_back(sb.packet_log[i]);
+          else if (sb.packet_log[i].stamp != 9'(wm.last_touch[sb.packet_log[i].key])) begin
+            wrong++;
+            sb.error($sformatf("flush trial %0d: %h left with stamp %0d", trial, sb.packet_log[i].key, sb.packet_log[i].stamp));
+          end
+        end
+      end
+      for (int i = cleared; i < sb.packet_log.size(); i++) if (sb.packet_log[i].key == newcomer) later.push_back(sb.packet_log[i]);
+      victims_total += victims;
+      if (drops_after - drops_before != victims) begin
+        wrong++;
+        sb.error($sformatf("flush trial %0d: DROPS rose by %0d for %0d window victims", trial, drops_after - drops_before, victims));
+      end
+
+      // Outcomes: the whole of U in the flush; the block of U at zero in the flush and U allocated
+      // again after flush_done; part of U in the flush and the rest after it; no window eviction.
+      // Only the first is allowed for a point accepted before the FLUSH edge.
+      outcome = -1;
+      if (victims == 1 && in_flush.size() == 1 && in_flush[0].stamp == 9'(frame)) begin
+        if (in_flush[0].value[offset] == total && later.size() == 0) outcome = 0;
+        else if (!inside_flush && later.size() == 1 && later[0].stamp == 9'(frame) && in_flush[0].value[offset] + later[0].value[offset] == total)
+          outcome = packet_zero(in_flush[0]) ? 1 : 2;
+      end else if (victims == 0 && in_flush.size() == 0 && !inside_flush && later.size() == 1 && later[0].value[offset] == total
+                   && later[0].stamp == 9'(frame)) begin
+        outcome = 3;
+      end
+      if (outcome < 0) begin
+        wrong++;
+        sb.error($sformatf("flush trial %0d: U accepted %0d clk cycles after the FLUSH data byte gave %0d victims, %0d flush packets of U (%0d of %0d) and %0d later ones",
+                           trial, accepted - flush_edge, victims, in_flush.size(), in_flush.size() > 0 ? in_flush[0].value[offset] : 0, total, later.size()));
+      end else begin
+        counts[outcome]++;
+        $display("flush trial %0d: U %0s, accepted %0d clk cycles after the FLUSH data byte, %0s", trial,
+                 near ? "one update behind one that re-probes" : spread ? $sformatf("behind %0d re-probing points", 1 + trial % 3) : "alone",
+                 accepted - flush_edge,
+                 outcome == 0 ? "whole in the flush" : outcome == 1 ? "all-zero flush packet" : outcome == 2 ? "split across the flush" : "allocated after the flush");
+      end
+    end
+    sb.keep_accepted_log = 1'b0;
+    sb.accepted_log.delete();
+    sb.named_check("R2 window at a flush", wrong == 0,
+                   $sformatf("100 trials: %0d with U whole in the flush, %0d all-zero flush packets, %0d split across the flush, %0d allocated after it",
+                             counts[0], counts[1], counts[2], counts[3]));
+    sb.named_check("R2 all-zero flush packet (DR-16)", counts[1] > 0,
+                   $sformatf("%0d trials in which the window eviction ran first and the flush took the new block at zero", counts[1]));
+    sb.expected_drops = victims_total;
+    sb.drops_tolerated = 1'b0;
+    bench_op(OP_MAP, "window at a flush");
+    bench_op(OP_COUNTERS, "window at a flush");
+    bench_op(OP_BANKS, "", 8'h05, 4);
+    bench_op(OP_STEP, "", 8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Revision 2: window victims at every place of the LRU list
+  //--------------------------------------------------------------------------
+  // The model list is kept tail first. Touches are spaced so that no two moves are pending at
+  // once, because the order of pending moves is free.
+  task automatic touch_in_turn(int bank, int frame, bit [35:0] keep_a, bit [35:0] keep_b);
+    bit [35:0] order[$];
+    order = wm.lru[bank];
+    foreach (order[i]) begin
+      if (order[i] == keep_a || order[i] == keep_b) continue;
+      touch_key(order[i], frame);
+      wm.lru_to_head(bank, order[i]);
+      settle(60);
+    end
+  endtask
+
+  // Window evictions of way 0 of bucket 0 at the head, second from the head, second from the
+  // tail and at the tail, in a list of the window alone or with a full pool
+  task automatic lru_window_cases(int bank, int extra, output int matched);
+    int frame;
+    int places[4];
+    int occupancy[32];
+    bit [35:0] key;
+    bit [35:0] tail;
+    bit [35:0] keys[$];
+    packet_t victims[4];
+    bit [35:0] newcomers[4];
+
+    foreach (occupancy[i]) occupancy[i] = 0;
+    next_frame(frame);
+    wm.window_keys(bank, 1'b0, keys);
+    occupancy[wm.bucket[bank][0]] = 4;
+    occupancy[wm.bucket[bank][1]] = 4;
+    wm.lru[bank] = {};
+
+    // The tail is allocated first and is never a bucket-0 key
+    if (extra > 0) begin
+      tail = fresh_key(bank);
+      while (occupancy[hash0(tail)] >= 4) tail = fresh_key(bank);
+      occupancy[hash0(tail)]++;
+      touch_key(tail, frame);
+      wm.lru[bank].push_back(tail);
+    end else begin
+      tail = keys[4];
+    end
+    if (extra == 0) begin
+      touch_key(tail, frame);
+      wm.lru[bank].push_back(tail);
+    end
+    foreach (keys[i]) begin
+      if (keys[i] == tail) continue;
+      touch_key(keys[i], frame);
+      wm.lru[bank].push_back(keys[i]);
+    end
+    for (int i = 1; i < extra; i++) begin
+      key = fresh_key(bank);
+      while (occupancy[hash0(key)] >= 4) key = fresh_key(bank);
+      occupancy[hash0(key)]++;
+      touch_key(key, frame);
+      wm.lru[bank].push_back(key);
+    end
+    settle(800);
+
+    // Way 0 of bucket 0, found by the first eviction with every class 0
+    window_evict(4'(1 << bank), frame, victims, newcomers);
+    void'(check_unknown_victim("LRU first victim", bank, 0, 0, victims[bank], newcomers[bank]));
+    wm.lru_remove(bank, victims[bank].key);
+    wm.lru[bank].push_back(newcomers[bank]);
+
+    matched = 0;
+    for (int place = 0; place < 4; place++) begin
+      if (place > 0) begin
+        next_frame(frame);
+        settle(100);
+        if (place == 1) begin
+          touch_key(wm.unknown[2 * bank + 1][1], frame);
+          wm.lru_to_head(bank, wm.unknown[2 * bank + 1][1]);
+        end else begin
+          touch_in_turn(bank, frame, wm.slot[bank][0], place == 2 ? tail : wm.slot[bank][0]);
+        end
+        settle(300);
+      end
+      places[place] = wm.lru_place(bank, wm.slot[bank][0]);
+      key = wm.slot[bank][0];
+      window_evict(4'(1 << bank), frame, victims, newcomers);
+      if (check_slot_victim($sformatf("LRU victim %0d", place), bank, 0, victims[bank], newcomers[bank])) matched++;
+      wm.lru_remove(bank, key);
+      wm.lru[bank].push_back(newcomers[bank]);
+    end
+    if (places[0] != wm.lru[bank].size() - 1 || places[1] != wm.lru[bank].size() - 2 || places[2] != 1 || places[3] != 0)
+      sb.error($sformatf("LRU cases BANK%0d: the victims sat at %0d, %0d, %0d and %0d of %0d from the tail", bank,
+                         places[0], places[1], places[2], places[3], wm.lru[bank].size()));
+  endtask
+
+  // Idle evictions leave from the tail, so with IDLE_FRAMES 1 and no touches they follow the list
+  task automatic check_idle_order(string tag, int bank, output bit ok);
+    int frame;
+    int first;
+    first = sb.packet_log.size();
+    bench_op(OP_BANK, "", bank, 8'h04, 1);
+    wait_ring(40);
+    for (int f = 0; f < 10; f++) begin
+      next_frame(frame);
+      settle(300);
+    end
+    ok = check_order(tag, first, bank, wm.lru[bank], 2'd1);
+    wm.lru[bank] = {};
+    bench_op(OP_BANK, "", bank, 8'h04, 0);
+    wait_ring(40);
+  endtask
+
+  task automatic test_rev2_lru_alias();
+    int frame;
+    int matched;
+    int first;
+    int value;
+    int occupancy[32];
+    bit ok;
+    bit all_ok;
+    bit [35:0] order[$];
+    bit [35:0] fresh[$];
+    bit [35:0] keys[$];
+    packet_t found[$];
+    string names[5] = '{"three, middle touched", "three, tail touched", "three, head touched", "two, tail touched", "two, head touched"};
+    int touched[5] = '{1, 0, 2, 0, 1};
+
+    bench_op(OP_STEP, "", 0);
+    bench_op(OP_BANKS, "", 8'h05, 0);
+    bench_op(OP_CLK_RESET);
+    for (int b = 0; b < 4; b++) wm.evictions[b] = 0;
+
+    // BANK1 holds its window alone, BANK2 a full pool
+    for (int b = 1; b <= 2; b++) begin
+      lru_window_cases(b, b == 1 ? 0 : 56, matched);
+      sb.named_check($sformatf("R2 window victims in a list of %0d", b == 1 ? 8 : 64), matched == 4,
+                     $sformatf("%0d of 4 window victims at the head, second from the head, second from the tail and at the tail", matched));
+    end
+    bench_op(OP_WINDOW_COUNTERS, "after the LRU cases", -1);
+
+    // The list of the window alone leaves by idleness in LRU order
+    check_idle_order("window list of 8", 1, ok);
+    sb.named_check("R2 LRU order after window victims (DR-22)", ok, "the eight blocks of BANK1 went idle one by one from the tail of the model list");
+
+    // The full pool gives way to 64 new keys, each evicting the tail in LRU order
+    next_frame(frame);
+    foreach (occupancy[i]) occupancy[i] = 0;
+    foreach (wm.lru[2][i]) occupancy[hash0(wm.lru[2][i])]++;
+    occupancy[wm.bucket[2][0]] = 4;
+    occupancy[wm.bucket[2][1]] = 4;
+    order = wm.lru[2];
+    first = sb.packet_log.size();
+    while (fresh.size() < 64) begin
+      bit [35:0] key;
+      key = fresh_key(2);
+      if (occupancy[hash0(key)] >= 4) continue;
+      occupancy[hash0(key)]++;
+      fresh.push_back(key);
+      touch_key(key, frame);
+      settle(20);
+    end
+    settle(1000);
+    all_ok = check_order("LRU victims after the window cases", first, 2, order, 2'd0);
+    all_ok = check_stamps("LRU victims after the window cases", first) == 0 && all_ok;
+    sb.named_check("R2 LRU victim order", all_ok, "64 LRU victims of BANK2 in the order of the model list, each with the frame of its last update");
+    op_read(4, 8'h0C, value);
+    first = sb.packet_log.size();
+    bench_op(OP_FLUSH);
+    all_ok = value == 64 && check_stamps("flush after the LRU order", first) == 0;
+    foreach (fresh[i]) begin
+      void'(sb.packets_of(fresh[i], found));
+      if (found.size() != 1 || found[0].reason != 2'd2) all_ok = 1'b0;
+    end
+    sb.named_check("R2 flush returns every block once", all_ok, $sformatf("RESIDENT %0d before the flush, each of the 64 new blocks in one flush packet", value));
+
+    // Short lists of BANK3: a move whose neighbours are the head, the tail or both
+    all_ok = 1'b1;
+    foreach (names[c]) begin
+      next_frame(frame);
+      keys = {};
+      for (int i = 0; i < (c < 3 ? 3 : 2); i++) begin
+        keys.push_back(wm.clear_key(3));
+        touch_key(keys[i], frame);
+        wm.lru[3].push_back(keys[i]);
+        settle(60);
+      end
+      next_frame(frame);
+      settle(100);
+      touch_key(keys[touched[c]], frame);
+      wm.lru_to_head(3, keys[touched[c]]);
+      settle(300);
+      check_idle_order(names[c], 3, ok);
+      if (!ok) all_ok = 1'b0;
+    end
+    sb.named_check("R2 moves in lists of two and three", all_ok, "five short lists left by idleness in the order of the model list");
+    sb.expected_drops = wm.evictions[0] + wm.evictions[1] + wm.evictions[2] + wm.evictions[3];
+    sb.drops_tolerated = 1'b0;
+    op_epoch("LRU places");
+    bench_op(OP_BANKS, "", 8'h05, 4);
+    bench_op(OP_STEP, "", 8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Revision 2: the last frame marker behind a claimed move
+  //--------------------------------------------------------------------------
+  // A new key that fills its window is the one point on its frame's origin, and the next origin
+  // follows at once, so the frame's last marker reaches the BANK a few cycles after the window
+  // eviction. The new block must keep the frame of its update.
+  task automatic test_rev2_frame_wait();
+    int frame;
+    int fill_frame;
+    int first;
+    int wrong;
+    int late;
+    int own_frame[4];
+    int offset[4];
+    bit [35:0] newcomer[4];
+    bit [59:0] origin[4];
+    packet_t found[$];
+
+    bench_op(OP_STEP, "", 0);
+    bench_op(OP_BANKS, "", 8'h05, 0);
+    bench_op(OP_CLK_RESET);
+
+    // Every BANK in frames back to back, then a flush two frames on
+    next_frame(fill_frame);
+    for (int b = 0; b < 4; b++) fill_window(b, fill_frame);
+    settle(400);
+    first = sb.packet_log.size();
+    for (int b = 0; b < 4; b++) begin
+      newcomer[b] = wm.newcomer(b);
+      offset[b] = wm.touch_offset(newcomer[b]);
+      origin[b] = point_in(newcomer[b], 6'(offset[b]));
+      own_frame[b] = fill_frame + 1 + b;
+      wm.last_touch[newcomer[b]] = own_frame[b];
+      send_origin(origin[b]);
+      send_point(origin[b], 1'b1);
+    end
+    send_origin(far_origin());
+    settle(600);
+    wrong = check_stamps("window victims behind frame markers", first);
+    for (int b = 0; b < 4; b++) begin
+      int count;
+      count = 0;
+      for (int i = first; i < sb.packet_log.size(); i++) if (sb.packet_log[i].bank == 2'(b)) count++;
+      if (count != 1) begin
+        wrong++;
+        sb.error($sformatf("frame wait: BANK%0d sent %0d packets for one new key", b, count));
+      end
+    end
+    for (int f = 0; f < 2; f++) begin
+      next_frame(frame);
+      settle(300);
+    end
+    first = sb.packet_log.size();
+    bench_op(OP_FLUSH);
+    wrong += check_stamps("flush behind claimed moves", first);
+    for (int b = 0; b < 4; b++) begin
+      if (sb.packets_of(newcomer[b], found) != 1 || found[0].reason != 2'd2 || found[0].stamp != 9'(own_frame[b])) begin
+        wrong++;
+        sb.error($sformatf("frame wait: the new block of BANK%0d left in %0d packets, stamp %0d, frame %0d expected", b, found.size(),
+                           found.size() > 0 ? found[0].stamp : 0, own_frame[b]));
+      end
+    end
+    sb.named_check("R2 frame marker behind a claimed move (DR-23)", wrong == 0,
+                   "four new blocks whose next origin followed at once left in a later flush with the frame of their update");
+
+    // Idle eviction with IDLE_FRAMES 2, one BANK at a time: the window is filled a frame before its
+    // new key, so the seven others go idle a frame before the new block
+    wait_clk(600);
+    bench_op(OP_BANKS, "", 8'h04, 2);
+    late = 0;
+    first = sb.packet_log.size();
+    for (int b = 0; b < 4; b++) begin
+      next_frame(fill_frame);
+      fill_window(b, fill_frame);
+      settle(400);
+      newcomer[b] = wm.newcomer(b);
+      offset[b] = wm.touch_offset(newcomer[b]);
+      origin[b] = point_in(newcomer[b], 6'(offset[b]));
+      own_frame[b] = fill_frame + 1;
+      wm.last_touch[newcomer[b]] = own_frame[b];
+      send_origin(origin[b]);
+      send_point(origin[b], 1'b1);
+      send_origin(far_origin());
+      settle(400);
+      for (int f = 0; f < 3; f++) begin
+        next_frame(frame);
+        settle(400);
+      end
+    end
+    for (int f = 0; f < 2; f++) begin
+      next_frame(frame);
+      settle(400);
+    end
+    wrong = check_stamps("idle packets behind claimed moves", first);
+    for (int b = 0; b < 4; b++) begin
+      if (sb.packets_of(newcomer[b], found) != 1 || found[0].reason != 2'd1 || found[0].stamp != 9'(own_frame[b])
+          || found[0].cycle < sb.frame_cycle[own_frame[b] + 3] || found[0].cycle > sb.frame_cycle[own_frame[b] + 4]) begin
+        wrong++;
+        late++;
+        sb.error($sformatf("frame wait: the new block of BANK%0d (frame %0d) left in %0d packets, the first with reason %0d stamp %0d at cycle %0d; frame %0d began at %0d and frame %0d at %0d",
+                           b, own_frame[b], found.size(), found.size() > 0 ? found[0].reason : 0, found.size() > 0 ? found[0].stamp : 0,
+                           found.size() > 0 ? found[0].cycle : 0, own_frame[b] + 3, sb.frame_cycle[own_frame[b] + 3],
+                           own_frame[b] + 4, sb.frame_cycle[own_frame[b] + 4]));
+      end
+    end
+    sb.named_check("R2 idle eviction of a claimed block", wrong == 0,
+                   $sformatf("four new blocks left as idle in the third frame after their own with IDLE_FRAMES 2 (%0d early or late)", late));
+    wait_clk(600);
+    bench_op(OP_BANKS, "", 8'h04, 0);
+    sb.expected_drops = 8;
+    sb.drops_tolerated = 1'b0;
+    op_epoch("frame markers behind claimed moves");
+    bench_op(OP_BANKS, "", 8'h05, 4);
+    bench_op(OP_STEP, "", 8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Age schedule when AGE_FRAMES changes (revision 1 behaviour, stated for revision 2)
+  //--------------------------------------------------------------------------
+  // One probe block a BANK is allocated in each frame and never touched again, so its class at
+  // the flush counts the sweeps after its frame.
+  task automatic age_probes(int frame, ref bit [35:0] probes[$]);
+    bit [35:0] key;
+    for (int b = 0; b < 4; b++) begin
+      key = fresh_key(b);
+      touch_key(key, frame);
+      probes.push_back(key);
+    end
+  endtask
+
+  task automatic test_rev2_age_schedule();
+    int frame;
+    int wrong;
+    bit model_ok;
+    bit [35:0] probes[$];
+    int first_sweeps[$] = '{10, 16, 19, 22};
+    int later_sweeps[$] = '{26, 30, 34, 41, 46};
+
+    bench_op(OP_STEP, "", 0);
+    bench_op(OP_BANKS, "", 8'h05, 10);
+    bench_op(OP_CLK_RESET);
+
+    // AGE_FRAMES 10 from the clk reset, and 3 written after advance 15: sweeps at 10, 16, 19, 22
+    for (int f = 1; f <= 24; f++) begin
+      if (f == 16) begin
+        wait_clk(600);
+        bench_op(OP_BANKS, "", 8'h05, 3);
+      end
+      next_frame(frame);
+      if (frame != f) sb.error($sformatf("age schedule: frame %0d where %0d was sent", frame, f));
+      age_probes(frame, probes);
+      settle(150);
+    end
+    settle(300);
+    bench_op(OP_FLUSH);
+    wrong = age_probe_check("AGE_FRAMES 10 then 3", probes, first_sweeps, 24);
+    sb.named_check("R2 AGE_FRAMES 10 then 3 (DR-18)", wrong == 0, $sformatf("96 probe classes as sweeps at advances 10, 16, 19 and 22 give them, %0d differ", wrong));
+    if (sb.revision >= 2) begin
+      model_ok = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        if (sb.sweep_log[b].size() != first_sweeps.size()) model_ok = 1'b0;
+        else foreach (first_sweeps[i]) if (sb.sweep_log[b][i] != first_sweeps[i]) model_ok = 1'b0;
+      end
+      sb.named_check("R2 age schedule model", model_ok, "the bench's own schedule swept at 10, 16, 19 and 22 in every BANK");
+    end
+
+    // A ring reset alone brings AGE_FRAMES back to 4 and keeps the 2 advances counted since the
+    // sweep at 22, so 26, 30 and 34 sweep. AGE_FRAMES 0 after 34 stops the sweeps and keeps the
+    // classes, and 5 written after advance 40 meets 6 advances counted, so 41 and 46 sweep.
+    wait_clk(600);
+    bench_op(OP_RING_RESET, "", 1, 60);
+    bench_op(OP_STEP, "", 0);
+    probes = {};
+    for (int f = 25; f <= 47; f++) begin
+      if (f == 35 || f == 41) begin
+        wait_clk(600);
+        bench_op(OP_BANKS, "", 8'h05, f == 35 ? 0 : 5);
+      end
+      next_frame(frame);
+      if (frame != f) sb.error($sformatf("age schedule: frame %0d where %0d was sent", frame, f));
+      age_probes(frame, probes);
+      settle(150);
+    end
+    settle(300);
+    bench_op(OP_FLUSH);
+    wrong = age_probe_check("ring reset and AGE_FRAMES 0", probes, later_sweeps, 47);
+    sb.named_check("R2 age count through a ring reset and AGE_FRAMES 0", wrong == 0,
+                   $sformatf("92 probe classes as sweeps at 26, 30, 34, 41 and 46 give them, %0d differ", wrong));
+    bench_op(OP_MAP, "age schedule");
+    bench_op(OP_COUNTERS, "age schedule");
+    bench_op(OP_BANKS, "", 8'h05, 4);
+    bench_op(OP_STEP, "", 8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Revision 2: range limit
+  //--------------------------------------------------------------------------
+  int range_grid = 0;
+
+  function automatic longint integer_sqrt(longint value);
+    longint root;
+    root = longint'($sqrt(real'(value)));
+    while (root > 0 && root * root > value) root--;
+    while ((root + 1) * (root + 1) <= value) root++;
+    return root;
+  endfunction
+
+  // Three squares that add up to the target, largest first
+  function automatic bit three_squares(longint target, output longint d[3]);
+    longint y;
+    longint rest;
+    longint z;
+    for (longint x = integer_sqrt(target); x >= 0 && 3 * x * x >= target; x--) begin
+      rest = target - x * x;
+      y = integer_sqrt(rest);
+      if (y > x) y = x;
+      for (; y >= 0 && 2 * y * y >= rest; y--) begin
+        z = integer_sqrt(rest - y * y);
+        if (z * z == rest - y * y) begin
+          d[0] = x;
+          d[1] = y;
+          d[2] = z;
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Origins 2100 voxels apart, so points up to 1,030 voxels out never share a block
+  function automatic bit [59:0] grid_origin();
+    int steps[5] = '{-6000, -3900, -1800, 300, 2400};
+    int index;
+    index = range_grid;
+    range_grid++;
+    return pack_point(64 * steps[index % 5], 64 * steps[(index / 5) % 5], 64 * steps[(index / 25) % 5]);
+  endfunction
+
+  function automatic bit [59:0] offset_point(bit [59:0] origin, longint dx, longint dy, longint dz);
+    return pack_point(sign20(origin[19:0]) + dx, sign20(origin[39:20]) + dy, sign20(origin[59:40]) + dz);
+  endfunction
+
+  task automatic test_rev2_range();
+    int limits[4] = '{0, 1, 24, 255};
+    int wrong;
+    int kept;
+    int dropped;
+    int value;
+    int boundary_limit;
+    longint boundary;
+    longint targets[$];
+    longint d[3];
+    bit [59:0] origin;
+    bit [59:0] point;
+    bit [59:0] points[$];
+    bit [59:0] origins[$];
+    bit expect_kept[$];
+    sample_t samples[16];
+    packet_t found[$];
+
+    bench_op(OP_STEP, "", 8);
+    wrong = 0;
+    kept = 0;
+    dropped = 0;
+    foreach (limits[l]) begin
+      bench_op(OP_RANGE, "", limits[l]);
+      // (R + 1) x 2^24 - 1 is 7 modulo 8 and so no sum of three squares; 2 below is the closest
+      boundary_limit = limits[l] == 0 ? 24 : limits[l];
+      boundary = longint'(boundary_limit + 1) << 24;
+      targets = '{boundary - 2, boundary, boundary + 1, boundary / 4, longint'(256) << 24, longint'(257) << 24};
+      foreach (targets[t]) begin
+        if (!three_squares(targets[t], d)) begin
+          sb.error($sformatf("range: no three squares add up to %0d", targets[t]));
+          continue;
+        end
+        origin = grid_origin();
+        point = offset_point(origin, d[t % 3], d[(t + 1) % 3], -d[(t + 2) % 3]);
+        if (range_squared(point, origin) != targets[t]) sb.error($sformatf("range: r2 %0d, %0d meant", range_squared(point, origin), targets[t]));
+        send_origin(origin);
+        send_point(point, 1'b1);
+        points.push_back(point);
+        origins.push_back(origin);
+        expect_kept.push_back(!(limits[l] != 0 && (targets[t] >>> 24) > limits[l]));
+        settle(100);
+      end
+
+      // Far beyond every limit, with the top bits of r2 set
+      if (limits[l] == 0 || limits[l] == 255) begin
+        origin = pack_point(-400000, limits[l] == 0 ? -400000 : 400000, -400000);
+        point = pack_point(400000, limits[l] == 0 ? 400000 : -400000, 400000);
+        send_origin(origin);
+        send_point(point, 1'b1);
+        points.push_back(point);
+        origins.push_back(origin);
+        expect_kept.push_back(limits[l] == 0);
+        settle(100);
+      end
+      settle(400);
+    end
+    bench_op(OP_FLUSH);
+
+    // A kept point leaves its hit, a dropped one nothing in any of its blocks
+    foreach (points[i]) begin
+      ray_samples(points[i], origins[i], 8, samples);
+      if (expect_kept[i]) begin
+        kept++;
+        if (!sb.key_packets.exists(samples[0].key)) begin
+          wrong++;
+          sb.error($sformatf("range: kept point %0d (r2 %0d) left no packet of its hit", i, range_squared(points[i], origins[i])));
+        end
+      end else begin
+        dropped++;
+        foreach (samples[k]) begin
+          if (samples[k].emit && sb.key_packets.exists(samples[k].key)) begin
+            wrong++;
+            sb.error($sformatf("range: dropped point %0d (r2 %0d) reached blk_ with sample %0d", i, range_squared(points[i], origins[i]), k));
+            break;
+          end
+        end
+      end
+    end
+    op_read16(1, 8'h08, value);
+    sb.named_check("R2 POINTS_DROPPED", value == dropped && sb.points_dropped == dropped,
+                   $sformatf("POINTS_DROPPED %0d for %0d points beyond the limit, %0d kept", value, dropped, kept));
+    sb.named_check("R2 range limit", wrong == 0,
+                   $sformatf("RANGE_MAX 0, 1, 24 and 255 with r2 two below, at and one above each boundary and beyond 2^32: %0d points wrong", wrong));
+    bench_op(OP_MAP, "range limit");
+    bench_op(OP_COUNTERS, "range limit");
+    bench_op(OP_RANGE, "", 0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Revision 2: RANGE_MAX and STEP changed under continuous traffic
+  //--------------------------------------------------------------------------
+  // Frames of 32 points on their own origins, each point in a direction of its own, so every
+  // point owns its blocks and blk_ shows whether it was kept and with which STEP.
+  function automatic bit [59:0] ray_point(bit [59:0] origin, int index, int count, real distance);
+    real z;
+    real radius;
+    real angle;
+    real direction[3];
+    z = 1.0 - 2.0 * (index + 0.5) / count;
+    radius = $sqrt(1.0 - z * z);
+    angle = index * 2.39996323;
+    direction = '{radius * $cos(angle), radius * $sin(angle), z};
+    return offset_point(origin, longint'($rtoi(direction[0] * distance * 64.0)), longint'($rtoi(direction[1] * distance * 64.0)),
+                        longint'($rtoi(direction[2] * distance * 64.0)));
+  endfunction
+
+  function automatic void range_frames(int count, real distances[$]);
+    bit [59:0] origin;
+    for (int f = 0; f < count; f++) begin
+      origin = grid_origin();
+      send_origin(origin);
+      for (int i = 0; i < 32; i++) send_point(ray_point(origin, i, 32, distances[i % distances.size()]), i == 31);
+    end
+  endfunction
+
+  function automatic bit [255:0] values_mask(int first, int second);
+    bit [255:0] mask;
+    mask = '0;
+    mask[first] = 1'b1;
+    mask[second] = 1'b1;
+    return mask;
+  endfunction
+
+  // Frames settled by blk_: how many used each value, and whether every frame whose origin came
+  // after the bound used the new one
+  function automatic bit late_frames_new(int new_value, longint bound, output int old_frames, output int new_frames);
+    bit ok;
+    ok = 1'b1;
+    old_frames = 0;
+    new_frames = 0;
+    foreach (sb.frame_value[f]) begin
+      if (sb.frame_value[f] == new_value) new_frames++;
+      else old_frames++;
+      if (sb.frame_cycle[f] >= bound && sb.frame_value[f] != new_value) ok = 1'b0;
+    end
+    return ok;
+  endfunction
+
+  task automatic wait_into_frames(longint points);
+    while (sb.points_in < points) @(posedge clk);
+  endtask
+
+  task automatic test_rev2_range_update();
+    int errors_before;
+    int old_frames;
+    int new_frames;
+    bit late_ok;
+    longint bound;
+    longint start_points;
+
+    bench_op(OP_STEP, "", 8);
+    bench_op(OP_RANGE, "", 0);
+    sb.drops_tolerated = 1'b1;
+
+    // RANGE_MAX 0 to 3 (128 voxels) written ten points into the fifth of twelve frames in a row
+    errors_before = sb.errors;
+    sb.range_open = 1'b1;
+    sb.range_in_play = values_mask(0, 3);
+    start_points = sb.points_in;
+    range_frames(12, '{100.0, 200.0});
+    wait_into_frames(start_points + 4 * 32 + 10);
+    bench_op(OP_WRITE, "", 1, 8'h02, 3);
+    bound = cycle + ring_in_clk(10);
+    sb.range_change(3, bound);
+    settle(600);
+    bench_op(OP_FLUSH);
+    settle_held("RANGE_MAX in mid-frame");
+    sb.range_open = 1'b0;
+    late_ok = late_frames_new(3, bound, old_frames, new_frames);
+    bench_op(OP_MAP, "RANGE_MAX in mid-frame");
+    sb.named_check("R2 RANGE_MAX written in mid-frame (DR-21)", sb.errors == errors_before && late_ok && old_frames > 0 && new_frames > 0,
+                   $sformatf("one value in each of 12 frames, %0d with 0 and %0d with 3, every frame after the bound with 3", old_frames, new_frames));
+
+    // STEP 8 to 5 and RANGE_MAX 3 to 24 (320 voxels) one after the other under traffic. Each point
+    // takes one STEP, and after an idle stretch the new one; each frame takes one RANGE_MAX.
+    errors_before = sb.errors;
+    sb.step_hold(5);
+    sb.range_open = 1'b1;
+    sb.range_in_play = values_mask(3, 24);
+    start_points = sb.points_in;
+    range_frames(12, '{100.0, 200.0, 400.0});
+    wait_into_frames(start_points + 4 * 32 + 10);
+    bench_op(OP_WRITE, "", 1, 8'h00, 5);
+    bench_op(OP_WRITE, "", 1, 8'h02, 24);
+    bound = cycle + ring_in_clk(10);
+    sb.range_change(24, bound);
+    // RAY is idle once no packet has left for a while, and then the new STEP lands
+    settle(100);
+    while (cycle < blk_last_beat_cycle + 1000 || blk_tvalid) @(posedge clk);
+    wait_clk(1000);
+    sb.step_settle();
+    sb.range_open = 1'b0;
+    range_frames(1, '{100.0, 200.0, 400.0});
+    settle(600);
+    bench_op(OP_FLUSH);
+    settle_held("STEP and RANGE_MAX under traffic");
+    late_ok = late_frames_new(24, bound, old_frames, new_frames);
+    $display("STEP written under traffic: %0d points took STEP 8, %0d took STEP 5", sb.settled_step_old, sb.settled_step_new);
+    bench_op(OP_MAP, "STEP and RANGE_MAX under traffic");
+    sb.named_check("R2 STEP's idle rule beside RANGE_MAX", sb.errors == errors_before && late_ok && new_frames > 0,
+                   $sformatf("each point one STEP (%0d old, %0d new), STEP 5 after an idle stretch, each frame one RANGE_MAX (%0d with 3, %0d with 24)",
+                             sb.settled_step_old, sb.settled_step_new, old_frames, new_frames));
+
+    // A ring reset alone under traffic: RANGE_MAX back to 0 from its bound on, STEP back to 8 by
+    // its own rule
+    errors_before = sb.errors;
+    sb.step_hold(8);
+    sb.range_open = 1'b1;
+    sb.range_in_play = values_mask(24, 0);
+    start_points = sb.points_in;
+    range_frames(12, '{100.0, 200.0, 400.0});
+    wait_into_frames(start_points + 4 * 32 + 10);
+    bench_op(OP_RING_RESET, "", 0, 20);
+    bound = sb.range_log[sb.range_log.size() - 1].settled;
+    // RAY is idle once no packet has left for a while, and then the new STEP lands
+    settle(100);
+    while (cycle < blk_last_beat_cycle + 1000 || blk_tvalid) @(posedge clk);
+    wait_clk(1000);
+    sb.step_settle();
+    sb.range_open = 1'b0;
+    range_frames(1, '{100.0, 200.0, 400.0});
+    settle(600);
+    bench_op(OP_FLUSH);
+    settle_held("ring reset under traffic");
+    late_ok = late_frames_new(0, bound, old_frames, new_frames);
+    bench_op(OP_MAP, "ring reset under traffic");
+    sb.named_check("R2 ring reset under traffic (DR-20)", sb.errors == errors_before && late_ok && new_frames > 0,
+                   $sformatf("each frame one RANGE_MAX (%0d with 24, %0d with 0), every frame after the bound with 0; STEP %0d old, %0d new",
+                             old_frames, new_frames, sb.settled_step_old, sb.settled_step_new));
+    bench_op(OP_COUNTERS, "range under traffic");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Revision 2: VERSION, RANGE_MAX and the captures of 16-bit registers
+  //--------------------------------------------------------------------------
+  task automatic read_bytes(int node, int address, output int value);
+    op_read(node, address, value);
+  endtask
+
+  task automatic test_rev2_ring();
+    int value;
+    int frame;
+    int dropped_low;
+    int dropped_high;
+    int in_low;
+    int in_high;
+    int drops_low;
+    int drops_high;
+    int evictions_low;
+    int evictions_high;
+    int evictions;
+    int occupancy[32];
+    bit ok;
+    bit [59:0] origin;
+    bit [35:0] pool[$];
+    packet_t victims[4];
+    bit [35:0] newcomers[4];
+
+    read_bytes(0, 8'h01, value);
+    sb.named_check("R2 VERSION", value == {4'(vhm_pkg::LANES), 4'd2}, $sformatf("VERSION reads %h", value));
+
+    // RANGE_MAX is a ring register: written, kept through a clk reset, cleared by a ring reset
+    ok = 1'b1;
+    read_bytes(1, 8'h02, value);
+    if (value != 0) ok = 1'b0;
+    bench_op(OP_RANGE, "", 8'h18);
+    read_bytes(1, 8'h02, value);
+    if (value != 8'h18) ok = 1'b0;
+    bench_op(OP_RANGE, "", 8'hff);
+    read_bytes(1, 8'h02, value);
+    if (value != 8'hff) ok = 1'b0;
+    bench_op(OP_RANGE, "", 8'h01);
+    bench_op(OP_CLK_RESET);
+    read_bytes(1, 8'h02, value);
+    if (value != 8'h01) ok = 1'b0;
+    bench_op(OP_RING_RESET, "", 1, 60);
+    read_bytes(1, 8'h02, value);
+    if (value != 0) ok = 1'b0;
+    bench_op(OP_WRITE, "", 1, 8'h08, 8'h55);
+    read_bytes(1, 8'h08, value);
+    if (value != 0) ok = 1'b0;
+    sb.named_check("R2 RANGE_MAX register", ok, "reset 0, written and read back, kept through rst_n, 0 after ring_rst_n, POINTS_DROPPED read-only");
+
+    // 300 points dropped and 800 taken in all, so the two counters differ in both bytes
+    bench_op(OP_RANGE, "", 1);
+    bench_op(OP_STEP, "", 255);
+    origin = grid_origin();
+    send_origin(origin);
+    for (int i = 0; i < 800; i++) begin
+      if (i < 300) send_point(ray_point(origin, i, 300, 200.0), i % 64 == 63);
+      else send_point(offset_point(origin, $urandom_range(0, 1024) - 512, $urandom_range(0, 1024) - 512, $urandom_range(0, 1024) - 512), i % 64 == 63);
+    end
+    settle(3000);
+    wait_ring(30);
+    read_bytes(1, 8'h08, dropped_low);
+    read_bytes(1, 8'h04, in_low);
+    read_bytes(1, 8'h09, dropped_high);
+    read_bytes(1, 8'h05, in_high);
+    ok = dropped_low == (300 & 255) && in_low == (800 & 255) && dropped_high == 300 / 256 && in_high == 800 / 256;
+    read_bytes(1, 8'h04, in_low);
+    read_bytes(1, 8'h08, dropped_low);
+    read_bytes(1, 8'h05, in_high);
+    read_bytes(1, 8'h09, dropped_high);
+    ok = ok && dropped_low == (300 & 255) && in_low == (800 & 255) && dropped_high == 300 / 256 && in_high == 800 / 256;
+
+    // The high byte comes from the low-byte read even when the counter has moved on since
+    read_bytes(1, 8'h08, dropped_low);
+    send_origin(origin);
+    for (int i = 0; i < 260; i++) send_point(ray_point(origin, i, 260, 300.0), i % 64 == 63);
+    settle(2000);
+    wait_ring(30);
+    read_bytes(1, 8'h04, in_low);
+    read_bytes(1, 8'h09, dropped_high);
+    ok = ok && dropped_low == (300 & 255) && dropped_high == 300 / 256;
+    read_bytes(1, 8'h08, dropped_low);
+    read_bytes(1, 8'h09, dropped_high);
+    ok = ok && dropped_low == (560 & 255) && dropped_high == 560 / 256;
+    sb.named_check("R2 interleaved reads in RAY (DR-25)", ok,
+                   $sformatf("POINTS_DROPPED and POINTS_IN low and high bytes read crosswise, the last pair %02h %02h", dropped_high, dropped_low));
+
+    // BANK0: 3 window evictions, and EVICTIONS past 256 from four flushed pools
+    bench_op(OP_RANGE, "", 0);
+    bench_op(OP_STEP, "", 0);
+    bench_op(OP_FLUSH);
+    for (int b = 0; b < 4; b++) wm.evictions[b] = 0;
+    next_frame(frame);
+    fill_window(0, frame);
+    settle(300);
+    for (int i = 0; i < 3; i++) begin
+      window_evict(4'b0001, frame, victims, newcomers);
+      if (i == 0) void'(check_unknown_victim("ring window", 0, 0, 0, victims[0], newcomers[0]));
+      else void'(check_slot_victim("ring window", 0, 0, victims[0], newcomers[0]));
+    end
+    bench_op(OP_FLUSH);
+    for (int round = 0; round < 4; round++) begin
+      foreach (occupancy[i]) occupancy[i] = 0;
+      pick_pool_keys(0, 64, occupancy, pool);
+      next_frame(frame);
+      foreach (pool[i]) touch_key(pool[i], frame);
+      settle(300);
+      bench_op(OP_FLUSH);
+    end
+    wait_ring(30);
+    evictions = int'(sb.packets_bank[0] & 16'hffff);
+    read_bytes(2, 8'h08, drops_low);
+    read_bytes(2, 8'h0A, evictions_low);
+    read_bytes(1, 8'h04, in_low);
+    read_bytes(2, 8'h09, drops_high);
+    read_bytes(2, 8'h0B, evictions_high);
+    ok = drops_low == 3 && drops_high == 0 && evictions_low == (evictions & 255) && evictions_high == evictions / 256 && evictions >= 256;
+    sb.named_check("R2 interleaved reads in a BANK (DR-25)", ok,
+                   $sformatf("DROPS %02h%02h and EVICTIONS %02h%02h read crosswise with a RAY read between, %0d packets sent", drops_high, drops_low,
+                             evictions_high, evictions_low, evictions));
+    sb.expected_drops = 3;
+    sb.drops_tolerated = 1'b0;
+    op_epoch("ring registers");
+    bench_op(OP_STEP, "", 8);
+  endtask
+
+  // Each revision 2 run has a process of its own, which keeps the bench quick to build. The runs
+  // take turns, so +test=rev2 runs all of them in order, for sign-off's limit on the number of runs.
+  localparam int REV2_DONE = 100;
+  string rev2_names[9] = '{"rev2_window", "rev2_window_stamp", "rev2_window_flush", "rev2_age_schedule", "rev2_lru_alias", "rev2_frame_wait", "rev2_range", "rev2_range_update", "rev2_ring"};
+  int    rev2_turn = -1;
+  int    rev2_last = -1;
+  event  rev2_turn_changed;
+
+  function automatic void rev2_next();
+    rev2_turn = rev2_turn == rev2_last ? REV2_DONE : rev2_turn + 1;
+    -> rev2_turn_changed;
+  endfunction
+
+  initial begin
+    while (rev2_turn != 0) @(rev2_turn_changed);
+    test_rev2_window();
+    rev2_next();
+  end
+
+  initial begin
+    while (rev2_turn != 1) @(rev2_turn_changed);
+    test_rev2_window_stamp();
+    rev2_next();
+  end
+
+  initial begin
+    while (rev2_turn != 2) @(rev2_turn_changed);
+    test_rev2_window_flush();
+    rev2_next();
+  end
+
+  initial begin
+    while (rev2_turn != 3) @(rev2_turn_changed);
+    test_rev2_age_schedule();
+    rev2_next();
+  end
+
+  initial begin
+    while (rev2_turn != 4) @(rev2_turn_changed);
+    test_rev2_lru_alias();
+    rev2_next();
+  end
+
+  initial begin
+    while (rev2_turn != 5) @(rev2_turn_changed);
+    test_rev2_frame_wait();
+    rev2_next();
+  end
+
+  initial begin
+    while (rev2_turn != 6) @(rev2_turn_changed);
+    test_rev2_range();
+    rev2_next();
+  end
+
+  initial begin
+    while (rev2_turn != 7) @(rev2_turn_changed);
+    test_rev2_range_update();
+    rev2_next();
+  end
+
+  initial begin
+    while (rev2_turn != 8) @(rev2_turn_changed);
+    test_rev2_ring();
+    rev2_next();
+  end
+
+  //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("revision=%d", revision));
+    sb.revision = revision;
+    wm = new(sb);
     void'($urandom(seed));
     // Watchdog at about one and a half times each run's length
     case (test_name)
@@ -2806,9 +4807,13 @@ module vhm_tb;
       "flush", "crossings", "lanes": watchdog_cycles = 300000;
       "pool": watchdog_cycles = 350000;
       "idle": watchdog_cycles = 500000;
+      "rev2": watchdog_cycles = 1500000;
+      "rev2_window", "rev2_window_stamp", "rev2_window_flush", "rev2_age_schedule", "rev2_lru_alias", "rev2_frame_wait",
+      "rev2_range", "rev2_range_update", "rev2_ring": watchdog_cycles = 600000;
       default: watchdog_cycles = 150000;
     endcase
     $display("vhm_tb: test %s seed %0d clk %0.3f ns", test_name, seed, clk_period);
+    if (revision != 1) $display("vhm_tb: revision %0d", revision);
     start_up();
     case (test_name)
       "workload": test_workload();
@@ -2842,7 +4847,17 @@ module vhm_tb;
         test_spacing();
         test_window_order();
       end
-      default: sb.error($sformatf("unknown test %s", test_name));
+      default: begin
+        foreach (rev2_names[i]) if (test_name == rev2_names[i]) rev2_last = i;
+        if (test_name == "rev2") rev2_last = 8;
+        if (rev2_last < 0) begin
+          sb.error($sformatf("unknown test %s", test_name));
+        end else begin
+          rev2_turn = test_name == "rev2" ? 0 : rev2_last;
+          -> rev2_turn_changed;
+          while (rev2_turn != REV2_DONE) @(rev2_turn_changed);
+        end
+      end
     endcase
     wait_clk(4);
     if (!clocks_stopped) begin

@@ -193,11 +193,58 @@ package vhm_tb_model;
     return result;
   endfunction
 
+  // Squared range of a point from its origin, LSB 2^-12 voxel^2
+  function automatic longint range_squared(input bit [59:0] point, input bit [59:0] origin);
+    /*verilator no_inline_task*/
+    longint d;
+    longint total;
+    total = 0;
+    for (int axis = 0; axis < 3; axis++) begin
+      d = sign20(point[axis*20 +: 20]) - sign20(origin[axis*20 +: 20]);
+      total += d * d;
+    end
+    return total;
+  endfunction
+
+  // Revision 2 range limit: one step of RANGE_MAX is 2^24 of r2, and 0 turns it off
+  function automatic bit range_far(input longint r2, input int limit);
+    /*verilator no_inline_task*/
+    return limit != 0 && (r2 >>> 24) > longint'(limit);
+  endfunction
+
+  // Revision 2 victim of a full probe window: slot 4 x bucket + way with the highest age class,
+  // bucket 0 before bucket 1 and the lower way first among equals
+  function automatic int oldest_slot(input int classes[8]);
+    /*verilator no_inline_task*/
+    int best;
+    best = 0;
+    for (int slot = 1; slot < 8; slot++) begin
+      if (classes[slot] > classes[best]) best = slot;
+    end
+    return best;
+  endfunction
+
   typedef struct {
     bit [63:0] data;
     bit        user;
     bit        last;
   } beat_t;
+
+  // A configuration value and the clk cycle from which a frame or point accepted later uses it
+  typedef struct {
+    int     value;
+    longint settled;
+  } config_entry_t;
+
+  // A point whose outcome depends on a configuration change under traffic, settled from blk_
+  typedef struct {
+    bit [59:0] point;
+    bit [59:0] origin;
+    int        frame;
+    longint    cycle;
+    int        step_old;
+    int        step_new;
+  } held_point_t;
 
   typedef struct {
     bit [35:0]   key;
@@ -244,10 +291,14 @@ package vhm_tb_model;
     int model_idle[4];
     int model_age[4];
 
-    function void model_defaults();
-      model_step = 8;
+    // A ring reset returns every copy to its default. Revision 2 keeps the age schedule exact
+    // when the reset meets no frame advance (quiet), and a STEP change held open by a test
+    // takes the default as its new value.
+    function void model_defaults(bit quiet = 1'b0);
+      if (revision < 2 || !step_open) model_step = 8;
+      else step_next = 8;
       for (int b = 0; b < 4; b++) begin
-        if (frames > 0 && model_age[b] != 4) age_unknown[b] = 1'b1;
+        if (frames > 0 && model_age[b] != 4 && !(revision >= 2 && quiet)) age_unknown[b] = 1'b1;
         model_hit[b] = 6;
         model_miss[b] = -3;
         model_clamp_max[b] = 100;
@@ -290,6 +341,36 @@ package vhm_tb_model;
     int     flush_frame_floor = 0;
     bit     age_unknown[4];
 
+    // Revision 2 state
+    int     revision = 1;
+    longint points_dropped = 0;
+    longint reason0_bank[4];
+    int     drops_bank[4];
+
+    // Age schedule: advances since the last sweep and the frames that swept, per BANK
+    int     age_count[4];
+    int     sweep_log[4][$];
+
+    // RANGE_MAX and STEP as the clk domain takes them. A frame uses the value of the last entry
+    // settled when its origin was accepted, or any later one. While a test holds a change open,
+    // points whose outcome depends on it are held and settled from what reached blk_.
+    config_entry_t range_log[$];
+    bit [255:0] range_in_play = '0;
+    bit     range_open = 1'b0;
+    bit     step_open = 1'b0;
+    int     step_next = 8;
+    bit [255:0] frame_range_mask = 256'd1;
+    longint frame_cycle[int];
+    held_point_t held_points[$];
+    int     key_refs[bit [35:0]];
+
+    // Outcome of the last settle, for the tests' own checks
+    int     settled_kept;
+    int     settled_dropped;
+    int     settled_step_new;
+    int     settled_step_old;
+    int     frame_value[int];
+
     // Accepted point log for tests that look at order or time
     accepted_t accepted_log[$];
     bit        keep_accepted_log = 1'b0;
@@ -319,6 +400,79 @@ package vhm_tb_model;
       key_last_frame.delete();
       flush_frame_floor = 0;
       for (int b = 0; b < 4; b++) age_unknown[b] = 1'b0;
+      points_dropped = 0;
+      for (int b = 0; b < 4; b++) begin
+        reason0_bank[b] = 0;
+        drops_bank[b] = 0;
+        age_count[b] = 0;
+        sweep_log[b].delete();
+      end
+      frame_cycle.delete();
+      held_points.delete();
+      key_refs.delete();
+    endfunction
+
+    // Frame advance in every BANK: the count of advances since the last sweep, modulo 256, plus
+    // one sweeps when it reaches AGE_FRAMES, and runs on while AGE_FRAMES is 0
+    function void advance_age();
+      int count;
+      for (int b = 0; b < 4; b++) begin
+        count = (age_count[b] + 1) % 256;
+        if (model_age[b] > 0 && count >= model_age[b]) begin
+          sweep_log[b].push_back(frames);
+          age_count[b] = 0;
+        end else begin
+          age_count[b] = count;
+        end
+      end
+    endfunction
+
+    // Sweeps after frame from_frame up to frame to_frame, held at 7
+    function int sweeps_logged(int bank, int from_frame, int to_frame);
+      int count;
+      count = 0;
+      foreach (sweep_log[bank][i]) begin
+        if (sweep_log[bank][i] > from_frame && sweep_log[bank][i] <= to_frame) count++;
+      end
+      return count > 7 ? 7 : count;
+    endfunction
+
+    // AGE_FRAMES written over the ring; the schedule stays exact when no advance is in flight
+    function void age_write(int bank, int value, bit quiet);
+      if (frames > 0 && model_age[bank] != value && !quiet) age_unknown[bank] = 1'b1;
+      model_age[bank] = value;
+    endfunction
+
+    // RANGE_MAX changes: settled is the clk cycle by which the new value has landed
+    function void range_change(int value, longint settled);
+      range_log.push_back('{value, settled});
+    endfunction
+
+    function int range_first(longint accepted);
+      int first;
+      first = 0;
+      foreach (range_log[i]) if (range_log[i].settled <= accepted) first = i;
+      return first;
+    endfunction
+
+    function bit [255:0] range_allowed(longint accepted);
+      bit [255:0] mask;
+      int first;
+      first = range_first(accepted);
+      mask = '0;
+      for (int i = first; i < range_log.size(); i++) mask[range_log[i].value] = 1'b1;
+      return mask;
+    endfunction
+
+    // STEP changes held open by a test: every point until the test settles them may take either
+    function void step_hold(int value);
+      step_open = 1'b1;
+      step_next = value;
+    endfunction
+
+    function void step_settle();
+      step_open = 1'b0;
+      model_step = step_next;
     endfunction
 
     // Age sweeps at frames A, 2A, ... after the clk reset, so a class is the number of sweeps
@@ -351,8 +505,13 @@ package vhm_tb_model;
       low_frame = packet.stamp;
       if (packet.reason == 2'd1) low_frame = packet.stamp + 2;
       if (packet.reason == 2'd2 && flush_frame_floor > low_frame) low_frame = flush_frame_floor;
-      low_age = sweeps(packet.bank, packet.stamp, low_frame);
-      high_age = sweeps(packet.bank, packet.stamp, frames);
+      if (revision >= 2) begin
+        low_age = sweeps_logged(packet.bank, packet.stamp, low_frame);
+        high_age = sweeps_logged(packet.bank, packet.stamp, frames);
+      end else begin
+        low_age = sweeps(packet.bank, packet.stamp, low_frame);
+        high_age = sweeps(packet.bank, packet.stamp, frames);
+      end
       if (packet.age < low_age || packet.age > high_age)
         error($sformatf("key %h (reason %0d, stamp %0d) left with age class %0d, %0d to %0d expected with AGE_FRAMES %0d at frame %0d",
                         packet.key, packet.reason, packet.stamp, packet.age, low_age, high_age, model_age[packet.bank], frames));
@@ -360,17 +519,17 @@ package vhm_tb_model;
 
     // Point acceptance: the RAY arithmetic applied to every accepted beat
     function void model_accept(beat_t beat);
-      sample_t samples[16];
-      bit [41:0] voxel;
-      bit [1:0] bank;
-      int delta;
-
       last_accept_cycle = cycle;
       // Every origin beat advances the BANKs' frame, even with no points behind it
       if (beat.user) begin
         origin = beat.data[59:0];
         origin_valid = 1'b1;
         frames++;
+        if (revision >= 2) begin
+          frame_cycle[frames] = cycle;
+          frame_range_mask = range_allowed(cycle);
+          advance_age();
+        end
         return;
       end
       if (!origin_valid) begin
@@ -379,7 +538,26 @@ package vhm_tb_model;
       end
       points_in++;
       if (keep_accepted_log) accepted_log.push_back('{beat.data[59:0], cycle, points_in});
-      ray_samples(beat.data[59:0], origin, model_step, samples);
+      if (revision >= 2) begin
+        case (classify_point(beat.data[59:0]))
+          1: begin
+            points_dropped++;
+            return;
+          end
+          2: return;
+          default: ;
+        endcase
+      end
+      apply_point(beat.data[59:0], origin, model_step, frames);
+    endfunction
+
+    // The updates of one kept point added to the expected map
+    function void apply_point(bit [59:0] point, bit [59:0] point_origin, int step, int frame, bit count = 1'b1);
+      sample_t samples[16];
+      bit [41:0] voxel;
+      bit [1:0] bank;
+      int delta;
+      ray_samples(point, point_origin, step, samples);
       for (int k = 0; k < 16; k++) begin
         if (!samples[k].emit) continue;
         updates_accepted++;
@@ -387,7 +565,7 @@ package vhm_tb_model;
         bank = bank_of(samples[k].key);
         delta = samples[k].sign ? model_hit[bank] : model_miss[bank];
         key_expected[samples[k].key] = 1'b1;
-        key_last_frame[samples[k].key] = frames;
+        key_last_frame[samples[k].key] = frame;
         if (!expected_sum.exists(voxel)) begin
           expected_sum[voxel] = 0;
           expected_pos[voxel] = 0;
@@ -399,14 +577,61 @@ package vhm_tb_model;
         if (delta > 0) expected_pos[voxel] += delta;
         else expected_neg[voxel] += delta;
       end
+      if (revision >= 2 && count) count_keys(point, point_origin, step, step);
     endfunction
 
+    // Blocks that a point can reach under either STEP, counted once per point
+    function void count_keys(bit [59:0] point, bit [59:0] point_origin, int step_a, int step_b);
+      sample_t samples_a[16];
+      sample_t samples_b[16];
+      bit seen[bit [35:0]];
+      ray_samples(point, point_origin, step_a, samples_a);
+      ray_samples(point, point_origin, step_b, samples_b);
+      foreach (samples_a[k]) if (samples_a[k].emit) seen[samples_a[k].key] = 1'b1;
+      foreach (samples_b[k]) if (samples_b[k].emit) seen[samples_b[k].key] = 1'b1;
+      foreach (seen[key]) begin
+        if (!key_refs.exists(key)) key_refs[key] = 0;
+        key_refs[key]++;
+      end
+    endfunction
+
+    // Kept (0) or dropped (1) by RANGE_MAX, or held (2) when the values that its frame may use
+    // disagree on it or while a STEP change is open
+    function int classify_point(bit [59:0] point);
+      sample_t samples[16];
+      bit [255:0] mask;
+      longint r2;
+      bit far_seen;
+      bit near_seen;
+      mask = frame_range_mask | (range_open ? range_in_play : '0);
+      r2 = range_squared(point, origin);
+      far_seen = 1'b0;
+      near_seen = 1'b0;
+      for (int value = 0; value < 256; value++) begin
+        if (!mask[value]) continue;
+        if (range_far(r2, value)) far_seen = 1'b1;
+        else near_seen = 1'b1;
+      end
+      if (!(far_seen && near_seen) && !step_open) return far_seen ? 1 : 0;
+      held_points.push_back('{point, origin, frames, cycle, model_step, step_open ? step_next : model_step});
+      count_keys(point, origin, model_step, step_open ? step_next : model_step);
+      for (int pass = 0; pass < 2; pass++) begin
+        ray_samples(point, origin, pass == 0 ? model_step : step_next, samples);
+        foreach (samples[k]) begin
+          if (!samples[k].emit) continue;
+          key_expected[samples[k].key] = 1'b1;
+          key_last_frame[samples[k].key] = frames;
+        end
+      end
+      return 2;
+    endfunction
 
     function void packet_done(packet_t packet);
       bit [41:0] voxel;
       packets_total++;
       packets_bank[packet.bank]++;
       if (packet.reason < 3) reason_count[packet.reason]++;
+      if (packet.reason == 2'd0) reason0_bank[packet.bank]++;
       if (packet.reason == 2'd0) begin
         bank_full_seen[packet.bank] = 1'b1;
         if (bank_full_seen == 4'hf && pools_full_cycle < 0) begin
@@ -445,6 +670,7 @@ package vhm_tb_model;
       difference = 0;
       stray = 0;
       largest_delta = 0;
+      if (held_points.size() > 0) error($sformatf("%s: %0d held points were never settled", tag, held_points.size()));
       for (int b = 0; b < 4; b++) begin
         if (model_hit[b] > largest_delta) largest_delta = model_hit[b];
         if (-model_hit[b] > largest_delta) largest_delta = -model_hit[b];
@@ -460,7 +686,7 @@ package vhm_tb_model;
           if (observed != expected_sum[voxel]) begin
             mismatches++;
             difference += observed > expected_sum[voxel] ? observed - expected_sum[voxel] : expected_sum[voxel] - observed;
-            if (mismatches <= 5 && !drops_tolerated)
+            if (mismatches <= 5 && (!drops_tolerated || revision >= 2))
               $display("  voxel key %h offset %0d: sum %0d on blk_, %0d expected", voxel[41:6], voxel[5:0], observed, expected_sum[voxel]);
           end
         end else begin
@@ -472,14 +698,25 @@ package vhm_tb_model;
       end
       if (drops_read != expected_drops && !drops_tolerated)
         error($sformatf("%s: DROPS total %0d, %0d expected", tag, drops_read, expected_drops));
-      if (drops_tolerated) begin
+
+      // Revision 2 drops nothing, and every window eviction sends a packet with reason 0
+      if (revision >= 2) begin
+        if (mismatches > 0) error($sformatf("%s: %0d of %0d voxel sums differ", tag, mismatches, exact));
+        for (int b = 0; b < 4; b++) begin
+          if (drops_bank[b] > (reason0_bank[b] & 16'hffff) && reason0_bank[b] < 65536)
+            error($sformatf("%s: BANK%0d DROPS %0d, more window evictions than its %0d packets with reason 0", tag, b, drops_bank[b], reason0_bank[b]));
+        end
+      end else if (drops_tolerated) begin
         if (mismatches > drops_read - expected_drops || difference > (drops_read - expected_drops) * largest_delta)
           error($sformatf("%s: %0d voxel sums differ by %0d in all, more than the %0d dropped updates explain", tag, mismatches, difference, drops_read));
       end else if (mismatches > 0) begin
         error($sformatf("%s: %0d of %0d voxel sums differ", tag, mismatches, exact));
       end
       if (stray > 0) error($sformatf("%s: %0d voxels that no update reached are not zero", tag, stray));
-      $display("MAP %s: %0d voxels exact, %0d may saturate, %0d packets, %0d dropped updates", tag, exact, loose, packets_total, drops_read);
+      if (revision >= 2)
+        $display("MAP %s: %0d voxels exact, %0d may saturate, %0d packets, %0d window evictions", tag, exact, loose, packets_total, drops_read);
+      else
+        $display("MAP %s: %0d voxels exact, %0d may saturate, %0d packets, %0d dropped updates", tag, exact, loose, packets_total, drops_read);
     endfunction
 
     // Packets of the log with a given key
@@ -493,6 +730,168 @@ package vhm_tb_model;
       errors = 0;
       cycle = 0;
       model_defaults();
+      range_log.push_back('{0, -1});
+    endfunction
+
+  endclass
+
+  // Revision 2 model of the BANKs' full probe windows and LRU lists, as far as the ports show
+  // them: the keys of each window slot once its way is known, the frame of each key's last
+  // update, and the LRU list tail first. Keys come from a generator of their own, because both
+  // bucket hashes are linear in the key bits: a key of a given bank and bucket pair is a random
+  // key of that bank with a few other bits flipped (the bank bits are the low two of each
+  // coordinate).
+  class vhm_tb_window_model;
+
+    vhm_tb_scoreboard sb;
+    bit [35:0] syndrome_fix[bit [8:0]];
+    bit        used[bit [35:0]];
+    bit [4:0]  bucket[4][2];
+    bit [35:0] slot[4][8];
+    bit [35:0] unknown[8][$];
+    bit [35:0] history[4][$];
+    int        evictions[4];
+    int        last_touch[bit [35:0]];
+    int        touch_count[bit [35:0]];
+    bit [35:0] lru[4][$];
+
+    function new(vhm_tb_scoreboard scoreboard);
+      sb = scoreboard;
+    endfunction
+
+    function bit [8:0] syndrome(bit [35:0] key);
+      bit [4:0] difference;
+      difference = hash0(key) ^ hash1(key);
+      return {difference[4:1], hash0(key)};
+    endfunction
+
+    function void build_syndrome_fix();
+      bit [8:0] reached[$];
+      bit [8:0] change;
+      syndrome_fix[9'd0] = '0;
+      for (int i = 0; i < 36; i++) begin
+        if (i % 12 < 2) continue;
+        change = syndrome(36'd1 << i);
+        reached = {};
+        foreach (syndrome_fix[state]) reached.push_back(state);
+        foreach (reached[j]) begin
+          if (!syndrome_fix.exists(reached[j] ^ change)) syndrome_fix[reached[j] ^ change] = syndrome_fix[reached[j]] | (36'd1 << i);
+        end
+      end
+    endfunction
+
+    // This Verilator loses an assignment to a local of a class function when a call with side
+    // effects follows it in the same block, so every local here is set from such a call or used
+    // before the next one
+    function bit [35:0] bank_key(int bank);
+      bit [35:0] key;
+      key = {4'($urandom), 32'($urandom)};
+      while (used.exists(key) || bank_of(key) != 2'(bank)) key = {4'($urandom), 32'($urandom)};
+      return key;
+    endfunction
+
+    function bit [35:0] bucket_key(int bank, bit [4:0] bucket0);
+      bit [35:0] key;
+      key = bank_key(bank);
+      while (hash0(key) != bucket0) key = bank_key(bank);
+      used[key] = 1'b1;
+      return key;
+    endfunction
+
+    // The key with the fewest flips of non-bank bits that has the given buckets, if any
+    function bit [35:0] fit_pair(bit [35:0] key, bit [4:0] bucket0, bit [4:0] bucket1);
+      bit [4:0] difference;
+      bit [8:0] need;
+      difference = bucket0 ^ bucket1;
+      need = syndrome(key) ^ {difference[4:1], bucket0};
+      return syndrome_fix.exists(need) ? key ^ syndrome_fix[need] : key;
+    endfunction
+
+    function bit [35:0] pair_key(int bank, bit [4:0] bucket0, bit [4:0] bucket1);
+      bit [35:0] key;
+      if (syndrome_fix.size() == 0) build_syndrome_fix();
+      key = fit_pair(bank_key(bank), bucket0, bucket1);
+      while (used.exists(key) || bank_of(key) != 2'(bank) || hash0(key) != bucket0 || hash1(key) != bucket1)
+        key = fit_pair(bank_key(bank), bucket0, bucket1);
+      used[key] = 1'b1;
+      return key;
+    endfunction
+
+    // A new key of a BANK's window pair
+    function bit [35:0] newcomer(int bank);
+      bit [35:0] key;
+      key = pair_key(bank, bucket[bank][0], bucket[bank][1]);
+      history[bank].push_back(key);
+      return key;
+    endfunction
+
+    // A key clear of a BANK's window buckets
+    function bit [35:0] clear_key(int bank);
+      bit [35:0] key;
+      key = bank_key(bank);
+      while (hash0(key) == bucket[bank][0] || hash0(key) == bucket[bank][1] || hash1(key) == bucket[bank][0] || hash1(key) == bucket[bank][1])
+        key = bank_key(bank);
+      used[key] = 1'b1;
+      return key;
+    endfunction
+
+    // Four keys of bucket 0 and four whose own bucket 0 is bucket 1, in allocation order. With
+    // keep set the buckets stay as they were.
+    function void window_keys(int bank, bit keep, output bit [35:0] keys[$]);
+      bit [35:0] key;
+      if (!keep) begin
+        key = bank_key(bank);
+        bucket[bank][0] = hash0(key);
+        bucket[bank][1] = hash1(key);
+      end
+      unknown[2 * bank] = {};
+      unknown[2 * bank + 1] = {};
+      keys = {};
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < 4; i++) begin
+          key = bucket_key(bank, bucket[bank][b]);
+          unknown[2 * bank + b].push_back(key);
+          history[bank].push_back(key);
+          keys.push_back(key);
+        end
+      end
+    endfunction
+
+    // A touch of its own voxel, so no voxel takes two touches
+    function int touch_offset(bit [35:0] key);
+      int count;
+      count = touch_count.exists(key) ? touch_count[key] : 0;
+      touch_count[key] = count + 1;
+      return count % 64;
+    endfunction
+
+    // Class of a key's entry now, from its last touch and the model's sweeps
+    function int class_of(int bank, bit [35:0] key);
+      return sb.sweeps_logged(bank, last_touch[key], sb.frames);
+    endfunction
+
+    function int slot_class(int bank, int index);
+      return class_of(bank, slot[bank][index]);
+    endfunction
+
+    // LRU list, tail first
+    function void lru_remove(int bank, bit [35:0] key);
+      foreach (lru[bank][i]) begin
+        if (lru[bank][i] == key) begin
+          lru[bank].delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    function void lru_to_head(int bank, bit [35:0] key);
+      lru_remove(bank, key);
+      lru[bank].push_back(key);
+    endfunction
+
+    function int lru_place(int bank, bit [35:0] key);
+      foreach (lru[bank][i]) if (lru[bank][i] == key) return i;
+      return -1;
     endfunction
 
   endclass
