@@ -30,13 +30,12 @@ help:
 ci:
 	scripts/ci.sh
 
-# Every level to GDS and its whole sign-off run, blocks first, then the own scripts; each part
-# runs even when an earlier one fails, and the target fails if any did
+# Every level to GDS and its whole sign-off run, the two blocks side by side, then the top, then
+# the own scripts; each part runs even when an earlier one fails, and the target fails if any did
 signoff:
 	@failed=""; \
-	for level in bank ray top; do \
-		$(MAKE) --no-print-directory signoff-$$level || failed="$$failed signoff-$$level"; \
-	done; \
+	$(MAKE) --no-print-directory -j2 -k signoff-bank signoff-ray || failed="$$failed signoff-bank/signoff-ray"; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
