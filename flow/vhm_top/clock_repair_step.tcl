@@ -40,25 +40,62 @@ estimate_parasitics -placement
 # Leaf balance
 # The tree builder gives the free registers a tree of their own, whose leaves came out up to 45 ps
 # before the gated ones. A leaf more than VHM_LEAF_EARLY ps before the top's mean takes delay
-# buffers in front of its driver, at most VHM_LEAF_DELAYS of them.
+# buffers in front of its driver, at most VHM_LEAF_DELAYS of them, in VHM_LEAF_PASSES passes,
+# since the mean moves with each.
 set leaf_delays 0
-foreach clock {clk ring_clk} {
-  set mean [lindex [trunk_register_arrivals $clock] 0]
-  dict for {net arrival} [trunk_leaves $clock] {
-    set early [expr {$mean - $arrival}]
-    if {$early <= $::env(VHM_LEAF_EARLY)} {
-      continue
-    }
-    set count [expr {min($::env(VHM_LEAF_DELAYS), round($early / $step))}]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        trunk_delay [$iterm getInst] $count
-        incr leaf_delays $count
+for {set pass 0} {$pass < $::env(VHM_LEAF_PASSES)} {incr pass} {
+  foreach clock {clk ring_clk} {
+    set mean [lindex [trunk_register_arrivals $clock] 0]
+    dict for {net arrival} [trunk_leaves $clock] {
+      set early [expr {$mean - $arrival}]
+      set driver [trunk_driver $net]
+      if {$early <= $::env(VHM_LEAF_EARLY) || $driver eq ""} {
+        continue
       }
+      set count [expr {min($::env(VHM_LEAF_DELAYS), round($early / $step))}]
+      trunk_delay $driver $count
+      incr leaf_delays $count
     }
   }
+  estimate_parasitics -placement
 }
 utl::info FLW 922 "clock tree: $leaf_delays delay buffers on early leaves"
+
+# Late leaves
+# The tree builder's repair of long clock nets puts two buffers in front of some far leaves, which
+# then come out 50 ps after the mean. Leaves of the free tree more than VHM_LEAF_LATE ps late,
+# in groups no wider than VHM_LATE_GROUP_SPAN um, get a branch of their own from an earlier net.
+set tree [trunk_tree_nets [trunk_output [$block findInst clk_root]]]
+set tree [lsearch -all -inline -not -glob $tree u_*]
+set mean [lindex [trunk_register_arrivals clk] 0]
+set late {}
+dict for {net arrival} [trunk_leaves clk] {
+  set driver [trunk_driver $net]
+  if {$arrival - $mean <= $::env(VHM_LEAF_LATE) || $driver eq ""
+      || ![string match BUF* [[$driver getMaster] getName]]
+      || [lsearch -exact $tree [[$driver findITerm A] getNet]] < 0} {
+    continue
+  }
+  set input [get_pins [$driver getName]/A]
+  lassign [$driver getLocation] x y
+  lappend late [list $x $driver [expr {[get_property $input arrival_max_rise] - ($arrival - $mean)}]]
+}
+set span [um $::env(VHM_LATE_GROUP_SPAN)]
+set groups {}
+foreach leaf [lsort -integer -index 0 $late] {
+  if {[llength $groups] && [lindex $leaf 0] - [lindex $groups end 0 0] <= $span} {
+    lset groups end [concat [lindex $groups end] [list $leaf]]
+  } else {
+    lappend groups [list $leaf]
+  }
+}
+set index 0
+foreach group $groups {
+  set targets [lmap leaf $group {lindex $leaf 2}]
+  trunk_late_branch clk_late_$index [lmap leaf $group {lindex $leaf 1}] \
+    [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}] $tree
+  incr index
+}
 estimate_parasitics -placement
 
 # Block branches

@@ -35,12 +35,17 @@ proc trunk_point {iterm} {
 }
 
 # Delay buffers in front of INST: its input (A, or CLK of a clock gate) moves behind COUNT
-# buffers beside it
+# buffers beside it, named after INST with the first free indices
 proc trunk_delay {inst count} {
+  set block [ord::get_db_block]
   set input_name [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
   set input [[$inst findITerm $input_name] getNet]
   lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
+  set index 0
+  for {set added 0} {$added < $count} {incr added} {
+    while {[$block findInst [$inst getName]_delay_$index] ne "NULL"} {
+      incr index
+    }
     set delay [trunk_buffer [$inst getName]_delay_$index $input $x $y $::env(VHM_DELAY_BUFFER)]
     set input [trunk_output $delay]
   }
@@ -48,6 +53,82 @@ proc trunk_delay {inst count} {
     [$inst findITerm $input_name] disconnect
     [$inst findITerm $input_name] connect $input
   }
+}
+
+proc trunk_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A late group of leaf buffers gets a branch buffer of its own at its centroid, fed from the tree
+# net whose arrival, plus VHM_LATE_BRANCH_DELAY ps and VHM_BRANCH_STAGE ps for each
+# VHM_BRANCH_REACH um, comes nearest TARGET (ps at the leaf buffers' inputs). Buffers of the old
+# feed that are left with no load are removed.
+proc trunk_late_branch {name group target tree} {
+  set block [ord::get_db_block]
+  set reach [um $::env(VHM_BRANCH_REACH)]
+  set xs {}
+  set ys {}
+  set feeds {}
+  foreach inst $group {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set feed [[$inst findITerm A] getNet]
+    if {[lsearch -exact $feeds $feed] < 0} {
+      lappend feeds $feed
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  set best ""
+  foreach net $tree {
+    lassign [trunk_net_arrivals $net] slow fast driver
+    if {$driver eq "" || [lsearch -exact $feeds $net] >= 0} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] node_x node_y
+    set stages [expr {(abs($node_x - $x) + abs($node_y - $y)) / $reach}]
+    set estimate [expr {$slow + $::env(VHM_LATE_BRANCH_DELAY) + $stages * $::env(VHM_BRANCH_STAGE)}]
+    set cost [expr {abs($estimate - $target)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best [list $net $node_x $node_y $stages $estimate]
+      set best_cost $cost
+    }
+  }
+  lassign $best net node_x node_y stages estimate
+  set input $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set repeater [trunk_buffer ${name}_$stage $input \
+      [expr {$node_x + $fraction * ($x - $node_x)}] [expr {$node_y + $fraction * ($y - $node_y)}]]
+    set input [trunk_output $repeater]
+  }
+  set driver [trunk_buffer ${name}_driver $input $x $y]
+  foreach inst $group {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect [trunk_output $driver]
+  }
+
+  foreach feed $feeds {
+    while {[llength [$feed getITerms]] == 1} {
+      set unloaded [trunk_driver $feed]
+      if {$unloaded eq "" || ![string match BUF* [[$unloaded getMaster] getName]]} {
+        break
+      }
+      set above [[$unloaded findITerm A] getNet]
+      odb::dbInst_destroy $unloaded
+      odb::dbNet_destroy $feed
+      set feed $above
+    }
+  }
+  utl::info FLW 923 [format "clock tree: %s for %d late leaves, from %s with %d repeaters, %.1f ps expected against %.1f" \
+    $name [llength $group] [$net getName] $stages $estimate $target]
 }
 
 # Leaf nets of the top's own registers on CLOCK, with the mean late arrival of each (ps)

@@ -35,9 +35,15 @@ export VHM_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export VHM_DELAY_STEP = 16
 
 # Leaves of the top's tree more than VHM_LEAF_EARLY ps before its mean take at most
-# VHM_LEAF_DELAYS delay buffers
+# VHM_LEAF_DELAYS delay buffers, in VHM_LEAF_PASSES passes. Free leaves more than VHM_LEAF_LATE ps
+# after it, in groups at most VHM_LATE_GROUP_SPAN um wide, get a branch of their own, whose
+# buffer adds about VHM_LATE_BRANCH_DELAY ps.
 export VHM_LEAF_EARLY = 20
-export VHM_LEAF_DELAYS = 3
+export VHM_LEAF_DELAYS = 5
+export VHM_LEAF_PASSES = 2
+export VHM_LEAF_LATE = 25
+export VHM_LATE_GROUP_SPAN = 40
+export VHM_LATE_BRANCH_DELAY = 25
 
 # Buffer of a scan hop longer than VHM_SCAN_HOP_REACH um (flow/lib/scan_restitch.tcl)
 export VHM_SCAN_HOP_BUFFER = BUFx4f_ASAP7_75t_L
