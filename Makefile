@@ -11,6 +11,7 @@ include tb/bench.mk
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include handoff/handoff.mk
 
 help:
 	@echo "ci                 the checks of every landing"
@@ -22,6 +23,7 @@ help:
 	@echo "gds-LEVEL          the clock tree, routing, fill and GDS (the top with its ECO)"
 	@echo "views-LEVEL        the hand-off views: LEF, Liberty and SPEF at each corner, netlist, SDC"
 	@echo "eco-top            the top's ECO on its routed database"
+	@echo "handoff            every level's base revision for chip integration (handoff-eco: revision 2)"
 	@echo "gds-picture-top    the top's layout picture from its GDS"
 	@echo "signoff            every level to GDS, its sign-off run, then the own scripts"
 	@echo "signoff-own        the project's own sign-off scripts"

@@ -87,14 +87,7 @@
       "+test=stall +revision=2",
       "+test=lanes +revision=2",
       "+test=ring +revision=2",
-      "+test=rev2_window +revision=2",
-      "+test=rev2_window_stamp +revision=2",
-      "+test=rev2_age_schedule +revision=2",
-      "+test=rev2_lru_alias +revision=2",
-      "+test=rev2_frame_wait +revision=2",
-      "+test=rev2_range +revision=2",
-      "+test=rev2_range_update +revision=2",
-      "+test=rev2_ring +revision=2"
+      "+test=rev2 +revision=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -173,10 +173,11 @@ concrete cases through it cycle by cycle. It kept eleven faults. Eight of
 them (DR-16 to DR-18, DR-20 to DR-23 and DR-25) lay wholly or partly in the
 revision 1 text, and there the fix states what the frozen RTL does, since it
 stays as it is. Severities follow the scale above, with low for an editorial
-fault. The runs in the last column are
-planned runs of the revision 2 testbench, listed in Grasse-VHM
-specification, section Tests of revision 2. None of them has been written or
-run yet.
+fault. The runs in the last column are runs of the revision 2 testbench,
+listed in Grasse-VHM specification, section Tests of revision 2. Each of them
+passes on the revision 2 RTL and fails on the revision 1 RTL, except
++test=rev2_window_flush, which never reached the case of DR-16 in 100 trials
+and stands as a listed miss in signoff/pending.
 
 .. list-table::
    :header-rows: 1

@@ -2,12 +2,19 @@
 Grasse-VHM integration notes
 ==============================
 
-Grasse-VHM is delivered as one hardened block, vhm_top, about 200 um wide and
-450 um tall in ASAP7 (an estimate until the first placement). It sits between
-the depth front end, which abuts its west edge, and the DMA, which is reached
-past the spine on its east side. It needs two clocks, two resets, a ring
-master and a DMA that takes block packets. Its ports and registers are given
-in Grasse-VHM interface, and its design in Grasse-VHM specification.
+Grasse-VHM is delivered as one hardened block, vhm_top, 190.08 um wide and
+402.84 um tall in ASAP7. It holds the crossbar, the eviction merge and the
+ring master, with RAY and four copies of the BANK placed in it as hardened
+blocks of their own. It sits between the depth front end, which abuts its west
+edge, and the DMA, which is reached past the spine on its east side. It needs
+two clocks, two resets, a ring master and a DMA that takes block packets. Its
+ports and registers are given in Grasse-VHM interface, and its design in
+Grasse-VHM specification.
+
+Two revisions ship. The base revision is the frozen design. Revision 2 adds
+the two ECOs of Grasse-VHM specification, section Revision with ECOs, and
+keeps the outline, the pins and the clock tree. Both come with the same set of
+files for every level, described in section Hand-off files.
 
 Pins and sides
 ==============
@@ -28,10 +35,10 @@ The clock pins are at mid-west. The points pins face RAY at mid-west, and the
 blk\_ pins face the eviction merge at mid-east. Exact positions and layers are
 in the LEF view. The ring enters on the west and leaves on the east, so the
 SoC's ring either continues east of the block or returns to the master from
-there. Pins are frozen with the outline, and the ECO revision keeps them.
+there.
 
-Clocks
-======
+Clocks and modes
+================
 
 ========  =========================  ===========  ===========================
 Clock     func                       shift        Notes
@@ -41,11 +48,26 @@ ring_clk  10 ns (100 MHz)            10 ns        register ring
 ========  =========================  ===========  ===========================
 
 The two clocks are asynchronous to each other, and every crossing inside the
-block is synchronized. The SoC may derive them from unrelated sources. The
-block's constraints assume 40 ps of setup and 8 ps of hold uncertainty on
-both. The Liberty view carries the block's clock insertion delay, so the SoC
-balances its own tree against it at the clk pin. Both clocks must run
-whenever either reset is asserted, and in shift mode both run at 10 ns.
+block is synchronized. The SoC may derive them from unrelated sources. Both
+must run whenever either reset is asserted. Uncertainty is 40 ps for setup and
+8 ps for hold on both clocks, and every level is timed with 5% derates, early
+and late, on cells and nets.
+
+=====  ====================================  ===============================================
+Mode   Held in the constraints               Timed
+=====  ====================================  ===============================================
+func   scan_en at 0                          every functional path, the scan ports at half
+                                             the clk period
+shift  the SE pin of every scan flop at 1    the chains at 10 ns, the functional ports with
+                                             their budgets as fractions of the period
+=====  ====================================  ===============================================
+
+In the shift mode scan_en itself stays free. OpenSTA takes a clock gate whose
+test enable is held at 1 for a constant, and would leave the registers behind
+it unclocked, so the case is set on the scan flops instead.
+
+The Liberty views carry each level's clock insertion delay, so the SoC
+balances its own tree against it at the clk pin.
 
 Resets
 ======
@@ -74,48 +96,249 @@ Supplies
 ========
 
 The block has one supply pair, VDD and VSS, with its supply pins on M7 over
-the BANK column. Timing is closed at 0.63 V at the slow corner. The 3% static
+the BANK column (18 shapes each). Timing is closed at 0.63 V at the slow corner. The 3% static
 IR limit is measured from those pins and is shared inside the block, 1.5% in
-each partition and 1.5% at the top. The SoC's own drop up to the pins is
-outside that limit and must fit its own supply budget. The block routes M1 to
-M7, so the SoC can route over it from M8 up.
+each partition and 1.5% at the top, since the drops add. The SoC's own drop
+up to the pins is outside that limit and must fit its own supply budget. The
+block routes M1 to M7, so the SoC can route over it from M8 up.
 
-Timing at the boundary
-======================
+Port budgets
+============
 
-The figures are the external delays the block was closed with, in func mode.
-An input budget is the time the SoC may take after the clock edge at the pin,
-and an output budget is the time the SoC needs before the next edge. Minimum
-delays are 0 ps.
+A budget is the external delay that the constraints give the other side of a
+port. An input budget is the time the SoC may take after the clock edge, and
+an output budget is the time the SoC needs before the next edge. Both count
+from the mean clock arrival at the level's own registers, and the minimum
+delays are 0 ps. Every input is driven by a BUFx4_ASAP7_75t_L and every output
+loads 4 fF.
 
-=================================  ==========  ========  ==========================
-Interface                          Clock       Budget    Reason
-=================================  ==========  ========  ==========================
-pts_tdata, tuser, tlast, tvalid    clk         500 ps    the front end abuts
-pts_tready                         clk         500 ps    same wires
-blk_tdata, tlast, tvalid           clk         625 ps    the DMA sits past the spine
-blk_tready                         clk         625 ps    same wires
-ring_in\_*, ring_out\_*            ring_clk    4.5 ns
-scan_in, scan_out, scan_en         (shift)     5 ns      shift at 10 ns
-=================================  ==========  ========  ==========================
+The top's ports:
 
-Hand-off views
+=================================  ==========  ========  ========  ============================
+Interface                          Clock       func      shift     Reason
+=================================  ==========  ========  ========  ============================
+pts_tdata, tuser, tlast, tvalid    clk         500 ps    4.0 ns    the front end abuts
+pts_tready                         clk         500 ps    4.0 ns    same wires
+blk_tdata, tlast, tvalid           clk         625 ps    5.0 ns    the DMA sits past the spine
+blk_tready                         clk         625 ps    5.0 ns    same wires
+ring_in\_*, ring_out\_*            ring_clk    4.5 ns    4.5 ns
+scan_en, scan_in, scan_out         both        625 ps    5.0 ns    half the period
+=================================  ==========  ========  ========  ============================
+
+Chain 4g+3 of every group of four shifts on ring_clk and the others on clk
+(Grasse-VHM interface, section Top ports). rst_n and ring_rst_n reach only
+their synchronizers' first stages. They are bounded to 1.25 ns and have no
+hold check.
+
+The partitions' ports run between a register of the top and one of the
+partition, so each clk cycle is split. The top's side takes 60% for its
+clock-to-output, up to 250 um of buffered channel wire, its setup and the
+skew between the levels:
+
+==========================================  ========  ========
+Ports of vhm_ray and vhm_bank               func      shift
+==========================================  ========  ========
+every port on clk                           750 ps    6.0 ns
+ring ports and ring_rst_n                   4.5 ns    4.5 ns
+scan_en, scan_in, scan_out                  625 ps    5.0 ns
+==========================================  ========  ========
+
+Hand-off files
 ==============
 
-Both the base revision and the ECO revision are handed over with the same
-set of views:
+``make handoff`` writes the base revision to build/handoff/base and
+``make handoff-eco`` writes revision 2 to build/handoff/rev2, one folder for
+each of vhm_bank, vhm_ray and vhm_top. The base revision comes from the
+databases in build/flow/LEVEL and revision 2 from build/flow/LEVEL_eco. A
+level is handed off only while every build file that its sign-off run read is
+unchanged since that run, so the layout in the folder is the one that was
+judged. The target never runs the flow or sign-off itself. A missing file, a
+view older than its database or a sign-off run older than the files it read
+stops it. ``make handoff-eco`` stops at once, with a list of what is missing,
+until revision 2 is built and signed off.
 
-==============  ==========================================================
-View            Content
-==============  ==========================================================
-GDS             routed layout of vhm_top with RAY and the BANKs
-LEF             outline, pins and obstructions
-Liberty         timing model at the slow and fast corners
-netlist         final Verilog netlist, scan inserted
-SPEF            extracted parasitics for each corner
-SDC             clocks, modes and the boundary budgets above
-reports         timing at every corner and mode, and static IR
-==============  ==========================================================
+Every level's folder holds the same files:
+
+====================================  =========  ==========================================
+File                                  Format     Content
+====================================  =========  ==========================================
+LEVEL.gds                             GDSII      routed and filled layout. The top's holds
+                                                 RAY's and the BANK's. The SRAMs are the
+                                                 kit's abstracts and have no layout.
+LEVEL.lef                             LEF 5.8    outline, pins and obstructions
+LEVEL_slow.lib, \_typical, \_fast     Liberty    timing model at SS, TT and FF
+LEVEL.v                               Verilog    final netlist with scan, without fill and
+                                                 tap cells
+LEVEL_slow.spef, \_typical, \_fast    SPEF       parasitics of every routed net
+LEVEL.func.sdc, LEVEL.shift.sdc       SDC        constraints of each mode
+timing/MODE_CORNER.txt                text       setup and hold, six files
+ir_drop.txt                           text       static IR drop of both rails
+signoff.txt                           text       verdict and checks of the sign-off run
+====================================  =========  ==========================================
+
+MANIFEST, beside the level folders, lists every file with its SHA-256. The
+standard cells and the SRAMs are the kit's own and are not copied.
+
+=====  ===================  ===========================  ============
+Level  Outline (um)         LEF pins (with VDD and VSS)  SRAMs inside
+=====  ===================  ===========================  ============
+BANK   87.48 x 87.48        217                          9
+RAY    72.36 x 198.72       310                          1
+Top    190.08 x 402.84      272                          37
+=====  ===================  ===========================  ============
+
+The corners are the kit's:
+
+======  =============  =====================  =======  ===========
+Corner  File suffix    Kit libraries          Supply   Temperature
+======  =============  =====================  =======  ===========
+SS      ``_slow``      ``*_SS_*``             0.63 V   100 C
+TT      ``_typical``   ``*_TT_*``             0.70 V   25 C
+FF      ``_fast``      ``*_FF_*``             0.77 V   0 C
+======  =============  =====================  =======  ===========
+
+The blocks' LEF, Liberty and SDC of the base revision are also kept in the
+repository under views/ (``make handoff-commit-views``), so that a rebuild can
+be compared with them.
+
+How the views were written
+==========================
+
+The flow writes each level's views from its final database (``make
+views-bank``, ``views-ray`` and ``views-top``). Each corner's Liberty and SPEF
+are written in an OpenROAD session of their own, with only that corner's
+libraries loaded, because with several corners loaded every timing model takes
+the slow clock-to-output.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics and differ only in their date. They equal sign-off's
+own extraction of that database.
+
+The timing model is written with the clocks at a 20 ps input slew, the slew
+that the top allows at a block's clock pin (Grasse-VHM specification, section
+Top clock tree), and with no port delay, load or driving cell. The source
+latency is 0, and the model keeps the level's insertion delay in its
+min_clock_tree_path and max_clock_tree_path arcs. scan_en is left free, so the
+scan arcs are in the model too.
+
+The timing model writer leaves out every derate, so the check arcs are timed
+again with derates and written over the model's, 5% on cells and nets and 10%
+on every macro instance. In the blocks the macros are the SRAMs, as in their
+own constraints. In the top they are RAY and the BANKs, so the top's view
+scales the blocks' arcs by 10% where the top's own sign-off takes 5%. A setup arc is the period less the setup
+slack, and a hold arc the negative hold slack, with no input delay and no
+uncertainty. A Liberty arc has one delay for both path types, so the
+clock-to-output arcs are scaled by the derated to nominal ratio of their late
+path in the SS view and of their early path in the FF view, the corners at
+which setup and hold are signed off. The TT view keeps nominal output arcs.
+
+The SDC of each mode is the project's constraint file as sign-off reads it,
+in a session with the routed database and its parasitics after the tree is
+built, written out whole. Each port delay then refers to the clock pin of the
+register whose arrival is nearest the mean at SS (``-reference_pin``), so the
+file reads in any timer without the project's procedures. The functional SDC
+comes from the views stage, and ``make handoff`` writes the shift one with the
+same commands, which give the BANK's functional file again byte for byte.
+
+Reading the reports
+===================
+
+Each timing/MODE_CORNER.txt comes from an OpenSTA session that reads only the
+level's hand-off files (netlist, SPEF and SDC), the kit's libraries of that
+corner and, for the top, the blocks' Liberty of the same corner and revision.
+The session fails if a loaded net has no parasitics. For example, the top in
+func at FF::
+
+   setup                 372.0 ps  TNS      0.0 ps      0 violating endpoints  blk_tready -> u_merge.u_slice.u_skid_gate.u_icg/ENA
+   hold                    9.4 ps  TNS      0.0 ps      0 violating endpoints  u_merge.g_bank[1].u_buffer.g_slot[1].data_q[66]$_DFF_P_/QN -> u_merge.g_bank[1].u_buffer.g_slot[0].data_q[23]$_DFF_P_/SI
+   hold from inputs       11.6 ps  ring_in_data[0] -> u_top_ring.u_node.out_data[0]$_SDFF_PN0_/D
+   hold into blocks       12.1 ps  scan_in[7] -> u_ray/scan_in[3]
+
+The setup and hold lines give the worst slack, the total negative slack, the
+number of endpoints below zero and the worst path's ends, and the full worst
+path of each follows in the file. "hold from inputs" is the worst hold slack
+of a path from an input port with its minimum delay of 0, and "hold into
+blocks" the worst at a hardened block's input pin. At SS the figures equal
+sign-off's. At TT and FF a port path can differ by a few picoseconds (the
+top's setup at FF reads 372.0 ps, where sign-off reads 378.0), because sign-off
+picks the reference register again at every corner.
+
+ir_drop.txt gives sign-off's IR check, with the worst drop and where it lies
+on each rail, and the solver's summary. Sign-off solves the grid at 0.70 V
+and gives the drop as a share of that. signoff.txt gives the verdict, the
+status of every check and the SHA-256 of the database and the layout that the
+run read.
+
+The base revision, func mode, all from the hand-off's own reports:
+
+=====  =======  =======  =======  =======  =======  =======  ============  ========
+Level  Setup    Setup    Setup    Hold     Hold     Hold     IR drop       Sign-off
+       SS (ps)  TT (ps)  FF (ps)  SS (ps)  TT (ps)  FF (ps)  (worst rail)
+=====  =======  =======  =======  =======  =======  =======  ============  ========
+BANK   +180.4   +258.5   +301.7   +36.9    +21.8    +10.5    0.78%         PASS
+RAY    +22.6    +212.6   +270.7   +23.0    +14.3    +9.5     0.44%         PASS
+Top    +200.3   +323.3   +372.0   +29.6    +17.2    +9.4     1.12%         PASS
+=====  =======  =======  =======  =======  =======  =======  ============  ========
+
+No endpoint is below zero at any corner in either mode. Sign-off reads the
+BANK's hold at FF, on its bank_id input, as +9.4 ps (section Reading the
+reports). In shift the setup
+slack is at least +781 ps and hold is as in func. The top's 7.8 mV and the
+BANK's 5.4 mV add up to 1.89% of 0.70 V, within the 3% limit. Each is also
+within the specification's 9.5 mV a level.
+
+Revision 2
+==========
+
+Revision 2 is not yet routed at every level and has no sign-off run, so
+``make handoff-eco`` stops and build/handoff/rev2 is empty. Its RTL patch and
+its testbench runs exist. The change list below is to be measured from each
+level's ECO on its routed database. The limits and the estimates are in
+Grasse-VHM specification, section Placing the change (BANK about 330 cells,
+RAY about 280, the top a few gates in its ring node).
+
+=====  ================  ================  ================  ====================
+Level  Cells added       Instances moved   Nets routed       Limit
+                                           again
+=====  ================  ================  ================  ====================
+BANK   to be measured    to be measured    to be measured    500 cells, 1% moved
+RAY    to be measured    to be measured    to be measured    500 cells, 1% moved
+Top    to be measured    to be measured    to be measured    500 cells, 1% moved
+=====  ================  ================  ================  ====================
+
+The outlines, pins and clock tree are frozen, so every level's LEF must equal
+the base revision's. The ring register VERSION tells the revisions apart (0x41
+and 0x42, Grasse-VHM interface, section Revision 2).
+
+Known limits
+============
+
+* The SRAMs have one timing view each, at typical, which every corner uses
+  with a 10% derate in place of the cells' 5%. Slack on paths through them is an
+  estimate, and so is the IR drop, which rests on the specified macro powers
+  (1.6 mW per 128x64, 1.2 mW per 256x64 and 0.4 mW per other macro).
+* Sign-off's DRC deck runs on sampled windows, 36 of the BANK's 81, 36 of
+  RAY's 160 and 164 of the top's 820, and does not judge markers in the rules
+  that stock blocks break too. ASAP7 has no LVS deck, so the layout's metal is
+  traced to the cells' pins and no device is extracted. The SRAMs are black
+  boxes in both.
+* These misses stand listed: the testbench's sparse scan (one pixel in four
+  each way) reaches 427 updates per kcycle per lane against 600, the spread of
+  the top's register clock arrivals is 104.7 ps at SS and 78.2 ps at FF
+  against 100 and 70 (Grasse-VHM specification, section Top clock tree), and
+  the revision 2 run of a full window at the start of a flush has not reached
+  its case in 100 trials.
+* Hold margins at the inputs are small at FF. With a minimum input delay of
+  0, the top's inputs keep +11.6 ps (ring_in_data), the blocks' input pins
+  inside the top +12.1 ps (RAY's scan_in[3]), the BANK's own inputs +9.4 ps
+  in sign-off (bank_id) and RAY's +10.6 ps (lane_credit). Data from the SoC must
+  therefore not change earlier than about 11 ps before the mean clock arrival
+  at the top's registers. The flat check, which times the top with the
+  blocks' netlists, read +1.0 ps of hold at FF on the routed top before its
+  ECO (run record Top clock tree by design, and the blocks' views with their
+  derates), and has not been run on the final top.
+* The port delays of the written SDC refer to a register chosen at SS, so at
+  TT and FF port paths differ from sign-off's by up to 6 ps.
 
 What the SoC must do
 ====================

@@ -1081,9 +1081,16 @@ a flat synthesis of eco/rev2.patch in one cell flavour (BANK +330 cells, RAY
 Tests of revision 2
 -------------------
 
-The revision 2 testbench adds these runs to those of revision 1. They are
-planned and not yet written. Grasse-VHM design review, section Revision 2,
-gives the fault that each one covers.
+The revision 2 testbench adds these runs to those of revision 1, and runs
+every revision 1 run on the revision 2 RTL as well (``+revision=2``, or the
+define ``VHM_REVISION`` at build time). Grasse-VHM design review, section
+Revision 2, gives the fault that each one covers. ``make bench-rev2`` runs
+them all, and ``make bench-rev2-bad`` runs them on the revision 1 RTL, where
+every run except +test=rev2_age_schedule must fail. +test=rev2_window_flush
+is a listed miss: in 100 trials around the last flush marker, the window
+eviction never ran ahead of the flush while the new block was still at zero,
+which may be unreachable since the BANK holds stages 1 to 3 from its last
+flush marker.
 
 =========================  ===================================================
 Run                        Checks

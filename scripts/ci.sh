@@ -41,14 +41,19 @@ for level in $levels; do
   step "function-$level" signoff_step run "signoff/$level.toml" --only "$function_checks" --out "build/ci/signoff/$level.function"
 done
 
+# The same on revision 2, whose RTL make rev2-rtl writes
+step rev2-rtl make rev2-rtl
+for level in $levels; do
+  step "function-$level-eco" signoff_step run "signoff/${level}_eco.toml" --only "$function_checks" --out "build/ci/signoff/${level}_eco.function"
+done
+
 # Listed bench misses still fail on their own checks and keep their rows
 step bench-listed make bench-listed
 
 # The project's own sign-off scripts fail on their bad inputs
 step checks-bad make checks-bad
 
-# Revision 2 applies to the frozen RTL exactly, and a patch that would not is refused
-step rev2-rtl make rev2-rtl
+# A patch that would not apply to the frozen RTL exactly is refused
 step rev2-rtl-rejects make rev2-rtl-rejects
 
 # Revision 2 bench: its runs and the base runs on its RTL, its listed misses, and its checks on

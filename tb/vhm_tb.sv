@@ -4726,14 +4726,18 @@ module vhm_tb;
 
   // Each revision 2 run has a process of its own, which keeps the bench quick to build. The runs
   // take turns, so +test=rev2 runs all of them in order, for sign-off's limit on the number of runs.
+  // It leaves out the listed miss, which runs on its own like the base revision's.
   localparam int REV2_DONE = 100;
   string rev2_names[9] = '{"rev2_window", "rev2_window_stamp", "rev2_window_flush", "rev2_age_schedule", "rev2_lru_alias", "rev2_frame_wait", "rev2_range", "rev2_range_update", "rev2_ring"};
+  string rev2_listed = "rev2_window_flush";
   int    rev2_turn = -1;
   int    rev2_last = -1;
   event  rev2_turn_changed;
 
   function automatic void rev2_next();
-    rev2_turn = rev2_turn == rev2_last ? REV2_DONE : rev2_turn + 1;
+    do
+      rev2_turn = rev2_turn == rev2_last ? REV2_DONE : rev2_turn + 1;
+    while (test_name == "rev2" && rev2_turn != REV2_DONE && rev2_names[rev2_turn] == rev2_listed);
     -> rev2_turn_changed;
   endfunction
 
