@@ -1115,7 +1115,10 @@ Run                        Checks
 +test=rev2_lru_alias       window victims second from the head, before the
                            tail, at the tail and at the head, and lists of
                            two and three blocks, then LRU victim order, a
-                           flush that returns every block once and RESIDENT
+                           flush that returns every block once and RESIDENT;
+                           and ten trials in BANK3 where the block behind a
+                           window victim is hit 0 to 9 times as the victim's
+                           move starts, each ending in a flush in list order
 +test=rev2_frame_wait      last frame marker behind a claimed move: the new
                            block's stamp is the frame of its update and not
                            the next one, seen in a later flush header and in

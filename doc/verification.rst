@@ -53,3 +53,85 @@ The timing-only survivors would need tests pinned to the design's own cycle
 schedule, which the specification leaves free, so they are listed as a known
 weakness of the testbench. Note also that the bucket macro model returns X
 after a cycle with no read, so the stage-3 commit guard is never exercised.
+
+Revision 2
+----------
+
+The revision 2 configurations draw their own mutants from the patched RTL and
+run the revision 1 runs and +test=rev2 against it. Two survivors of that draw
+now have tests (mutant runs after this change: BANK 28 of 30 and 19 of 20 in
+control, RAY 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20). The others
+are listed with the reason that no test at the ports kills them. Seven of
+them are mutants that revision 1 also left, under other numbers, and their
+reason still holds on the patched RTL. Top 110 is new, since it sits in the
+frame-token decode that revision 2 adds.
+
+=====  ======  ==============================================  ==========================================
+Level  Number  Change                                          Status
+=====  ======  ==============================================  ==========================================
+BANK   91      lane 2's flush count not decremented when       Killed by +test=flush. The flush with lane
+               another lane's marker completes a flush         2 behind at BANK0 completes before lane 2's
+                                                               last updates, which stay resident.
+top    101     u_bank3.u_lru.claim stuck at 0 at the LRU       Killed by +test=rev2, in the
+               macro's write enable                            rev2_lru_alias part. A window claim of the
+                                                               block just ahead of a moving block lands
+                                                               on the move's first write, and the next
+                                                               flush finds the list broken.
+BANK   3       u_config_cdc.req_sync stuck at 1 in take        Timing only, as in revision 1. The BANK's
+                                                               configuration crossing is unchanged.
+BANK   31      LRU_MOVE_READ_HEAD constant bit inverted        Timing only, as in revision 1. A window
+                                                               eviction that meets a move in that state
+                                                               starts one cycle later, still before the
+                                                               move's first write.
+BANK   106     s2_valid_q && s2_stale_q stuck at 0 in issue    Timing only, as BANK 108 of revision 1.
+                                                               The slot that revision 2 carries in an
+                                                               entry is loaded again on its bucket-0
+                                                               pass.
+RAY    7       !ack_q stuck at 1 in u_count_cdc.take           Equivalent for resets of the specified
+                                                               length, as RAY 6 of revision 1. The
+                                                               48-bit word uses the same handshake.
+top    5       LRU_MOVE_READ_NEXT dropped from move_state      Timing only, as BANK 31.
+top    6       u_status_cdc.req_q stuck at 0 in capture        Timing only, as in revision 1.
+top    18      u_buffer.count_q[2] stuck at 0 in empty_q       Timing only, as in revision 1.
+top    110     u_ray.stage_valid_q[4] stuck at 1 in            Timing only. See below.
+               frame_token_4
+=====  ======  ==============================================  ==========================================
+
+BANK 91 needs a flush at which lane 2's marker arrives last, after a flush
+that another lane completed. +test=flush now holds each lane behind the others
+at every BANK in turn. With STEP 255, a point between 16L and 16(L + 1) voxels
+from its origin has samples 0 to L, so a frame of such points whose sample L
+alone falls in the BANK gives that BANK updates from lane L only. blk\_ is held
+low while they go in, so the BANK waits for its first victim to leave and the
+lane's updates queue up behind it. The flush must still return every block of
+the BANK, which the mutant fails with 4 blocks left resident.
+
+Top 101 lets the LRU macro write in the cycle of a claim. That matters only
+when the claim meets a move's first write (P.next = N for a move of X), and
+only when another move reads the stale pointer before the dropped move of X
+is redone. In revision 1, +test=pool kills it, because in its moving-view
+frames one such pointer is read by another move first. On revision 2
+the same run meets the first write about 600 times in BANK3 and still passes.
+Its full windows now evict in place rather than drop their updates, so the
+lists come out differently, and every stale pointer is rewritten by the
+redone move before it is read. The new trials in rev2_lru_alias build the
+case from the ports. P is the victim of a full window (way 0 of bucket 0 with
+every class 0), and X is the block just behind P in the list. The marker that
+ends the previous frame is held while that frame's moves run, so X's first
+touch, k more hits of X and the new key queue behind it and then reach stage
+3 one a cycle. The ten trials (k = 0 to 9) move the window eviction across
+X's move, and the one with k = 3 meets its first write. The claimed move of P
+then reads the stale pointer, and the flush that ends the trial returns the
+blocks out of order.
+
+Top 110 makes the range stage also load RANGE_MAX in the empty pipeline slots
+that follow a frame token, which keep the token's kind until the frame's first
+point is read. A frame can then take a value that landed after its token
+passed, but only before any of its points reaches the stage, so every point of
+one frame still uses one value. The frame's origin beat was accepted before
+that landing, and the interface lets such a frame use either value.
+
+RAY 7 reloads the destination word while the request is still seen after the
+acknowledge. The source captures again only after it has seen the acknowledge
+drop, so the extra loads repeat the word just taken. They could differ only
+after a clk reset shorter than the specified 64 cycles.

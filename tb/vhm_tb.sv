@@ -2308,38 +2308,96 @@ module vhm_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Flushes with lane 0 behind the others at one BANK
+  // Flushes with one lane behind the others at one BANK
   //--------------------------------------------------------------------------
-  // With STEP 255 the near points give lane 0 alone one update each, all in one BANK. blk_ is
-  // held low until the pool is full and allocations wait for their victims, and the FLUSH is
-  // written then, so the other lanes' flush markers reach that BANK ahead of lane 0's last
-  // updates. Each flush must still wait for lane 0's marker, after a flush at which lane 0 was
-  // last, so every BANK takes two such flushes in turn.
-  task automatic test_flush_lag();
+  // With STEP 255 a point between 16L and 16(L + 1) voxels from its origin has samples 0 to L,
+  // and sample L goes out on lane L. The points of a lane frame are kept where sample L alone
+  // falls in the chosen BANK, each in a block of its own, so that lane's updates are the only
+  // ones for that BANK. For lane 0 the near points of near_frame do the same.
+  function automatic void lane_frame(int lane, int bank, int centre[3], int count);
+    sample_t   samples[16];
+    bit [59:0] origin;
+    bit [59:0] point;
+    bit [35:0] key;
+    bit        used[bit [35:0]];
+    real       direction[3];
+    real       norm;
+    real       distance;
+    int        found;
+    bit        keep;
+
+    origin = pack_point(64 * centre[0] + 32, 64 * centre[1] + 32, 64 * centre[2] + 32);
+    send_origin(origin);
+    found = 0;
+    for (int tries = 0; tries < 20000 && found < count; tries++) begin
+      for (int axis = 0; axis < 3; axis++) direction[axis] = gaussian();
+      norm = $sqrt(direction[0] * direction[0] + direction[1] * direction[1] + direction[2] * direction[2]);
+      if (norm < 0.1) continue;
+      distance = 16.0 * lane + 1.0 + 14.0 * $urandom_range(0, 1000) / 1000.0;
+      point = pack_point(64 * centre[0] + 32 + longint'($rtoi(64.0 * distance * direction[0] / norm)),
+                         64 * centre[1] + 32 + longint'($rtoi(64.0 * distance * direction[1] / norm)),
+                         64 * centre[2] + 32 + longint'($rtoi(64.0 * distance * direction[2] / norm)));
+      ray_samples(point, origin, 255, samples);
+      key = samples[lane].key;
+      keep = samples[lane].emit && !samples[lane + 1].emit && bank_of(key) == 2'(bank) && !used.exists(key);
+      for (int k = 0; k < lane; k++) if (bank_of(samples[k].key) == 2'(bank)) keep = 1'b0;
+      if (!keep) continue;
+      used[key] = 1'b1;
+      found++;
+      send_point(point, found == count);
+    end
+    if (found < count) sb.error($sformatf("lane frame: %0d of %0d points found for lane %0d at BANK%0d", found, count, lane, bank));
+  endfunction
+
+  // blk_ is held low while the lane's points go in, so the BANK, whose pool is full, waits for
+  // its first victim to leave and the lane's updates queue up behind it. The FLUSH is written
+  // then, and the other lanes' flush markers reach the BANK ahead of that lane's last updates.
+  // The flush must still wait for the lane's own marker.
+  task automatic lagging_flush(string tag, int bank);
     int value;
+    wait_source_empty();
+    wait_clk(300);
+    sb.note_flush();
+    ring_write(8'd0, 8'h03, 8'h01);
+    wait_clk(300);
+    ready_mode = 2'd0;
+    wait_flush_done();
+    while (cycle < blk_last_beat_cycle + 200 || blk_tvalid) @(posedge clk);
+    check_flush_complete(tag);
+    ring_read(8'(2 + bank), 8'h0C, value);
+    if (value != 0) sb.error($sformatf("%s: BANK%0d RESIDENT %0d when done", tag, bank, value));
+  endtask
+
+  // Each BANK takes two flushes with lane 0 behind, then one with each other lane behind. A
+  // lane that is behind at one BANK is last at every BANK, so the flush with lane L behind
+  // follows one that another lane completed.
+  task automatic test_flush_lag();
     int errors_before;
+    int centre[3];
 
     set_step(255);
     sb.drops_tolerated = 1'b1;
     errors_before = sb.errors;
-    for (int f = 0; f < 8; f++) begin
-      ready_mode = 2'd2;
-      near_frame(40 + 20 * f, f / 2);
-      wait_source_empty();
-      wait_clk(300);
-      sb.note_flush();
-      ring_write(8'd0, 8'h03, 8'h01);
-      wait_clk(300);
-      ready_mode = 2'd0;
-      wait_flush_done();
-      while (cycle < blk_last_beat_cycle + 200 || blk_tvalid) @(posedge clk);
-      check_flush_complete("flush with lane 0 behind");
-      ring_read(8'(2 + f / 2), 8'h0C, value);
-      if (value != 0) sb.error($sformatf("flush %0d with lane 0 behind: BANK%0d RESIDENT %0d when done", f, f / 2, value));
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int f = 2 * bank; f < 2 * bank + 2; f++) begin
+        ready_mode = 2'd2;
+        near_frame(40 + 20 * f, bank);
+        lagging_flush($sformatf("flush %0d with lane 0 behind", f), bank);
+      end
+      for (int lane = 1; lane < 4; lane++) begin
+        // Fill the pool first, with blk_ ready
+        near_frame(200 + 20 * (3 * bank + lane), bank);
+        wait_source_empty();
+        while (cycle < blk_last_beat_cycle + 300 || blk_tvalid) @(posedge clk);
+        ready_mode = 2'd2;
+        centre = '{-2000 - 100 * lane, 1500 + 100 * bank, -1800};
+        lane_frame(lane, bank, centre, 48);
+        lagging_flush($sformatf("flush with lane %0d behind", lane), bank);
+      end
     end
-    check_map("flushes with lane 0 behind");
-    check_counters("flushes with lane 0 behind");
-    sb.named_check("flush waits for every lane", sb.errors == errors_before, "two flushes at each BANK written while lane 0 was held there");
+    check_map("flushes with one lane behind");
+    check_counters("flushes with one lane behind");
+    sb.named_check("flush waits for every lane", sb.errors == errors_before, "flushes at each BANK written while lane 0, then each other lane, was held there");
     set_step(8);
   endtask
 
@@ -4032,6 +4090,141 @@ module vhm_tb;
     wait_ring(40);
   endtask
 
+  // Window victim just ahead of a block whose move is under way. The marker that ends the
+  // holding frame waits while that frame's moves run, and the next frame's updates queue behind
+  // it and then reach stage 3 one a cycle: X's first touch, k more hits of X, and a new key
+  // whose window is full and whose victim (way 0 of bucket 0, every class 0) is P, the block
+  // just ahead of X in the list. With STEP 255 every point lies within 16 voxels of its origin
+  // and has its hit alone, which lane 0 sends. Over the trials the window eviction moves across
+  // X's move, which the claim drops up to its first write. Each trial ends in a flush that must return the
+  // BANK's blocks once each, from the tail: the window's other keys in allocation order, the
+  // blocks touched in the holding frame, then X and the new key.
+  task automatic neighbour_trial(int bank, int k, int centre[3], output bit ok);
+    int frame;
+    int first;
+    int position;
+    int occupancy[32];
+    bit [4:0] bucket0;
+    bit [4:0] bucket1;
+    bit [59:0] origin;
+    bit [59:0] point;
+    bit [35:0] key;
+    bit [35:0] newcomer;
+    bit [35:0] near[$];
+    bit [35:0] window[$];
+    bit [35:0] holders[$];
+    bit [35:0] seen[$];
+    bit        fits;
+
+    // Keys of the BANK within 16 voxels of the centre
+    origin = pack_point(64 * centre[0] + 32, 64 * centre[1] + 32, 64 * centre[2] + 32);
+    for (int dx = -2; dx <= 2; dx++) begin
+      for (int dy = -2; dy <= 2; dy++) begin
+        for (int dz = -2; dz <= 2; dz++) begin
+          key = make_key(centre[0] / 4 + dx, centre[1] / 4 + dy, centre[2] / 4 + dz);
+          if (bank_of(key) != 2'(bank) || wm.used.exists(key)) continue;
+          fits = 1'b1;
+          for (int corner = 0; corner < 8; corner++) begin
+            point = point_in(key, {corner[2] ? 2'd3 : 2'd0, corner[1] ? 2'd3 : 2'd0, corner[0] ? 2'd3 : 2'd0});
+            if (range_squared(point, origin) >= 64'd1000000) fits = 1'b0;
+          end
+          if (fits) begin
+            near.push_back(key);
+            wm.used[key] = 1'b1;
+          end
+        end
+      end
+    end
+    while (near.size() > 0 && hash0(near[0]) == hash1(near[0])) void'(near.pop_front());
+    newcomer = near.pop_front();
+    bucket0 = hash0(newcomer);
+    bucket1 = hash1(newcomer);
+
+    // The window, P first so that it takes way 0 of bucket 0
+    foreach (occupancy[i]) occupancy[i] = 0;
+    for (int b = 0; b < 2; b++) for (int i = 0; i < 4; i++) window.push_back(wm.bucket_key(bank, b == 0 ? bucket0 : bucket1));
+    occupancy[bucket0] = 4;
+    occupancy[bucket1] = 4;
+
+    // X and eleven holders, each allocated where the model of the buckets has room
+    foreach (near[i]) begin
+      if (holders.size() == 12) break;
+      key = near[i];
+      if (occupancy[hash0(key)] < 4) occupancy[hash0(key)]++;
+      else if (occupancy[hash1(key)] < 4) occupancy[hash1(key)]++;
+      else continue;
+      holders.push_back(key);
+    end
+    if (holders.size() < 12) begin
+      sb.error($sformatf("neighbour trial %0d: %0d keys near the centre", k, holders.size()));
+      ok = 1'b0;
+      return;
+    end
+
+    // Allocate the window, then the holders and X, then touch P: the list is P, X, holders, window
+    foreach (window[i]) begin
+      point = point_in(window[i], 6'd0);
+      send_origin(point);
+      send_point(point, 1'b1);
+    end
+    settle(200);
+    send_origin(origin);
+    for (int i = 11; i >= 0; i--) send_point(point_in(holders[i], 6'd0), 1'b1);
+    settle(200);
+    point = point_in(window[0], 6'd1);
+    next_frame(frame, point);
+    send_point(point, 1'b1);
+    settle(200);
+
+    // Holding frame, then X, k more hits of X and the new key
+    first = sb.packet_log.size();
+    send_origin(origin);
+    for (int i = 1; i < 12; i++) send_point(point_in(holders[i], 6'd1), 1'b1);
+    send_origin(origin);
+    for (int i = 0; i <= k; i++) send_point(point_in(holders[0], 6'(2 + i)), 1'b1);
+    send_point(point_in(newcomer, 6'd0), 1'b1);
+    settle(400);
+    wm.evictions[bank]++;
+
+    // The window eviction, then the flush
+    ok = 1'b1;
+    position = 0;
+    for (int i = first; i < sb.packet_log.size(); i++) begin
+      if (sb.packet_log[i].bank != 2'(bank)) continue;
+      if (position > 0 || sb.packet_log[i].key != window[0] || sb.packet_log[i].reason != 2'd0) ok = 1'b0;
+      position++;
+    end
+    if (!ok || position != 1) begin
+      ok = 1'b0;
+      sb.error($sformatf("neighbour trial %0d: %0d packets from BANK%0d for the window eviction of %h", k, position, bank, window[0]));
+    end
+    first = sb.packet_log.size();
+    bench_op(OP_FLUSH);
+    position = 0;
+    for (int i = first; i < sb.packet_log.size(); i++) begin
+      if (sb.packet_log[i].bank != 2'(bank)) continue;
+      key = sb.packet_log[i].key;
+      if (position < 7) fits = key == window[position + 1];
+      else if (position < 18) begin
+        fits = 1'b0;
+        for (int j = 1; j < 12; j++) if (key == holders[j]) fits = 1'b1;
+      end
+      else fits = key == holders[0] || key == newcomer;
+      foreach (seen[j]) if (seen[j] == key) fits = 1'b0;
+      if (!fits || sb.packet_log[i].reason != 2'd2) begin
+        if (ok) sb.error($sformatf("neighbour trial %0d: flush packet %0d of BANK%0d is %h with reason %0d", k, position, bank,
+                                   key, sb.packet_log[i].reason));
+        ok = 1'b0;
+      end
+      seen.push_back(key);
+      position++;
+    end
+    if (position != 20) begin
+      if (ok) sb.error($sformatf("neighbour trial %0d: %0d flush packets from BANK%0d for 20 blocks", k, position, bank));
+      ok = 1'b0;
+    end
+  endtask
+
   task automatic test_rev2_lru_alias();
     int frame;
     int matched;
@@ -4115,6 +4308,19 @@ module vhm_tb;
       if (!ok) all_ok = 1'b0;
     end
     sb.named_check("R2 moves in lists of two and three", all_ok, "five short lists left by idleness in the order of the model list");
+
+    // A window victim just ahead of a moving block, the window found in each cycle of the move
+    bench_op(OP_STEP, "", 255);
+    bench_op(OP_FLUSH);
+    all_ok = 1'b1;
+    for (int k = 0; k < 10; k++) begin
+      int centre[3];
+      centre = '{3002 + 64 * k, 5002, 2502};
+      neighbour_trial(3, k, centre, ok);
+      if (!ok) all_ok = 1'b0;
+    end
+    sb.named_check("R2 window victim ahead of a moving block", all_ok,
+                   "ten trials in BANK3, each flush returned the window, the holders, X and the new key once each in list order");
     sb.expected_drops = wm.evictions[0] + wm.evictions[1] + wm.evictions[2] + wm.evictions[3];
     sb.drops_tolerated = 1'b0;
     op_epoch("LRU places");
@@ -4808,7 +5014,8 @@ module vhm_tb;
     // Watchdog at about one and a half times each run's length
     case (test_name)
       "stall": watchdog_cycles = 650000;
-      "flush", "crossings", "lanes": watchdog_cycles = 300000;
+      "crossings", "lanes": watchdog_cycles = 300000;
+      "flush": watchdog_cycles = 350000;
       "pool": watchdog_cycles = 350000;
       "idle": watchdog_cycles = 500000;
       "rev2": watchdog_cycles = 1500000;
