@@ -40,6 +40,29 @@ foreach pin [all_registers -clock_pins] {
   incr count
 }
 
+# Output port drivers
+# Once the chains follow the tree, a chain's last flop can lie far from its scan_out port, and
+# repair_design leaves the buffer that drives a port as it is. A port's buffer over
+# VHM_PORT_DRIVER_SLEW ps at the slow corner takes VHM_PORT_DRIVER_BUFFER instead.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "OUTPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(VHM_PORT_DRIVER_SLEW)} {
+      replace_cell [get_cells [$inst getName]] $::env(VHM_PORT_DRIVER_BUFFER)
+      puts [format "port driver: %s %.1f ps, now %s" [get_full_name $pin] $slew $::env(VHM_PORT_DRIVER_BUFFER)]
+    }
+  }
+}
+
 # Slew and hold
 repair_design_helper
 repair_timing_helper -hold -max_buffer_percent 50

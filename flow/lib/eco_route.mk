@@ -5,3 +5,8 @@
 # routed round buffers every register clock pin over 50 ps at the slow corner.
 export VHM_CLOCK_PIN_SLEW := 50
 export VHM_CLOCK_PIN_BUFFER := BUFx4f_ASAP7_75t_L
+
+# A buffer that drives an output port over 250 ps of slew at the slow corner, against sign-off's
+# 320, is replaced by a BUFx6f (flow/lib/eco.tcl)
+export VHM_PORT_DRIVER_SLEW := 250
+export VHM_PORT_DRIVER_BUFFER := BUFx6f_ASAP7_75t_L
