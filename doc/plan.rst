@@ -808,7 +808,13 @@ more than one delay buffer.
 
 The free registers have a tree of their own in the tree builder, whose
 leaves came out up to 45 ps before the gated ones. A leaf more than 20 ps
-before the mean takes up to three delay buffers. ring_clk is built the same
+before the mean takes up to five delay buffers, in two passes since the mean
+moves with each. The tree builder's repair of long clock nets also puts two
+buffers in front of a few far leaves of the free tree (nine leaves in the
+crossbar's north end came out about 50 ps after the mean). A free leaf more
+than 25 ps late therefore gets a branch buffer of its own at the centroid of
+its group (leaves at most 40 um apart), fed from the tree net whose arrival
+meets the mean, and the repair buffers left with no load are removed. ring_clk is built the same
 way. Its far BANKs sit 220 um from the port, so their branches arrive about
 50 ps after the others, and the top's ring registers are delayed to the
 blocks' mean. The flow settings are in the top's layout settings, and the

@@ -36,3 +36,114 @@ rev2-rtl-rejects:
 	  fi; \
 	  echo "$$(basename $$case .patch): refused"; \
 	done
+
+# Revision 2 of a routed level: $(call eco_level,NAME,BASE,WORK,LEVEL)
+# Synthesis and scan swap as in the base flow, on the patched RTL copy. Gate and net names of the
+# new netlist are unrelated to the base's, so it serves the patch and the equivalence check only.
+define eco_level
+$(3)/synth.key: $(REV2_BUILD)/rtl.done FORCE
+	@$$(FLOW_STAMP) $$@ $$(sort $$(wildcard $(REV2_RTL)/*.sv)) $(ROOT)/rtl/vhm_pkg.sv \
+	  $(ROOT)/flow/$(4)/config.mk $$(call flow_sdc_files,$(4)) $(ROOT)/flow/lib/orfs.mk \
+	  $$(call flow_level_files,$(4),$$(FLOW_LEVEL_SYNTH)) $(ROOT)/flow/lib/scan_swap.tcl $(ROOT)/flow/lib/scan.tcl
+
+$(3)/synth.done: $(3)/synth.key
+	rm -rf $(3)/results $(3)/logs $(3)/reports $(3)/objects $(3)/patch.done
+	$$(call flow_engine,$(3),$(4),$(REV2_RTL),do-yosys-canonicalize do-yosys)
+	$$(call flow_engine,$(3),$(4),$(REV2_RTL),print-LIB_FILES) | sed -n 's/^LIB_FILES: //p' > $(3)/lib_files.txt
+	$$(call flow_engine,$(3),$(4),$(REV2_RTL),print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS) \
+	  | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ' > $(3)/lef_files.txt
+	cp $(3)/results/asap7/$(4)/base/1_2_yosys.v $(3)/synth.v
+	$$(call flow_openroad,$(3),$(4),$(ROOT)/flow/lib/scan_swap.tcl,LEF_FILES="$$$$(cat $(3)/lef_files.txt)" \
+	  VHM_NETLIST=$(3)/synth.v VHM_SCAN_NETLIST=$(3)/synth_scan.v) > $(3)/scan_swap.log 2>&1 \
+	  || { tail -20 $(3)/scan_swap.log; exit 1; }
+	touch $$@
+
+# The base database as text, and the patch that turns it into the new revision: an OpenROAD
+# script of edits, the scan chains after them and a change list. The patch stage fails when it
+# would add more cells than the specification allows.
+$(3)/patch.key: $(3)/synth.key FORCE
+	@$$(FLOW_STAMP) $$@ $(3)/synth.key $(2)/final.odb $(2)/lib_files.txt $(ROOT)/flow/$(4)/setup.tcl \
+	  $(ROOT)/eco/dump.tcl $(ROOT)/eco/patch.py
+
+$(3)/patch.done: $(3)/patch.key $(3)/synth.done
+	rm -f $$@ $(3)/route.done
+	$$(call flow_openroad,$(2),$(4),$(ROOT)/eco/dump.tcl,VHM_DB=$(2)/final.odb VHM_DUMP=$(3)/base.dump) \
+	  > $(3)/dump.log 2>&1 || { tail -20 $(3)/dump.log; exit 1; }
+	$$(PYTHON_EXE) $(ROOT)/eco/patch.py --netlist $(3)/synth.v --dump $(3)/base.dump --libs $(2)/lib_files.txt \
+	  --setup $(ROOT)/flow/$(4)/setup.tcl --limit $$(ECO_CELL_LIMIT) --report $(3)/patch.txt \
+	  --edits $(3)/edits.tcl --chains $(3)/scan_chains.txt --changes $(3)/changes.txt \
+	  > $(3)/patch.log 2>&1 || { tail -20 $(3)/patch.log; exit 1; }
+	cat $(3)/patch.txt
+	touch $$@
+
+# Edits, placement and routing in one session on a copy of the base database, with the base's
+# parasitics extracted in a session of their own for its timing before the edits
+$(3)/route.key: $(3)/patch.key FORCE
+	@$$(FLOW_STAMP) $$@ $(3)/patch.key $(ROOT)/eco/route.tcl $(ROOT)/flow/lib/eco_load.tcl \
+	  $(ROOT)/flow/lib/extract.tcl $(ROOT)/flow/lib/layout.mk
+
+$(3)/route.done: $(3)/route.key $(3)/patch.done
+	rm -rf $(3)/results/asap7/$(4)/eco $(3)/logs/asap7/$(4)/eco $(3)/final.done $(3)/gds.done $(3)/views.done
+	mkdir -p $(3)/results/asap7/$(4)/eco
+	cp $(2)/final.odb $(3)/results/asap7/$(4)/eco/6_0_eco_in.odb
+	cp $(2)/results/asap7/$(4)/base/6_1_fill.sdc $(3)/results/asap7/$(4)/eco/6_0_eco_in.sdc
+	$$(call flow_openroad,$(3),$(4),$(ROOT)/flow/lib/extract.tcl,VHM_DB=$(3)/results/asap7/$(4)/eco/6_0_eco_in.odb \
+	  VHM_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_in.spef) > $(3)/extract.log 2>&1 \
+	  || { tail -20 $(3)/extract.log; exit 1; }
+	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/eco/route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco VHM_ECO_IN=6_0_eco_in VHM_ECO_EDITS=$(3)/edits.tcl \
+	    VHM_ECO_NETS=$(3)/rerouted_nets.txt VHM_ECO_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_in.spef run) \
+	  > $(3)/route.log 2>&1 || { tail -30 $(3)/route.log; exit 1; }
+	grep -h '^eco\|^  worst' $(3)/route.log
+	{ cat $(3)/changes.txt; echo; grep -h '^eco' $(3)/route.log; } > $(3)/change_list.txt
+	touch $$@
+
+# The stock final report writes the final database, then the stock GDS step streams it
+$(3)/final.done: $(3)/route.done
+	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco do-6_report) > $(3)/final_report.log 2>&1 \
+	  || { tail -20 $(3)/final_report.log; exit 1; }
+	cp $(3)/results/asap7/$(4)/eco/6_final.odb $(3)/final.odb
+	touch $$@
+
+$(3)/gds.done: $(3)/final.done
+	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco do-gds) > $(3)/gds.log 2>&1 \
+	  || { tail -20 $(3)/gds.log; exit 1; }
+	cp $(3)/results/asap7/$(4)/eco/6_final.gds $(3)/final.gds
+	touch $$@
+
+# Hand-off views as the base writes them, one corner per session
+$(3)/views.done: $(3)/final.done $(ROOT)/flow/lib/views.tcl $(ROOT)/flow/lib/views_derate.tcl \
+  $(ROOT)/constraints/$(4).views.sdc
+	mkdir -p $(3)/views
+	for corner in slow typical fast design; do \
+	  $$(call flow_openroad,$(3),$(4),$(ROOT)/flow/lib/views.tcl,VHM_DB=$(3)/final.odb VHM_VIEWS=$(3)/views VHM_CORNER=$$$$corner) \
+	    > $(3)/views/$$$$corner.log 2>&1 || { tail -20 $(3)/views/$$$$corner.log; exit 1; }; \
+	done
+	touch $$@
+
+.PHONY: synth-$(1)-eco patch-$(1)-eco route-$(1)-eco gds-$(1)-eco views-$(1)-eco
+synth-$(1)-eco: $(3)/synth.done
+patch-$(1)-eco: $(3)/patch.done
+route-$(1)-eco: $(3)/route.done
+gds-$(1)-eco: $(3)/gds.done
+views-$(1)-eco: $(3)/views.done
+endef
+
+# Cells that the revision may add at each level
+ECO_CELL_LIMIT := 500
+
+$(eval $(call eco_level,bank,$(FLOW_BUILD)/vhm_bank,$(FLOW_BUILD)/vhm_bank_eco,vhm_bank))
+$(eval $(call eco_level,ray,$(FLOW_BUILD)/vhm_ray,$(FLOW_BUILD)/vhm_ray_eco,vhm_ray))
+
+# The patch's equivalence check must reject a patched netlist that differs from the revision
+.PHONY: eco-rejects
+eco-rejects:
+	@rm -rf $(BUILD)/eco_rejects
+	@mkdir -p $(BUILD)/eco_rejects
+	@cp $(ROOT)/tests/cases/eco_bad_gold.v $(ROOT)/tests/cases/eco_bad_gate.v $(BUILD)/eco_rejects/
+	@if $(PYTHON_EXE) $(ROOT)/eco/patch.py --prove $(BUILD)/eco_rejects/eco_bad_gold.v \
+	    $(BUILD)/eco_rejects/eco_bad_gate.v > $(BUILD)/eco_rejects/prove.log 2>&1; then \
+	  echo "the patch check passed the wrong netlist eco_bad_gate.v"; exit 1; \
+	fi
+	@grep -q ' differs from ' $(BUILD)/eco_rejects/prove.log || { cat $(BUILD)/eco_rejects/prove.log; exit 1; }
+	@echo "eco_bad_gate: $$(tail -1 $(BUILD)/eco_rejects/prove.log)"

@@ -181,17 +181,19 @@
  
    // Markers
    output logic                     marker_valid,
-@@ -74,6 +77,9 @@
-     logic [BUCKET_W-1:0]  bucket1;
-     logic                 phase;
-     logic [WAYS-1:0]      free0;
+@@ -64,7 +67,11 @@
+   input  logic                     frame_last
+ );
+ 
++  // The revision 2 fields lead, so that every base field keeps its bits and its register names
+   typedef struct packed {
 +    logic [AGE_W-1:0]     oldest_age;
 +    logic [1:0]           oldest_way;
 +    logic [POOL_W-1:0]    oldest_block;
-   } probe_t;
- 
-   typedef struct packed {
-@@ -106,6 +112,8 @@
+     logic [1:0]           kind;
+     logic                 sign;
+     logic [LANE_ID_W-1:0] lane;
+@@ -106,6 +113,8 @@
    logic [WAYS-1:0]      s3_hit_q;
    logic [WAYS-1:0]      s3_free_q;
    logic [POOL_W-1:0]    s3_index_q [WAYS];
@@ -200,7 +202,7 @@
    logic                 s4_valid_q;
    modify_t              s4_q;
    logic                 s5_valid_q;
-@@ -116,6 +124,9 @@
+@@ -116,6 +125,9 @@
    logic [WAYS-1:0]      s2_hit;
    logic [WAYS-1:0]      s2_free;
    logic [POOL_W-1:0]    s2_index [WAYS];
@@ -210,7 +212,7 @@
    logic                 s2_marker;
    logic                 s3_update;
    logic                 s3_marker;
-@@ -123,8 +134,9 @@
+@@ -123,8 +135,9 @@
    logic                 s3_rotate;
    logic                 s3_commit;
    logic                 s3_window_miss;
@@ -221,7 +223,7 @@
    logic                 marker_wait;
    logic                 freeze;
    logic                 issue;
-@@ -157,6 +169,9 @@
+@@ -157,6 +170,9 @@
      head.bucket1 = hash1(head.key);
      head.phase   = 1'b0;
      head.free0   = '0;
@@ -231,7 +233,7 @@
    end
  
    assign head_update = head.kind == KIND_UPDATE;
-@@ -168,9 +183,26 @@
+@@ -168,9 +184,26 @@
                      && bucket_rd_data[w*ENTRY_W +: KEY_W] == s2_q.key;
        s2_free[w]  = !bucket_rd_data[w*ENTRY_W+42];
        s2_index[w] = bucket_rd_data[w*ENTRY_W+36 +: POOL_W];
@@ -258,7 +260,7 @@
    assign s2_marker = s2_q.kind != KIND_UPDATE;
  
    // Stage 3: resolve
-@@ -182,8 +214,7 @@
+@@ -182,8 +215,7 @@
                            || (s3_update && !s3_q.phase && !s3_any_hit);
    assign s3_commit      = s3_update && !s3_redo_q && s3_any_hit;
    assign s3_window_miss = s3_update && !s3_redo_q && s3_q.phase && !s3_any_hit;
@@ -268,7 +270,7 @@
  
    // The last frame marker of a frame waits for the pending moves, so that no stamp is written
    // with the next frame's number.
-@@ -223,6 +254,9 @@
+@@ -223,6 +255,9 @@
      s2_next       = s3_q;
      s2_next.phase = !s3_redo_q;
      s2_next.free0 = s3_redo_q ? '0 : s3_free_q;
@@ -278,7 +280,7 @@
      s3_next       = s2_q;
    end
  
-@@ -262,6 +296,8 @@
+@@ -262,6 +297,8 @@
        s3_q      <= s3_next;
        s3_hit_q  <= s2_hit;
        s3_free_q <= s2_free;
@@ -287,7 +289,7 @@
        for (int w = 0; w < WAYS; w++) begin
          s3_index_q[w] <= s2_index[w];
        end
-@@ -377,9 +413,15 @@
+@@ -377,9 +414,15 @@
    assign pool_wr_data = {8{s5_q.value}};
    assign pool_wr_mask = 64'hFF << {s5_q.offset[2:0], 3'b000};
  
@@ -306,7 +308,7 @@
  
    always_comb begin
      logic [WAYS-1:0] ways;
-@@ -390,9 +432,11 @@
+@@ -390,9 +433,11 @@
          alloc_way = 2'(w);
        end
      end

@@ -56,6 +56,9 @@ step checks-bad make checks-bad
 # A patch that would not apply to the frozen RTL exactly is refused
 step rev2-rtl-rejects make rev2-rtl-rejects
 
+# The ECO patch's own equivalence check rejects a netlist that differs
+step eco-rejects make eco-rejects
+
 # Revision 2 bench: its runs and the base runs on its RTL, its listed misses, and its checks on
 # the revision 1 RTL, where each must fail
 step bench-rev2 make bench-rev2
