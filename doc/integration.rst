@@ -269,7 +269,10 @@ and gives the drop as a share of that. signoff.txt gives the verdict, the
 status of every check and the SHA-256 of the database and the layout that the
 run read.
 
-The base revision, func mode, all from the hand-off's own reports:
+The base revision, func mode, all from the hand-off's own reports. They were
+made from the databases of runs bank_rebuild_signoff, ray_rebuild_signoff and
+top5_signoff. The blocks' databases are the same in the clean rebuild, and the
+top's hand-off has not been made again from the clean rebuild's top:
 
 =====  =======  =======  =======  =======  =======  =======  ============  ========
 Level  Setup    Setup    Setup    Hold     Hold     Hold     IR drop       Sign-off
@@ -290,25 +293,36 @@ within the specification's 9.5 mV a level.
 Revision 2
 ==========
 
-Revision 2 is not yet routed at every level and has no sign-off run, so
-``make handoff-eco`` stops and build/handoff/rev2 is empty. Its RTL patch and
-its testbench runs exist. The change list below is to be measured from each
-level's ECO on its routed database. The limits and the estimates are in
-Grasse-VHM specification, section Placing the change (BANK about 330 cells,
-RAY about 280, the top a few gates in its ring node).
+Revision 2 is built by an ECO on each level's routed base database (``make
+gds-bank-eco``, ``gds-ray-eco``). Revision 2 is synthesized with the base's
+settings, and a patch against the routed database is computed and proved equal
+to the new netlist. The new cells are placed in free sites with every base cell
+locked, new flops join the nearest leaf of their clock and clock gate and the
+nearest scan chain, and the level is routed again, filled and written out.
+``make handoff-eco`` collects the same files as for the base once every level's
+revision 2 database and sign-off run exist; until then it stops and names what
+is missing.
 
-=====  ================  ================  ================  ====================
-Level  Cells added       Instances moved   Nets routed       Limit
-                                           again
-=====  ================  ================  ================  ====================
-BANK   to be measured    to be measured    to be measured    500 cells, 1% moved
-RAY    to be measured    to be measured    to be measured    500 cells, 1% moved
-Top    to be measured    to be measured    to be measured    500 cells, 1% moved
-=====  ================  ================  ================  ====================
+The patches, as computed (``patch.txt`` in each level's ECO folder):
 
-The outlines, pins and clock tree are frozen, so every level's LEF must equal
-the base revision's. The ring register VERSION tells the revisions apart (0x41
-and 0x42, Grasse-VHM interface, section Revision 2).
+=====  ============  ============  ================  ====================
+Level  Cells added   Cells         Base cells moved  Limit
+                     removed
+=====  ============  ============  ================  ====================
+BANK   1,745         1,196         0                 500 cells, 1% moved
+RAY    806           321           0                 500 cells, 1% moved
+Top    not run       not run       not run           500 cells, 1% moved
+=====  ============  ============  ================  ====================
+
+Both blocks are over the 500 cells that the specification allows, which stands
+in signoff/pending. At the BANK, 550 registers get a new next-state function,
+because the freeze of the probe pipeline now follows the full-window
+allocation, and their cones are copied where they do not match a base net. At
+RAY, 104 of the cells are the new registers (the wider crossing bundles, the
+RANGE_MAX field and the dropped-point counter). The outlines, pins and clock
+tree are frozen, so every level's LEF must equal the base revision's. The ring
+register VERSION tells the revisions apart (0x41 and 0x42, Grasse-VHM
+interface, section Revision 2).
 
 Known limits
 ============
@@ -323,11 +337,9 @@ Known limits
   traced to the cells' pins and no device is extracted. The SRAMs are black
   boxes in both.
 * These misses stand listed: the testbench's sparse scan (one pixel in four
-  each way) reaches 427 updates per kcycle per lane against 600, the spread of
-  the top's register clock arrivals is 104.7 ps at SS and 78.2 ps at FF
-  against 100 and 70 (Grasse-VHM specification, section Top clock tree), and
-  the revision 2 run of a full window at the start of a flush has not reached
-  its case in 100 trials.
+  each way) reaches 427 updates per kcycle per lane against 600, the revision
+  2 run of a full window at the start of a flush has not reached its case in
+  100 trials, and the revision 2 patches add more than 500 cells.
 * Hold margins at the inputs are small at FF. With a minimum input delay of
   0, the top's inputs keep +11.6 ps (ring_in_data), the blocks' input pins
   inside the top +12.1 ps (RAY's scan_in[3]), the BANK's own inputs +9.4 ps

@@ -56,3 +56,8 @@ top5_grt,top5 (nets renamed; hop buffers beside the launching flop) from the clo
 top5_route,top5: detailed route (final report 217.8 / +0.2 ps); sign-off slack clocks parasitics pass and electrical fails on 8 slew pins (sign-off figures),200.9,0,1.0,0,0,3909,vhm_top_clock.rst
 top5_eco,top5: ECO stage (routed round: 29 cells; every wire routed again, 0 markers; swap round: no swap needed; flow extraction),227.9,0,8.5,0,0,,vhm_top_clock.rst
 top5_signoff,top5 after its ECO: whole sign-off with --record (SIGNOFF PASS; 29 passed),200.3,0,9.4,0,0,3911.5,vhm_top_clock.rst
+clean_bank_signoff,clean make signoff from an empty build: BANK whole sign-off (SIGNOFF PASS; 29 passed; record matches),180.4,0,9.4,0,0,1809.2,clean_rebuild.rst
+clean_ray_signoff,clean make signoff from an empty build: RAY whole sign-off (SIGNOFF PASS; 29 passed; record matches),22.6,0,9.5,0,0,,clean_rebuild.rst
+clean_top_signoff,clean make signoff from an empty build: top (late-leaf branches) whole sign-off (SIGNOFF FAIL: electrical on one scan_out buffer at 337.7 ps; 29 passed; record matches),200.5,0,7.4,0,0,3879.0,clean_rebuild.rst
+eco_bank_patch,revision 2 patch of the BANK against its routed database (1,745 cells to add; 1,196 removed; 0 base cells moved),,,,,,,clean_rebuild.rst
+eco_ray_patch,revision 2 patch of RAY against its routed database (806 cells to add; 321 removed),,,,,,,clean_rebuild.rst
