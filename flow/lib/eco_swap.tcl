@@ -176,6 +176,35 @@ while {$shortfall < 0.0} {
   puts [format "swap: %s %s to %s for %s, hold shortfall %.1f ps" [get_full_name $cell] $master $target $endpoint $best_shortfall]
   set shortfall $best_shortfall
 }
+# Slew
+# A pin a few ps over its slew limit after the full reroute has its net's driver swapped one
+# flavour faster, kept only if that lowers the violations and leaves hold and setup as checked
+# above.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin_name]] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set target [flavour_step $cell 1]
+  if {$target eq ""} {
+    continue
+  }
+  set before [violations]
+  set master [get_property $cell ref_name]
+  replace_cell $cell $target
+  if {[violations] < $before && [hold_shortfall] >= $shortfall - 0.05 && [worst_slack -max] >= $setup_floor} {
+    incr swaps
+    puts [format "swap: %s %s to %s for the slew at %s" [get_full_name $cell] $master $target $pin_name]
+  } else {
+    replace_cell $cell $master
+    puts "swap: no swap helps the slew at $pin_name"
+  }
+}
+
 puts "eco: $swaps cells swapped to another threshold voltage, 0 nets routed again"
 eco_summary "after swaps, as routed"
 
