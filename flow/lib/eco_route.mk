@@ -10,3 +10,8 @@ export VHM_CLOCK_PIN_BUFFER := BUFx4f_ASAP7_75t_L
 # 320, is replaced by a BUFx6f (flow/lib/eco.tcl)
 export VHM_PORT_DRIVER_SLEW := 250
 export VHM_PORT_DRIVER_BUFFER := BUFx6f_ASAP7_75t_L
+
+# The full reroute after the repair can add a few ps of slew (a clock gate enable came out at
+# 322 ps against sign-off's 320 with a driver already in SLVT), so the routed round repairs
+# slew with a 10% margin
+export SLEW_MARGIN := 10

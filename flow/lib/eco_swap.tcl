@@ -183,14 +183,20 @@ while {$shortfall < 0.0} {
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
-foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin_name]] -filter "direction==output"]
-  if {[llength $driver] != 1} {
+set over [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report]
+puts "swap: [expr {[llength $over] / 2}] pins over their slew limit"
+foreach {line pin_name} $over {
+  # Names hold brackets, so the pin is found by its exact name rather than by pattern
+  set pin [sta::find_pin $pin_name]
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+  if {$pin eq "NULL" || [llength $driver] != 1} {
+    puts "swap: no single driver of $pin_name"
     continue
   }
   set cell [get_cells -of_objects $driver]
   set target [flavour_step $cell 1]
   if {$target eq ""} {
+    puts "swap: no faster flavour of [get_property $cell ref_name] for the slew at $pin_name"
     continue
   }
   set before [violations]
