@@ -105,3 +105,44 @@ On the clean rebuild's databases, the scan shift simulation passes on every
 chain of every level (BANK 4 chains, RAY 4, top 24 with 20,598 flops), and the
 levels, clock and clock-figure checks pass. The flat timing check reads setup
 +22.6 ps (inside RAY) and hold +23.1 ps at SS in func.
+
+Revision 2 ECO of the BANK
+--------------------------
+
+The ECO stage (``make gds-bank-eco``, with the cell limit raised to 2,000 for
+this run) computed its patch against the BANK's routed database in under two
+minutes: 1,745 cells to add (1,555 gates, 159 inverters, 31 registers) and
+1,196 dead gates to remove. The new cells were legalized with every base cell
+locked (largest move 7.5 um, no base cell moved). With every wire destroyed and
+the whole block routed again, the detailed router started at 7,294 markers and
+stood at 957 after six iterations of 6 to 7 minutes each, on a machine shared
+with the top's rerun, and was stopped. The earlier patch of 1,886 cells had
+reached 7 markers only after 22 iterations. The patch's size is the first
+thing to fix: 550 of the BANK's registers take a new next state, because the
+probe pipeline's freeze now follows the full-window allocation.
+
+The top after the port-buffer fix
+---------------------------------
+
+The top was run again from its ECO stage with commit 197d337 (run top_fix1,
+in a copy of the clean build). The routed round gave the scan_out buffer its
+BUFx6f:
+
+.. code-block:: none
+
+   port driver: scan_output_buffer_1/Y 337.6 ps, now BUFx6f_ASAP7_75t_L
+   eco: 26 cells new, moved or resized, on 50 nets
+
+After the full reroute, sign-off's slack, clocks and every other check run so
+far passed, but electrical failed again on another pin, 2.3 ps over:
+
+.. code-block:: none
+
+   fail slew/func/SS: 1 pins over; worst u_xbar.g_lane[0].g_bank[2].g_hit.u_queue.g_slot[3].u_gate.u_icg/ENA 0.3223 ns (at most 0.32)
+
+Its driver is a NOR2x1 already in SLVT, so the swap round, which now also
+tries a faster flavour on a pin over its slew limit (commit 679635d), cannot
+mend it without routing. The routed round now repairs every pin above 90% of
+its slew limit before its full reroute (commit 2117185). That run was started
+from the ECO stage and had not finished when these records were written, so
+the top's electrical miss stands in signoff/pending.
