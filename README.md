@@ -68,38 +68,49 @@ a link to a scratch disk.
 
 ## Status
 
-Not signed off as a whole yet. The BANK and RAY give SIGNOFF PASS; the top misses sign-off's electrical check on one pin by 2.3 ps, and revision 2 has no complete database (below).
+Not signed off as a whole yet. The BANK and RAY give SIGNOFF PASS; the top misses sign-off's
+electrical check on one pin by 2.3 ps, and revision 2 has no complete database (below).
 
 - A clean `make signoff` from an empty build folder (BANK and RAY side by side on 4 threads each,
   then the top on 8, then the own scripts) took 3 hours 40 minutes. vhm_bank and vhm_ray gave
   SIGNOFF PASS with the record check matching runs/signoff.csv, and their databases equal the
-  earlier rebuild's byte for byte. vhm_top failed only sign-off's electrical check, on one pin
-  (a scan_out buffer at 337.7 ps against 320), which the ECO's routed round now fixes; the top was
-  run again from its ECO stage with that fix (run top_fix1: the scan_out buffer passes, and one clock gate enable then read 322.3 ps against 320 after the full reroute; its driver is already in SLVT, so the routed round now repairs slew with a 10% margin, and that run was not finished at this landing). Every own script passed on the clean
-  rebuild: scan shift on all 32 chains, levels, clocks, clock figures, flat timing, IR split and
-  clock slew. Stage times are in runs/clean_rebuild.rst.
+  earlier rebuild's byte for byte. vhm_top failed only sign-off's electrical check, on one pin (a
+  scan_out buffer at 337.7 ps against 320), which the ECO's routed round now fixes; the top was run
+  again from its ECO stage with that fix (run top_fix1: the scan_out buffer passes, and one clock
+  gate enable then read 322.3 ps against 320 after the full reroute; its driver is already in SLVT,
+  so the routed round now repairs slew with a 10% margin, and that run was not finished at this
+  landing). Every own script passed on the clean rebuild: scan shift on all 32 chains, levels,
+  clocks, clock figures, flat timing, IR split and clock slew. Stage times are in
+  runs/clean_rebuild.rst.
 - The top's clock tree is designed (specification, section Top clock tree): the tree builder
   balances only the top's own registers, each block pin hangs on the tree at the depth its view's
   insertion calls for, early leaves take delay buffers, late leaves get a branch of their own, and
   the top's chains are stitched again along the tree. All its figures are met on the clean rebuild.
 - The blocks' views carry their derates and are written one corner per session at a 20 ps clock
-  slew. The blocks' LEF, Liberty and functional SDC are committed under views/ and held to a
-  rebuild by sign-off's rebuilt check (the shift SDC, which only `make handoff` writes, is not).
-  `make handoff` collects every view and report for chip integration (doc/integration.rst).
+  slew. The blocks' LEF, Liberty and functional SDC are committed under views/ and held to a rebuild
+  by sign-off's rebuilt check (the shift SDC, which only `make handoff` writes, is not). `make
+  handoff` collects every view and report for chip integration (doc/integration.rst).
 - Revision 2 (specification, section Revision with ECOs) is reviewed (doc/design_review.rst), its
   RTL is eco/rev2.patch applied to a copy of the frozen RTL by `make rev2-rtl`, its bench runs pass
-  (one listed miss, +test=rev2_window_flush), and its function checks pass in CI at every level.
-  The ECO scripts in eco/ synthesize revision 2, compute a patch against the routed base database
-  and prove it, then place, route, fill and write the views. The patch adds 1,745 cells at the
-  BANK and 806 at RAY, over the specification's 500 (signoff/pending). The BANK's ECO placed its 1,745 cells with no base cell moved (largest move of a new cell 7.5 um), but its full reroute converged slowly (7,294 markers, then 957 after six iterations of 6 to 7 minutes) and was stopped; RAY's and the top's ECO routes have not run. No revision 2 database is signed off, `make signoff` does not yet build revision 2, `make handoff-eco` has nothing to collect, and release 1.0 is not made.
-- Sign-off's equiv and rtl checks prove each final netlist equal to its synthesized netlist and
-  to its RTL, register by register (BANK: 2,218 registers in 33 s and 2,220 in 342 s). The ECO
+  (one listed miss, +test=rev2_window_flush), and its function checks pass in CI at every level. The
+  ECO scripts in eco/ synthesize revision 2, compute a patch against the routed base database and
+  prove it, then place, route, fill and write the views. The patch adds 1,745 cells at the BANK and
+  806 at RAY, over the specification's 500 (signoff/pending). The BANK's ECO placed its 1,745 cells
+  with no base cell moved (largest move of a new cell 7.5 um), but its full reroute converged slowly
+  (7,294 markers, then 957 after six iterations of 6 to 7 minutes) and was stopped; RAY's and the
+  top's ECO routes have not run. No revision 2 database is signed off, `make signoff` does not yet
+  build revision 2, `make handoff-eco` has nothing to collect, and release 1.0 is not made.
+- `signoff run --release` on the BANK gave SIGNOFF PASS (30 checks, rebuilt included); the other
+  levels were not run with --release.
+- Sign-off's equiv and rtl checks prove each final netlist equal to its synthesized netlist and to
+  its RTL, register by register (BANK: 2,218 registers in 33 s and 2,220 in 342 s). The ECO
   configurations run the same checks against the revision 2 netlist and RTL.
-- Listed misses (signoff/pending): the sparse scan at 427 updates per kcycle per lane, the
-  revision 2 flush case of finding DR-16, which 100 trials never reached, and the ECO cell limit.
+- Listed misses (signoff/pending): the sparse scan at 427 updates per kcycle per lane, the revision
+  2 flush case of finding DR-16, which 100 trials never reached, the ECO cell limit, and the top's
+  one slew pin.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
-- Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0
-  million in 97 s).
+- Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
+  in 97 s).
 - Slack through the SRAMs rests on their typical-only views with a 10% derate, and IR on the
   specified macro powers, so both are estimates.
