@@ -25,7 +25,8 @@ help:
 	@echo "eco-top            the top's ECO on its routed database"
 	@echo "handoff            every level's base revision for chip integration (handoff-eco: revision 2)"
 	@echo "gds-picture-top    the top's layout picture from its GDS"
-	@echo "signoff            every level to GDS, its sign-off run, then the own scripts"
+	@echo "signoff            every level to GDS, its sign-off run, the blocks' revision 2, the own scripts"
+	@echo "gds-LEVEL-eco      revision 2 of a block by ECO on its routed database (signoff-LEVEL-eco)"
 	@echo "signoff-own        the project's own sign-off scripts"
 	@echo "checks-bad         the own scripts on their bad inputs"
 
@@ -33,11 +34,13 @@ ci:
 	scripts/ci.sh
 
 # Every level to GDS and its whole sign-off run, the two blocks side by side, then the top, then
-# the own scripts; each part runs even when an earlier one fails, and the target fails if any did
+# the blocks' revision 2 by ECO, then the own scripts; each part runs even when an earlier one
+# fails, and the target fails if any did. The top's revision 2 has no ECO stage yet.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -j2 -k signoff-bank signoff-ray || failed="$$failed signoff-bank/signoff-ray"; \
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	$(MAKE) --no-print-directory -j2 -k signoff-bank-eco signoff-ray-eco || failed="$$failed signoff-bank-eco/signoff-ray-eco"; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

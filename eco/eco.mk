@@ -61,9 +61,12 @@ $(3)/synth.done: $(3)/synth.key
 # The base database as text, and the patch that turns it into the new revision: an OpenROAD
 # script of edits, the scan chains after them and a change list. The patch stage fails when it
 # would add more cells than the specification allows.
+# The cell limit is part of the key, so a patch made under a raised limit is made again
 $(3)/patch.key: $(3)/synth.key FORCE
+	@echo $$(ECO_CELL_LIMIT) > $(3)/cell_limit.new
+	@cmp -s $(3)/cell_limit.new $(3)/cell_limit.txt || cp $(3)/cell_limit.new $(3)/cell_limit.txt
 	@$$(FLOW_STAMP) $$@ $(3)/synth.key $(2)/final.odb $(2)/lib_files.txt $(ROOT)/flow/$(4)/setup.tcl \
-	  $(ROOT)/eco/dump.tcl $(ROOT)/eco/patch.py
+	  $(ROOT)/eco/dump.tcl $(ROOT)/eco/patch.py $(3)/cell_limit.txt
 
 $(3)/patch.done: $(3)/patch.key $(3)/synth.done
 	rm -f $$@ $(3)/route.done
@@ -121,7 +124,11 @@ $(3)/views.done: $(3)/final.done $(ROOT)/flow/lib/views.tcl $(ROOT)/flow/lib/vie
 	done
 	touch $$@
 
-.PHONY: synth-$(1)-eco patch-$(1)-eco route-$(1)-eco gds-$(1)-eco views-$(1)-eco
+# The revision's whole sign-off run, against the base database for its frozen check
+signoff-$(1)-eco: $(3)/gds.done $(3)/views.done
+	cd $(ROOT) && signoff run signoff/$(4)_eco.toml --out $(BUILD)/signoff/$(4)_eco
+
+.PHONY: synth-$(1)-eco patch-$(1)-eco route-$(1)-eco gds-$(1)-eco views-$(1)-eco signoff-$(1)-eco
 synth-$(1)-eco: $(3)/synth.done
 patch-$(1)-eco: $(3)/patch.done
 route-$(1)-eco: $(3)/route.done
