@@ -64,6 +64,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Slew and hold
+set ::env(SLEW_MARGIN) $::env(VHM_ECO_SLEW_MARGIN)
 repair_design_helper
 repair_timing_helper -hold -max_buffer_percent 50
 

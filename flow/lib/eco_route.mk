@@ -13,5 +13,6 @@ export VHM_PORT_DRIVER_BUFFER := BUFx6f_ASAP7_75t_L
 
 # The full reroute after the repair can add a few ps of slew (a clock gate enable came out at
 # 322 ps against sign-off's 320 with a driver already in SLVT), so the routed round repairs
-# slew with a 10% margin
-export SLEW_MARGIN := 10
+# slew with a 10% margin. The flow's own SLEW_MARGIN would reach every stage of every level, so
+# eco.tcl sets it for its own session only.
+export VHM_ECO_SLEW_MARGIN := 10
