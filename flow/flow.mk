@@ -185,11 +185,12 @@ $(2)/gds.done: $(2)/$(call flow_final,$(1)).done
 
 # Hand-off views: each corner's Liberty and SPEF in a session of its own, then LEF, netlist and SDC
 $(2)/views.done: $(2)/$(call flow_final,$(1)).done $(ROOT)/flow/lib/views.tcl $(ROOT)/flow/lib/views_derate.tcl \
-  $(ROOT)/constraints/$(3).views.sdc
+  $(ROOT)/flow/lib/liberty_arcs.py $(ROOT)/constraints/$(3).views.sdc
 	mkdir -p $(2)/views
 	for corner in slow typical fast; do \
 	  $$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/views.tcl,VHM_DB=$(2)/final.odb VHM_VIEWS=$(2)/views VHM_CORNER=$$$$corner) \
 	    > $(2)/views/$$$$corner.log 2>&1 || { tail -20 $(2)/views/$$$$corner.log; exit 1; }; \
+	  $$(PYTHON_EXE) $(ROOT)/flow/lib/liberty_arcs.py $(2)/views/$(3)_$$$$corner.lib || exit 1; \
 	done
 	$$(call flow_openroad,$(2),$(3),$(ROOT)/flow/lib/views.tcl,VHM_DB=$(2)/final.odb VHM_VIEWS=$(2)/views VHM_CORNER=design) \
 	  > $(2)/views/design.log 2>&1 || { tail -20 $(2)/views/design.log; exit 1; }
