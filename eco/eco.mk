@@ -59,8 +59,9 @@ $(3)/synth.done: $(3)/synth.key
 	touch $$@
 
 # The base database as text, and the patch that turns it into the new revision: an OpenROAD
-# script of edits, the scan chains after them and a change list. The patch stage fails when it
-# would add more cells than the specification allows.
+# script of edits, the scan chains after them and a change list. A patch over the specification's
+# cell limit is still made, so that the revision is built and signed off, and the level's
+# sign-off target fails on it afterwards.
 # The cell limit is part of the key, so a patch made under a raised limit is made again
 $(3)/patch.key: $(3)/synth.key FORCE
 	@echo $$(ECO_CELL_LIMIT) > $(3)/cell_limit.new
@@ -69,13 +70,15 @@ $(3)/patch.key: $(3)/synth.key FORCE
 	  $(ROOT)/eco/dump.tcl $(ROOT)/eco/patch.py $(3)/cell_limit.txt
 
 $(3)/patch.done: $(3)/patch.key $(3)/synth.done
-	rm -f $$@ $(3)/route.done
+	rm -f $$@ $(3)/route.done $(3)/over_limit.txt
 	$$(call flow_openroad,$(2),$(4),$(ROOT)/eco/dump.tcl,VHM_DB=$(2)/final.odb VHM_DUMP=$(3)/base.dump) \
 	  > $(3)/dump.log 2>&1 || { tail -20 $(3)/dump.log; exit 1; }
-	$$(PYTHON_EXE) $(ROOT)/eco/patch.py --netlist $(3)/synth.v --dump $(3)/base.dump --libs $(2)/lib_files.txt \
-	  --setup $(ROOT)/flow/$(4)/setup.tcl --limit $$(ECO_CELL_LIMIT) --report $(3)/patch.txt \
-	  --edits $(3)/edits.tcl --chains $(3)/scan_chains.txt --changes $(3)/changes.txt \
-	  > $(3)/patch.log 2>&1 || { tail -20 $(3)/patch.log; exit 1; }
+	status=0; $$(PYTHON_EXE) $(ROOT)/eco/patch.py --area --netlist $(3)/synth.v --dump $(3)/base.dump \
+	  --libs $(2)/lib_files.txt --setup $(ROOT)/flow/$(4)/setup.tcl --limit $$(ECO_CELL_LIMIT) \
+	  --report $(3)/patch.txt --edits $(3)/edits.tcl --chains $(3)/scan_chains.txt --changes $(3)/changes.txt \
+	  > $(3)/patch.log 2>&1 || status=$$$$?; \
+	if [ $$$$status = 3 ]; then tail -1 $(3)/patch.log > $(3)/over_limit.txt; \
+	elif [ $$$$status != 0 ]; then tail -20 $(3)/patch.log; exit 1; fi
 	cat $(3)/patch.txt
 	touch $$@
 
@@ -116,17 +119,20 @@ $(3)/gds.done: $(3)/final.done
 
 # Hand-off views as the base writes them, one corner per session
 $(3)/views.done: $(3)/final.done $(ROOT)/flow/lib/views.tcl $(ROOT)/flow/lib/views_derate.tcl \
-  $(ROOT)/constraints/$(4).views.sdc
+  $(ROOT)/flow/lib/liberty_arcs.py $(ROOT)/constraints/$(4).views.sdc
 	mkdir -p $(3)/views
 	for corner in slow typical fast design; do \
 	  $$(call flow_openroad,$(3),$(4),$(ROOT)/flow/lib/views.tcl,VHM_DB=$(3)/final.odb VHM_VIEWS=$(3)/views VHM_CORNER=$$$$corner) \
 	    > $(3)/views/$$$$corner.log 2>&1 || { tail -20 $(3)/views/$$$$corner.log; exit 1; }; \
+	  if [ $$$$corner != design ]; then $$(PYTHON_EXE) $(ROOT)/flow/lib/liberty_arcs.py $(3)/views/$(4)_$$$$corner.lib || exit 1; fi; \
 	done
 	touch $$@
 
 # The revision's whole sign-off run, against the base database for its frozen check
 signoff-$(1)-eco: $(3)/gds.done $(3)/views.done
-	cd $(ROOT) && signoff run signoff/$(4)_eco.toml --out $(BUILD)/signoff/$(4)_eco
+	cd $(ROOT) && signoff run signoff/$(4)_eco.toml --out $(BUILD)/signoff/$(4)_eco; status=$$$$?; \
+	if [ -f $(3)/over_limit.txt ]; then sed 's/^patch: /revision 2 of $(4): /' $(3)/over_limit.txt; exit 1; fi; \
+	exit $$$$status
 
 .PHONY: synth-$(1)-eco patch-$(1)-eco route-$(1)-eco gds-$(1)-eco views-$(1)-eco signoff-$(1)-eco
 synth-$(1)-eco: $(3)/synth.done
