@@ -143,6 +143,28 @@ far passed, but electrical failed again on another pin, 2.3 ps over:
 Its driver is a NOR2x1 already in SLVT, so the swap round, which now also
 tries a faster flavour on a pin over its slew limit (commit 679635d), cannot
 mend it without routing. The routed round now repairs every pin above 90% of
-its slew limit before its full reroute (commit 2117185). That run was started
-from the ECO stage and had not finished when these records were written, so
-the top's electrical miss stands in signoff/pending.
+its slew limit before its full reroute (commit 2117185).
+
+The top with a slew margin in its ECO
+-------------------------------------
+
+Run top_fix2 took the top of the clean rebuild from its ECO stage again, with
+commit 2117185, in a copy of the clean build. With the 10% margin the routed
+round's repair found nine pins instead of none, and after the full reroute
+(18,631 nets, 0 markers) the whole sign-off run passed:
+
+.. code-block:: none
+
+   [INFO RSZ-0034] Found 9 slew violations.
+   eco: 32 cells new, moved or resized, on 60 nets
+   PASS  electrical   13 of 13 items passed, 114 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vhm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +199.0 ps at SS and hold +7.4 ps at FF, the cell area 3,879.8 um2
+and the power 213.3 mW. That commit exported the margin from a file that
+flow.mk includes at the top, so it also reached the blocks' stages; in a
+clean rebuild RAY's global route then inserted one more buffer and its
+database no longer matched. The margin now reaches the ECO's routed round
+only (commit 8694b80), which is where top_fix2 used it, since its earlier
+stages came from the clean build.

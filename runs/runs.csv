@@ -63,3 +63,4 @@ eco_bank_patch,revision 2 patch of the BANK against its routed database (1,745 c
 eco_ray_patch,revision 2 patch of RAY against its routed database (806 cells to add; 321 removed),,,,,,,clean_rebuild.rst
 eco_bank_route,revision 2 ECO of the BANK: 1,745 cells placed (base cells locked; 0 moved); full detailed route stopped at iteration 6 with 957 markers (6 to 7 minutes an iteration),,,,,957,,clean_rebuild.rst
 top_fix1,top of the clean rebuild from its ECO stage with the port-buffer fix: sign-off stopped after electrical failed on a clock gate enable at 322.3 ps (slack and 20 other checks passed),,,,0,,,clean_rebuild.rst
+top_fix2,top of the clean rebuild from its ECO stage with a 10% slew margin in the routed round: whole sign-off (SIGNOFF PASS; 30 passed; record matches),199.0,0,7.4,0,0,3879.8,clean_rebuild.rst
