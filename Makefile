@@ -25,8 +25,9 @@ help:
 	@echo "eco-top            the top's ECO on its routed database"
 	@echo "handoff            every level's base revision for chip integration (handoff-eco: revision 2)"
 	@echo "gds-picture-top    the top's layout picture from its GDS"
-	@echo "signoff            every level to GDS, its sign-off run, the blocks' revision 2, the own scripts"
+	@echo "signoff            every level to GDS, its sign-off run, the own scripts, revision 2 of every level"
 	@echo "gds-LEVEL-eco      revision 2 of a block by ECO on its routed database (signoff-LEVEL-eco)"
+	@echo "gds-top-eco        revision 2 of the top on the blocks' revision 2 views (signoff-top-eco)"
 	@echo "signoff-own        the project's own sign-off scripts"
 	@echo "checks-bad         the own scripts on their bad inputs"
 
@@ -34,14 +35,16 @@ ci:
 	scripts/ci.sh
 
 # Every level to GDS and its whole sign-off run, the two blocks side by side, then the top, then
-# the blocks' revision 2 by ECO, then the own scripts; each part runs even when an earlier one
-# fails, and the target fails if any did. The top's revision 2 has no ECO stage yet.
+# the own scripts on the base revision, then revision 2 by ECO, the blocks side by side and then
+# the top on their views; each part runs even when an earlier one fails, and the target fails if
+# any did.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -j2 -k signoff-bank signoff-ray || failed="$$failed signoff-bank/signoff-ray"; \
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
-	$(MAKE) --no-print-directory -j2 -k signoff-bank-eco signoff-ray-eco || failed="$$failed signoff-bank-eco/signoff-ray-eco"; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
+	$(MAKE) --no-print-directory -j2 -k signoff-bank-eco signoff-ray-eco || failed="$$failed signoff-bank-eco/signoff-ray-eco"; \
+	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed signoff-top-eco"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 docs:

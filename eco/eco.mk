@@ -83,20 +83,21 @@ $(3)/patch.done: $(3)/patch.key $(3)/synth.done
 	touch $$@
 
 # Edits, placement and routing in one session on a copy of the base database, with the base's
-# parasitics extracted in a session of their own for its timing before the edits
+# parasitics extracted in a session of their own for its timing before the edits. The route
+# script, its further inputs and the database it starts from are set per level below.
 $(3)/route.key: $(3)/patch.key FORCE
-	@$$(FLOW_STAMP) $$@ $(3)/patch.key $(ROOT)/eco/route.tcl $(ROOT)/flow/lib/eco_load.tcl \
-	  $(ROOT)/flow/lib/extract.tcl $(ROOT)/flow/lib/layout.mk
+	@$$(FLOW_STAMP) $$@ $(3)/patch.key $$(ECO_ROUTE_SCRIPT_$(1)) $(ROOT)/flow/lib/eco_load.tcl \
+	  $(ROOT)/flow/lib/extract.tcl $(ROOT)/flow/lib/layout.mk $$(ECO_ROUTE_INPUTS_$(1))
 
 $(3)/route.done: $(3)/route.key $(3)/patch.done
 	rm -rf $(3)/results/asap7/$(4)/eco $(3)/logs/asap7/$(4)/eco $(3)/final.done $(3)/gds.done $(3)/views.done
 	mkdir -p $(3)/results/asap7/$(4)/eco
-	cp $(2)/final.odb $(3)/results/asap7/$(4)/eco/6_0_eco_in.odb
-	cp $(2)/results/asap7/$(4)/base/6_1_fill.sdc $(3)/results/asap7/$(4)/eco/6_0_eco_in.sdc
+	cp $$(or $$(ECO_START_$(1)),$(2)/final.odb) $(3)/results/asap7/$(4)/eco/6_0_eco_in.odb
+	cp $(2)/results/asap7/$(4)/$(call flow_variant,$(1))/6_1_fill.sdc $(3)/results/asap7/$(4)/eco/6_0_eco_in.sdc
 	$$(call flow_openroad,$(3),$(4),$(ROOT)/flow/lib/extract.tcl,VHM_DB=$(3)/results/asap7/$(4)/eco/6_0_eco_in.odb \
 	  VHM_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_in.spef) > $(3)/extract.log 2>&1 \
 	  || { tail -20 $(3)/extract.log; exit 1; }
-	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/eco/route.tcl \
+	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco RUN_SCRIPT=$$(ECO_ROUTE_SCRIPT_$(1)) \
 	    RUN_LOG_NAME_STEM=6_0_eco VHM_ECO_IN=6_0_eco_in VHM_ECO_EDITS=$(3)/edits.tcl \
 	    VHM_ECO_NETS=$(3)/rerouted_nets.txt VHM_ECO_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_in.spef run) \
 	  > $(3)/route.log 2>&1 || { tail -30 $(3)/route.log; exit 1; }
@@ -145,8 +146,59 @@ endef
 # Cells that the revision may add at each level
 ECO_CELL_LIMIT := 500
 
+# The blocks route every wire again after their edits
+ECO_ROUTE_SCRIPT_bank := $(ROOT)/eco/route.tcl
+ECO_ROUTE_SCRIPT_ray := $(ROOT)/eco/route.tcl
+
 $(eval $(call eco_level,bank,$(FLOW_BUILD)/vhm_bank,$(FLOW_BUILD)/vhm_bank_eco,vhm_bank))
 $(eval $(call eco_level,ray,$(FLOW_BUILD)/vhm_ray,$(FLOW_BUILD)/vhm_ray_eco,vhm_ray))
+
+# Revision 2 of the top
+# The top reads the blocks' revision 2 views instead of the base ones. Their folders replace
+# RAY_VIEWS and BANK_VIEWS in the stage engine's sessions of the top's ECO, and the views' LEF and
+# canonical Liberty are part of the route key.
+TOP_ECO := $(FLOW_BUILD)/vhm_top_eco
+ECO_RAY_VIEWS := $(FLOW_BUILD)/vhm_ray_eco/views
+ECO_BANK_VIEWS := $(FLOW_BUILD)/vhm_bank_eco/views
+ECO_BLOCK_LEFS := $(ECO_RAY_VIEWS)/vhm_ray.lef $(ECO_BANK_VIEWS)/vhm_bank.lef
+ECO_BLOCK_LIBS := $(foreach corner,slow typical fast,$(ECO_RAY_VIEWS)/vhm_ray_$(corner).lib $(ECO_BANK_VIEWS)/vhm_bank_$(corner).lib)
+ECO_BLOCK_CANON := $(addprefix $(TOP_ECO)/blocks/,$(addsuffix .canon,$(notdir $(ECO_BLOCK_LIBS))))
+ECO_BLOCK_STAGES := synth.done route.done final.done gds.done
+$(addprefix $(TOP_ECO)/,$(ECO_BLOCK_STAGES)): private RAY_VIEWS = $(ECO_RAY_VIEWS)
+$(addprefix $(TOP_ECO)/,$(ECO_BLOCK_STAGES)): private BANK_VIEWS = $(ECO_BANK_VIEWS)
+
+$(TOP_ECO)/blocks.key: $(FLOW_BUILD)/vhm_ray_eco/views.done $(FLOW_BUILD)/vhm_bank_eco/views.done FORCE
+	@mkdir -p $(TOP_ECO)/blocks
+	@for lib in $(ECO_BLOCK_LIBS); do \
+	  $(PYTHON_EXE) $(ROOT)/flow/lib/liberty_canon.py $$lib $(TOP_ECO)/blocks/$$(basename $$lib).canon || exit 1; \
+	done
+	@$(FLOW_STAMP) $@ $(ECO_BLOCK_LEFS) $(ECO_BLOCK_CANON)
+
+# The top routes every wire again as the blocks do. Routing only the edited nets stopped in the
+# detailed router's pin access (DRT-1231) on a flop that the edits had not touched, after the
+# router had begun to repair same-net markers that its own check finds in the base top.
+ECO_ROUTE_SCRIPT_top := $(ROOT)/eco/route.tcl
+ECO_ROUTE_INPUTS_top := $(ROOT)/eco/top_blocks.tcl $(ROOT)/flow/vhm_top/layout.mk $(TOP_ECO)/blocks.key
+ECO_START_top := $(TOP_ECO)/start.odb
+
+$(eval $(call eco_level,top,$(FLOW_BUILD)/vhm_top,$(TOP_ECO),vhm_top))
+
+# The synthesis reads the blocks' views only as black boxes, so it waits for them but does not
+# follow their content
+$(TOP_ECO)/synth.done: | $(FLOW_BUILD)/vhm_ray_eco/views.done $(FLOW_BUILD)/vhm_bank_eco/views.done
+$(TOP_ECO)/route.key: $(TOP_ECO)/blocks.key
+
+# The base database with the blocks' revision 2 abstracts as their masters
+$(TOP_ECO)/start.odb: $(TOP_ECO)/route.key $(TOP_ECO)/patch.done
+	$(call flow_openroad,$(TOP_ECO),vhm_top,$(ROOT)/eco/top_blocks.tcl,VHM_DB=$(FLOW_BUILD)/vhm_top/final.odb \
+	  VHM_BLOCK_LEFS="$(ECO_BLOCK_LEFS)" VHM_START=$@) > $(TOP_ECO)/start.log 2>&1 \
+	  || { tail -20 $(TOP_ECO)/start.log; exit 1; }
+	grep -h '^blocks' $(TOP_ECO)/start.log
+$(TOP_ECO)/route.done: $(TOP_ECO)/start.odb
+
+# The blocks' revision 2 layouts go into the top's GDS
+$(TOP_ECO)/gds.done: $(FLOW_BUILD)/vhm_ray_eco/gds.done $(FLOW_BUILD)/vhm_bank_eco/gds.done
+$(TOP_ECO)/gds.done: private export ADDITIONAL_GDS = $(FLOW_BUILD)/vhm_ray_eco/final.gds $(FLOW_BUILD)/vhm_bank_eco/final.gds
 
 # The patch's equivalence check must reject a patched netlist that differs from the revision
 .PHONY: eco-rejects
