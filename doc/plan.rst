@@ -1084,6 +1084,42 @@ mask through the geometry pipeline. The estimates of the change are those of
 a flat synthesis of eco/rev2.patch in one cell flavour (BANK +330 cells, RAY
 +276); the flow's own synthesis moves by several hundred cells between runs.
 
+Making the patch
+----------------
+
+The ECO stage synthesizes revision 2 with the base's settings and matches it
+against the routed base database. Registers are matched by name, then by the
+function of their next state. Every net of the new netlist is matched to a base
+net by cell function and matched inputs, or by its simulated value, and ABC
+proves each match taken on values alone. When the proof fails for a register,
+the SAT solver's counterexample joins the simulation patterns, so that later
+rounds see the difference too. Before the nets are matched, base gate pins may
+take a net of the new netlist instead. This is how a changed control reaches
+many registers with one edit (the BANK's freeze, which now also holds the
+pipeline for a window allocation, enables most of the probe registers). The
+pins are chosen greedily, each move correcting the most register inputs that
+differ while spoiling none. What is left is copied from the new netlist, and
+the copied gates are mapped again by ABC as one network for the fewest cells.
+The patched netlist is proved equal to the new one with the registers cut, and
+sign-off's equiv and rtl checks then prove the routed result against the
+revision 2 netlist and RTL.
+
+The patches as computed by the ECO stage (``patch.txt``):
+
+=====  ===========  =============  ================================
+Level  Cells added  Cells removed  Base pins moved to other nets
+=====  ===========  =============  ================================
+BANK   1,408        1,120          1,598 on 961 cells
+RAY    484          111            218 on 149 cells
+Top    13           8              8 on 5 cells
+=====  ===========  =============  ================================
+
+RAY and the top are within the limit. The BANK is not. Its change reaches the
+bucket SRAMs' write ports (206 pins), the probe stages, the free, pending and
+touched vectors of 64 bits each and the sequencer's key, and far more base
+logic is replaced than in a flat synthesis, which grows the BANK by about 330
+cells. The BANK's miss is listed in signoff/pending.
+
 Tests of revision 2
 -------------------
 

@@ -54,13 +54,16 @@ top4_grt,top4: global route with hold repair (flow estimate),198.4,0,7.8,0,,,vhm
 top4_route,top4: detailed route to the final report (flow SDC); sign-off parasitics failed on 184 nets named after their buffers,227.3,0,-9.0,0,0,3896,vhm_top_clock.rst
 top5_grt,top5 (nets renamed; hop buffers beside the launching flop) from the clock tree: global route with hold repair (flow estimate),190.5,0,7.5,0,,,vhm_top_clock.rst
 top5_route,top5: detailed route (final report 217.8 / +0.2 ps); sign-off slack clocks parasitics pass and electrical fails on 8 slew pins (sign-off figures),200.9,0,1.0,0,0,3909,vhm_top_clock.rst
-top5_eco,top5: ECO stage (routed round: 29 cells; every wire routed again, 0 markers; swap round: no swap needed; flow extraction),227.9,0,8.5,0,0,,vhm_top_clock.rst
+top5_eco,"top5: ECO stage (routed round: 29 cells; every wire routed again, 0 markers; swap round: no swap needed; flow extraction)",227.9,0,8.5,0,0,,vhm_top_clock.rst
 top5_signoff,top5 after its ECO: whole sign-off with --record (SIGNOFF PASS; 29 passed),200.3,0,9.4,0,0,3911.5,vhm_top_clock.rst
 clean_bank_signoff,clean make signoff from an empty build: BANK whole sign-off (SIGNOFF PASS; 29 passed; record matches),180.4,0,9.4,0,0,1809.2,clean_rebuild.rst
 clean_ray_signoff,clean make signoff from an empty build: RAY whole sign-off (SIGNOFF PASS; 29 passed; record matches),22.6,0,9.5,0,0,,clean_rebuild.rst
 clean_top_signoff,clean make signoff from an empty build: top (late-leaf branches) whole sign-off (SIGNOFF FAIL: electrical on one scan_out buffer at 337.7 ps; 29 passed; record matches),200.5,0,7.4,0,0,3879.0,clean_rebuild.rst
-eco_bank_patch,revision 2 patch of the BANK against its routed database (1,745 cells to add; 1,196 removed; 0 base cells moved),,,,,,,clean_rebuild.rst
+eco_bank_patch,"revision 2 patch of the BANK against its routed database (1,745 cells to add; 1,196 removed; 0 base cells moved)",,,,,,,clean_rebuild.rst
 eco_ray_patch,revision 2 patch of RAY against its routed database (806 cells to add; 321 removed),,,,,,,clean_rebuild.rst
-eco_bank_route,revision 2 ECO of the BANK: 1,745 cells placed (base cells locked; 0 moved); full detailed route stopped at iteration 6 with 957 markers (6 to 7 minutes an iteration),,,,,957,,clean_rebuild.rst
+eco_bank_route,"revision 2 ECO of the BANK: 1,745 cells placed (base cells locked; 0 moved); full detailed route stopped at iteration 6 with 957 markers (6 to 7 minutes an iteration)",,,,,957,,clean_rebuild.rst
 top_fix1,top of the clean rebuild from its ECO stage with the port-buffer fix: sign-off stopped after electrical failed on a clock gate enable at 322.3 ps (slack and 20 other checks passed),,,,0,,,clean_rebuild.rst
 top_fix2,top of the clean rebuild from its ECO stage with a 10% slew margin in the routed round: whole sign-off (SIGNOFF PASS; 30 passed; record matches),199.0,0,7.4,0,0,3879.8,clean_rebuild.rst
+eco_bank_patch3,"revision 2 patch of the BANK with counterexamples, rectification and area mapping (1,408 cells to add; 1,120 removed; 1,598 pins of 961 base cells moved to other nets)",,,,,,,revision2_eco.rst
+eco_ray_patch3,"revision 2 patch of RAY with counterexamples, rectification and area mapping (484 cells to add; 111 removed; 218 pins of 149 base cells moved to other nets)",,,,,,,revision2_eco.rst
+eco_top_patch,revision 2 patch of the top (13 cells to add; 8 removed; 8 pins of 5 base cells moved),,,,,,,revision2_eco.rst
