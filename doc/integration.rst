@@ -249,10 +249,10 @@ corner and, for the top, the blocks' Liberty of the same corner and revision.
 The session fails if a loaded net has no parasitics. For example, the top in
 func at FF::
 
-   setup                 372.0 ps  TNS      0.0 ps      0 violating endpoints  blk_tready -> u_merge.u_slice.u_skid_gate.u_icg/ENA
-   hold                    9.4 ps  TNS      0.0 ps      0 violating endpoints  u_merge.g_bank[1].u_buffer.g_slot[1].data_q[66]$_DFF_P_/QN -> u_merge.g_bank[1].u_buffer.g_slot[0].data_q[23]$_DFF_P_/SI
-   hold from inputs       11.6 ps  ring_in_data[0] -> u_top_ring.u_node.out_data[0]$_SDFF_PN0_/D
-   hold into blocks       12.1 ps  scan_in[7] -> u_ray/scan_in[3]
+   setup                 372.9 ps  TNS      0.0 ps      0 violating endpoints  blk_tready -> u_merge.u_slice.u_skid_gate.u_icg/ENA
+   hold                    7.4 ps  TNS      0.0 ps      0 violating endpoints  u_xbar.g_lane[2].g_bank[0].g_free.u_queue.g_slot[3].data_q[38]$_DFF_P_/QN -> u_xbar.send_data_q[38]$_DFF_P_/D
+   hold from inputs       10.5 ps  ring_in_data[0] -> u_top_ring.u_node.out_data[0]$_SDFF_PN0_/D
+   hold into blocks       11.4 ps  scan_in[7] -> u_ray/scan_in[3]
 
 The setup and hold lines give the worst slack, the total negative slack, the
 number of endpoints below zero and the worst path's ends, and the full worst
@@ -260,7 +260,7 @@ path of each follows in the file. "hold from inputs" is the worst hold slack
 of a path from an input port with its minimum delay of 0, and "hold into
 blocks" the worst at a hardened block's input pin. At SS the figures equal
 sign-off's. At TT and FF a port path can differ by a few picoseconds (the
-top's setup at FF reads 372.0 ps, where sign-off reads 378.0), because sign-off
+top's setup at FF reads 372.9 ps, where sign-off reads 383.1), because sign-off
 picks the reference register again at every corner.
 
 ir_drop.txt gives sign-off's IR check, with the worst drop and where it lies
@@ -270,9 +270,9 @@ status of every check and the SHA-256 of the database and the layout that the
 run read.
 
 The base revision, func mode, all from the hand-off's own reports. They were
-made from the databases of runs bank_rebuild_signoff, ray_rebuild_signoff and
-top5_signoff. The blocks' databases are the same in the clean rebuild, and the
-top's hand-off has not been made again from the clean rebuild's top:
+made from the databases of the clean rebuild (runs clean_bank_signoff and
+clean_ray_signoff) and of run top_fix2, the clean rebuild's top after its ECO
+stage with the slew margin:
 
 =====  =======  =======  =======  =======  =======  =======  ============  ========
 Level  Setup    Setup    Setup    Hold     Hold     Hold     IR drop       Sign-off
@@ -280,14 +280,14 @@ Level  Setup    Setup    Setup    Hold     Hold     Hold     IR drop       Sign-
 =====  =======  =======  =======  =======  =======  =======  ============  ========
 BANK   +180.4   +258.5   +301.7   +36.9    +21.8    +10.5    0.78%         PASS
 RAY    +22.6    +212.6   +270.7   +23.0    +14.3    +9.5     0.44%         PASS
-Top    +200.3   +323.3   +372.0   +29.6    +17.2    +9.4     1.12%         PASS
+Top    +199.0   +325.7   +372.9   +13.9    +15.4    +7.4     1.10%         PASS
 =====  =======  =======  =======  =======  =======  =======  ============  ========
 
 No endpoint is below zero at any corner in either mode. Sign-off reads the
 BANK's hold at FF, on its bank_id input, as +9.4 ps (section Reading the
 reports). In shift the setup
-slack is at least +781 ps and hold is as in func. The top's 7.8 mV and the
-BANK's 5.4 mV add up to 1.89% of 0.70 V, within the 3% limit. Each is also
+slack is at least +782 ps and hold is as in func. The top's 7.7 mV and the
+BANK's 5.4 mV add up to 1.87% of 0.70 V, within the 3% limit. Each is also
 within the specification's 9.5 mV a level.
 
 Revision 2
@@ -341,8 +341,8 @@ Known limits
   2 run of a full window at the start of a flush has not reached its case in
   100 trials, and the revision 2 patches add more than 500 cells.
 * Hold margins at the inputs are small at FF. With a minimum input delay of
-  0, the top's inputs keep +11.6 ps (ring_in_data), the blocks' input pins
-  inside the top +12.1 ps (RAY's scan_in[3]), the BANK's own inputs +9.4 ps
+  0, the top's inputs keep +10.5 ps (ring_in_data), the blocks' input pins
+  inside the top +11.4 ps (RAY's scan_in[3]), the BANK's own inputs +9.4 ps
   in sign-off (bank_id) and RAY's +10.6 ps (lane_credit). Data from the SoC must
   therefore not change earlier than about 11 ps before the mean clock arrival
   at the top's registers. The flat check, which times the top with the
