@@ -59,4 +59,43 @@ keeps most of the base logic in place.
 Runs
 ----
 
-ROUTES_AND_SIGNOFF
+Both blocks were patched and routed by ``make gds-ray-eco`` and
+``gds-bank-eco`` on the clean rebuild's databases, at commit 7bf8b54 of the
+patch (the later commits change only the top's handling in eco/patch.py, and
+RAY's edit script from the final eco/patch.py is the same file). The route
+stage edits the database, places the new cells with every base cell locked
+(0 base cells moved), routes every wire again, repairs antennas and compares
+the timing on extracted parasitics with the base's.
+
+RAY (run eco_ray_route3, 36 minutes, 4 threads) routed to 0 DRC markers after
+four iterations, and the stage then stopped on its timing check:
+
+.. code-block:: none
+
+   eco: edits made, 113 nets emptied
+   eco: 0 base cells moved, 859 nets routed again
+   eco: every wire routed again (47689 more nets)
+   eco: detailed route left 0 violations after 0 antenna rounds
+   [ERROR FLW-0933] eco: the edits broke timing: slow setup -339.6 ps (base 19.5),
+     slow hold -89.5 ps (base 23.0), fast hold -78.4 ps (base 9.5)
+
+The worst setup path starts at a new flop with 41 loads (slew 294 ps), runs
+through the range compare as the area mapping built it, ten gates deep, and
+ends at a buffer clock gate's enable in RAY's lane buffer. New flops also
+joined scan-enable branches that were already near their limit, and 171 SE
+pins read up to 332 ps against 320. The route stage places and routes but
+repairs nothing, so slew, fanout and the new logic's depth stand as the patch
+made them. A repair of the new nets after placement is the next change. It
+will add buffers and resize, so RAY's count will rise above 484, and the
+choice between the area mapping and the flow's delay mapping (445 gates for
+RAY's cone against 380) has to be made on the repaired timing.
+
+The BANK's route (run eco_bank_route3) started from its 1,408-cell patch and
+stood at 7,985, 3,622 and 3,337 markers after its first three iterations of
+about 7 minutes each. It was stopped, since the same timing check would stop
+it for the same causes.
+
+The top's stage (``make gds-top-eco``) computed its patch of 13 cells on a
+copy of the first clean rebuild's top with the base views standing in for the
+blocks' revision 2 views. Its route needs both blocks' revision 2 views and
+has not run.

@@ -67,3 +67,5 @@ top_fix2,top of the clean rebuild from its ECO stage with a 10% slew margin in t
 eco_bank_patch3,"revision 2 patch of the BANK with counterexamples, rectification and area mapping (1,408 cells to add; 1,120 removed; 1,598 pins of 961 base cells moved to other nets)",,,,,,,revision2_eco.rst
 eco_ray_patch3,"revision 2 patch of RAY with counterexamples, rectification and area mapping (484 cells to add; 111 removed; 218 pins of 149 base cells moved to other nets)",,,,,,,revision2_eco.rst
 eco_top_patch,revision 2 patch of the top (13 cells to add; 8 removed; 8 pins of 5 base cells moved),,,,,,,revision2_eco.rst
+eco_ray_route3,"revision 2 ECO of RAY (484 cells; base cells locked, 0 moved): every wire routed again to 0 DRC markers; stopped by its timing check (setup -339.6 ps at SS, hold -89.5 ps at SS and -78.4 ps at FF; 171 SE pins over 320 ps)",-339.6,,-78.4,,0,,revision2_eco.rst
+eco_bank_route3,"revision 2 ECO of the BANK (1,408 cells; 0 base cells moved): full detailed route stopped after 3 iterations at 3,337 markers",,,,,3337,,revision2_eco.rst
