@@ -67,13 +67,13 @@ $(3)/patch.key: $(3)/synth.key FORCE
 	@echo $$(ECO_CELL_LIMIT) > $(3)/cell_limit.new
 	@cmp -s $(3)/cell_limit.new $(3)/cell_limit.txt || cp $(3)/cell_limit.new $(3)/cell_limit.txt
 	@$$(FLOW_STAMP) $$@ $(3)/synth.key $(2)/final.odb $(2)/lib_files.txt $(ROOT)/flow/$(4)/setup.tcl \
-	  $(ROOT)/eco/dump.tcl $(ROOT)/eco/patch.py $(3)/cell_limit.txt
+	  $(ROOT)/eco/dump.tcl $(ROOT)/eco/patch.py $(ROOT)/eco/eco.mk $(3)/cell_limit.txt
 
 $(3)/patch.done: $(3)/patch.key $(3)/synth.done
 	rm -f $$@ $(3)/route.done $(3)/over_limit.txt
 	$$(call flow_openroad,$(2),$(4),$(ROOT)/eco/dump.tcl,VHM_DB=$(2)/final.odb VHM_DUMP=$(3)/base.dump) \
 	  > $(3)/dump.log 2>&1 || { tail -20 $(3)/dump.log; exit 1; }
-	status=0; $$(PYTHON_EXE) $(ROOT)/eco/patch.py --area --netlist $(3)/synth.v --dump $(3)/base.dump \
+	status=0; $$(PYTHON_EXE) $(ROOT)/eco/patch.py $$(ECO_PATCH_OPTIONS) --netlist $(3)/synth.v --dump $(3)/base.dump \
 	  --libs $(2)/lib_files.txt --setup $(ROOT)/flow/$(4)/setup.tcl --limit $$(ECO_CELL_LIMIT) \
 	  --report $(3)/patch.txt --edits $(3)/edits.tcl --chains $(3)/scan_chains.txt --changes $(3)/changes.txt \
 	  > $(3)/patch.log 2>&1 || status=$$$$?; \
@@ -145,6 +145,12 @@ endef
 
 # Cells that the revision may add at each level
 ECO_CELL_LIMIT := 500
+
+# The copied gates keep the flow's delay mapping. Mapped again for cell count (--area), RAY's
+# patch fell from 558 to 484 cells, but its range compare and dropped-point counter came out as
+# ripple chains, and setup stayed at -29.4 ps after the route stage's repair, which itself added
+# 118 cells.
+ECO_PATCH_OPTIONS :=
 
 # The blocks route every wire again after their edits
 ECO_ROUTE_SCRIPT_bank := $(ROOT)/eco/route.tcl

@@ -1,5 +1,5 @@
-# Revision 2 on a routed level: the patch's edits, placement of the new cells, incremental routing,
-# antennas, timing and fill
+# Revision 2 on a routed level: the patch's edits, repair of the new logic, placement of the new
+# cells, routing, antennas, timing and fill
 #
 # Writes 6_0_eco_placed.odb and 6_0_eco_routed.odb on the way, and 6_1_fill.odb and 6_1_fill.sdc of
 # the stage's flow variant for the stock final report.
@@ -95,14 +95,43 @@ foreach net_name [dict keys $touched] {
 }
 puts "eco: edits made, [llength $emptied] nets emptied"
 
+# Repair of the new logic
+# The nets that the edits left alone keep their routed state, so slew, fanout and timing are
+# repaired on the changed nets only, on placement estimates, by buffering them and resizing the
+# cells on them. The clock nets stay as the tree built them.
+set kept {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+set before [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design_helper
+# Pin swaps, gate cloning and buffer removal move pins off nets, which the kept nets refuse
+set ::env(SKIP_PIN_SWAP) 1
+set ::env(SKIP_GATE_CLONING) 1
+set ::env(SKIP_BUFFER_REMOVAL) 1
+repair_timing_helper -setup
+repair_timing_helper -hold
+foreach object $kept {
+  $object setDoNotTouch 0
+}
+puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
+
 # Placement
-# Only new cells move, each with a free site on either side so that it keeps clear of its routed
-# neighbours' pins.
+# Only new and resized cells move, each with a free site on either side so that it keeps clear of
+# its routed neighbours' pins.
 set locked {}
 set fresh {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
