@@ -1098,8 +1098,12 @@ take a net of the new netlist instead. This is how a changed control reaches
 many registers with one edit (the BANK's freeze, which now also holds the
 pipeline for a window allocation, enables most of the probe registers). The
 pins are chosen greedily, each move correcting the most register inputs that
-differ while spoiling none. What is left is copied from the new netlist, and
-the copied gates are mapped again by ABC as one network for the fewest cells.
+differ while spoiling none. What is left is copied from the new netlist with
+the flow's delay mapping. The route stage then repairs slew, fanout, setup and
+hold on the changed nets only, since every other net keeps its routed state.
+The copied gates can also be mapped again by ABC for the fewest cells (option
+--area of eco/patch.py), which saves cells at RAY but builds its new compare
+and counter as slow chains.
 The patched netlist is proved equal to the new one with the registers cut, and
 sign-off's equiv and rtl checks then prove the routed result against the
 revision 2 netlist and RTL.
@@ -1114,8 +1118,10 @@ RAY    484          111            218 on 149 cells
 Top    13           8              8 on 5 cells
 =====  ===========  =============  ================================
 
-RAY and the top are within the limit. The BANK is not. Its change reaches the
-bucket SRAMs' write ports (206 pins), the probe stages, the free, pending and
+These are the area-mapped patches for the blocks. With the flow's delay
+mapping RAY's patch adds 558 cells, and the repair of its timing adds more (132
+in the last run), so only the top's patch is within the limit. The BANK's
+change reaches the bucket SRAMs' write ports (206 pins), the probe stages, the free, pending and
 touched vectors of 64 bits each and the sequencer's key, and far more base
 logic is replaced than in a flat synthesis, which grows the BANK by about 330
 cells. The BANK's miss is listed in signoff/pending.

@@ -34,8 +34,9 @@ Making the patch:
 * Rectification moves base gate pins to a net of the new netlist, chosen
   greedily by how many differing register inputs one move corrects without
   spoiling any.
-* The copied gates are mapped again by ABC as one network for the fewest cells
-  (deepsyn for 20 iterations, then amap at unit area).
+* The copied gates can be mapped again by ABC as one network for the fewest
+  cells (deepsyn for 20 iterations, then amap at unit area; option --area).
+  The stage kept it at first and dropped it after the routes below.
 
 =====  ===============  ==============================  ================
 Level  Second attempt   Counterexamples and             With area
@@ -94,6 +95,49 @@ The BANK's route (run eco_bank_route3) started from its 1,408-cell patch and
 stood at 7,985, 3,622 and 3,337 markers after its first three iterations of
 about 7 minutes each. It was stopped, since the same timing check would stop
 it for the same causes.
+
+Repair in the route stage
+-------------------------
+
+The route stage now repairs the new logic after the edits (commit c104ce2).
+Every net that the edits left alone and every clock net is marked dont_touch,
+so the resizer buffers only the changed nets and resizes only the cells on
+them, on placement estimates. Pin swaps, gate cloning and buffer removal are
+skipped, because they move pins off kept nets (the first try stopped on that
+in ODB-0372).
+
+==================  =====  =========  ===========  =================  ======================
+Run                 Patch  Repair     DRC markers  Setup at SS        Result
+                           added
+==================  =====  =========  ===========  =================  ======================
+eco_ray_route4      484    118        0            -29.4 ps (base     timing check failed
+(area mapping)                                     +19.5)
+eco_bank_route4     1,408  173        1,833 after  not reached        stopped
+(area mapping)                        7 passes
+eco_ray_route5      558    132        0            -9.4 ps (base      timing check failed
+(delay mapping)                                    +19.5)
+==================  =====  =========  ===========  =================  ======================
+
+On RAY's area-mapped patch the repair brought the estimated setup slack from
+-242.6 to -1.2 ps and inserted 107 hold buffers, most on the new bits of the
+STEP and RANGE_MAX transfer, and hold came out met after the route. Setup did
+not: the dropped-point counter's incrementer, which the area mapping built as
+a chain of five OR5 gates, ends at -29.4 ps. Since the repair alone adds more
+than the 16 cells that the area mapping had saved below the limit, the patch
+stage now keeps the flow's delay mapping. With it the repair reached +16.1 ps
+of estimated setup. One hold path, into u_ring.u_step_cdc.dst_data[8], stays
+at about -39 ps on estimates in both runs, and came out met after the route.
+After the delay-mapped route, setup ends at -9.4 ps and 74 pins read over the
+320 ps slew limit: 56 scan-enable pins of the ring registers (up to 357 ps),
+where the new ring-domain flops joined the chain, and 16 inputs of new gates
+(up to 333 ps). The estimates found two slew violations where the routed
+level has 74. A repair on the routed and extracted level, as the top's ECO
+round makes one, is the next change. RAY's revision 2 then adds 690 cells
+(558 and 132), over the specification's 500.
+
+The BANK's area-mapped route with repair converged slowly (8,053, 3,541,
+2,908, 2,236, 2,006, 1,891 and 1,833 markers after seven passes of about 8
+minutes on a busy machine) and was stopped.
 
 The top's stage (``make gds-top-eco``) computed its patch of 13 cells on a
 copy of the first clean rebuild's top with the base views standing in for the

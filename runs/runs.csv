@@ -69,3 +69,6 @@ eco_ray_patch3,"revision 2 patch of RAY with counterexamples, rectification and 
 eco_top_patch,revision 2 patch of the top (13 cells to add; 8 removed; 8 pins of 5 base cells moved),,,,,,,revision2_eco.rst
 eco_ray_route3,"revision 2 ECO of RAY (484 cells; base cells locked, 0 moved): every wire routed again to 0 DRC markers; stopped by its timing check (setup -339.6 ps at SS, hold -89.5 ps at SS and -78.4 ps at FF; 171 SE pins over 320 ps)",-339.6,,-78.4,,0,,revision2_eco.rst
 eco_bank_route3,"revision 2 ECO of the BANK (1,408 cells; 0 base cells moved): full detailed route stopped after 3 iterations at 3,337 markers",,,,,3337,,revision2_eco.rst
+eco_ray_route4,"revision 2 ECO of RAY with the route stage's repair, area-mapped patch (484 cells and 118 from the repair): 0 DRC markers; setup -29.4 ps at SS on the dropped-point counter",-29.4,,,,0,,revision2_eco.rst
+eco_bank_route4,"revision 2 ECO of the BANK with the route stage's repair, area-mapped patch (1,408 cells and 173 from the repair): stopped after 7 passes at 1,833 markers",,,,,1833,,revision2_eco.rst
+eco_ray_route5,"revision 2 ECO of RAY with the route stage's repair, delay-mapped patch (558 cells and 132 from the repair): 0 DRC markers; setup -9.4 ps at SS; 74 pins over the slew limit",-9.4,,,,0,,revision2_eco.rst
