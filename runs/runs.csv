@@ -72,3 +72,6 @@ eco_bank_route3,"revision 2 ECO of the BANK (1,408 cells; 0 base cells moved): f
 eco_ray_route4,"revision 2 ECO of RAY with the route stage's repair, area-mapped patch (484 cells and 118 from the repair): 0 DRC markers; setup -29.4 ps at SS on the dropped-point counter",-29.4,,,,0,,revision2_eco.rst
 eco_bank_route4,"revision 2 ECO of the BANK with the route stage's repair, area-mapped patch (1,408 cells and 173 from the repair): stopped after 7 passes at 1,833 markers",,,,,1833,,revision2_eco.rst
 eco_ray_route5,"revision 2 ECO of RAY with the route stage's repair, delay-mapped patch (558 cells and 132 from the repair): 0 DRC markers; setup -9.4 ps at SS; 74 pins over the slew limit",-9.4,,,,0,,revision2_eco.rst
+clean2_bank_signoff,second clean make signoff from an empty build: BANK whole sign-off (SIGNOFF PASS; 30 passed with rebuilt; record matches),180.4,0,9.4,0,0,1809.2,clean_rebuild2.rst
+clean2_ray_signoff,second clean make signoff from an empty build: RAY whole sign-off (SIGNOFF PASS; 30 passed with rebuilt; record matches),22.6,0,9.5,0,0,,clean_rebuild2.rst
+clean2_top_signoff,second clean make signoff from an empty build: top whole sign-off (SIGNOFF PASS; 30 passed; record matches; database equal to top_fix2's),199.0,0,7.4,0,0,3879.8,clean_rebuild2.rst
