@@ -28,16 +28,16 @@ help:
 	@echo "signoff            every level to GDS, its sign-off run, the own scripts, revision 2 of every level"
 	@echo "gds-LEVEL-eco      revision 2 of a block by ECO on its routed database (signoff-LEVEL-eco)"
 	@echo "gds-top-eco        revision 2 of the top on the blocks' revision 2 views (signoff-top-eco)"
-	@echo "signoff-own        the project's own sign-off scripts"
+	@echo "signoff-own        the project's own sign-off scripts (signoff-own-eco: on revision 2)"
 	@echo "checks-bad         the own scripts on their bad inputs"
 
 ci:
 	scripts/ci.sh
 
 # Every level to GDS and its whole sign-off run, the two blocks side by side, then the top, then
-# the own scripts on the base revision, then revision 2 by ECO, the blocks side by side and then
-# the top on their views; each part runs even when an earlier one fails, and the target fails if
-# any did.
+# the own scripts on the base revision, then revision 2 by ECO, the blocks side by side, the top
+# on their views and the own scripts on revision 2. Each part runs even when an earlier one fails,
+# and the target fails if any did.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -j2 -k signoff-bank signoff-ray || failed="$$failed signoff-bank/signoff-ray"; \
@@ -45,6 +45,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
 	$(MAKE) --no-print-directory -j2 -k signoff-bank-eco signoff-ray-eco || failed="$$failed signoff-bank-eco/signoff-ray-eco"; \
 	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed signoff-top-eco"; \
+	$(MAKE) --no-print-directory signoff-own-eco || failed="$$failed signoff-own-eco"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 docs:

@@ -1,33 +1,44 @@
 # The project's own sign-off checks (doc/checks.rst)
 #
 # CHECKS_STAGE picks the databases: final for sign-off, placed while the flow is not yet through.
+# CHECKS_REVISION picks the revision: 1 is the base, 2 the ECO revision (databases in NAME_eco).
 
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_REVISION ?= 1
+ifneq ($(words $(filter 1 2,$(CHECKS_REVISION))) $(words $(CHECKS_REVISION)),1 1)
+$(error CHECKS_REVISION is "$(CHECKS_REVISION)", which is neither 1 nor 2)
+endif
+CHECKS_SUFFIX := $(if $(filter 2,$(CHECKS_REVISION)),_eco)
+CHECKS_BUILD := $(BUILD)/checks$(CHECKS_SUFFIX)
 CHECKS_STAGE ?= final
 CHECKS_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 CHECKS_TIMEOUT ?= 900
 CHECKS_OPENROAD = timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit
 CHECKS_STA = timeout $(CHECKS_TIMEOUT) sta -no_init -no_splash -threads 4 -exit
 CHECKS_LEVELS := vhm_bank vhm_ray vhm_top
-CHECKS_MODELS := $(sort $(wildcard $(ROOT)/rtl/models/*.sv))
 CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Revision 2's RTL is the patched copy that make rev2-rtl writes
+CHECKS_RTL ?= $(if $(filter 2,$(CHECKS_REVISION)),$(BUILD)/rev2/rtl,$(ROOT)/rtl)
+CHECKS_MODELS := $(sort $(wildcard $(CHECKS_RTL)/models/*.sv))
 
 # Inputs of each level
 define checks_inputs
-CHECKS_DB_$(1) ?= $(BUILD)/flow/$(1)/$$(CHECKS_STAGE).odb
-CHECKS_CHAINS_$(1) ?= $(BUILD)/flow/$(1)/scan_chains.txt
-CHECKS_LIBS_$(1) ?= $(BUILD)/flow/$(1)/lib_files.txt
+CHECKS_FLOW_$(1) ?= $(BUILD)/flow/$(1)$(CHECKS_SUFFIX)
+CHECKS_SIGNOFF_$(1) ?= $(BUILD)/signoff/$(1)$(CHECKS_SUFFIX)
+CHECKS_DB_$(1) ?= $$(CHECKS_FLOW_$(1))/$$(CHECKS_STAGE).odb
+CHECKS_CHAINS_$(1) ?= $$(CHECKS_FLOW_$(1))/scan_chains.txt
+CHECKS_LIBS_$(1) ?= $$(CHECKS_FLOW_$(1))/lib_files.txt
 CHECKS_SDC_$(1) ?= $(ROOT)/constraints/$(1).func.sdc
-CHECKS_REPORT_$(1) ?= $(BUILD)/signoff/$(1)/report.json
-CHECKS_SPEF_$(1) ?= $$(if $$(filter final,$$(CHECKS_STAGE)),$(BUILD)/signoff/$(1)/parasitics/SS.spef)
-CHECKS_SPEF_FAST_$(1) ?= $(BUILD)/signoff/$(1)/parasitics/FF.spef
+CHECKS_REPORT_$(1) ?= $$(CHECKS_SIGNOFF_$(1))/report.json
+CHECKS_SPEF_$(1) ?= $$(if $$(filter final,$$(CHECKS_STAGE)),$$(CHECKS_SIGNOFF_$(1))/parasitics/SS.spef)
+CHECKS_SPEF_FAST_$(1) ?= $$(CHECKS_SIGNOFF_$(1))/parasitics/FF.spef
 endef
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_inputs,$(level))))
 
 CHECKS_NETLISTS = $(CHECKS_BUILD)/$(CHECKS_STAGE)/netlist
 CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
 
-.PHONY: signoff-own checks-bad checks-xcheck checks-xcheck-netlist checks-ir checks-clock-slew checks-flat-timing
+.PHONY: signoff-own signoff-own-eco checks-inputs checks-bad checks-xcheck checks-xcheck-netlist checks-ir checks-clock-slew checks-flat-timing
 .PHONY: $(foreach level,bank ray top,checks-scan-$(level) checks-levels-$(level) checks-clocks-$(level) checks-clock-tree-$(level))
 .PHONY: checks-clock-figures
 
@@ -39,13 +50,15 @@ CHECKS_ALL := checks-xcheck checks-xcheck-netlist \
 	checks-clocks-bank checks-clocks-ray checks-clocks-top \
 	checks-flat-timing checks-ir checks-clock-slew
 
+CHECKS_SUBJECT = the $(CHECKS_STAGE) databases$(if $(filter 2,$(CHECKS_REVISION)), of revision 2)
+
 signoff-own:
 	@failed=""; \
 	for check in $(CHECKS_ALL); do \
 		echo "== $$check"; \
 		$(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	echo "== own checks on the $(CHECKS_STAGE) databases"; \
+	echo "== own checks on $(CHECKS_SUBJECT)"; \
 	unlisted=""; \
 	for check in $(CHECKS_ALL); do \
 		case " $$failed " in \
@@ -59,6 +72,44 @@ signoff-own:
 		esac; \
 	done; \
 	test -z "$$unlisted"
+
+# The same checks on revision 2, in build/checks_eco. A missing input fails the target even where
+# the check that reads it has a row in signoff/pending.
+signoff-own-eco:
+	@inputs=0; checks=0; \
+	echo "== checks-inputs"; \
+	$(CHECKS_MAKE) checks-inputs CHECKS_REVISION=2 || inputs=1; \
+	$(CHECKS_MAKE) signoff-own CHECKS_REVISION=2 || checks=1; \
+	[ $$inputs -eq 0 ] || echo "FAIL  checks-inputs (revision 2 inputs missing, listed first)"; \
+	test $$inputs -eq 0 -a $$checks -eq 0
+
+# Inputs of the revision's checks
+# A Liberty list must not name the other revision's files, because the clock figures and the flat
+# timing would then read the other revision's blocks without an error.
+CHECKS_OTHER_FLOW := $(foreach level,$(CHECKS_LEVELS),$(BUILD)/flow/$(level)$(if $(CHECKS_SUFFIX),,_eco)/)
+CHECKS_INPUTS = $(sort $(CHECKS_RTL)/vhm_pkg.sv \
+	$(foreach level,$(CHECKS_LEVELS),$(CHECKS_DB_$(level)) $(CHECKS_CHAINS_$(level)) $(CHECKS_LIBS_$(level)) \
+		$(CHECKS_REPORT_$(level)) $(CHECKS_SPEF_$(level))) \
+	$(foreach corner,$(CLOCK_CORNERS),$(subst %,$(corner),$(CLOCK_SPEF_PATTERN))) \
+	$(foreach spef,$(FLAT_SPEF_slow) $(FLAT_SPEF_fast),$(lastword $(subst =, ,$(spef)))))
+
+checks-inputs:
+	@failed=0; \
+	for file in $(CHECKS_INPUTS); do \
+		test -f $$file || { echo "FAIL  revision $(CHECKS_REVISION): no $$file"; failed=1; }; \
+	done; \
+	for list in $(sort $(foreach level,$(CHECKS_LEVELS),$(CHECKS_LIBS_$(level)))); do \
+		test -f $$list || continue; \
+		for file in $$(cat $$list); do \
+			test -f $$file || { echo "FAIL  revision $(CHECKS_REVISION): no $$file, named in $$list"; failed=1; }; \
+		done; \
+		for folder in $(CHECKS_OTHER_FLOW); do \
+			if grep -q -F $$folder $$list; then \
+				echo "FAIL  revision $(CHECKS_REVISION): $$list names files in $$folder"; failed=1; \
+			fi; \
+		done; \
+	done; \
+	test $$failed -eq 0 && echo "ok   revision $(CHECKS_REVISION): $(words $(CHECKS_INPUTS)) inputs and the files of the Liberty lists"
 
 # Cell models
 $(CHECKS_CELLS): $(ROOT)/checks/cell_models.py
@@ -77,7 +128,7 @@ $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_netlist,$(level))))
 
 # Four-state check: $(call checks_xcheck,NAME,SOURCES)
 # A failed elaboration prints the simulator's own lines, since the cause is often a tool limit.
-XCHECK_RTL := $(ROOT)/rtl/vhm_pkg.sv $(filter-out %/vhm_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv))) \
+XCHECK_RTL := $(CHECKS_RTL)/vhm_pkg.sv $(filter-out %/vhm_pkg.sv,$(sort $(wildcard $(CHECKS_RTL)/*.sv))) \
 	$(CHECKS_MODELS) $(ROOT)/checks/icg_model.v
 XCHECK_NAME ?= rtl
 XCHECK_NETLIST = $(CHECKS_CELLS) $(CHECKS_MODELS) $(foreach level,$(CHECKS_LEVELS),$(CHECKS_NETLISTS)/$(level).v)
@@ -152,7 +203,7 @@ CLOCK_CORNERS ?= SS TT FF
 CLOCK_MODES ?= func shift
 CLOCK_DB ?= $(CHECKS_DB_vhm_top)
 CLOCK_LIBS ?= $(CHECKS_LIBS_vhm_top)
-CLOCK_SPEF_PATTERN ?= $(BUILD)/signoff/vhm_top/parasitics/%.spef
+CLOCK_SPEF_PATTERN ?= $(CHECKS_SIGNOFF_vhm_top)/parasitics/%.spef
 CLOCK_SDC_PATTERN ?= $(ROOT)/constraints/vhm_top.%.sdc
 CLOCK_OUT ?= $(CHECKS_BUILD)/clock_figures
 CLOCK_OPENROAD = timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit
@@ -195,8 +246,8 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_DERATE := fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x28
 FLAT_NETLISTS = $(foreach level,$(CHECKS_LEVELS),$(CHECKS_NETLISTS)/$(level).v)
-flat_spef = -=$(BUILD)/signoff/vhm_top/parasitics/$(1).spef u_ray=$(BUILD)/signoff/vhm_ray/parasitics/$(1).spef \
-	$(foreach bank,0 1 2 3,u_bank$(bank)=$(BUILD)/signoff/vhm_bank/parasitics/$(1).spef)
+flat_spef = -=$(CHECKS_SIGNOFF_vhm_top)/parasitics/$(1).spef u_ray=$(CHECKS_SIGNOFF_vhm_ray)/parasitics/$(1).spef \
+	$(foreach bank,0 1 2 3,u_bank$(bank)=$(CHECKS_SIGNOFF_vhm_bank)/parasitics/$(1).spef)
 FLAT_SPEF_slow ?= $(call flat_spef,SS)
 FLAT_SPEF_fast ?= $(call flat_spef,FF)
 FLAT_LIBS ?= $(CHECKS_BUILD)/flat/libs.txt
@@ -314,3 +365,6 @@ checks-bad: $(CHECKS_CELLS) $(CHECKS_BUILD)/cases/vhm_top.odb $(CHECKS_BUILD)/ca
 		CHECKS_LIBS_vhm_bank=/dev/null CHECKS_LIBS_vhm_ray=/dev/null)
 	$(call checks_expect_fail,clock-slew,limit clock-path slew,\
 		$(CHECKS_MAKE) checks-clock-slew CHECKS_SDC_FILES=$(ROOT)/tests/cases/checks_clock_slew.sdc)
+	@echo $(CHECKS_CASE_LIBS) $(BUILD)/flow/vhm_ray/views/vhm_ray_slow.lib > $(CHECKS_BUILD)/cases/base_libs.txt
+	$(call checks_expect_fail,inputs,^FAIL  revision 2: .*base_libs.txt names files in .*/flow/vhm_ray/,\
+		$(CHECKS_MAKE) checks-inputs CHECKS_REVISION=2 CHECKS_LIBS_vhm_top=$(CHECKS_BUILD)/cases/base_libs.txt)

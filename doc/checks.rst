@@ -27,6 +27,9 @@ checks-flat-timing     setup and hold of the top with the blocks' netlists  no n
                        and fast
 checks-ir              static IR drop of the top and a partition added      3% per rail
 checks-clock-slew      no SDC limits clock-path slew                        no such limit
+checks-inputs          every input of the revision's checks is there, and   none missing
+                       no Liberty list names the other revision's files
+signoff-own-eco        every check of signoff-own on revision 2             the same limits
 =====================  ===================================================  ===============================
 
 LEVEL is bank, ray or top.
@@ -34,11 +37,31 @@ LEVEL is bank, ray or top.
 The databases are picked by ``CHECKS_STAGE``, which is ``final`` for sign-off
 (build/flow/NAME/final.odb) and can be set to ``placed`` while the flow has
 not reached the end. Every input is a make variable that can be pointed
-elsewhere: ``CHECKS_DB_NAME``, ``CHECKS_CHAINS_NAME`` (the flow's chain
-report), ``CHECKS_LIBS_NAME``, ``CHECKS_SDC_NAME`` and ``CHECKS_REPORT_NAME``
-(the level's sign-off report.json), with NAME one of vhm_bank, vhm_ray and
-vhm_top. ``CHECKS_TIMEOUT`` (900 s) bounds every tool run. Output goes to
-build/checks.
+elsewhere: ``CHECKS_FLOW_NAME`` and ``CHECKS_SIGNOFF_NAME`` (the level's flow
+and sign-off folders), ``CHECKS_DB_NAME``, ``CHECKS_CHAINS_NAME`` (the flow's
+chain report), ``CHECKS_LIBS_NAME``, ``CHECKS_SDC_NAME``,
+``CHECKS_REPORT_NAME`` (the level's sign-off report.json) and ``CHECKS_RTL``
+(rtl/), with NAME one of vhm_bank, vhm_ray and vhm_top. ``CHECKS_TIMEOUT``
+(900 s) bounds every tool run. Output goes to build/checks.
+
+``make signoff-own-eco`` runs the same checks with the same limits on
+revision 2, and any single check does so with ``CHECKS_REVISION=2`` (for
+example ``make checks-ir CHECKS_REVISION=2``). The databases, chain reports
+and Liberty lists then come from build/flow/NAME_eco, the sign-off reports and
+parasitics from build/signoff/NAME_eco, and the RTL from the patched copy in
+build/rev2/rtl that ``make rev2-rtl`` writes. The netlists are written from
+the revision 2 databases, and the top's clock figures and flat timing read
+vhm_top_eco with every level's revision 2 parasitics. The top's Liberty list
+names the blocks' revision 2 views. Output goes to build/checks_eco, and the
+summary says that it covers revision 2. Rows in signoff/pending apply under
+the same check names.
+
+Before the checks, signoff-own-eco runs checks-inputs, which prints every
+input that is missing. A missing input fails the target even when the check
+that reads it has a pending row, since a check that never ran must not stand
+as open. checks-inputs also fails when a Liberty list names a file in the
+other revision's flow folders, because the top would then be timed against
+the wrong blocks without any error.
 
 ``make checks-bad`` runs each check on a bad input kept in tests/cases and
 passes only when every check fails, and fails for the fault that was planted.

@@ -1099,8 +1099,8 @@ many registers with one edit (the BANK's freeze, which now also holds the
 pipeline for a window allocation, enables most of the probe registers). The
 pins are chosen greedily, each move correcting the most register inputs that
 differ while spoiling none. What is left is copied from the new netlist with
-the flow's delay mapping. The route stage then repairs slew, fanout, setup and
-hold on the changed nets only, since every other net keeps its routed state.
+the flow's delay mapping, and the route and repair stages below repair its
+timing.
 The copied gates can also be mapped again by ABC for the fewest cells (option
 --area of eco/patch.py), which saves cells at RAY but builds its new compare
 and counter as slow chains.
@@ -1125,6 +1125,33 @@ change reaches the bucket SRAMs' write ports (206 pins), the probe stages, the f
 touched vectors of 64 bits each and the sequencer's key, and far more base
 logic is replaced than in a flat synthesis, which grows the BANK by about 330
 cells. The BANK's miss is listed in signoff/pending.
+
+Routing the change
+------------------
+
+Two stages take the patch onto the routed base database. The route stage
+(eco/route.tcl) makes the edits, places the new cells and routes the level.
+The patch gives each new cell the centre of the pins it connects to, and the
+global placer then spreads the new cells from there at the flow's placement
+density, with every base cell fixed, before the detailed placer legalizes
+them with a free site on either side. Without the spreading the BANK's new
+cells piled up to 70 in 16 square microns, and its detailed route stalled
+above 1,800 markers. The stage then repairs slew, fanout, setup and hold on
+placement estimates. Every net that the edits left alone and every clock net
+is marked dont_touch during the repair, so the resizer buffers only changed
+nets and resizes only the cells on them. Pin swaps, gate cloning and buffer
+removal are off, because they move pins off kept nets. Every wire is then
+removed and the level is routed again along its global routes, with antenna
+repair.
+
+The repair stage (eco/repair.tcl) extracts the routed level and runs the same
+repair on the extracted parasitics, with the routed round's 10% slew margin.
+Placement estimates read low on long nets: on RAY they found 2 slew
+violations where the routed level had 74, all on a scan-enable net whose new
+flops had raised its load to 95 pins. If the repair changes a cell, the level
+is routed again. The stage then checks the timing against the base's worst
+slack at each corner (a negative slack worse than the base's fails it), and
+the detailed route's markers, and fills the rows.
 
 Tests of revision 2
 -------------------

@@ -62,15 +62,16 @@ $(3)/synth.done: $(3)/synth.key
 # script of edits, the scan chains after them and a change list. A patch over the specification's
 # cell limit is still made, so that the revision is built and signed off, and the level's
 # sign-off target fails on it afterwards.
-# The cell limit is part of the key, so a patch made under a raised limit is made again
+# The cell limit and the patch's options are part of the key, so a patch made under another
+# limit or mapping is made again
 $(3)/patch.key: $(3)/synth.key FORCE
-	@echo $$(ECO_CELL_LIMIT) > $(3)/cell_limit.new
+	@echo $$(ECO_CELL_LIMIT) $$(ECO_PATCH_OPTIONS) > $(3)/cell_limit.new
 	@cmp -s $(3)/cell_limit.new $(3)/cell_limit.txt || cp $(3)/cell_limit.new $(3)/cell_limit.txt
 	@$$(FLOW_STAMP) $$@ $(3)/synth.key $(2)/final.odb $(2)/lib_files.txt $(ROOT)/flow/$(4)/setup.tcl \
-	  $(ROOT)/eco/dump.tcl $(ROOT)/eco/patch.py $(ROOT)/eco/eco.mk $(3)/cell_limit.txt
+	  $(ROOT)/eco/dump.tcl $(ROOT)/eco/patch.py $(3)/cell_limit.txt
 
 $(3)/patch.done: $(3)/patch.key $(3)/synth.done
-	rm -f $$@ $(3)/route.done $(3)/over_limit.txt
+	rm -f $$@ $(3)/route.done $(3)/repair.done $(3)/over_limit.txt
 	$$(call flow_openroad,$(2),$(4),$(ROOT)/eco/dump.tcl,VHM_DB=$(2)/final.odb VHM_DUMP=$(3)/base.dump) \
 	  > $(3)/dump.log 2>&1 || { tail -20 $(3)/dump.log; exit 1; }
 	status=0; $$(PYTHON_EXE) $(ROOT)/eco/patch.py $$(ECO_PATCH_OPTIONS) --netlist $(3)/synth.v --dump $(3)/base.dump \
@@ -82,31 +83,52 @@ $(3)/patch.done: $(3)/patch.key $(3)/synth.done
 	cat $(3)/patch.txt
 	touch $$@
 
-# Edits, placement and routing in one session on a copy of the base database, with the base's
-# parasitics extracted in a session of their own for its timing before the edits. The route
-# script, its further inputs and the database it starts from are set per level below.
+# Edits, placement, repair on placement estimates and routing in one session on a copy of the
+# base database, with the base's parasitics extracted in a session of their own for its timing
+# before the edits. The database it starts from and further inputs are set per level below.
 $(3)/route.key: $(3)/patch.key FORCE
-	@$$(FLOW_STAMP) $$@ $(3)/patch.key $$(ECO_ROUTE_SCRIPT_$(1)) $(ROOT)/flow/lib/eco_load.tcl \
+	@$$(FLOW_STAMP) $$@ $(3)/patch.key $(ROOT)/eco/route.tcl $(ROOT)/eco/lib.tcl $(ROOT)/flow/lib/eco_load.tcl \
 	  $(ROOT)/flow/lib/extract.tcl $(ROOT)/flow/lib/layout.mk $$(ECO_ROUTE_INPUTS_$(1))
 
 $(3)/route.done: $(3)/route.key $(3)/patch.done
-	rm -rf $(3)/results/asap7/$(4)/eco $(3)/logs/asap7/$(4)/eco $(3)/final.done $(3)/gds.done $(3)/views.done
+	rm -rf $(3)/results/asap7/$(4)/eco $(3)/logs/asap7/$(4)/eco $(3)/repair.done $(3)/final.done $(3)/gds.done \
+	  $(3)/views.done
 	mkdir -p $(3)/results/asap7/$(4)/eco
 	cp $$(or $$(ECO_START_$(1)),$(2)/final.odb) $(3)/results/asap7/$(4)/eco/6_0_eco_in.odb
 	cp $(2)/results/asap7/$(4)/$(call flow_variant,$(1))/6_1_fill.sdc $(3)/results/asap7/$(4)/eco/6_0_eco_in.sdc
 	$$(call flow_openroad,$(3),$(4),$(ROOT)/flow/lib/extract.tcl,VHM_DB=$(3)/results/asap7/$(4)/eco/6_0_eco_in.odb \
 	  VHM_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_in.spef) > $(3)/extract.log 2>&1 \
 	  || { tail -20 $(3)/extract.log; exit 1; }
-	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco RUN_SCRIPT=$$(ECO_ROUTE_SCRIPT_$(1)) \
+	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/eco/route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco VHM_ECO_IN=6_0_eco_in VHM_ECO_EDITS=$(3)/edits.tcl \
-	    VHM_ECO_NETS=$(3)/rerouted_nets.txt VHM_ECO_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_in.spef run) \
+	    VHM_ECO_NETS=$(3)/route_nets.txt VHM_ECO_BASE_SLACKS=$(3)/base_slacks.txt \
+	    VHM_ECO_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_in.spef run) \
 	  > $(3)/route.log 2>&1 || { tail -30 $(3)/route.log; exit 1; }
 	grep -h '^eco\|^  worst' $(3)/route.log
-	{ cat $(3)/changes.txt; echo; grep -h '^eco' $(3)/route.log; } > $(3)/change_list.txt
+	touch $$@
+
+# Repair on the routed level with its parasitics, extracted in a session of their own, a route
+# again if the repair changed a cell, the timing check against the base's, and fill
+$(3)/repair.key: $(3)/route.key FORCE
+	@$$(FLOW_STAMP) $$@ $(3)/route.key $(ROOT)/eco/repair.tcl $(ROOT)/eco/lib.tcl $(ROOT)/flow/lib/eco_route.mk
+
+$(3)/repair.done: $(3)/repair.key $(3)/route.done
+	rm -rf $$@ $(3)/final.done $(3)/gds.done $(3)/views.done $(3)/results/asap7/$(4)/eco/6_1_fill.* \
+	  $(3)/logs/asap7/$(4)/eco/6_0_eco_repair.log
+	$$(call flow_openroad,$(3),$(4),$(ROOT)/flow/lib/extract.tcl,VHM_DB=$(3)/results/asap7/$(4)/eco/6_0_eco_routed.odb \
+	  VHM_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_routed.spef) > $(3)/extract_routed.log 2>&1 \
+	  || { tail -20 $(3)/extract_routed.log; exit 1; }
+	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/eco/repair.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_repair VHM_ECO_IN=6_0_eco_routed VHM_ECO_NETS=$(3)/route_nets.txt \
+	    VHM_ECO_NETS_ALL=$(3)/rerouted_nets.txt VHM_ECO_BASE_SLACKS=$(3)/base_slacks.txt \
+	    VHM_ECO_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_routed.spef run) \
+	  > $(3)/repair.log 2>&1 || { tail -30 $(3)/repair.log; exit 1; }
+	grep -h '^eco\|^  worst' $(3)/repair.log
+	{ cat $(3)/changes.txt; echo; grep -h '^eco' $(3)/route.log $(3)/repair.log; } > $(3)/change_list.txt
 	touch $$@
 
 # The stock final report writes the final database, then the stock GDS step streams it
-$(3)/final.done: $(3)/route.done
+$(3)/final.done: $(3)/repair.done
 	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco do-6_report) > $(3)/final_report.log 2>&1 \
 	  || { tail -20 $(3)/final_report.log; exit 1; }
 	cp $(3)/results/asap7/$(4)/eco/6_final.odb $(3)/final.odb
@@ -135,10 +157,11 @@ signoff-$(1)-eco: $(3)/gds.done $(3)/views.done
 	if [ -f $(3)/over_limit.txt ]; then sed 's/^patch: /revision 2 of $(4): /' $(3)/over_limit.txt; exit 1; fi; \
 	exit $$$$status
 
-.PHONY: synth-$(1)-eco patch-$(1)-eco route-$(1)-eco gds-$(1)-eco views-$(1)-eco signoff-$(1)-eco
+.PHONY: synth-$(1)-eco patch-$(1)-eco route-$(1)-eco repair-$(1)-eco gds-$(1)-eco views-$(1)-eco signoff-$(1)-eco
 synth-$(1)-eco: $(3)/synth.done
 patch-$(1)-eco: $(3)/patch.done
 route-$(1)-eco: $(3)/route.done
+repair-$(1)-eco: $(3)/repair.done
 gds-$(1)-eco: $(3)/gds.done
 views-$(1)-eco: $(3)/views.done
 endef
@@ -151,10 +174,6 @@ ECO_CELL_LIMIT := 500
 # ripple chains, and setup stayed at -29.4 ps after the route stage's repair, which itself added
 # 118 cells.
 ECO_PATCH_OPTIONS :=
-
-# The blocks route every wire again after their edits
-ECO_ROUTE_SCRIPT_bank := $(ROOT)/eco/route.tcl
-ECO_ROUTE_SCRIPT_ray := $(ROOT)/eco/route.tcl
 
 $(eval $(call eco_level,bank,$(FLOW_BUILD)/vhm_bank,$(FLOW_BUILD)/vhm_bank_eco,vhm_bank))
 $(eval $(call eco_level,ray,$(FLOW_BUILD)/vhm_ray,$(FLOW_BUILD)/vhm_ray_eco,vhm_ray))
@@ -169,7 +188,7 @@ ECO_BANK_VIEWS := $(FLOW_BUILD)/vhm_bank_eco/views
 ECO_BLOCK_LEFS := $(ECO_RAY_VIEWS)/vhm_ray.lef $(ECO_BANK_VIEWS)/vhm_bank.lef
 ECO_BLOCK_LIBS := $(foreach corner,slow typical fast,$(ECO_RAY_VIEWS)/vhm_ray_$(corner).lib $(ECO_BANK_VIEWS)/vhm_bank_$(corner).lib)
 ECO_BLOCK_CANON := $(addprefix $(TOP_ECO)/blocks/,$(addsuffix .canon,$(notdir $(ECO_BLOCK_LIBS))))
-ECO_BLOCK_STAGES := synth.done route.done final.done gds.done
+ECO_BLOCK_STAGES := synth.done route.done repair.done final.done gds.done
 $(addprefix $(TOP_ECO)/,$(ECO_BLOCK_STAGES)): private RAY_VIEWS = $(ECO_RAY_VIEWS)
 $(addprefix $(TOP_ECO)/,$(ECO_BLOCK_STAGES)): private BANK_VIEWS = $(ECO_BANK_VIEWS)
 
@@ -183,7 +202,6 @@ $(TOP_ECO)/blocks.key: $(FLOW_BUILD)/vhm_ray_eco/views.done $(FLOW_BUILD)/vhm_ba
 # The top routes every wire again as the blocks do. Routing only the edited nets stopped in the
 # detailed router's pin access (DRT-1231) on a flop that the edits had not touched, after the
 # router had begun to repair same-net markers that its own check finds in the base top.
-ECO_ROUTE_SCRIPT_top := $(ROOT)/eco/route.tcl
 ECO_ROUTE_INPUTS_top := $(ROOT)/eco/top_blocks.tcl $(ROOT)/flow/vhm_top/layout.mk $(TOP_ECO)/blocks.key
 ECO_START_top := $(TOP_ECO)/start.odb
 

@@ -1,31 +1,20 @@
-# Revision 2 on a routed level: the patch's edits, repair of the new logic, placement of the new
-# cells, routing, antennas, timing and fill
+# Revision 2 on a routed level: the patch's edits, placement of the new cells, repair of the new
+# logic on placement estimates, and the route
 #
-# Writes 6_0_eco_placed.odb and 6_0_eco_routed.odb on the way, and 6_1_fill.odb and 6_1_fill.sdc of
-# the stage's flow variant for the stock final report.
+# Writes 6_0_eco_placed.odb and 6_0_eco_routed.odb with its SDC, and the base's worst slacks for
+# the repair stage (eco/repair.tcl), which repairs on the routed level and checks the timing.
 source $::env(VHM_ROOT)/flow/lib/eco_load.tcl
 source $::env(FASTROUTE_TCL)
+source $::env(VHM_ROOT)/eco/lib.tcl
 set db [ord::get_db]
 
-proc worst_slacks {} {
-  set found {}
-  foreach corner $::env(CORNERS) {
-    foreach {side path_delay} {setup max hold min} {
-      set path [lindex [find_timing_paths -path_delay $path_delay -corner $corner -sort_by_slack] 0]
-      dict set found $corner $side [get_property $path slack]
-    }
-  }
-  return $found
-}
-
 eco_summary "as routed"
-set base_slacks [worst_slacks]
+set channel [open $::env(VHM_ECO_BASE_SLACKS) w]
+puts $channel [eco_worst_slacks]
+close $channel
 
 # Cells as routed
-set routed {}
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
+set routed [eco_snapshot]
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
@@ -95,80 +84,24 @@ foreach net_name [dict keys $touched] {
 }
 puts "eco: edits made, [llength $emptied] nets emptied"
 
-# Repair of the new logic
-# The nets that the edits left alone keep their routed state, so slew, fanout and timing are
-# repaired on the changed nets only, on placement estimates, by buffering them and resizing the
-# cells on them. The clock nets stay as the tree built them.
-set kept {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
-    continue
-  }
-  if {[$net getSigType] eq "CLOCK" || ![dict exists $touched [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend kept $net
-  }
-}
-set before [llength [$block getInsts]]
-estimate_parasitics -placement
-repair_design_helper
-# Pin swaps, gate cloning and buffer removal move pins off nets, which the kept nets refuse
-set ::env(SKIP_PIN_SWAP) 1
-set ::env(SKIP_GATE_CLONING) 1
-set ::env(SKIP_BUFFER_REMOVAL) 1
-repair_timing_helper -setup
-repair_timing_helper -hold
-foreach object $kept {
-  $object setDoNotTouch 0
-}
-puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
+# Placement of the new cells
+# The patch gives each new cell the centre that it aims at. The global placer spreads them from
+# there into the free sites around, with every base cell fixed; on the BANK, the first try
+# without it piled up to 70 new cells in 16 square microns and its detailed route stalled at
+# 1,833 markers.
+eco_legalize $routed 1
+set placed [eco_snapshot]
 
-# Placement
-# Only new and resized cells move, each with a free site on either side so that it keeps clear of
-# its routed neighbours' pins.
-set locked {}
-set fresh {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fresh $name
-  }
-}
-# Names with escaped brackets do not pass through get_cells, so new flops go without padding
-set padded [get_cells [lsearch -all -inline -not $fresh {*\\*}]]
-set_placement_padding -instances $padded -left 1 -right 1
-detailed_placement
-set_placement_padding -instances $padded -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Repair of the new logic on placement estimates
+estimate_parasitics -placement
+puts "eco: repair added [eco_repair $touched] cells"
+
+# Only new and resized cells move
+eco_legalize $placed 0
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 # Cells new, moved or resized, and their nets
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {![dict exists $routed $name]} {
-    set changed 1
-  } elseif {[dict get $routed $name] ne $now} {
-    set changed 1
-    incr moved
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
+set moved [eco_touch_changed $routed touched]
 set rerouted 0
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
@@ -190,69 +123,6 @@ foreach net_name $emptied {
   odb::dbNet_destroy [$block findNet $net_name]
 }
 
-# Every wire goes, and the router routes the whole level again along the global routes, as the
-# flow's own ECO does. Routing only the changed nets stopped in DRT-1231 (a pin without an access
-# point) on a D pin of an untouched net after 18 minutes.
-set count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-}
-puts "eco: every wire routed again ($count more nets)"
-
-# Detailed route with the flow's settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-set markers 0
-if {[file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
-  set channel [open $::env(REPORTS_DIR)/5_eco_drc.rpt r]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-}
-puts "eco: detailed route left $markers violations after $rounds antenna rounds"
+eco_route_all
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
-
-# Timing on extracted parasitics, against the base's
-# The timer takes extracted parasitics only through SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_routed.spef
-}
-eco_summary "after the edits, extracted"
-set broken {}
-dict for {corner sides} [worst_slacks] {
-  dict for {side slack} $sides {
-    set before [dict get $base_slacks $corner $side]
-    if {$slack < 0 && $slack < $before} {
-      lappend broken "$corner $side [format %.1f $slack] ps (base [format %.1f $before])"
-    }
-  }
-}
-if {[llength $broken] > 0} {
-  utl::error FLW 933 "eco: the edits broke timing: [join $broken {, }]"
-}
-if {$markers > 0} {
-  utl::error FLW 934 "eco: detailed route left $markers violations"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_routed.sdc
