@@ -104,7 +104,7 @@ $(3)/route.done: $(3)/route.key $(3)/patch.done
 	    VHM_ECO_NETS=$(3)/route_nets.txt VHM_ECO_BASE_SLACKS=$(3)/base_slacks.txt \
 	    VHM_ECO_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_in.spef run) \
 	  > $(3)/route.log 2>&1 || { tail -30 $(3)/route.log; exit 1; }
-	grep -h '^eco\|^  worst' $(3)/route.log
+	grep -h '^eco[: ]\|^  worst' $(3)/route.log
 	touch $$@
 
 # Repair on the routed level with its parasitics, extracted in a session of their own, a route
@@ -123,8 +123,8 @@ $(3)/repair.done: $(3)/repair.key $(3)/route.done
 	    VHM_ECO_NETS_ALL=$(3)/rerouted_nets.txt VHM_ECO_BASE_SLACKS=$(3)/base_slacks.txt \
 	    VHM_ECO_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_routed.spef run) \
 	  > $(3)/repair.log 2>&1 || { tail -30 $(3)/repair.log; exit 1; }
-	grep -h '^eco\|^  worst' $(3)/repair.log
-	{ cat $(3)/changes.txt; echo; grep -h '^eco' $(3)/route.log $(3)/repair.log; } > $(3)/change_list.txt
+	grep -h '^eco[: ]\|^  worst' $(3)/repair.log
+	{ cat $(3)/changes.txt; echo; grep -h '^eco[: ]' $(3)/route.log $(3)/repair.log; } > $(3)/change_list.txt
 	touch $$@
 
 # The stock final report writes the final database, then the stock GDS step streams it

@@ -51,6 +51,16 @@ puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 puts "eco: [dict size $touched] nets routed again in all"
 
+# Fill, and the database, ahead of the extraction, because the extractor's wire segments leave
+# the database without the detailed router's minimum-area patches: the first run that wrote it
+# after an extraction in the same session kept 220 of 22,139 patches, and sign-off found 8,124
+# minimum-area markers on M2
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Timing on extracted parasitics, against the base's
 eco_extract $::env(RESULTS_DIR)/6_0_eco_repaired.spef
 eco_summary "after the repair, extracted"
@@ -69,9 +79,3 @@ if {[llength $broken] > 0} {
 if {$markers > 0} {
   utl::error FLW 934 "eco: detailed route left $markers violations"
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
