@@ -151,19 +151,27 @@ $(3)/views.done: $(3)/final.done $(ROOT)/flow/lib/views.tcl $(ROOT)/flow/lib/vie
 	done
 	touch $$@
 
+# Layout picture of the revision
+$(3)/routed.png: $(3)/final.done $(ROOT)/flow/lib/picture.tcl $(ROOT)/flow/lib/picture.py
+	$$(call flow_openroad,$(3),$(4),$(ROOT)/flow/lib/picture.tcl,VHM_DB=$(3)/final.odb VHM_BOXES=$(3)/routed.boxes) \
+	  > $(3)/picture.log 2>&1 || { tail -20 $(3)/picture.log; exit 1; }
+	$$(PYTHON_EXE) $(ROOT)/flow/lib/picture.py $(3)/routed.boxes $$@
+
 # The revision's whole sign-off run, against the base database for its frozen check
 signoff-$(1)-eco: $(3)/gds.done $(3)/views.done
 	cd $(ROOT) && signoff run signoff/$(4)_eco.toml --out $(BUILD)/signoff/$(4)_eco; status=$$$$?; \
 	if [ -f $(3)/over_limit.txt ]; then sed 's/^patch: /revision 2 of $(4): /' $(3)/over_limit.txt; exit 1; fi; \
 	exit $$$$status
 
-.PHONY: synth-$(1)-eco patch-$(1)-eco route-$(1)-eco repair-$(1)-eco gds-$(1)-eco views-$(1)-eco signoff-$(1)-eco
+.PHONY: synth-$(1)-eco patch-$(1)-eco route-$(1)-eco repair-$(1)-eco gds-$(1)-eco views-$(1)-eco picture-$(1)-eco \
+  signoff-$(1)-eco
 synth-$(1)-eco: $(3)/synth.done
 patch-$(1)-eco: $(3)/patch.done
 route-$(1)-eco: $(3)/route.done
 repair-$(1)-eco: $(3)/repair.done
 gds-$(1)-eco: $(3)/gds.done
 views-$(1)-eco: $(3)/views.done
+picture-$(1)-eco: $(3)/routed.png
 endef
 
 # Cells that the revision may add at each level
