@@ -15,6 +15,23 @@ vhm_bank,setup_slack_ns,0.180404
 vhm_bank,synth_cells,10335
 vhm_bank,timed_endpoints,11254
 vhm_bank,wire_length_um,73260.8
+vhm_bank_eco,bench_cycles,472824
+vhm_bank_eco,bench_lane_updates_per_kcycle,653
+vhm_bank_eco,bench_lanes,4
+vhm_bank_eco,cell_area_um2,1893.17
+vhm_bank_eco,cells_moved_pct,0.00771426
+vhm_bank_eco,core_area_um2,7279.5
+vhm_bank_eco,die_area_um2,7652.75
+vhm_bank_eco,excepted_endpoints,396
+vhm_bank_eco,exceptions,6
+vhm_bank_eco,hold_slack_ns,0.010531
+vhm_bank_eco,max_delays_ns,1.25
+vhm_bank_eco,period_ns,1.25
+vhm_bank_eco,power_mw,49.4708
+vhm_bank_eco,setup_slack_ns,0.025243
+vhm_bank_eco,synth_cells,10856
+vhm_bank_eco,timed_endpoints,11370
+vhm_bank_eco,wire_length_um,85743
 vhm_ray,bench_cycles,472500
 vhm_ray,bench_lane_updates_per_kcycle,654
 vhm_ray,bench_lanes,4
