@@ -51,11 +51,14 @@ proc eco_unlock {} {
 }
 
 # Legal sites for the cells that differ from a snapshot, with every other cell in place. With
-# spread set, the global placer first moves them at the flow's placement density, with the other
-# cells fixed, so that they spread into the free sites around the logic that they connect to
-# instead of piling up at the centre that the patch gives them. Each gets a free site on either
-# side, so that it keeps clear of its routed neighbours' pins. Names with escaped brackets do not
-# pass through get_cells, so new flops go without that padding in the detailed placement.
+# spread set, the global placer first moves the new gates at the flow's placement density, with
+# the other cells fixed, so that they spread into the free sites around the logic that they
+# connect to instead of piling up at the centre that the patch gives them. New registers go to
+# their clock leaf's buffer instead and stay there for the global placer: placed by their logic,
+# RAY's dropped-point counter ended up to 58 um from its leaf, with 82 ps of clock slew at TT
+# against 60. Each cell gets a free site on either side, so that it keeps clear of its routed
+# neighbours' pins. Names with escaped brackets do not pass through get_cells, so new flops go
+# without that padding in the detailed placement.
 proc eco_legalize {snapshot spread} {
   set free [eco_lock_others $snapshot]
   if {[llength $free] == 0} {
@@ -63,7 +66,26 @@ proc eco_legalize {snapshot spread} {
     return 0
   }
   if {$spread} {
+    set registers {}
+    foreach name $free {
+      set inst [$::block findInst $name]
+      set clock [$inst findITerm CLK]
+      if {![[$inst getMaster] isSequential] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$clock getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "eco: no driver on the clock net of $name"
+      }
+      $inst setLocation {*}[[$driver getInst] getLocation]
+      $inst setPlacementStatus LOCKED
+      lappend registers $inst
+    }
+    puts "eco: [llength $registers] new registers placed at their clock leaf's buffer"
     global_placement -skip_initial_place -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+    foreach inst $registers {
+      $inst setPlacementStatus PLACED
+    }
   }
   set padded [get_cells [lsearch -all -inline -not $free {*\\*}]]
   set_placement_padding -instances $padded -left 1 -right 1

@@ -84,6 +84,45 @@ foreach net_name [dict keys $touched] {
 }
 puts "eco: edits made, [llength $emptied] nets emptied"
 
+# Input ports reach logic only through their buffers
+# The patch connects new gates to the port's net where the new netlist reads the port, which
+# sign-off's electrical check refuses (RAY's ring_in_data). Those loads move behind the port's
+# buffer, whose output carries the same value.
+set moved_loads 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set buffers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[llength $buffers] != 1 || [llength $others] == 0} {
+    continue
+  }
+  set buffered [[[lindex $buffers 0] getInst] findITerm Y]
+  if {$buffered eq "NULL" || [$buffered getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm $others {
+    if {[dict exists $routed [[$iterm getInst] getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$buffered getNet]
+    dict set touched [$net getName] 1
+    dict set touched [[$buffered getNet] getName] 1
+    incr moved_loads
+  }
+}
+puts "eco: $moved_loads new loads of input ports moved behind the ports' buffers"
+
 # Placement of the new cells
 # The patch gives each new cell the centre that it aims at. The global placer spreads them from
 # there into the free sites around, with every base cell fixed; on the BANK, the first try

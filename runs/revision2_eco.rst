@@ -143,3 +143,46 @@ The top's stage (``make gds-top-eco``) computed its patch of 13 cells on a
 copy of the first clean rebuild's top with the base views standing in for the
 blocks' revision 2 views. Its route needs both blocks' revision 2 views and
 has not run.
+
+Spreading the new cells and a second repair
+-------------------------------------------
+
+The BANK's stalled route had one cause that the placement shows. The patch
+gives each new cell the centre of the pins it joins, and the detailed placer
+put up to 70 new cells into one 4 x 4 um bin beside base logic, so the pin
+density there was far above anything in the base. The route stage now runs
+the global placer on the new cells alone, at the flow's placement density
+with every base cell fixed, before the detailed placer legalizes them. On the
+same placed database this cut the largest bin from 70 to 46 new cells and the
+global route's wire length of the new nets from 20,545 to 14,272 um. The
+repair on placement estimates now follows that placement instead of preceding
+it.
+
+Estimates still read low on long nets, so a second stage (eco/repair.tcl)
+repairs the changed nets on the extracted routed level and routes again if a
+cell changed. Two faults showed in its first runs and were fixed. The stage
+wrote its database after an extraction in the same session, and the
+extractor's wire segments left the database without the detailed router's
+minimum-area patches (220 of 22,139 kept), so sign-off's routing check found
+8,124 minimum-area markers on M2. The database is now written before the
+extraction. The stage's timing check also timed scan_en at the function
+period, as the flow's constraints do and sign-off never does, and stopped
+RAY at -32.2 ps on scan_en to a ring_clk SE pin behind the slew repair's two
+new buffers. Setup is now judged with scan_en held at 0, as in sign-off's
+function mode, and hold with scan_en free.
+
+=====================  =======================  =======================
+Step                   BANK                     RAY
+=====================  =======================  =======================
+Patch (delay mapping)  1,743 cells              558 cells
+Route stage repair     194 cells                138 cells
+Route stage route      4,054, 480, 333, 5, 0    9,514, 744, 10, 0
+                       markers                  markers
+As routed, extracted   setup -5.6 ps, 71 slew   setup -5.1 ps, 30 slew
+                       pins over 320 ps         pins over 320 ps
+Repair stage           26 cells, 1 resized      10 cells
+Route again            0 markers                0 markers
+After the repair       setup +25.2 ps (SS),     setup +23.5 ps (SS,
+                       hold +9.9 ps (FF)        function mode), hold
+                                                +8.7 ps (FF)
+=====================  =======================  =======================
