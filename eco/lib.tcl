@@ -53,7 +53,7 @@ proc eco_unlock {} {
 # Legal sites for the cells that differ from a snapshot, with every other cell in place. With
 # spread set, the global placer first moves the new gates at the flow's placement density, with
 # the other cells fixed, so that they spread into the free sites around the logic that they
-# connect to instead of piling up at the centre that the patch gives them. New registers go to
+# connect to instead of piling up at the centre that the patch gives them. New registers go beside
 # their clock leaf's buffer instead and stay there for the global placer: placed by their logic,
 # RAY's dropped-point counter ended up to 58 um from its leaf, with 82 ps of clock slew at TT
 # against 60. Each cell gets a free site on either side, so that it keeps clear of its routed
@@ -66,11 +66,16 @@ proc eco_legalize {snapshot spread} {
     return 0
   }
   if {$spread} {
+    # Registers first, legalized beside their leaf with the new gates held where they stand.
+    # Stacked on the leaf's site through the global placement, RAY's 104 registers made it
+    # diverge (GPL-0305).
     set registers {}
+    set gates {}
     foreach name $free {
       set inst [$::block findInst $name]
       set clock [$inst findITerm CLK]
       if {![[$inst getMaster] isSequential] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        lappend gates $inst
         continue
       }
       set driver [[$clock getNet] getFirstOutput]
@@ -78,11 +83,24 @@ proc eco_legalize {snapshot spread} {
         error "eco: no driver on the clock net of $name"
       }
       $inst setLocation {*}[[$driver getInst] getLocation]
-      $inst setPlacementStatus LOCKED
       lappend registers $inst
     }
-    puts "eco: [llength $registers] new registers placed at their clock leaf's buffer"
-    global_placement -skip_initial_place -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+    puts "eco: [llength $registers] new registers placed beside their clock leaf's buffer"
+    if {[llength $registers] > 0} {
+      foreach inst $gates {
+        $inst setPlacementStatus LOCKED
+      }
+      detailed_placement
+      foreach inst $gates {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    foreach inst $registers {
+      $inst setPlacementStatus LOCKED
+    }
+    if {[llength $gates] > 0} {
+      global_placement -skip_initial_place -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+    }
     foreach inst $registers {
       $inst setPlacementStatus PLACED
     }
