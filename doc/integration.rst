@@ -294,35 +294,49 @@ Revision 2
 ==========
 
 Revision 2 is built by an ECO on each level's routed base database (``make
-gds-bank-eco``, ``gds-ray-eco``). Revision 2 is synthesized with the base's
-settings, and a patch against the routed database is computed and proved equal
-to the new netlist. The new cells are placed in free sites with every base cell
-locked, new flops join the nearest leaf of their clock and clock gate and the
-nearest scan chain, and the level is routed again, filled and written out.
-``make handoff-eco`` collects the same files as for the base once every level's
-revision 2 database and sign-off run exist; until then it stops and names what
-is missing.
+gds-bank-eco``, ``gds-ray-eco``, ``gds-top-eco``). It is synthesized with the
+base's settings, and a patch against the routed database is computed and
+proved equal to the new netlist. The new registers are placed beside the leaf
+buffer of their clock and join the nearest scan chain of their clock domain,
+the new gates are spread into free sites near their logic with every base
+cell fixed, and the changed nets are repaired, first on placement estimates
+and then on the extracted routed level. Each repair is followed by a route of
+every wire along the global routes. The clock tree, outlines and pins stay as
+in the base, which sign-off's frozen check holds with the added and removed
+registers listed as its exceptions, so every level's LEF equals the base
+revision's. The ring register VERSION tells the revisions apart (0x41 and
+0x42, Grasse-VHM interface, section Revision 2).
 
-The patches, as computed (``patch.txt`` in each level's ECO folder):
+The change list of each level, from its revision 2 sign-off run (frozen
+check, against the base database):
 
-=====  ============  ============  ================  ====================
-Level  Cells added   Cells         Base cells moved  Limit
-                     removed
-=====  ============  ============  ================  ====================
-BANK   1,745         1,196         0                 500 cells, 1% moved
-RAY    806           321           0                 500 cells, 1% moved
-Top    not run       not run       not run           500 cells, 1% moved
-=====  ============  ============  ================  ====================
+=====  ===========  =============  =============  =============  =============
+Level  Cells added  Cells removed  Cells resized  Cells moved    Nets routed
+                                                                 again
+=====  ===========  =============  =============  =============  =============
+BANK   1,955        1,120          1              0              every net
+                                                                 (9,525)
+RAY    690          111            3              2              every net
+                                                                 (19,618)
+Top    not built    not built      not built      not built      not built
+=====  ===========  =============  =============  =============  =============
 
-Both blocks are over the 500 cells that the specification allows, which stands
-in signoff/pending. At the BANK, 550 registers get a new next-state function,
+Of the BANK's cells, 1,743 come from the patch, 192 from the repair on
+placement estimates and 20 from the repair on the routed level; at RAY the
+same steps add 558, 121 and 11. Every wire is routed again, since routing
+only the changed nets stopped in the router's pin access on nets that the ECO
+had not touched; the nets that the ECO changed are 3,505 at the BANK and 1,087 at
+RAY (``rerouted_nets.txt`` in each level's ECO folder). Both blocks are over
+the 500 cells that the specification allows, which stands in
+signoff/pending. At the BANK, 516 registers get a new next-state function,
 because the freeze of the probe pipeline now follows the full-window
 allocation, and their cones are copied where they do not match a base net. At
 RAY, 104 of the cells are the new registers (the wider crossing bundles, the
-RANGE_MAX field and the dropped-point counter). The outlines, pins and clock
-tree are frozen, so every level's LEF must equal the base revision's. The ring
-register VERSION tells the revisions apart (0x41 and 0x42, Grasse-VHM
-interface, section Revision 2).
+RANGE_MAX field and the dropped-point counter).
+
+``make handoff-eco`` collects the same files as for the base once every
+level's revision 2 database and sign-off run exist. The top's revision 2 has
+not been built, so it stops and names what is missing.
 
 Known limits
 ============
@@ -339,7 +353,7 @@ Known limits
 * These misses stand listed: the testbench's sparse scan (one pixel in four
   each way) reaches 427 updates per kcycle per lane against 600, the revision
   2 run of a full window at the start of a flush has not reached its case in
-  100 trials, and the revision 2 patches add more than 500 cells.
+  100 trials, and revision 2 adds more than 500 cells at RAY and the BANK.
 * Hold margins at the inputs are small at FF. With a minimum input delay of
   0, the top's inputs keep +10.5 ps (ring_in_data), the blocks' input pins
   inside the top +11.4 ps (RAY's scan_in[3]), the BANK's own inputs +9.4 ps

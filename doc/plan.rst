@@ -1131,12 +1131,15 @@ Routing the change
 
 Two stages take the patch onto the routed base database. The route stage
 (eco/route.tcl) makes the edits, places the new cells and routes the level.
-The patch gives each new cell the centre of the pins it connects to, and the
-global placer then spreads the new cells from there at the flow's placement
-density, with every base cell fixed, before the detailed placer legalizes
-them with a free site on either side. Without the spreading the BANK's new
-cells piled up to 70 in 16 square microns, and its detailed route stalled
-above 1,800 markers. The stage then repairs slew, fanout, setup and hold on
+New registers are legalized beside the leaf buffer of the clock they join,
+so that their clock pins keep the tree's slew. The patch gives each new gate
+the centre of the pins it connects to, and the global placer then spreads the
+new gates from there at the flow's placement density, with every base cell
+and the new registers fixed, before the detailed placer legalizes them with a
+free site on either side. Without the spreading the BANK's new cells piled up
+to 70 in 16 square microns, and its detailed route stalled above 1,800
+markers. New loads of an input port are moved behind the port's buffer, as
+sign-off's electrical check requires. The stage then repairs slew, fanout, setup and hold on
 placement estimates. Every net that the edits left alone and every clock net
 is marked dont_touch during the repair, so the resizer buffers only changed
 nets and resizes only the cells on them. Pin swaps, gate cloning and buffer

@@ -151,38 +151,91 @@ The BANK's stalled route had one cause that the placement shows. The patch
 gives each new cell the centre of the pins it joins, and the detailed placer
 put up to 70 new cells into one 4 x 4 um bin beside base logic, so the pin
 density there was far above anything in the base. The route stage now runs
-the global placer on the new cells alone, at the flow's placement density
+the global placer on the new gates alone, at the flow's placement density
 with every base cell fixed, before the detailed placer legalizes them. On the
 same placed database this cut the largest bin from 70 to 46 new cells and the
-global route's wire length of the new nets from 20,545 to 14,272 um. The
-repair on placement estimates now follows that placement instead of preceding
-it.
+global route's wire length of the new nets from 20,545 to 14,272 um, and the
+BANK's route went to 0 markers in five passes (4,054, 480, 333, 5, 0). The
+repair on placement estimates now follows that placement.
 
 Estimates still read low on long nets, so a second stage (eco/repair.tcl)
-repairs the changed nets on the extracted routed level and routes again if a
-cell changed. Two faults showed in its first runs and were fixed. The stage
-wrote its database after an extraction in the same session, and the
-extractor's wire segments left the database without the detailed router's
-minimum-area patches (220 of 22,139 kept), so sign-off's routing check found
-8,124 minimum-area markers on M2. The database is now written before the
-extraction. The stage's timing check also timed scan_en at the function
-period, as the flow's constraints do and sign-off never does, and stopped
-RAY at -32.2 ps on scan_en to a ring_clk SE pin behind the slew repair's two
-new buffers. Setup is now judged with scan_en held at 0, as in sign-off's
-function mode, and hold with scan_en free.
+repairs the changed nets on the extracted routed level and routes every wire
+again if a cell changed. The first runs of the two stages showed five faults,
+each fixed at its cause before the runs below:
 
-=====================  =======================  =======================
-Step                   BANK                     RAY
-=====================  =======================  =======================
-Patch (delay mapping)  1,743 cells              558 cells
-Route stage repair     194 cells                138 cells
-Route stage route      4,054, 480, 333, 5, 0    9,514, 744, 10, 0
-                       markers                  markers
-As routed, extracted   setup -5.6 ps, 71 slew   setup -5.1 ps, 30 slew
-                       pins over 320 ps         pins over 320 ps
-Repair stage           26 cells, 1 resized      10 cells
-Route again            0 markers                0 markers
-After the repair       setup +25.2 ps (SS),     setup +23.5 ps (SS,
-                       hold +9.9 ps (FF)        function mode), hold
-                                                +8.7 ps (FF)
-=====================  =======================  =======================
+* The repair stage wrote its database after an extraction in the same
+  session, and the extractor's wire segments left the database without the
+  detailed router's minimum-area patches (220 of 22,139 kept). Sign-off's
+  routing check found 8,124 minimum-area markers on M2 and its DRC 8,209 via
+  enclosure markers on the BANK. The database is now written first.
+* The stage's timing check timed scan_en at the function period, as the
+  flow's constraints do and sign-off never does, and stopped RAY at -32.2 ps
+  on scan_en to a ring_clk SE pin behind the slew repair's two new buffers
+  (+23.5 ps in function mode). Setup is now judged with scan_en held at 0, as
+  in sign-off's function mode, and hold with scan_en free.
+* RAY's first revision 2 sign-off (SIGNOFF FAIL) found 11 register clock pins
+  over 60 ps of slew at TT, up to 82.3 ps at the dropped-point counter, whose
+  flops the global placer had drawn up to 58 um from their leaf buffer. New
+  registers are now legalized beside their leaf buffer first and stay fixed
+  while the global placer spreads the gates. Stacked on the leaf's site as
+  fixed cells, they had made the global placer diverge (GPL-0305).
+* The same run found nine ring_in_data ports that reach new gates without
+  their input buffer. New loads of an input port now move to the output of
+  the port's buffer (17 pins at RAY).
+* The pending row of the cell count had a key of the project's own, so
+  sign-off did not read it and gave FAIL instead of OPEN. It is now keyed
+  NAME:CHECK:ITEM.
+
+=====================  =========================  =========================
+Step                   BANK                       RAY
+=====================  =========================  =========================
+Patch (delay mapping)  1,743 cells                558 cells
+Route stage repair     192 cells (97 slew, 95     121 cells (16 slew, 105
+                       hold)                      hold, 4 resized)
+Route stage route      4,137, 510, 349, 2, 0      9,594, 732, 465, 6, 0
+                       markers                    markers
+As routed, extracted   setup -24.4 ps, 97 pins    setup -55.1 ps (both in
+                       over the slew limit        the flow's constraints),
+                                                  69 pins over the slew
+                                                  limit
+Repair stage           20 cells (12 slew, 8       11 cells (5 slew, 6 hold)
+                       hold), 1 resized
+Route again            0 markers after 5 passes   0 markers after 7 passes
+After the repair       setup +6.2 ps (SS), hold   setup +25.6 ps (SS,
+                       +9.0 ps (FF)               function mode), hold
+                                                  +6.6 ps (FF)
+Sign-off               SIGNOFF OPEN, 28 checks    SIGNOFF OPEN, 28 checks
+                       pass, cells_added 1,955    pass, cells_added 690
+                       open (eco_bank_signoff)    and rtl open
+                                                  (eco_ray_signoff)
+=====================  =========================  =========================
+
+Sign-off of the two blocks (``signoff run signoff/vhm_bank_eco.toml`` and
+``vhm_ray_eco.toml``):
+
+.. code-block:: none
+
+   PASS  frozen       4 of 4 items passed
+   FAIL  goals        2 of 3 items passed          cells_added 1955 (at most 500)
+   SIGNOFF OPEN vhm_bank_eco (not signed off): 28 passed; open: goals
+
+   PASS  equiv        5314 of 5314 registers' next states proved equal to the synthesised netlist
+   FAIL  rtl          3 of 6 items passed          3929 of 4973 registers' next states differ
+   SIGNOFF OPEN vhm_ray_eco (not signed off): 28 passed; open: rtl, goals
+
+The frozen check passes at both blocks with the patch's added and removed
+registers as its exceptions (eco/frozen_except.py), and it counts 0 and 2
+base cells moved and 1 and 3 resized, far inside 1% of the instances. RAY's
+rtl check is open. It finds 17 registers whose next state differs from the
+revision 2 RTL, in the range stage's thresholds for sample 1 (bits 11 to 21),
+its emit mask bit 1 and the lanes' pending flags, and it pairs 964 of the
+RTL's registers with none of the netlist's. The same netlist is proved equal
+to the revision 2 synthesis register by register, and its gate-level
+simulation and the revision 2 bench pass, while the base revision's rtl check
+proves all 5,625 registers. The cause was not found in this run, so RAY's
+revision 2 netlist is not shown equal to its RTL, and the row stands in
+signoff/pending.
+
+Each block took about 70 minutes from patch to views at 4 threads, with the
+two running side by side. The top's revision 2 stage was started on these
+views and had not finished when this record was written.

@@ -75,3 +75,8 @@ eco_ray_route5,"revision 2 ECO of RAY with the route stage's repair, delay-mappe
 clean2_bank_signoff,second clean make signoff from an empty build: BANK whole sign-off (SIGNOFF PASS; 30 passed with rebuilt; record matches),180.4,0,9.4,0,0,1809.2,clean_rebuild2.rst
 clean2_ray_signoff,second clean make signoff from an empty build: RAY whole sign-off (SIGNOFF PASS; 30 passed with rebuilt; record matches),22.6,0,9.5,0,0,,clean_rebuild2.rst
 clean2_top_signoff,second clean make signoff from an empty build: top whole sign-off (SIGNOFF PASS; 30 passed; record matches; database equal to top_fix2's),199.0,0,7.4,0,0,3879.8,clean_rebuild2.rst
+eco_bank_repair1,"revision 2 of the BANK with the spread placement and the repair stage (1,743 + 194 + 26 cells): 0 markers, setup +25.2 ps; sign-off FAIL on routing and DRC, the database written after an in-session extraction had lost the router's minimum-area patches",25.2,,9.9,,0,,revision2_eco.rst
+eco_ray_repair1,"revision 2 of RAY with the spread placement and the repair stage (558 + 138 + 10 cells): stopped by the stage's check at -32.2 ps on scan_en to a ring_clk SE pin in the flow's constraints (+23.5 ps in function mode)",-32.2,,8.7,,0,,revision2_eco.rst
+eco_ray_signoff1,"revision 2 of RAY as eco_ray_repair1 with setup judged in function mode: SIGNOFF FAIL on clocks (11 clock pins up to 82.3 ps at TT), electrical (9 ports without buffer) and rtl",23.5,,8.7,,0,6678.4,revision2_eco.rst
+eco_bank_signoff,"revision 2 of the BANK (1,743 + 192 + 20 cells, 0 moved, 1 resized; registers beside their leaf): SIGNOFF OPEN, 28 checks pass, cells_added 1,955 open",6.2,,9.0,,0,1892.8,revision2_eco.rst
+eco_ray_signoff,"revision 2 of RAY (558 + 121 + 11 cells, 2 moved, 3 resized; registers beside their leaf, port loads behind the buffers): SIGNOFF OPEN, 28 checks pass, cells_added 690 and rtl open",25.6,,6.6,,0,,revision2_eco.rst

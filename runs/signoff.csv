@@ -18,20 +18,20 @@ vhm_bank,wire_length_um,73260.8
 vhm_bank_eco,bench_cycles,472824
 vhm_bank_eco,bench_lane_updates_per_kcycle,653
 vhm_bank_eco,bench_lanes,4
-vhm_bank_eco,cell_area_um2,1893.17
-vhm_bank_eco,cells_moved_pct,0.00771426
+vhm_bank_eco,cell_area_um2,1892.75
+vhm_bank_eco,cells_moved_pct,0
 vhm_bank_eco,core_area_um2,7279.5
 vhm_bank_eco,die_area_um2,7652.75
 vhm_bank_eco,excepted_endpoints,396
 vhm_bank_eco,exceptions,6
-vhm_bank_eco,hold_slack_ns,0.010531
+vhm_bank_eco,hold_slack_ns,0.009028
 vhm_bank_eco,max_delays_ns,1.25
 vhm_bank_eco,period_ns,1.25
-vhm_bank_eco,power_mw,49.4708
-vhm_bank_eco,setup_slack_ns,0.025243
+vhm_bank_eco,power_mw,49.4728
+vhm_bank_eco,setup_slack_ns,0.006163
 vhm_bank_eco,synth_cells,10856
 vhm_bank_eco,timed_endpoints,11370
-vhm_bank_eco,wire_length_um,85743
+vhm_bank_eco,wire_length_um,85928
 vhm_ray,bench_cycles,472500
 vhm_ray,bench_lane_updates_per_kcycle,654
 vhm_ray,bench_lanes,4
@@ -48,6 +48,23 @@ vhm_ray,setup_slack_ns,0.022559
 vhm_ray,synth_cells,45431
 vhm_ray,timed_endpoints,21429
 vhm_ray,wire_length_um,175500
+vhm_ray_eco,bench_cycles,472824
+vhm_ray_eco,bench_lane_updates_per_kcycle,653
+vhm_ray_eco,bench_lanes,4
+vhm_ray_eco,cell_area_um2,6677.42
+vhm_ray_eco,cells_moved_pct,0.00409383
+vhm_ray_eco,core_area_um2,13798.5
+vhm_ray_eco,die_area_um2,14379.4
+vhm_ray_eco,excepted_endpoints,272
+vhm_ray_eco,exceptions,6
+vhm_ray_eco,hold_slack_ns,0.006649
+vhm_ray_eco,max_delays_ns,1.25
+vhm_ray_eco,period_ns,1.25
+vhm_ray_eco,power_mw,11.3243
+vhm_ray_eco,setup_slack_ns,0.025573
+vhm_ray_eco,synth_cells,46307
+vhm_ray_eco,timed_endpoints,21829
+vhm_ray_eco,wire_length_um,180533
 vhm_top,bench_cycles,472500
 vhm_top,bench_lane_updates_per_kcycle,654
 vhm_top,bench_lanes,4

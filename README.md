@@ -42,9 +42,9 @@ clean rebuild is `make signoff` from an empty build folder, started at commit c9
 | First-bucket hit to voxel write | at most 7 cycles | 5 cycles by construction (specification, section Pipeline) | not measured by a run |
 | Coverage | 90% of lines and branches | BANK 99.1% and 99.1%, RAY 100% and 100%, top 99.6% and 99.5%; passed on revision 2 too | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | BANK 28 and 17, RAY 29 and 20, top 27 and 19; revision 2: BANK 28 and 19, RAY 29 and 20, top 27 and 19; survivors in doc/verification.rst | clean2_*_signoff, CI |
-| ECO cells added | at most 500 per level | top 13; RAY 558 with the flow's delay mapping and 132 more from the route stage's repair (484 when mapped for cell count, which breaks its timing); BANK 1,743 (1,408 mapped for cell count); a listed miss | eco_top_patch, eco_ray_route5, eco_bank_patch3 |
-| ECO instances moved | at most 1% of a partition | 6 base cells moved at RAY (resized by the repair), none by the patches; sign-off's frozen check has not run on a revision 2 database | eco_ray_route5 |
-| Revision 2 sign-off | SIGNOFF PASS at every level | not signed off: RAY's ECO, repaired and routed again in full to 0 DRC markers, misses setup by 9.4 ps at SS and leaves 74 pins over the slew limit; the BANK's route was stopped; the top's ECO needs both blocks' revision 2 views; function checks pass at every level | eco_ray_route5, CI |
+| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 690 (patch 558, repair 121 and 11); top 13 in its patch (not routed); a listed miss at both blocks after three attempts | eco_bank_signoff, eco_ray_signoff, eco_top_patch |
+| ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 2 moved and 3 resized (0.004%); sign-off's frozen check holds the clock tree, pins and outlines with the added and removed registers excepted | eco_bank_signoff, eco_ray_signoff |
+| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (28 checks pass, only the cell count open; setup +6.2 ps at SS, hold +9.0 ps at FF); RAY SIGNOFF OPEN with the cell count and the rtl check open (28 checks pass; setup +25.6 ps, hold +6.6 ps; the rtl check finds 17 registers that differ from the RTL, cause not found); the top's revision 2 was not finished | eco_bank_signoff, eco_ray_signoff |
 
 ## Test command
 
@@ -70,9 +70,9 @@ a link to a scratch disk.
 ## Status
 
 The base revision is signed off: every level gives SIGNOFF PASS in the clean rebuild, and every
-own script passes on its databases. Revision 2 is not: its ECO stage makes and proves the patches,
-but no revision 2 database meets its timing, and the BANK's patch is far over the specification's
-cell limit (below). Release 1.0 is not made.
+own script passes on its databases. Revision 2 is not: the BANK's and RAY's revision 2 databases
+give SIGNOFF OPEN, with the specification's 500-cell limit missed at both and RAY's rtl check open,
+and the top's revision 2 has not been routed. Release 1.0 is not made.
 
 - The second clean `make signoff` from an empty build folder (runs/clean_rebuild2.rst) gave
   SIGNOFF PASS at the BANK and RAY with 30 checks each, the rebuilt check included, and their
@@ -98,26 +98,29 @@ cell limit (below). Release 1.0 is not made.
 - Revision 2 (specification, section Revision with ECOs) is reviewed (doc/design_review.rst), its
   RTL is eco/rev2.patch applied to a copy of the frozen RTL by `make rev2-rtl`, its bench runs pass
   (one listed miss, +test=rev2_window_flush), and its function checks pass in CI at every level.
-  The ECO stage (eco/, specification, section Making the patch) now takes SAT counterexamples into
-  its matching and moves base gate pins where one edit corrects many registers
-  (runs/revision2_eco.rst). The patches add 13 cells at the top, 558 at RAY and 1,743 at the BANK
-  (RAY 484 and the BANK 1,408 when the copied gates are mapped for cell count, which built RAY's
-  new compare and counter as slow chains). The route stage now repairs slew, fanout, setup and
-  hold on the changed nets only. RAY's revision 2 so repaired (132 more cells) routed in full to 0
-  DRC markers, but misses setup by 9.4 ps at SS and leaves 74 pins over the slew limit, 56 of them
-  scan-enable pins where the new ring flops joined the chain, because the repair works on placement
-  estimates; a repair on the routed, extracted level is the next change. The BANK's repaired route
-  was stopped at 1,833 markers after seven passes. The top's ECO stage (`make gds-top-eco`, a
-  proved patch of 13 cells) waits for both blocks' revision 2 views. So no revision 2 database is
-  signed off, `make handoff-eco` has nothing to collect, and release 1.0 is not made. The cell
-  limit stays in signoff/pending after three attempts.
+  The ECO stage (eco/, specification, sections Making the patch and Routing the change) computes
+  and proves a patch, places new registers beside their clock leaf and spreads the new gates with
+  the global placer, repairs the changed nets on placement estimates and again on the extracted
+  routed level, and routes every wire again after each (runs/revision2_eco.rst). The BANK's
+  revision 2 (1,955 cells added, 0 moved) gives SIGNOFF OPEN with 28 checks passing, setup +6.2 ps
+  and hold +9.0 ps; RAY's (690 added, 2 moved) gives SIGNOFF OPEN with 28 passing, setup +25.6 ps
+  and hold +6.6 ps, and its rtl check open: it finds 17 registers that differ from the revision 2
+  RTL while the same netlist is proved equal to the revision 2 synthesis, and the cause is not
+  found. The top's patch adds 13 cells and is proved; its route on the blocks' revision 2 views was
+  started and had not finished when this was written, so `make handoff-eco` has nothing to collect
+  and release 1.0 is not made. The cell limit stays in signoff/pending after three attempts.
+- `make signoff-own-eco` runs every own script on revision 2 (CHECKS_REVISION=2), after checking
+  that its inputs exist and that no Liberty list names the other revision's files; it has not run
+  on a full revision 2, since the top's is missing.
 - `signoff run --release` on the BANK gave SIGNOFF PASS (30 checks, rebuilt included) in an
   earlier session; the other levels were not run with --release.
 - Sign-off's equiv and rtl checks prove each final netlist equal to its synthesized netlist and to
   its RTL, register by register (BANK: 2,218 registers in 33 s and 2,220 in 342 s). The ECO
-  configurations run the same checks against the revision 2 netlist and RTL.
+  configurations run the same checks against the revision 2 netlist and RTL; both pass at the
+  BANK, and at RAY equiv passes (5,314 registers) and rtl does not (above).
 - Listed misses (signoff/pending): the sparse scan at 427 updates per kcycle per lane, the revision
-  2 flush case of finding DR-16, which 100 trials never reached, and the BANK's ECO cell count.
+  2 flush case of finding DR-16, which 100 trials never reached, the ECO cell count at the BANK and
+  RAY, and RAY's revision 2 rtl check.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
