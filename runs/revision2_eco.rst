@@ -234,7 +234,10 @@ to the revision 2 synthesis register by register, and its gate-level
 simulation and the revision 2 bench pass, while the base revision's rtl check
 proves all 5,625 registers. The cause was not found in this run, so RAY's
 revision 2 netlist is not shown equal to its RTL, and the row stands in
-signoff/pending.
+signoff/pending. One lead, not confirmed: the thresholds and RANGE_MAX have no
+reset, and points that the check cannot prove rest on random runs, in which
+registers left without a partner start from unrelated states, so the
+unpaired registers alone could make their readers differ.
 
 Each block took about 70 minutes from patch to views at 4 threads, with the
 two running side by side. The top's revision 2 stage was started on these
