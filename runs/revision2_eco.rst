@@ -239,6 +239,15 @@ reset, and points that the check cannot prove rest on random runs, in which
 registers left without a partner start from unrelated states, so the
 unpaired registers alone could make their readers differ.
 
+The own scripts that need only the blocks were run on revision 2 (``make
+CHECK CHECKS_REVISION=2``) and pass: the four-state RTL check on the revision
+2 RTL (18,582 samples, 0 unknown), scan shift through every chain (BANK 2,247
+flops on 4 chains, RAY 5,314 on 4, 0 failed shifts), levels (utilization
+49.0% and 53.9%, SLVT 13.9% and 11.6%) and the blocks' clock figures (skew
+84 and 77 ps on clk). The netlist four-state check, the top's scan and clock
+figures, flat timing and the IR split need the top's revision 2 and were not
+run.
+
 Each block took about 70 minutes from patch to views at 4 threads, with the
 two running side by side. The top's revision 2 stage was started on these
 views and had not finished when this record was written.

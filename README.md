@@ -110,8 +110,9 @@ and the top's revision 2 has not been routed. Release 1.0 is not made.
   started and had not finished when this was written, so `make handoff-eco` has nothing to collect
   and release 1.0 is not made. The cell limit stays in signoff/pending after three attempts.
 - `make signoff-own-eco` runs every own script on revision 2 (CHECKS_REVISION=2), after checking
-  that its inputs exist and that no Liberty list names the other revision's files; it has not run
-  on a full revision 2, since the top's is missing.
+  that its inputs exist and that no Liberty list names the other revision's files. Without the
+  top's revision 2 it cannot run whole; the block-level scripts (four-state RTL, scan shift on
+  every chain, levels, block clocks) were run on revision 2 and pass.
 - `signoff run --release` on the BANK gave SIGNOFF PASS (30 checks, rebuilt included) in an
   earlier session; the other levels were not run with --release.
 - Sign-off's equiv and rtl checks prove each final netlist equal to its synthesized netlist and to
