@@ -234,10 +234,14 @@ to the revision 2 synthesis register by register, and its gate-level
 simulation and the revision 2 bench pass, while the base revision's rtl check
 proves all 5,625 registers. The cause was not found in this run, so RAY's
 revision 2 netlist is not shown equal to its RTL, and the row stands in
-signoff/pending. One lead, not confirmed: the thresholds and RANGE_MAX have no
-reset, and points that the check cannot prove rest on random runs, in which
-registers left without a partner start from unrelated states, so the
-unpaired registers alone could make their readers differ.
+signoff/pending. Two leads, neither confirmed. The registers left
+without a partner carry the same names on both sides (751 of the netlist's,
+among them the geometry pipeline's u_square, u_step and stage_kind_q, the
+lanes' position_q and count_q and points_dropped_q), so the check declined
+to pair them rather than missing their names. And the thresholds, RANGE_MAX
+and the pipeline's data registers have no reset, while points that the check
+cannot prove rest on random runs, in which registers without a partner start
+from unrelated states, which alone could make their readers differ.
 
 The own scripts that need only the blocks were run on revision 2 (``make
 CHECK CHECKS_REVISION=2``) and pass: the four-state RTL check on the revision
