@@ -318,7 +318,8 @@ BANK   1,955        1,120          1              0              every net
                                                                  (9,525)
 RAY    690          111            3              2              every net
                                                                  (19,618)
-Top    not built    not built      not built      not built      not built
+Top    16           8              0              0              every net
+                                                                 (11,881)
 =====  ===========  =============  =============  =============  =============
 
 Of the BANK's cells, 1,743 come from the patch, 192 from the repair on
@@ -334,9 +335,10 @@ allocation, and their cones are copied where they do not match a base net. At
 RAY, 104 of the cells are the new registers (the wider crossing bundles, the
 RANGE_MAX field and the dropped-point counter).
 
+The top's revision 2 adds 13 cells from its patch and 3 from the repair on
+placement estimates, and its repair on the routed level changed nothing.
 ``make handoff-eco`` collects the same files as for the base once every
-level's revision 2 database and sign-off run exist. The top's revision 2 has
-not been built, so it stops and names what is missing.
+level's revision 2 database and sign-off run exist.
 
 Known limits
 ============

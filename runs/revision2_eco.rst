@@ -253,5 +253,28 @@ figures, flat timing and the IR split need the top's revision 2 and were not
 run.
 
 Each block took about 70 minutes from patch to views at 4 threads, with the
-two running side by side. The top's revision 2 stage was started on these
-views and had not finished when this record was written.
+two running side by side.
+
+The top's revision 2 (``make gds-top-eco``, 8 threads) took the blocks'
+revision 2 abstracts as masters and its patch of 13 cells, moved one new load
+of an input port behind its buffer, and added 3 cells in the repair on
+estimates. Every wire was routed again to 0 markers in 40 minutes (9,934,
+1,315, 953, 31 markers after the first passes). The repair on the routed
+level changed nothing, so the route stood. Its sign-off
+(``signoff run signoff/vhm_top_eco.toml``, 19 minutes, DRC the longest):
+
+.. code-block:: none
+
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  goals        4 of 4 items passed           cells_added 16, cells_moved 0
+   FAIL  levels       vhm_ray ... says OPEN, vhm_bank ... says OPEN
+   SIGNOFF OPEN vhm_top_eco (not signed off): 29 passed; open: levels
+
+Setup is +198.0 ps at SS and hold +1.4 ps at FF (the base top: +199.0 and
++7.4 ps). The levels check stays open until the blocks' own open items close.
+The configuration's power workload had named the bench run in a form that
+sign-off does not read (an error in the first start), and now names it as
+sign-off lists it.
+
+.. image:: vhm_top_eco_routed.png

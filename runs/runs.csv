@@ -80,3 +80,4 @@ eco_ray_repair1,"revision 2 of RAY with the spread placement and the repair stag
 eco_ray_signoff1,"revision 2 of RAY as eco_ray_repair1 with setup judged in function mode: SIGNOFF FAIL on clocks (11 clock pins up to 82.3 ps at TT), electrical (9 ports without buffer) and rtl",23.5,,8.7,,0,6678.4,revision2_eco.rst
 eco_bank_signoff,"revision 2 of the BANK (1,743 + 192 + 20 cells, 0 moved, 1 resized; registers beside their leaf): SIGNOFF OPEN, 28 checks pass, cells_added 1,955 open",6.2,,9.0,,0,1892.8,revision2_eco.rst
 eco_ray_signoff,"revision 2 of RAY (558 + 121 + 11 cells, 2 moved, 3 resized; registers beside their leaf, port loads behind the buffers): SIGNOFF OPEN, 28 checks pass, cells_added 690 and rtl open",25.6,,6.6,,0,,revision2_eco.rst
+eco_top_signoff,"revision 2 of the top on the blocks' revision 2 views (13 + 3 cells, 0 moved; every wire routed again, 0 markers; routed repair changed nothing): SIGNOFF OPEN, 29 checks pass, levels open through the blocks' reports",198.0,,1.4,,0,,revision2_eco.rst

@@ -81,3 +81,20 @@ vhm_top,setup_slack_ns,0.20031
 vhm_top,synth_cells,14050
 vhm_top,timed_endpoints,27341
 vhm_top,wire_length_um,259452
+vhm_top_eco,bench_cycles,472824
+vhm_top_eco,bench_lane_updates_per_kcycle,653
+vhm_top_eco,bench_lanes,4
+vhm_top_eco,cell_area_um2,3880.34
+vhm_top_eco,cells_moved_pct,0
+vhm_top_eco,core_area_um2,75295.8
+vhm_top_eco,die_area_um2,76571.8
+vhm_top_eco,excepted_endpoints,96
+vhm_top_eco,exceptions,8
+vhm_top_eco,hold_slack_ns,0.00144
+vhm_top_eco,max_delays_ns,1.25
+vhm_top_eco,period_ns,1.25
+vhm_top_eco,power_mw,213.611
+vhm_top_eco,setup_slack_ns,0.198026
+vhm_top_eco,synth_cells,14060
+vhm_top_eco,timed_endpoints,27341
+vhm_top_eco,wire_length_um,257104

@@ -24,7 +24,7 @@ lib = { slow = "build/flow/vhm_bank_eco/views/vhm_bank_slow.lib", typical = "bui
 report = "build/signoff/vhm_bank_eco/report.json"
 
 [power]
-workload = "test=workload +revision=2"
+workload = "test=workload,revision=2"
 
 # The ECO keeps the base's clock tree, outline and pins; its new flops join existing leaves
 [frozen]

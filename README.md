@@ -42,9 +42,9 @@ clean rebuild is `make signoff` from an empty build folder, started at commit c9
 | First-bucket hit to voxel write | at most 7 cycles | 5 cycles by construction (specification, section Pipeline) | not measured by a run |
 | Coverage | 90% of lines and branches | BANK 99.1% and 99.1%, RAY 100% and 100%, top 99.6% and 99.5%; passed on revision 2 too | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | BANK 28 and 17, RAY 29 and 20, top 27 and 19; revision 2: BANK 28 and 19, RAY 29 and 20, top 27 and 19; survivors in doc/verification.rst | clean2_*_signoff, CI |
-| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 690 (patch 558, repair 121 and 11); top 13 in its patch (not routed); a listed miss at both blocks after three attempts | eco_bank_signoff, eco_ray_signoff, eco_top_patch |
-| ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 2 moved and 3 resized (0.004%); sign-off's frozen check holds the clock tree, pins and outlines with the added and removed registers excepted | eco_bank_signoff, eco_ray_signoff |
-| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (28 checks pass, only the cell count open; setup +6.2 ps at SS, hold +9.0 ps at FF); RAY SIGNOFF OPEN with the cell count and the rtl check open (28 checks pass; setup +25.6 ps, hold +6.6 ps; the rtl check finds 17 registers that differ from the RTL, cause not found); the top's revision 2 was not finished | eco_bank_signoff, eco_ray_signoff |
+| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 690 (patch 558, repair 121 and 11); top 16 (patch 13, repair 3); a listed miss at both blocks after three attempts | eco_bank_signoff, eco_ray_signoff, eco_top_signoff |
+| ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 2 moved and 3 resized (0.004%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added and removed registers excepted | eco_bank_signoff, eco_ray_signoff, eco_top_signoff |
+| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (28 checks pass, only the cell count open; setup +6.2 ps at SS, hold +9.0 ps at FF); RAY SIGNOFF OPEN with the cell count and the rtl check open (28 checks pass; setup +25.6 ps, hold +6.6 ps; the rtl check finds 17 registers that differ from the RTL, cause not found); top SIGNOFF OPEN, 29 checks pass (setup +198.0 ps at SS, hold +1.4 ps at FF), open only through the blocks' open reports | eco_bank_signoff, eco_ray_signoff, eco_top_signoff |
 
 ## Test command
 
@@ -72,7 +72,8 @@ a link to a scratch disk.
 The base revision is signed off: every level gives SIGNOFF PASS in the clean rebuild, and every
 own script passes on its databases. Revision 2 is not: the BANK's and RAY's revision 2 databases
 give SIGNOFF OPEN, with the specification's 500-cell limit missed at both and RAY's rtl check open,
-and the top's revision 2 has not been routed. Release 1.0 is not made.
+and the top's revision 2 gives SIGNOFF OPEN on their views, open only through their reports.
+Release 1.0 is not made.
 
 - The second clean `make signoff` from an empty build folder (runs/clean_rebuild2.rst) gave
   SIGNOFF PASS at the BANK and RAY with 30 checks each, the rebuilt check included, and their
@@ -106,9 +107,10 @@ and the top's revision 2 has not been routed. Release 1.0 is not made.
   and hold +9.0 ps; RAY's (690 added, 2 moved) gives SIGNOFF OPEN with 28 passing, setup +25.6 ps
   and hold +6.6 ps, and its rtl check open: it finds 17 registers that differ from the revision 2
   RTL while the same netlist is proved equal to the revision 2 synthesis, and the cause is not
-  found. The top's patch adds 13 cells and is proved; its route on the blocks' revision 2 views was
-  started and had not finished when this was written, so `make handoff-eco` has nothing to collect
-  and release 1.0 is not made. The cell limit stays in signoff/pending after three attempts.
+  found. The top's revision 2 on the blocks' revision 2 views (16 cells added, 0 moved) gives
+  SIGNOFF OPEN with 29 checks passing, setup +198.0 ps and hold +1.4 ps; its levels check is open
+  because the blocks' reports are. Release 1.0 is not made. The cell limit stays in signoff/pending
+  after three attempts.
 - `make signoff-own-eco` runs every own script on revision 2 (CHECKS_REVISION=2), after checking
   that its inputs exist and that no Liberty list names the other revision's files. Without the
   top's revision 2 it cannot run whole; the block-level scripts (four-state RTL, scan shift on
