@@ -355,7 +355,10 @@ Known limits
 * These misses stand listed: the testbench's sparse scan (one pixel in four
   each way) reaches 427 updates per kcycle per lane against 600, the revision
   2 run of a full window at the start of a flush has not reached its case in
-  100 trials, and revision 2 adds more than 500 cells at RAY and the BANK.
+  100 trials, revision 2 adds more than 500 cells at RAY and the BANK, RAY's
+  revision 2 is not shown equal to its RTL by sign-off's rtl check, and
+  revision 2's top brings the BANKs' clock pins to 20.3 ps of slew at SS
+  against 20.
 * Hold margins at the inputs are small at FF. With a minimum input delay of
   0, the top's inputs keep +10.5 ps (ring_in_data), the blocks' input pins
   inside the top +11.4 ps (RAY's scan_in[3]), the BANK's own inputs +9.4 ps

@@ -277,4 +277,18 @@ The configuration's power workload had named the bench run in a form that
 sign-off does not read (an error in the first start), and now names it as
 sign-off lists it.
 
+``make signoff-own-eco`` on the three revision 2 databases then ran every own
+script (12 minutes). All pass but one. The four-state checks on the revision
+2 RTL and netlists, scan shift through every chain of every level, levels,
+the blocks' clocks, flat timing (function mode setup +6.2 ps inside u_bank0
+at SS, hold +1.4 ps at FF in the merge buffer, both modes), the IR split (top
+1.10%) and clock slew pass. checks-clocks-top fails on the BANKs' clock pin
+slew at SS, 20.1 to 20.3 ps at u_bank0 to u_bank2 against 20, where the base
+top read at most 19.2 ps: the top's ECO routes every wire again, clock nets
+included, and the block pins' wires came out slightly longer. The spread
+(85.0 ps at SS, 59.8 at FF), the block offsets (at most +24.1 ps on clk and
++34.1 ps on ring_clk) and the hold buffers (2,272) pass. The miss is listed
+in signoff/pending. ``make handoff-eco`` then wrote revision 2's 57 files to
+build/handoff/rev2.
+
 .. image:: vhm_top_eco_routed.png

@@ -27,7 +27,7 @@ clean rebuild is `make signoff` from an empty build folder, started at commit c9
 | Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps (FF), SIGNOFF PASS | clean2_ray_signoff |
 | Clock, top | 800 MHz at SS, setup and hold met | setup +199.0 ps (SS), hold +7.4 ps (FF), SIGNOFF PASS | clean2_top_signoff |
 | Flat timing (own) | setup and hold met across the hierarchy | setup +22.6 ps (SS, inside RAY), hold +7.4 ps (FF), both modes | clean2_top_signoff (checks-flat-timing) |
-| Top clock figures (own) | specification, section Top clock tree | spread 86.4 ps (SS) and 60.9 ps (FF) against 100 and 70; blocks up to +18.5 ps on clk and +33.2 ps on ring_clk against 30 and 60; block pin slew at most 19.2 ps against 20; 2,269 hold buffers against 3,000 | clean2_top_signoff (checks-clocks-top) |
+| Top clock figures (own) | specification, section Top clock tree | spread 86.4 ps (SS) and 60.9 ps (FF) against 100 and 70; blocks up to +18.5 ps on clk and +33.2 ps on ring_clk against 30 and 60; block pin slew at most 19.2 ps against 20; 2,269 hold buffers against 3,000; revision 2: block pin slew 20.3 ps at SS, a listed miss | clean2_top_signoff, eco_top_signoff (checks-clocks-top) |
 | Die area | BANK 8,130, RAY 14,480, top 80,000 um2 at most | BANK 7,653, RAY 14,379, top 76,572 um2 | clean2_*_signoff |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes), 653 on revision 2 | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
@@ -112,9 +112,10 @@ Release 1.0 is not made.
   because the blocks' reports are. Release 1.0 is not made. The cell limit stays in signoff/pending
   after three attempts.
 - `make signoff-own-eco` runs every own script on revision 2 (CHECKS_REVISION=2), after checking
-  that its inputs exist and that no Liberty list names the other revision's files. Without the
-  top's revision 2 it cannot run whole; the block-level scripts (four-state RTL, scan shift on
-  every chain, levels, block clocks) were run on revision 2 and pass.
+  that its inputs exist and that no Liberty list names the other revision's files. On the three
+  revision 2 databases every script passes but checks-clocks-top: the BANKs' clock pins read 20.1
+  to 20.3 ps of slew at SS against 20, since the top's ECO routes its clock nets again too (listed
+  in signoff/pending). `make handoff-eco` wrote revision 2's 57 files.
 - `signoff run --release` on the BANK gave SIGNOFF PASS (30 checks, rebuilt included) in an
   earlier session; the other levels were not run with --release.
 - Sign-off's equiv and rtl checks prove each final netlist equal to its synthesized netlist and to
@@ -123,7 +124,7 @@ Release 1.0 is not made.
   BANK, and at RAY equiv passes (5,314 registers) and rtl does not (above).
 - Listed misses (signoff/pending): the sparse scan at 427 updates per kcycle per lane, the revision
   2 flush case of finding DR-16, which 100 trials never reached, the ECO cell count at the BANK and
-  RAY, and RAY's revision 2 rtl check.
+  RAY, RAY's revision 2 rtl check and revision 2's block clock pin slew at the top.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
