@@ -234,7 +234,12 @@ to the revision 2 synthesis register by register, and its gate-level
 simulation and the revision 2 bench pass, while the base revision's rtl check
 proves all 5,625 registers. The cause was not found in this run, so RAY's
 revision 2 netlist is not shown equal to its RTL, and the row stands in
-signoff/pending. Two leads, neither confirmed. The registers left
+signoff/pending. The revision 2 synthesis itself, loaded
+from its scan netlist into a database of its own and given to the same check
+(``--only rtl``), passes it (6 of 6 items, 76 s). The mismatch is therefore
+in how the ECO netlist's registers pair with the RTL's, most likely base
+registers that the patch reuses and whose names no longer match what they
+hold. Two further leads, neither confirmed. The registers left
 without a partner carry the same names on both sides (751 of the netlist's,
 among them the geometry pipeline's u_square, u_step and stage_kind_q, the
 lanes' position_q and count_q and points_dropped_q), so the check declined

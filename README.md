@@ -106,8 +106,8 @@ Release 1.0 is not made.
   revision 2 (1,955 cells added, 0 moved) gives SIGNOFF OPEN with 28 checks passing, setup +6.2 ps
   and hold +9.0 ps; RAY's (690 added, 2 moved) gives SIGNOFF OPEN with 28 passing, setup +25.6 ps
   and hold +6.6 ps, and its rtl check open: it finds 17 registers that differ from the revision 2
-  RTL while the same netlist is proved equal to the revision 2 synthesis, and the cause is not
-  found. The top's revision 2 on the blocks' revision 2 views (16 cells added, 0 moved) gives
+  RTL while the same netlist is proved equal to the revision 2 synthesis, which itself passes the
+  rtl check, so the patch's register names are the likely cause (not yet fixed). The top's revision 2 on the blocks' revision 2 views (16 cells added, 0 moved) gives
   SIGNOFF OPEN with 29 checks passing, setup +198.0 ps and hold +1.4 ps; its levels check is open
   because the blocks' reports are. Release 1.0 is not made. The cell limit stays in signoff/pending
   after three attempts.
