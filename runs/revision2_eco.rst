@@ -239,7 +239,10 @@ from its scan netlist into a database of its own and given to the same check
 (``--only rtl``), passes it (6 of 6 items, 76 s). The mismatch is therefore
 in how the ECO netlist's registers pair with the RTL's, most likely base
 registers that the patch reuses and whose names no longer match what they
-hold. Two further leads, neither confirmed. The registers left
+hold. The two netlists hold 5,314 registers each, and 12 names differ: the ECO
+netlist keeps the base's g_lane[0].u_lane.count_q[0][3] to [11], where the
+revision 2 synthesis has count_q[1], [2] and [3] of that lane instead. Whether
+these are the same flops under the names that synthesis chose was not checked. Two further leads, neither confirmed. The registers left
 without a partner carry the same names on both sides (751 of the netlist's,
 among them the geometry pipeline's u_square, u_step and stage_kind_q, the
 lanes' position_q and count_q and points_dropped_q), so the check declined
