@@ -212,6 +212,8 @@ $(TOP_ECO)/blocks.key: $(FLOW_BUILD)/vhm_ray_eco/views.done $(FLOW_BUILD)/vhm_ba
 # router had begun to repair same-net markers that its own check finds in the base top.
 ECO_ROUTE_INPUTS_top := $(ROOT)/eco/top_blocks.tcl $(ROOT)/flow/vhm_top/layout.mk $(TOP_ECO)/blocks.key
 ECO_START_top := $(TOP_ECO)/start.odb
+# The top's clock nets keep their wires unless the ECO changed them (eco_route_all in eco/lib.tcl)
+$(TOP_ECO)/route.done $(TOP_ECO)/repair.done: private export VHM_ECO_KEEP_CLOCK_WIRES = 1
 
 $(eval $(call eco_level,top,$(FLOW_BUILD)/vhm_top,$(TOP_ECO),vhm_top))
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Registers that a revision 2 patch adds or removes, as sign-off's [frozen] except list.
+"""Registers that a revision 2 patch adds, removes or renames, as sign-off's [frozen] except list.
 
 usage: frozen_except.py CHANGES
 
@@ -23,6 +23,11 @@ def main():
                 added.append(words[1])
             elif len(words) >= 3 and words[0] == "removed" and REGISTER.match(words[2]):
                 removed.append(words[1])
+            elif len(words) == 3 and words[0] == "renamed":
+                # A renamed register leaves the clock tree under its old name and joins it under
+                # its new one
+                removed.append(words[1])
+                added.append(words[2])
     if not added and not removed:
         sys.exit(f"frozen_except: no register added or removed in {sys.argv[1]}")
     names = sorted({name.replace("\\", "") for name in added + removed})

@@ -167,19 +167,30 @@ proc eco_repair {touched} {
   return [expr {[llength [$::block getInsts]] - $before}]
 }
 
-# Every wire goes, and the router routes the whole level again along the global routes, as the
-# flow's own ECO round does. Routing only the changed nets stopped in DRT-1231 (a pin without an
-# access point) on a D pin of an untouched net after 18 minutes. Antennas are repaired in up to
-# three rounds. Returns the count of markers that the detailed route left.
-proc eco_route_all {} {
+# Every wire goes, and the router routes the level again along the global routes, as the flow's
+# own ECO round does. Routing only the changed nets stopped in DRT-1231 (a pin without an access
+# point) on a D pin of an untouched net after 18 minutes. With VHM_ECO_KEEP_CLOCK_WIRES = 1 (the
+# top), clock nets that the ECO left alone keep the wires that the base's tree was signed off
+# with: routed again, the top's gave the BANKs' clk pins 20.1 to 20.3 ps of slew at SS where the
+# base has 19.2. The blocks route their clock nets again, since hundreds of new cells sit under
+# them. Antennas are repaired in up to three rounds. Returns the count of markers that the
+# detailed route left.
+proc eco_route_all {touched} {
+  set keep_clock [expr {[info exists ::env(VHM_ECO_KEEP_CLOCK_WIRES)] && $::env(VHM_ECO_KEEP_CLOCK_WIRES) == 1}]
   set count 0
+  set kept 0
   foreach net [$::block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
     }
+    if {$keep_clock && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
   }
-  puts "eco: every wire routed again ($count nets with wires)"
+  puts "eco: every wire routed again ($count nets with wires), but for $kept untouched clock nets"
   set report $::env(REPORTS_DIR)/5_eco_drc.rpt
   file delete $report
   set route_args [list -output_drc $report -droute_end_iter 64 -verbose 1]

@@ -41,7 +41,7 @@ if {$placed > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
-  set markers [eco_route_all]
+  set markers [eco_route_all $touched]
 } else {
   puts "eco: the routed repair changed no cell; the route stands"
   global_route -end_incremental

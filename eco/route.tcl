@@ -62,6 +62,16 @@ proc eco_remove {name} {
   }
   odb::dbInst_destroy $inst
 }
+# A base register that now holds a register of another name takes that name
+proc eco_rename {name new_name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  if {![$inst rename $new_name]} {
+    error "eco: $name cannot take the name $new_name"
+  }
+}
 # The patch gives each new cell the centre it aims at
 proc eco_place {name x y} {
   set inst [$::block findInst $name]
@@ -162,6 +172,6 @@ foreach net_name $emptied {
   odb::dbNet_destroy [$block findNet $net_name]
 }
 
-eco_route_all
+eco_route_all $touched
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_routed.sdc
