@@ -34,16 +34,17 @@ help:
 ci:
 	scripts/ci.sh
 
-# Every level to GDS and its whole sign-off run, the two blocks side by side, then the top, then
-# the own scripts on the base revision, then revision 2 by ECO, the blocks side by side, the top
-# on their views and the own scripts on revision 2. Each part runs even when an earlier one fails,
-# and the target fails if any did.
+# Every level to GDS and its whole sign-off run: the two blocks side by side (4 threads each);
+# then the base top (8 threads) beside the blocks' revision 2 by ECO, which start from the blocks'
+# final databases (4 threads each); then the own scripts on the base revision, the top's revision 2
+# on the blocks' revision 2 views and the own scripts on revision 2. Each part runs even when an
+# earlier one fails, and the target fails if any did.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -j2 -k signoff-bank signoff-ray || failed="$$failed signoff-bank/signoff-ray"; \
-	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	$(MAKE) --no-print-directory -j3 -k signoff-top signoff-bank-eco signoff-ray-eco \
+	  || failed="$$failed signoff-top/signoff-bank-eco/signoff-ray-eco"; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
-	$(MAKE) --no-print-directory -j2 -k signoff-bank-eco signoff-ray-eco || failed="$$failed signoff-bank-eco/signoff-ray-eco"; \
 	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed signoff-top-eco"; \
 	$(MAKE) --no-print-directory signoff-own-eco || failed="$$failed signoff-own-eco"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

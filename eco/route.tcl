@@ -62,15 +62,24 @@ proc eco_remove {name} {
   }
   odb::dbInst_destroy $inst
 }
-# A base register that now holds a register of another name takes that name
+# A base register that now holds a register of another name takes that name once the level is
+# routed: placement and repair tell new cells from base ones by name, and would take a renamed
+# register for a new one and move it
+set renames {}
 proc eco_rename {name new_name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
+  lappend ::renames $name $new_name
+}
+proc eco_apply_renames {} {
+  foreach {name new_name} $::renames {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name"
+    }
+    if {![$inst rename $new_name]} {
+      error "eco: $name cannot take the name $new_name"
+    }
   }
-  if {![$inst rename $new_name]} {
-    error "eco: $name cannot take the name $new_name"
-  }
+  puts "eco: [expr {[llength $::renames] / 4}] base registers renamed as the new netlist names them"
 }
 # The patch gives each new cell the centre it aims at
 proc eco_place {name x y} {
@@ -173,5 +182,6 @@ foreach net_name $emptied {
 }
 
 eco_route_all $touched
+eco_apply_renames
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_routed.sdc
