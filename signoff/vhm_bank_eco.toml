@@ -7,6 +7,20 @@ synth = "build/flow/vhm_bank_eco/synth.v"
 odb = "build/flow/vhm_bank_eco/final.odb"
 gds = "build/flow/vhm_bank_eco/final.gds"
 
+# Committed revision 2 views of the block (views/rev2/, made by make handoff-commit-views-eco)
+# against the ECO's
+[[rebuilt]]
+committed = "views/rev2/vhm_bank/*.lef"
+built = "build/flow/vhm_bank_eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/rev2/vhm_bank/*.lib"
+built = "build/flow/vhm_bank_eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/rev2/vhm_bank/vhm_bank.func.sdc"
+built = "build/flow/vhm_bank_eco/views/vhm_bank.sdc"
+
 # The ECO keeps the base's clock tree, outline and pins; its new flops join existing leaves
 [frozen]
 start = "build/flow/vhm_bank/final.odb"

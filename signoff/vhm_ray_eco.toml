@@ -7,6 +7,20 @@ synth = "build/flow/vhm_ray_eco/synth.v"
 odb = "build/flow/vhm_ray_eco/final.odb"
 gds = "build/flow/vhm_ray_eco/final.gds"
 
+# Committed revision 2 views of the block (views/rev2/, made by make handoff-commit-views-eco)
+# against the ECO's
+[[rebuilt]]
+committed = "views/rev2/vhm_ray/*.lef"
+built = "build/flow/vhm_ray_eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/rev2/vhm_ray/*.lib"
+built = "build/flow/vhm_ray_eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/rev2/vhm_ray/vhm_ray.func.sdc"
+built = "build/flow/vhm_ray_eco/views/vhm_ray.sdc"
+
 # The ECO keeps the base's clock tree, outline and pins; its new flops join existing leaves
 [frozen]
 start = "build/flow/vhm_ray/final.odb"
