@@ -177,7 +177,8 @@ endef
 handoff-commit-views: $(HANDOFF_BUILD)/base/MANIFEST
 	$(call handoff_commit_views,base,views)
 
-handoff-commit-views-eco: handoff-eco
+# Revision 2's block views need only the blocks' ECO databases, not the top's
+handoff-commit-views-eco: $(addprefix $(HANDOFF_BUILD)/rev2/,$(filter %.sdc,$(HANDOFF_VIEW_FILES)))
 	$(call handoff_commit_views,rev2,views/rev2)
 
 # The hand-off's own checks on their bad inputs: each must fail, and for the planted fault

@@ -26,7 +26,7 @@ built = "build/flow/vhm_ray_eco/views/vhm_ray.sdc"
 start = "build/flow/vhm_ray/final.odb"
 keep = ["clock_tree", "pins", "outline"]
 reason = "revision 2 is an ECO on the signed-off base database; the registers that it adds join existing clock leaves, and those that it removes leave theirs"
-# Written by eco/frozen_except.py from the patch's change list; 104 registers added and 4 removed
+# Written by eco/frozen_except.py from the patch's change list; 115 registers added and 15 removed
 except = [
   "_83182_",
   "_83183_",
@@ -36,6 +36,28 @@ except = [
   "_84823_",
   "_84824_",
   "_84825_",
+  "g_lane[0].u_lane.count_q[0][10]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[0][11]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[0][3]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[0][4]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[0][5]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[0][6]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[0][7]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[0][8]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[0][9]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[1][0]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[1][1]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[1][2]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[2][0]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[2][1]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[2][2]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[3][0]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[3][1]$_SDFF_PN0_",
+  "g_lane[0].u_lane.count_q[3][2]$_SDFF_PN0_",
+  "g_lane[0].u_lane.marker_kind_q[0]$_DFFE_PP_",
+  "g_lane[0].u_lane.marker_kind_q[1]$_DFFE_PP_",
+  "g_lane[2].u_lane.marker_kind_q[0]$_DFFE_PP_",
+  "g_lane[2].u_lane.marker_kind_q[1]$_DFFE_PP_",
   "points_dropped_q[0]$_SDFFE_PN0P_",
   "points_dropped_q[10]$_SDFFE_PN0P_",
   "points_dropped_q[11]$_SDFFE_PN0P_",
