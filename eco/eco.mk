@@ -183,6 +183,10 @@ ECO_CELL_LIMIT := 500
 # 118 cells.
 ECO_PATCH_OPTIONS :=
 
+# The blocks' clock nets that reach a port keep their wires (eco_route_all in eco/lib.tcl)
+$(foreach level,vhm_bank vhm_ray,$(FLOW_BUILD)/$(level)_eco/route.done $(FLOW_BUILD)/$(level)_eco/repair.done): \
+  private export VHM_ECO_KEEP_CLOCK_WIRES = ports
+
 $(eval $(call eco_level,bank,$(FLOW_BUILD)/vhm_bank,$(FLOW_BUILD)/vhm_bank_eco,vhm_bank))
 $(eval $(call eco_level,ray,$(FLOW_BUILD)/vhm_ray,$(FLOW_BUILD)/vhm_ray_eco,vhm_ray))
 
@@ -213,7 +217,7 @@ $(TOP_ECO)/blocks.key: $(FLOW_BUILD)/vhm_ray_eco/views.done $(FLOW_BUILD)/vhm_ba
 ECO_ROUTE_INPUTS_top := $(ROOT)/eco/top_blocks.tcl $(ROOT)/flow/vhm_top/layout.mk $(TOP_ECO)/blocks.key
 ECO_START_top := $(TOP_ECO)/start.odb
 # The top's clock nets keep their wires unless the ECO changed them (eco_route_all in eco/lib.tcl)
-$(TOP_ECO)/route.done $(TOP_ECO)/repair.done: private export VHM_ECO_KEEP_CLOCK_WIRES = 1
+$(TOP_ECO)/route.done $(TOP_ECO)/repair.done: private export VHM_ECO_KEEP_CLOCK_WIRES = all
 
 $(eval $(call eco_level,top,$(FLOW_BUILD)/vhm_top,$(TOP_ECO),vhm_top))
 

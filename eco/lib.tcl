@@ -169,21 +169,30 @@ proc eco_repair {touched} {
 
 # Every wire goes, and the router routes the level again along the global routes, as the flow's
 # own ECO round does. Routing only the changed nets stopped in DRT-1231 (a pin without an access
-# point) on a D pin of an untouched net after 18 minutes. With VHM_ECO_KEEP_CLOCK_WIRES = 1 (the
-# top), clock nets that the ECO left alone keep the wires that the base's tree was signed off
-# with: routed again, the top's gave the BANKs' clk pins 20.1 to 20.3 ps of slew at SS where the
-# base has 19.2. The blocks route their clock nets again, since hundreds of new cells sit under
-# them. Antennas are repaired in up to three rounds. Returns the count of markers that the
-# detailed route left.
+# point) on a D pin of an untouched net after 18 minutes. Clock nets that the ECO left alone may
+# keep the wires that the base's tree was signed off with (VHM_ECO_KEEP_CLOCK_WIRES):
+# - all (the top): every such clock net. Routed again, the top's clock nets gave the BANKs' clk
+#   pins 20.1 to 20.3 ps of slew at SS where the base has 19.2.
+# - ports (the blocks): the clock nets that reach a port, so that the block's clock pins keep the
+#   base's capacitance in its views. Routed again, the BANK's clk net grew from 7.31 to 8.22 fF
+#   at SS, its clk pin from 11.84 to 12.75 fF, and the top read the same 20.1 to 20.3 ps with its
+#   own clock wires kept. The blocks' other clock nets are routed again, since their new registers
+#   join existing leaves and hundreds of new cells sit under the leaf wires.
+# Antennas are repaired in up to three rounds. Returns the count of markers that the detailed
+# route left.
 proc eco_route_all {touched} {
-  set keep_clock [expr {[info exists ::env(VHM_ECO_KEEP_CLOCK_WIRES)] && $::env(VHM_ECO_KEEP_CLOCK_WIRES) == 1}]
+  set keep_clock [expr {[info exists ::env(VHM_ECO_KEEP_CLOCK_WIRES)] ? $::env(VHM_ECO_KEEP_CLOCK_WIRES) : "none"}]
+  if {$keep_clock ni {none all ports}} {
+    error "eco: VHM_ECO_KEEP_CLOCK_WIRES is $keep_clock, not none, all or ports"
+  }
   set count 0
   set kept 0
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
-    if {$keep_clock && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    if {$keep_clock ne "none" && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]
+        && ($keep_clock eq "all" || [llength [$net getBTerms]] > 0)} {
       incr kept
       continue
     }
