@@ -301,14 +301,16 @@ buffer of their clock and join the nearest scan chain of their clock domain,
 the new gates are spread into free sites near their logic with every base
 cell fixed, and the changed nets are repaired, first on placement estimates
 and then on the extracted routed level. Each repair is followed by a route of
-every wire along the global routes. The clock tree, outlines and pins stay as
-in the base, which sign-off's frozen check holds with the added and removed
+every wire along the global routes; the top keeps the wires of the clock nets
+that its ECO does not change. The clock tree, outlines and pins stay as in the
+base, which sign-off's frozen check holds with the added, removed and renamed
 registers listed as its exceptions, so every level's LEF equals the base
 revision's. The ring register VERSION tells the revisions apart (0x41 and
 0x42, Grasse-VHM interface, section Revision 2).
 
-The change list of each level, from its revision 2 sign-off run (frozen
-check, against the base database):
+The change list of each level, from its revision 2 sign-off run (runs
+eco9_bank_signoff, eco9_ray_signoff and eco9_top_signoff; frozen check, against
+the base database):
 
 =====  ===========  =============  =============  =============  =============
 Level  Cells added  Cells removed  Cells resized  Cells moved    Nets routed
@@ -316,15 +318,21 @@ Level  Cells added  Cells removed  Cells resized  Cells moved    Nets routed
 =====  ===========  =============  =============  =============  =============
 BANK   1,955        1,120          1              0              every net
                                                                  (9,525)
-RAY    690          111            3              2              every net
+RAY    701          122            3              2              every net
                                                                  (19,618)
 Top    16           8              0              0              every net
-                                                                 (11,881)
+                                                                 but the
+                                                                 untouched
+                                                                 clock nets
+                                                                 (14,401)
 =====  ===========  =============  =============  =============  =============
 
 Of the BANK's cells, 1,743 come from the patch, 192 from the repair on
 placement estimates and 20 from the repair on the routed level; at RAY the
-same steps add 558, 121 and 11. Every wire is routed again, since routing
+same steps add 558, 121 and 11, and sign-off counts 11 base registers as both
+added and removed, since the patch renames them as the revision 2 synthesis
+names them (lane 0's credit counters and two merged marker fields), so that
+sign-off's rtl check pairs them with the RTL's. Every wire is routed again, since routing
 only the changed nets stopped in the router's pin access on nets that the ECO
 had not touched; the nets that the ECO changed are 3,505 at the BANK and 1,087 at
 RAY (``rerouted_nets.txt`` in each level's ECO folder). Both blocks are over
@@ -355,10 +363,9 @@ Known limits
 * These misses stand listed: the testbench's sparse scan (one pixel in four
   each way) reaches 427 updates per kcycle per lane against 600, the revision
   2 run of a full window at the start of a flush has not reached its case in
-  100 trials, revision 2 adds more than 500 cells at RAY and the BANK, RAY's
-  revision 2 is not shown equal to its RTL by sign-off's rtl check, and
-  revision 2's top brings the BANKs' clock pins to 20.3 ps of slew at SS
-  against 20.
+  100 trials, revision 2 adds more than 500 cells at RAY and the BANK, and
+  revision 2's BANK view gives its clk pin 12.75 fF (base 11.84), which brings
+  the BANKs' clock pins in the top to 20.3 ps of slew at SS against 20.
 * Hold margins at the inputs are small at FF. With a minimum input delay of
   0, the top's inputs keep +10.5 ps (ring_in_data), the blocks' input pins
   inside the top +11.4 ps (RAY's scan_in[3]), the BANK's own inputs +9.4 ps

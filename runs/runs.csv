@@ -81,3 +81,9 @@ eco_ray_signoff1,"revision 2 of RAY as eco_ray_repair1 with setup judged in func
 eco_bank_signoff,"revision 2 of the BANK (1,743 + 192 + 20 cells, 0 moved, 1 resized; registers beside their leaf): SIGNOFF OPEN, 28 checks pass, cells_added 1,955 open",6.2,,9.0,,0,1892.8,revision2_eco.rst
 eco_ray_signoff,"revision 2 of RAY (558 + 121 + 11 cells, 2 moved, 3 resized; registers beside their leaf, port loads behind the buffers): SIGNOFF OPEN, 28 checks pass, cells_added 690 and rtl open",25.6,,6.6,,0,,revision2_eco.rst
 eco_top_signoff,"revision 2 of the top on the blocks' revision 2 views (13 + 3 cells, 0 moved; every wire routed again, 0 markers; routed repair changed nothing): SIGNOFF OPEN, 29 checks pass, levels open through the blocks' reports",198.0,,1.4,,0,,revision2_eco.rst
+release_bank,"signoff run --release on the base BANK: SIGNOFF PASS, 30 checks, record 18 of 18",180.4,,9.4,,0,1809.2,revision2_eco2.rst
+release_ray,"signoff run --release on the base RAY: SIGNOFF PASS, 30 checks, record 18 of 18",22.6,,9.5,,0,6596.2,revision2_eco2.rst
+release_top,"signoff run --release on the base top: SIGNOFF PASS, 30 checks, record 18 of 18",199.0,,7.4,,0,3879.8,revision2_eco2.rst
+eco9_bank_signoff,"revision 2 of the BANK built again (same patch, 1,743 + 192 + 20 cells, 0 moved, 1 resized) with its views committed: SIGNOFF OPEN, 29 checks pass (rebuilt included), cells_added 1,955 open",6.2,,9.0,,0,1892.7,revision2_eco2.rst
+eco9_ray_signoff,"revision 2 of RAY with 11 base registers renamed as the revision 2 synthesis names them (558 + 121 + 11 cells, 2 moved, 3 resized): SIGNOFF OPEN, 29 checks pass (rtl and rebuilt included), cells_added 701 open",25.6,,6.6,,0,6677.4,revision2_eco2.rst
+eco9_top_signoff,"revision 2 of the top on the eco9 blocks' views (13 + 3 cells, 0 moved; every wire routed again but the 1,207 untouched clock nets, 0 markers): SIGNOFF OPEN, 29 checks pass, levels open through the blocks' reports; own clock check still 20.1 to 20.3 ps at the BANKs' clk pins",198.1,,8.0,,0,3880.3,revision2_eco2.rst

@@ -27,7 +27,7 @@ clean rebuild is `make signoff` from an empty build folder, started at commit c9
 | Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps (FF), SIGNOFF PASS | clean2_ray_signoff |
 | Clock, top | 800 MHz at SS, setup and hold met | setup +199.0 ps (SS), hold +7.4 ps (FF), SIGNOFF PASS | clean2_top_signoff |
 | Flat timing (own) | setup and hold met across the hierarchy | setup +22.6 ps (SS, inside RAY), hold +7.4 ps (FF), both modes | clean2_top_signoff (checks-flat-timing) |
-| Top clock figures (own) | specification, section Top clock tree | spread 86.4 ps (SS) and 60.9 ps (FF) against 100 and 70; blocks up to +18.5 ps on clk and +33.2 ps on ring_clk against 30 and 60; block pin slew at most 19.2 ps against 20; 2,269 hold buffers against 3,000; revision 2: block pin slew 20.3 ps at SS, a listed miss | clean2_top_signoff, eco_top_signoff (checks-clocks-top) |
+| Top clock figures (own) | specification, section Top clock tree | spread 86.4 ps (SS) and 60.9 ps (FF) against 100 and 70; blocks up to +18.5 ps on clk and +33.2 ps on ring_clk against 30 and 60; block pin slew at most 19.2 ps against 20; 2,269 hold buffers against 3,000; revision 2: block pin slew 20.3 ps at SS, a listed miss (the BANK's revision 2 clk pin capacitance) | clean2_top_signoff, eco9_top_signoff (checks-clocks-top) |
 | Die area | BANK 8,130, RAY 14,480, top 80,000 um2 at most | BANK 7,653, RAY 14,379, top 76,572 um2 | clean2_*_signoff |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes), 653 on revision 2 | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
@@ -42,9 +42,10 @@ clean rebuild is `make signoff` from an empty build folder, started at commit c9
 | First-bucket hit to voxel write | at most 7 cycles | 5 cycles by construction (specification, section Pipeline) | not measured by a run |
 | Coverage | 90% of lines and branches | BANK 99.1% and 99.1%, RAY 100% and 100%, top 99.6% and 99.5%; passed on revision 2 too | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | BANK 28 and 17, RAY 29 and 20, top 27 and 19; revision 2: BANK 28 and 19, RAY 29 and 20, top 27 and 19; survivors in doc/verification.rst | clean2_*_signoff, CI |
-| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 690 (patch 558, repair 121 and 11); top 16 (patch 13, repair 3); a listed miss at both blocks after three attempts | eco_bank_signoff, eco_ray_signoff, eco_top_signoff |
-| ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 2 moved and 3 resized (0.004%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added and removed registers excepted | eco_bank_signoff, eco_ray_signoff, eco_top_signoff |
-| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (28 checks pass, only the cell count open; setup +6.2 ps at SS, hold +9.0 ps at FF); RAY SIGNOFF OPEN with the cell count and the rtl check open (28 checks pass; setup +25.6 ps, hold +6.6 ps; the rtl check finds 17 registers that differ from the RTL, cause not found); top SIGNOFF OPEN, 29 checks pass (setup +198.0 ps at SS, hold +1.4 ps at FF), open only through the blocks' open reports | eco_bank_signoff, eco_ray_signoff, eco_top_signoff |
+| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 701 (patch 558, repair 121 and 11, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3); a listed miss at both blocks after three attempts | eco9_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
+| ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 2 moved and 3 resized (0.004%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added, removed and renamed registers excepted | eco9_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
+| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (29 checks pass, only the cell count open; setup +6.2 ps at SS, hold +9.0 ps at FF); RAY SIGNOFF OPEN (29 checks pass, rtl included, only the cell count open; setup +25.6 ps, hold +6.6 ps); top SIGNOFF OPEN, 29 checks pass (setup +198.1 ps at SS, hold +8.0 ps at FF), open only through the blocks' open reports | eco9_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
+| Release (--release) | every level, both revisions | base: SIGNOFF PASS at the BANK, RAY and the top (30 checks each, record matching); revision 2 not run, since each level has an open item | release_bank, release_ray, release_top |
 
 ## Test command
 
@@ -69,11 +70,11 @@ a link to a scratch disk.
 
 ## Status
 
-The base revision is signed off: every level gives SIGNOFF PASS in the clean rebuild, and every
-own script passes on its databases. Revision 2 is not: the BANK's and RAY's revision 2 databases
-give SIGNOFF OPEN, with the specification's 500-cell limit missed at both and RAY's rtl check open,
-and the top's revision 2 gives SIGNOFF OPEN on their views, open only through their reports.
-Release 1.0 is not made.
+The base revision is signed off: every level gives SIGNOFF PASS in the clean rebuild and in
+`signoff run --release`, and every own script passes on its databases. Revision 2 is not: the
+BANK's and RAY's revision 2 databases give SIGNOFF OPEN with only the specification's 500-cell
+limit open, and the top's revision 2 gives SIGNOFF OPEN on their views, open only through their
+reports. Release 1.0 is not made, since revision 2 has open items.
 
 - The second clean `make signoff` from an empty build folder (runs/clean_rebuild2.rst) gave
   SIGNOFF PASS at the BANK and RAY with 30 checks each, the rebuilt check included, and their
@@ -100,31 +101,36 @@ Release 1.0 is not made.
   RTL is eco/rev2.patch applied to a copy of the frozen RTL by `make rev2-rtl`, its bench runs pass
   (one listed miss, +test=rev2_window_flush), and its function checks pass in CI at every level.
   The ECO stage (eco/, specification, sections Making the patch and Routing the change) computes
-  and proves a patch, places new registers beside their clock leaf and spreads the new gates with
-  the global placer, repairs the changed nets on placement estimates and again on the extracted
-  routed level, and routes every wire again after each (runs/revision2_eco.rst). The BANK's
-  revision 2 (1,955 cells added, 0 moved) gives SIGNOFF OPEN with 28 checks passing, setup +6.2 ps
-  and hold +9.0 ps; RAY's (690 added, 2 moved) gives SIGNOFF OPEN with 28 passing, setup +25.6 ps
-  and hold +6.6 ps, and its rtl check open: it finds 17 registers that differ from the revision 2
-  RTL while the same netlist is proved equal to the revision 2 synthesis, which itself passes the
-  rtl check, so the patch's register names are the likely cause (not yet fixed). The top's revision 2 on the blocks' revision 2 views (16 cells added, 0 moved) gives
-  SIGNOFF OPEN with 29 checks passing, setup +198.0 ps and hold +1.4 ps; its levels check is open
-  because the blocks' reports are. Release 1.0 is not made. The cell limit stays in signoff/pending
-  after three attempts.
+  and proves a patch, renames base registers that carry registers of other names as the revision 2
+  synthesis names them, places new registers beside their clock leaf and spreads the new gates
+  with the global placer, repairs the changed nets on placement estimates and again on the
+  extracted routed level, and routes every wire again after each; the top keeps the wires of the
+  clock nets that it does not change (runs/revision2_eco.rst, runs/revision2_eco2.rst). The
+  BANK's revision 2 (1,955 cells added, 0 moved) gives SIGNOFF OPEN with 29 checks passing, setup
+  +6.2 ps and hold +9.0 ps; RAY's (701 added by sign-off's count, 11 of them renamed registers; 2
+  moved) gives SIGNOFF OPEN with 29 passing, the rtl check included, setup +25.6 ps and hold +6.6
+  ps. The top's revision 2 on the blocks' revision 2 views (16 cells added, 0 moved) gives SIGNOFF
+  OPEN with 29 checks passing, setup +198.1 ps and hold +8.0 ps; its levels check is open because
+  the blocks' reports are. The cell limit stays in signoff/pending after three attempts. The
+  blocks' revision 2 LEF, Liberty and SDC are committed under views/rev2/ and held to a rebuild by
+  the rebuilt check.
 - `make signoff-own-eco` runs every own script on revision 2 (CHECKS_REVISION=2), after checking
   that its inputs exist and that no Liberty list names the other revision's files. On the three
-  revision 2 databases every script passes but checks-clocks-top: the BANKs' clock pins read 20.1
-  to 20.3 ps of slew at SS against 20, since the top's ECO routes its clock nets again too (listed
-  in signoff/pending). `make handoff-eco` wrote revision 2's 57 files.
-- `signoff run --release` on the BANK gave SIGNOFF PASS (30 checks, rebuilt included) in an
-  earlier session; the other levels were not run with --release.
+  revision 2 databases of runs eco9_* every script passes but checks-clocks-top: the BANKs' clock
+  pins read 20.1 to 20.3 ps of slew at SS against 20. Keeping the top's own clock wires did not
+  change that; the BANK's revision 2 view gives its clk pin 12.75 fF against the base's 11.84,
+  since the BANK's ECO routed its clk net again. The blocks' ECO now keeps the wires of their clock
+  port nets; that build has not yet been taken through the top (listed in signoff/pending).
+- `signoff run --release` gave SIGNOFF PASS at the BANK, RAY and the top on the base revision (30
+  checks each, record matching; runs release_bank, release_ray and release_top). It was not run on
+  revision 2, whose levels each have an open item.
 - Sign-off's equiv and rtl checks prove each final netlist equal to its synthesized netlist and to
   its RTL, register by register (BANK: 2,218 registers in 33 s and 2,220 in 342 s). The ECO
-  configurations run the same checks against the revision 2 netlist and RTL; both pass at the
-  BANK, and at RAY equiv passes (5,314 registers) and rtl does not (above).
+  configurations run the same checks against the revision 2 netlist and RTL, and both pass at
+  every level.
 - Listed misses (signoff/pending): the sparse scan at 427 updates per kcycle per lane, the revision
-  2 flush case of finding DR-16, which 100 trials never reached, the ECO cell count at the BANK and
-  RAY, RAY's revision 2 rtl check and revision 2's block clock pin slew at the top.
+  2 flush case of finding DR-16, which 100 trials never reached, and the ECO cell count at the BANK
+  and RAY.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
