@@ -183,10 +183,6 @@ ECO_CELL_LIMIT := 500
 # 118 cells.
 ECO_PATCH_OPTIONS :=
 
-# The blocks' clock nets that reach a port keep their wires (eco_route_all in eco/lib.tcl)
-$(foreach level,vhm_bank vhm_ray,$(FLOW_BUILD)/$(level)_eco/route.done $(FLOW_BUILD)/$(level)_eco/repair.done): \
-  private export VHM_ECO_KEEP_CLOCK_WIRES = ports
-
 $(eval $(call eco_level,bank,$(FLOW_BUILD)/vhm_bank,$(FLOW_BUILD)/vhm_bank_eco,vhm_bank))
 $(eval $(call eco_level,ray,$(FLOW_BUILD)/vhm_ray,$(FLOW_BUILD)/vhm_ray_eco,vhm_ray))
 

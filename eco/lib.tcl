@@ -169,15 +169,12 @@ proc eco_repair {touched} {
 
 # Every wire goes, and the router routes the level again along the global routes, as the flow's
 # own ECO round does. Routing only the changed nets stopped in DRT-1231 (a pin without an access
-# point) on a D pin of an untouched net after 18 minutes. Clock nets that the ECO left alone may
-# keep the wires that the base's tree was signed off with (VHM_ECO_KEEP_CLOCK_WIRES):
-# - all (the top): every such clock net. Routed again, the top's clock nets gave the BANKs' clk
-#   pins 20.1 to 20.3 ps of slew at SS where the base has 19.2.
-# - ports (the blocks): the clock nets that reach a port, so that the block's clock pins keep the
-#   base's capacitance in its views. Routed again, the BANK's clk net grew from 7.31 to 8.22 fF
-#   at SS, its clk pin from 11.84 to 12.75 fF, and the top read the same 20.1 to 20.3 ps with its
-#   own clock wires kept. The blocks' other clock nets are routed again, since their new registers
-#   join existing leaves and hundreds of new cells sit under the leaf wires.
+# point) on a D pin of an untouched net after 18 minutes. With VHM_ECO_KEEP_CLOCK_WIRES = all
+# (the top), the clock nets that the ECO left alone keep the wires that the base's tree was signed
+# off with; its hold at FF rose from +1.4 to +8.0 ps with that. The blocks route their clock nets
+# again: keeping only the wires of their clock port nets (ports) left the BANK's clk pin at 12.84 fF
+# in its view, against 12.75 with every wire routed again and 11.84 in the base, since the pin's
+# load grows by the coupling to the signal wires routed again beside it (2.8 fF against 1.3).
 # Antennas are repaired in up to three rounds. Returns the count of markers that the detailed
 # route left.
 proc eco_route_all {touched} {
