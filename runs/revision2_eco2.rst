@@ -121,7 +121,21 @@ BANK's ECO had routed the net from its clk port to the root buffer again, on
 a longer path. The blocks' ECO route now keeps the wires of every untouched
 clock net that reaches a port (VHM_ECO_KEEP_CLOCK_WIRES = ports); the top
 keeps all its untouched clock nets (all). The blocks were started again with
-that change; see below for what came of it.
+that change (run eco9b).
+
+It did not help. RAY was stopped during its route. The BANK (eco9b_bank) kept
+the wires of its 2 clock port nets and routed to 0 markers, with setup +5.8 ps
+in function mode at SS and hold +5.7 ps at FF in its repair stage's check, but
+its view gave the clk pin 12.84 fF, more than with every wire routed again.
+The SPEF of its view holds the reason: the clk net's coupling capacitance to
+other nets is 2.8 fF, against 1.3 fF in the base (2.6 fF in eco9), while its
+ground capacitance fell from 6.0 to 5.5 fF; the signal wires that the ECO
+routes again run closer beside the kept clock wire. The blocks were set back
+to routing every wire again, which rebuilds the eco9 databases; the option
+stays in eco_route_all. The miss stays in signoff/pending with both attempts.
+The database of the top's eco9 run was built with the text of eco/lib.tcl
+before this change, whose code for the top is the same; its route key
+differs, so the next make builds the top's revision 2 again.
 
 The rest of ``make signoff-own-eco`` on the eco9 databases passed: the
 four-state checks, scan shift through every chain of every level (the top's

@@ -27,7 +27,7 @@ clean rebuild is `make signoff` from an empty build folder, started at commit c9
 | Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps (FF), SIGNOFF PASS | clean2_ray_signoff |
 | Clock, top | 800 MHz at SS, setup and hold met | setup +199.0 ps (SS), hold +7.4 ps (FF), SIGNOFF PASS | clean2_top_signoff |
 | Flat timing (own) | setup and hold met across the hierarchy | setup +22.6 ps (SS, inside RAY), hold +7.4 ps (FF), both modes | clean2_top_signoff (checks-flat-timing) |
-| Top clock figures (own) | specification, section Top clock tree | spread 86.4 ps (SS) and 60.9 ps (FF) against 100 and 70; blocks up to +18.5 ps on clk and +33.2 ps on ring_clk against 30 and 60; block pin slew at most 19.2 ps against 20; 2,269 hold buffers against 3,000; revision 2: block pin slew 20.3 ps at SS, a listed miss (the BANK's revision 2 clk pin capacitance) | clean2_top_signoff, eco9_top_signoff (checks-clocks-top) |
+| Top clock figures (own) | specification, section Top clock tree | spread 86.4 ps (SS) and 60.9 ps (FF) against 100 and 70; blocks up to +18.5 ps on clk and +33.2 ps on ring_clk against 30 and 60; block pin slew at most 19.2 ps against 20; 2,269 hold buffers against 3,000; revision 2: block pin slew 20.3 ps at SS, a listed miss (the BANK's revision 2 clk pin capacitance, 12.75 against 11.84 fF) | clean2_top_signoff, eco9_top_signoff (checks-clocks-top) |
 | Die area | BANK 8,130, RAY 14,480, top 80,000 um2 at most | BANK 7,653, RAY 14,379, top 76,572 um2 | clean2_*_signoff |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes), 653 on revision 2 | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
@@ -119,8 +119,9 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   revision 2 databases of runs eco9_* every script passes but checks-clocks-top: the BANKs' clock
   pins read 20.1 to 20.3 ps of slew at SS against 20. Keeping the top's own clock wires did not
   change that; the BANK's revision 2 view gives its clk pin 12.75 fF against the base's 11.84,
-  since the BANK's ECO routed its clk net again. The blocks' ECO now keeps the wires of their clock
-  port nets; that build has not yet been taken through the top (listed in signoff/pending).
+  because its clk net couples to the signal wires that its ECO routes again beside it (2.6 fF at
+  SS against 1.3). Keeping the BANK's clock port wires gave 12.84 fF (run eco9b_bank), so that was
+  dropped; the miss is listed in signoff/pending.
 - `signoff run --release` gave SIGNOFF PASS at the BANK, RAY and the top on the base revision (30
   checks each, record matching; runs release_bank, release_ray and release_top). It was not run on
   revision 2, whose levels each have an open item.
