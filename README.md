@@ -130,8 +130,8 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   configurations run the same checks against the revision 2 netlist and RTL, and both pass at
   every level.
 - Listed misses (signoff/pending): the sparse scan at 427 updates per kcycle per lane, the revision
-  2 flush case of finding DR-16, which 100 trials never reached, and the ECO cell count at the BANK
-  and RAY.
+  2 flush case of finding DR-16, which 100 trials never reached, the ECO cell count at the BANK
+  and RAY, and revision 2's block clock pin slew at the top.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
