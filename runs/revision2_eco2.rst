@@ -147,3 +147,9 @@ check on its bad input and the revision 2 bench runs. The top's spread (84.3
 ps at SS, 59.1 at FF) and hold buffers (2,272 against 3,000) pass.
 
 .. image:: vhm_top_eco_routed.png
+
+With the blocks set back to routing every wire again, the BANK was built once
+more (run eco9c_bank, 4 threads): its LEF, its three Liberty views and its
+SDC came out byte for byte as the committed views/rev2/vhm_bank copies made
+from run eco9, so the committed state rebuilds the signed-off BANK. RAY's
+rebuild had not finished when this record was written.
