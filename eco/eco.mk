@@ -1,41 +1,4 @@
-# Revision 2: a copy of the frozen rtl/ with the ECO patch applied, in the build folder
-REV2_BUILD := $(BUILD)/rev2
-REV2_RTL := $(REV2_BUILD)/rtl
-REV2_PATCH := $(ROOT)/eco/rev2.patch
-REV2_STAMP := VHM_ROOT=$(ROOT) sh $(ROOT)/flow/lib/stamp.sh
-
-.PHONY: rev2-rtl
-rev2-rtl: $(REV2_BUILD)/rtl.done
-
-# The copy follows the content of the patch, of every file under rtl/ and of this file
-$(REV2_BUILD)/rtl.key: FORCE
-	@$(REV2_STAMP) $@ $(REV2_PATCH) $(ROOT)/eco/eco.mk $$(find $(ROOT)/rtl -type f | LC_ALL=C sort)
-
-# rtl/ is frozen, so every hunk must apply exactly where it was made. A reject, fuzz, offset or
-# reversed hunk fails the target and leaves no copy behind.
-$(REV2_BUILD)/rtl.done: $(REV2_BUILD)/rtl.key
-	rm -rf $(REV2_RTL) $(REV2_BUILD)/work $@
-	mkdir -p $(REV2_BUILD)/work
-	cp -R $(ROOT)/rtl $(REV2_BUILD)/work/rtl
-	cd $(REV2_BUILD)/work && patch -p0 --forward --batch --fuzz=0 --no-backup-if-mismatch \
-	  --reject-file=- < $(REV2_PATCH) > $(REV2_BUILD)/patch.log 2>&1 \
-	  || { cat $(REV2_BUILD)/patch.log; rm -rf $(REV2_BUILD)/work; exit 1; }
-	if grep -qiE 'offset|fuzz|reject|fail|reversed|ignor|malformed' $(REV2_BUILD)/patch.log; then \
-	  cat $(REV2_BUILD)/patch.log; rm -rf $(REV2_BUILD)/work; exit 1; \
-	fi
-	mv $(REV2_BUILD)/work/rtl $(REV2_RTL)
-	rmdir $(REV2_BUILD)/work
-	touch $@
-
-# The copy must refuse a patch that needs fuzz, lands at an offset or leaves a reject
-.PHONY: rev2-rtl-rejects
-rev2-rtl-rejects:
-	@for case in $(ROOT)/tests/cases/rev2_bad_*.patch; do \
-	  if $(MAKE) --no-print-directory rev2-rtl REV2_PATCH=$$case REV2_BUILD=$(BUILD)/rev2_bad > $(BUILD)/rev2_bad.log 2>&1; then \
-	    echo "rev2-rtl applied the bad patch $$case"; exit 1; \
-	  fi; \
-	  echo "$$(basename $$case .patch): refused"; \
-	done
+include $(ROOT)/eco/rev2_rtl.mk
 
 # Revision 2 of a routed level: $(call eco_level,NAME,BASE,WORK,LEVEL)
 # Synthesis and scan swap as in the base flow, on the patched RTL copy. Gate and net names of the
@@ -86,9 +49,13 @@ $(3)/patch.done: $(3)/patch.key $(3)/synth.done
 # Edits, placement, repair on placement estimates and routing in one session on a copy of the
 # base database, with the base's parasitics extracted in a session of their own for its timing
 # before the edits. The database it starts from and further inputs are set per level below.
+# The level's route options (ECO_ROUTE_OPTIONS_NAME, below) are part of the key.
 $(3)/route.key: $(3)/patch.key FORCE
+	@mkdir -p $(3)
+	@echo $$(ECO_ROUTE_OPTIONS_$(1)) > $(3)/route_options.new
+	@cmp -s $(3)/route_options.new $(3)/route_options.txt || cp $(3)/route_options.new $(3)/route_options.txt
 	@$$(FLOW_STAMP) $$@ $(3)/patch.key $(ROOT)/eco/route.tcl $(ROOT)/eco/lib.tcl $(ROOT)/flow/lib/eco_load.tcl \
-	  $(ROOT)/flow/lib/extract.tcl $(ROOT)/flow/lib/layout.mk $$(ECO_ROUTE_INPUTS_$(1))
+	  $(ROOT)/flow/lib/extract.tcl $(ROOT)/flow/lib/layout.mk $(3)/route_options.txt $$(ECO_ROUTE_INPUTS_$(1))
 
 $(3)/route.done: $(3)/route.key $(3)/patch.done
 	rm -rf $(3)/results/asap7/$(4)/eco $(3)/logs/asap7/$(4)/eco $(3)/repair.done $(3)/final.done $(3)/gds.done \
@@ -100,7 +67,7 @@ $(3)/route.done: $(3)/route.key $(3)/patch.done
 	  VHM_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_in.spef) > $(3)/extract.log 2>&1 \
 	  || { tail -20 $(3)/extract.log; exit 1; }
 	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/eco/route.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco VHM_ECO_IN=6_0_eco_in VHM_ECO_EDITS=$(3)/edits.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco VHM_ECO_IN=6_0_eco_in VHM_ECO_EDITS=$(3)/edits.tcl $$(ECO_ROUTE_OPTIONS_$(1)) \
 	    VHM_ECO_NETS=$(3)/route_nets.txt VHM_ECO_BASE_SLACKS=$(3)/base_slacks.txt \
 	    VHM_ECO_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_in.spef run) \
 	  > $(3)/route.log 2>&1 || { tail -30 $(3)/route.log; exit 1; }
@@ -119,7 +86,7 @@ $(3)/repair.done: $(3)/repair.key $(3)/route.done
 	  VHM_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_routed.spef) > $(3)/extract_routed.log 2>&1 \
 	  || { tail -20 $(3)/extract_routed.log; exit 1; }
 	$$(call flow_layout_engine,$(3),$(4),$(REV2_RTL),FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/eco/repair.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_repair VHM_ECO_IN=6_0_eco_routed VHM_ECO_NETS=$(3)/route_nets.txt \
+	    RUN_LOG_NAME_STEM=6_0_eco_repair VHM_ECO_IN=6_0_eco_routed VHM_ECO_NETS=$(3)/route_nets.txt $$(ECO_ROUTE_OPTIONS_$(1)) \
 	    VHM_ECO_NETS_ALL=$(3)/rerouted_nets.txt VHM_ECO_BASE_SLACKS=$(3)/base_slacks.txt \
 	    VHM_ECO_SPEF=$(3)/results/asap7/$(4)/eco/6_0_eco_routed.spef run) \
 	  > $(3)/repair.log 2>&1 || { tail -30 $(3)/repair.log; exit 1; }
@@ -183,6 +150,9 @@ ECO_CELL_LIMIT := 500
 # 118 cells.
 ECO_PATCH_OPTIONS :=
 
+# The BANK's clock port nets keep their neighbours four M5 or M6 tracks away
+# (eco_port_clock_spacing in eco/lib.tcl), so that the top's BANK clk pins meet the clock slew limit
+ECO_ROUTE_OPTIONS_bank := VHM_ECO_PORT_CLOCK_SPACING=6
 $(eval $(call eco_level,bank,$(FLOW_BUILD)/vhm_bank,$(FLOW_BUILD)/vhm_bank_eco,vhm_bank))
 $(eval $(call eco_level,ray,$(FLOW_BUILD)/vhm_ray,$(FLOW_BUILD)/vhm_ray_eco,vhm_ray))
 
@@ -213,7 +183,7 @@ $(TOP_ECO)/blocks.key: $(FLOW_BUILD)/vhm_ray_eco/views.done $(FLOW_BUILD)/vhm_ba
 ECO_ROUTE_INPUTS_top := $(ROOT)/eco/top_blocks.tcl $(ROOT)/flow/vhm_top/layout.mk $(TOP_ECO)/blocks.key
 ECO_START_top := $(TOP_ECO)/start.odb
 # The top's clock nets keep their wires unless the ECO changed them (eco_route_all in eco/lib.tcl)
-$(TOP_ECO)/route.done $(TOP_ECO)/repair.done: private export VHM_ECO_KEEP_CLOCK_WIRES = all
+ECO_ROUTE_OPTIONS_top := VHM_ECO_KEEP_CLOCK_WIRES=all
 
 $(eval $(call eco_level,top,$(FLOW_BUILD)/vhm_top,$(TOP_ECO),vhm_top))
 

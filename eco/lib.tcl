@@ -197,6 +197,7 @@ proc eco_route_all {touched} {
     incr count
   }
   puts "eco: every wire routed again ($count nets with wires), but for $kept untouched clock nets"
+  eco_port_clock_spacing
   set report $::env(REPORTS_DIR)/5_eco_drc.rpt
   file delete $report
   set route_args [list -output_drc $report -droute_end_iter 64 -verbose 1]
@@ -216,6 +217,40 @@ proc eco_route_all {touched} {
   set markers [eco_markers]
   puts "eco: detailed route left $markers violations after $rounds antenna rounds"
   return $markers
+}
+
+# With VHM_ECO_PORT_CLOCK_SPACING = N, the clock nets that reach the level's ports get N times the
+# layers' spacing on M5 and M6, in place of the tree's double spacing, before the detailed route.
+# The BANK's clk port net runs 25 um on M5 (of 56 um); routed again, its neighbours there moved
+# to the nearest track that double spacing allows, its coupling rose from 1.3 to 2.6 fF at SS and
+# the top's BANK clk pins read 20.1 to 20.3 ps of slew against 20. M1 to M4 keep double spacing:
+# the ports' pins stand two M4 tracks apart at the edge, so a wider M4 spacing would face pins that
+# the router cannot move. The layers above M6 keep it too: with the wide spacing on every layer up
+# to Pad, the detailed router grew past 18 GB and was stopped. The rule stays on the net, so the
+# repair stage's route keeps it.
+proc eco_port_clock_spacing {} {
+  if {![info exists ::env(VHM_ECO_PORT_CLOCK_SPACING)] || $::env(VHM_ECO_PORT_CLOCK_SPACING) eq ""} {
+    return
+  }
+  set factor $::env(VHM_ECO_PORT_CLOCK_SPACING)
+  if {![string is integer -strict $factor] || $factor < 2} {
+    error "eco: VHM_ECO_PORT_CLOCK_SPACING is $factor, not an integer of 2 or more"
+  }
+  set name ECO_PORT_CLOCK
+  if {[$::block findNonDefaultRule $name] eq "NULL"} {
+    create_ndr -name $name -spacing [list M1:M4 *2 M5:M6 *$factor M7:Pad *2] -width *1
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] > 0} {
+      assign_ndr -ndr $name -net [$net getName]
+      lappend nets [$net getName]
+    }
+  }
+  if {$nets eq {}} {
+    error "eco: VHM_ECO_PORT_CLOCK_SPACING is set, but no clock net reaches a port"
+  }
+  puts "eco: $factor times the spacing on M5 and M6 on the clock port nets [lsort $nets]"
 }
 
 # Markers in the last detailed route's report
