@@ -24,14 +24,14 @@ vhm_bank_eco,core_area_um2,7279.5
 vhm_bank_eco,die_area_um2,7652.75
 vhm_bank_eco,excepted_endpoints,396
 vhm_bank_eco,exceptions,6
-vhm_bank_eco,hold_slack_ns,0.009028
+vhm_bank_eco,hold_slack_ns,0.0063
 vhm_bank_eco,max_delays_ns,1.25
 vhm_bank_eco,period_ns,1.25
-vhm_bank_eco,power_mw,49.4728
-vhm_bank_eco,setup_slack_ns,0.006163
+vhm_bank_eco,power_mw,49.4736
+vhm_bank_eco,setup_slack_ns,0.004576
 vhm_bank_eco,synth_cells,10856
 vhm_bank_eco,timed_endpoints,11370
-vhm_bank_eco,wire_length_um,85928
+vhm_bank_eco,wire_length_um,85978
 vhm_ray,bench_cycles,472500
 vhm_ray,bench_lane_updates_per_kcycle,654
 vhm_ray,bench_lanes,4
