@@ -43,8 +43,9 @@ Result
 
 Run eco10_bank (commit 20dc085, the BANK's revision 2 built again from its
 base database at 4 threads): the same patch (1,743 cells), 192 cells from the
-route stage's repair and 21 from the repair on the routed level, 0 base cells
-moved, 0 markers after both routes. The clk net now couples 1.72 fF at SS
+route stage's repair and 20 from the repair on the routed level, which also
+resized one cell; 1,955 cells added by sign-off's count, 0 base cells moved,
+9,525 nets routed again, 0 markers after both routes. The clk net now couples 1.72 fF at SS
 (total 7.88 fF), and the view's clk pin reads 12.41 fF.
 
 .. code-block:: none

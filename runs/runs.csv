@@ -88,5 +88,10 @@ eco9_bank_signoff,"revision 2 of the BANK built again (same patch, 1,743 + 192 +
 eco9_ray_signoff,"revision 2 of RAY with 11 base registers renamed as the revision 2 synthesis names them (558 + 121 + 11 cells, 2 moved, 3 resized): SIGNOFF OPEN, 29 checks pass (rtl and rebuilt included), cells_added 701 open",25.6,,6.6,,0,6677.4,revision2_eco2.rst
 eco9_top_signoff,"revision 2 of the top on the eco9 blocks' views (13 + 3 cells, 0 moved; every wire routed again but the 1,207 untouched clock nets, 0 markers): SIGNOFF OPEN, 29 checks pass, levels open through the blocks' reports; own clock check still 20.1 to 20.3 ps at the BANKs' clk pins",198.1,,8.0,,0,3880.3,revision2_eco2.rst
 eco9b_bank,"revision 2 of the BANK keeping the wires of its 2 clock port nets (1,743 + 192 + 20 cells, 0 markers): its view's clk pin 12.84 fF (base 11.84, eco9 12.75), coupling of the clk net 2.8 fF at SS (base 1.3); not signed off, not taken to the top",5.8,,5.7,,0,,revision2_eco2.rst
-eco10_bank,"revision 2 of the BANK with six times the spacing on M5 and M6 for its clock port nets (1,743 + 192 + 21 cells, 0 moved, 0 markers): clk net coupling 1.72 fF at SS (eco9 2.62), its view's clk pin 12.41 fF (eco9 12.75)",4.6,,6.3,,0,1892.7,revision2_eco3.rst
+eco10_bank,"revision 2 of the BANK with six times the spacing on M5 and M6 for its clock port nets (1,743 + 192 + 20 cells added, 1 resized, 0 moved, 0 markers): clk net coupling 1.72 fF at SS (eco9 2.62), its view's clk pin 12.41 fF (eco9 12.75)",4.6,,6.3,,0,1892.7,revision2_eco3.rst
 eco10_bank_signoff,"signoff run on eco10_bank with its views committed: SIGNOFF OPEN, 29 checks pass (rebuilt included), cells_added open",4.6,,6.3,,0,1892.7,revision2_eco3.rst
+clean3_bank_signoff,"third clean rebuild, base BANK: SIGNOFF PASS, 29 checks (no lock in the clone), record matching; database equal to the second clean rebuild's",180.4,,9.4,,0,1809.2,clean_rebuild3.rst
+clean3_ray_signoff,"third clean rebuild, base RAY: SIGNOFF PASS, 29 checks, record matching; database equal to the second clean rebuild's",22.6,,9.5,,0,6596.2,clean_rebuild3.rst
+clean3_top_signoff,"third clean rebuild, base top: SIGNOFF PASS, 29 checks, record matching; database equal to run top_fix2's",199.0,,7.4,,0,3879.8,clean_rebuild3.rst
+clean3_bank_eco_signoff,"third clean rebuild, revision 2 of the BANK: SIGNOFF OPEN, 29 checks pass (rebuilt, record), cells_added 1,955 open; database equal to eco10_bank's",4.6,,6.3,,0,1892.7,clean_rebuild3.rst
+clean3_ray_eco_signoff,"third clean rebuild, revision 2 of RAY: SIGNOFF OPEN, 29 checks pass (rtl, rebuilt, record), cells_added 701 open; database equal to eco9_ray's",25.6,,6.6,,0,6677.4,clean_rebuild3.rst

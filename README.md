@@ -18,8 +18,11 @@ SoC integrator.
 
 Figures from the runs named in the last column (records in [runs/](runs/), table in
 [runs/runs.csv](runs/runs.csv)); layout figures are at the slow corner (SS) unless marked. The
-clean rebuild is `make signoff` from an empty build folder, started at commit c9c4a09
-([runs/clean_rebuild2.rst](runs/clean_rebuild2.rst)).
+third clean rebuild is `make signoff` in a fresh clone from an empty build folder, started at
+commit d50dbfa and taken to 9a1571f before any revision 2 stage began
+([runs/clean_rebuild3.rst](runs/clean_rebuild3.rst)); its base levels are byte for byte those of
+the second (started at c9c4a09, [runs/clean_rebuild2.rst](runs/clean_rebuild2.rst)), and every
+figure of its sign-off runs equals the table's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,7 +30,7 @@ clean rebuild is `make signoff` from an empty build folder, started at commit c9
 | Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps (FF), SIGNOFF PASS | clean2_ray_signoff |
 | Clock, top | 800 MHz at SS, setup and hold met | setup +199.0 ps (SS), hold +7.4 ps (FF), SIGNOFF PASS | clean2_top_signoff |
 | Flat timing (own) | setup and hold met across the hierarchy | setup +22.6 ps (SS, inside RAY), hold +7.4 ps (FF), both modes | clean2_top_signoff (checks-flat-timing) |
-| Top clock figures (own) | specification, section Top clock tree | spread 86.4 ps (SS) and 60.9 ps (FF) against 100 and 70; blocks up to +18.5 ps on clk and +33.2 ps on ring_clk against 30 and 60; block pin slew at most 19.2 ps against 20; 2,269 hold buffers against 3,000; revision 2: block pin slew 20.3 ps at SS, a listed miss (the BANK's revision 2 clk pin capacitance, 12.75 against 11.84 fF) | clean2_top_signoff, eco9_top_signoff (checks-clocks-top) |
+| Top clock figures (own) | specification, section Top clock tree | spread 86.4 ps (SS) and 60.9 ps (FF) against 100 and 70; blocks up to +18.5 ps on clk and +33.2 ps on ring_clk against 30 and 60; block pin slew at most 19.2 ps against 20; 2,269 hold buffers against 3,000; revision 2: block pin slew 20.3 ps at SS on the eco9 views (the BANK's clk pin 12.75 against 11.84 fF), a listed miss; with the BANK's clock port nets spaced wide its pin reads 12.41 fF and the eco9 top's database on that view 19.9 ps at most (the top's revision 2 on it is not yet through the check) | clean2_top_signoff, eco9_top_signoff, eco10_bank (checks-clocks-top) |
 | Die area | BANK 8,130, RAY 14,480, top 80,000 um2 at most | BANK 7,653, RAY 14,379, top 76,572 um2 | clean2_*_signoff |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes), 653 on revision 2 | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
@@ -42,9 +45,9 @@ clean rebuild is `make signoff` from an empty build folder, started at commit c9
 | First-bucket hit to voxel write | at most 7 cycles | 5 cycles by construction (specification, section Pipeline) | not measured by a run |
 | Coverage | 90% of lines and branches | BANK 99.1% and 99.1%, RAY 100% and 100%, top 99.6% and 99.5%; passed on revision 2 too | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | BANK 28 and 17, RAY 29 and 20, top 27 and 19; revision 2: BANK 28 and 19, RAY 29 and 20, top 27 and 19; survivors in doc/verification.rst | clean2_*_signoff, CI |
-| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 701 (patch 558, repair 121 and 11, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3); a listed miss at both blocks after three attempts | eco9_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
-| ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 2 moved and 3 resized (0.004%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added, removed and renamed registers excepted | eco9_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
-| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (29 checks pass, only the cell count open; setup +6.2 ps at SS, hold +9.0 ps at FF); RAY SIGNOFF OPEN (29 checks pass, rtl included, only the cell count open; setup +25.6 ps, hold +6.6 ps); top SIGNOFF OPEN, 29 checks pass (setup +198.1 ps at SS, hold +8.0 ps at FF), open only through the blocks' open reports | eco9_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
+| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 701 (patch 558, repair 121 and 11, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3); a listed miss at both blocks after three attempts | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
+| ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 2 moved and 3 resized (0.004%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added, removed and renamed registers excepted | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
+| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (29 checks pass, only the cell count open; setup +4.6 ps at SS, hold +6.3 ps at FF); RAY SIGNOFF OPEN (29 checks pass, rtl included, only the cell count open; setup +25.6 ps, hold +6.6 ps); top SIGNOFF OPEN, 29 checks pass (setup +198.1 ps at SS, hold +8.0 ps at FF), open only through the blocks' open reports (on the eco9 views) | eco10_bank_signoff, clean3 (BANK and RAY), eco9_ray_signoff, eco9_top_signoff |
 | Release (--release) | every level, both revisions | base: SIGNOFF PASS at the BANK, RAY and the top (30 checks each, record matching); revision 2 not run, since each level has an open item | release_bank, release_ray, release_top |
 
 ## Test command
@@ -76,6 +79,13 @@ BANK's and RAY's revision 2 databases give SIGNOFF OPEN with only the specificat
 limit open, and the top's revision 2 gives SIGNOFF OPEN on their views, open only through their
 reports. Release 1.0 is not made, since revision 2 has open items.
 
+- The third clean `make signoff` (runs/clean_rebuild3.rst), in a fresh clone from an empty build
+  folder with both revisions, gave SIGNOFF PASS at the BANK, RAY and the top on the base revision
+  (29 checks each: the clone has no lock to compare) and SIGNOFF OPEN at the BANK's and RAY's
+  revision 2 with only the cell count open, every figure equal to this table's and every final
+  database byte for byte the project's own. The base top's views were written 3 hours 44 minutes
+  after the start, on a machine shared with other runs. The top's revision 2 and the own scripts
+  on both revisions were still running when this was written.
 - The second clean `make signoff` from an empty build folder (runs/clean_rebuild2.rst) gave
   SIGNOFF PASS at the BANK and RAY with 30 checks each, the rebuilt check included, and their
   databases equal the first clean rebuild's byte for byte. The top gave SIGNOFF PASS with 30
@@ -107,7 +117,7 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   extracted routed level, and routes every wire again after each; the top keeps the wires of the
   clock nets that it does not change (runs/revision2_eco.rst, runs/revision2_eco2.rst). The
   BANK's revision 2 (1,955 cells added, 0 moved) gives SIGNOFF OPEN with 29 checks passing, setup
-  +6.2 ps and hold +9.0 ps; RAY's (701 added by sign-off's count, 11 of them renamed registers; 2
+  +4.6 ps and hold +6.3 ps (run eco10_bank_signoff and the third clean rebuild); RAY's (701 added by sign-off's count, 11 of them renamed registers; 2
   moved) gives SIGNOFF OPEN with 29 passing, the rtl check included, setup +25.6 ps and hold +6.6
   ps. The top's revision 2 on the blocks' revision 2 views (16 cells added, 0 moved) gives SIGNOFF
   OPEN with 29 checks passing, setup +198.1 ps and hold +8.0 ps; its levels check is open because
@@ -121,7 +131,10 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   change that; the BANK's revision 2 view gives its clk pin 12.75 fF against the base's 11.84,
   because its clk net couples to the signal wires that its ECO routes again beside it (2.6 fF at
   SS against 1.3). Keeping the BANK's clock port wires gave 12.84 fF (run eco9b_bank), so that was
-  dropped; the miss is listed in signoff/pending.
+  dropped. The BANK's ECO route now gives its clock port nets six times the spacing on M5 and M6
+  (runs/revision2_eco3.rst): its clk pin reads 12.41 fF, and the clock figures of the eco9 top's
+  database with that view pass at every corner, 19.9 ps at most at SS. Until the top's revision 2
+  built on it passes the check, the miss stays listed in signoff/pending.
 - `signoff run --release` gave SIGNOFF PASS at the BANK, RAY and the top on the base revision (30
   checks each, record matching; runs release_bank, release_ray and release_top). It was not run on
   revision 2, whose levels each have an open item.
