@@ -363,13 +363,12 @@ Known limits
 * These misses stand listed: the testbench's sparse scan (one pixel in four
   each way) reaches 427 updates per kcycle per lane against 600, the revision
   2 run of a full window at the start of a flush has not reached its case in
-  100 trials, revision 2 adds more than 500 cells at RAY and the BANK, and
-  on the eco9 views of revision 2 the BANK's clk pin read 12.75 fF (base
-  11.84), which brought the BANKs' clock pins in the top to 20.3 ps of slew at
-  SS against 20. The BANK's ECO route now spaces its clock port nets wide on
-  M5 and M6, and its committed revision 2 view gives the pin 12.41 fF; the
-  top's revision 2 on that view has yet to pass the clock figures check, so
-  the miss stays listed.
+  100 trials, and revision 2 adds more than 500 cells at RAY and the BANK.
+* Revision 2's BANK view gives its clk pin 12.41 fF (base 11.84), since its
+  ECO routes signal wires again near the clk port net, which it spaces wide on
+  M5 and M6 to keep the coupling down. The top's revision 2 reads 19.9 ps of
+  slew at SS at u_bank1's clk pin against the limit of 20 (19.2 in the
+  base).
 * Hold margins at the inputs are small at FF. With a minimum input delay of
   0, the top's inputs keep +10.5 ps (ring_in_data), the blocks' input pins
   inside the top +11.4 ps (RAY's scan_in[3]), the BANK's own inputs +9.4 ps

@@ -78,3 +78,14 @@ clk pin was set to 12.4, 12.1 and 11.84 fF the same check read at most 19.9,
 
 .. image:: vhm_bank_eco_routed.png
    :alt: vhm_bank revision 2 of run eco10_bank, routed
+
+The top built on the new view
+-----------------------------
+
+In the third clean rebuild (runs/clean_rebuild3.rst) the top's revision 2 was
+built on the BANK's new views and RAY's eco9 views: SIGNOFF OPEN with 29
+checks passing, open only through the blocks' reports (setup +198.1 ps at SS,
+hold +8.0 ps at FF, as run eco9_top_signoff), and ``make signoff-own-eco``
+passed every own script. The BANKs' clk pins read 19.7, 19.9, 19.7 and 19.4
+ps of slew at SS, so the specification's limit of 20 ps is met with 0.1 ps to
+spare at u_bank1, and the item has left signoff/pending.

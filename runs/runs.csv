@@ -95,3 +95,4 @@ clean3_ray_signoff,"third clean rebuild, base RAY: SIGNOFF PASS, 29 checks, reco
 clean3_top_signoff,"third clean rebuild, base top: SIGNOFF PASS, 29 checks, record matching; database equal to run top_fix2's",199.0,,7.4,,0,3879.8,clean_rebuild3.rst
 clean3_bank_eco_signoff,"third clean rebuild, revision 2 of the BANK: SIGNOFF OPEN, 29 checks pass (rebuilt, record), cells_added 1,955 open; database equal to eco10_bank's",4.6,,6.3,,0,1892.7,clean_rebuild3.rst
 clean3_ray_eco_signoff,"third clean rebuild, revision 2 of RAY: SIGNOFF OPEN, 29 checks pass (rtl, rebuilt, record), cells_added 701 open; database equal to eco9_ray's",25.6,,6.6,,0,6677.4,clean_rebuild3.rst
+clean3_top_eco_signoff,"third clean rebuild, revision 2 of the top on the eco10 BANK views (13 + 3 cells, 0 moved): SIGNOFF OPEN, 29 checks pass (record), levels open through the blocks' reports; make signoff-own-eco passes every script, BANK clk pins 19.4 to 19.9 ps at SS",198.1,,8.0,,0,3880.3,clean_rebuild3.rst

@@ -30,7 +30,7 @@ figure of its sign-off runs equals the table's.
 | Clock, RAY | 800 MHz at SS, setup and hold met | setup +22.6 ps (SS), hold +9.5 ps (FF), SIGNOFF PASS | clean2_ray_signoff |
 | Clock, top | 800 MHz at SS, setup and hold met | setup +199.0 ps (SS), hold +7.4 ps (FF), SIGNOFF PASS | clean2_top_signoff |
 | Flat timing (own) | setup and hold met across the hierarchy | setup +22.6 ps (SS, inside RAY), hold +7.4 ps (FF), both modes | clean2_top_signoff (checks-flat-timing) |
-| Top clock figures (own) | specification, section Top clock tree | spread 86.4 ps (SS) and 60.9 ps (FF) against 100 and 70; blocks up to +18.5 ps on clk and +33.2 ps on ring_clk against 30 and 60; block pin slew at most 19.2 ps against 20; 2,269 hold buffers against 3,000; revision 2: block pin slew 20.3 ps at SS on the eco9 views (the BANK's clk pin 12.75 against 11.84 fF), a listed miss; with the BANK's clock port nets spaced wide its pin reads 12.41 fF and the eco9 top's database on that view 19.9 ps at most (the top's revision 2 on it is not yet through the check) | clean2_top_signoff, eco9_top_signoff, eco10_bank (checks-clocks-top) |
+| Top clock figures (own) | specification, section Top clock tree | spread 86.4 ps (SS) and 60.9 ps (FF) against 100 and 70; blocks up to +18.5 ps on clk and +33.2 ps on ring_clk against 30 and 60; block pin slew at most 19.2 ps against 20; 2,269 hold buffers against 3,000; revision 2: spread 84.3 and 59.1 ps, block pin slew at most 19.9 ps (the BANK's clock port nets spaced wide: its clk pin 12.41 fF, 12.75 before), 2,272 hold buffers, all within the limits | clean2_top_signoff, clean3 (checks-clocks-top on both revisions) |
 | Die area | BANK 8,130, RAY 14,480, top 80,000 um2 at most | BANK 7,653, RAY 14,379, top 76,572 um2 | clean2_*_signoff |
 | Sustained rate | at least 600 updates per kcycle per lane | 654 (full-resolution workload, 4 lanes), 653 on revision 2 | bench +test=workload |
 | Sparse scan (own test) | none stated | 427, a listed miss | bench +test=sparse |
@@ -47,7 +47,7 @@ figure of its sign-off runs equals the table's.
 | Mutants | 26 of 30, 14 of 20 in control | BANK 28 and 17, RAY 29 and 20, top 27 and 19; revision 2: BANK 28 and 19, RAY 29 and 20, top 27 and 19; survivors in doc/verification.rst | clean2_*_signoff, CI |
 | ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 701 (patch 558, repair 121 and 11, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3); a listed miss at both blocks after three attempts | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
 | ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 2 moved and 3 resized (0.004%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added, removed and renamed registers excepted | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
-| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (29 checks pass, only the cell count open; setup +4.6 ps at SS, hold +6.3 ps at FF); RAY SIGNOFF OPEN (29 checks pass, rtl included, only the cell count open; setup +25.6 ps, hold +6.6 ps); top SIGNOFF OPEN, 29 checks pass (setup +198.1 ps at SS, hold +8.0 ps at FF), open only through the blocks' open reports (on the eco9 views) | eco10_bank_signoff, clean3 (BANK and RAY), eco9_ray_signoff, eco9_top_signoff |
+| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (29 checks pass, only the cell count open; setup +4.6 ps at SS, hold +6.3 ps at FF); RAY SIGNOFF OPEN (29 checks pass, rtl included, only the cell count open; setup +25.6 ps, hold +6.6 ps); top SIGNOFF OPEN, 29 checks pass (setup +198.1 ps at SS, hold +8.0 ps at FF), open only through the blocks' open reports | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff, clean3_*_eco_signoff |
 | Release (--release) | every level, both revisions | base: SIGNOFF PASS at the BANK, RAY and the top (30 checks each, record matching); revision 2 not run, since each level has an open item | release_bank, release_ray, release_top |
 
 ## Test command
@@ -82,10 +82,11 @@ reports. Release 1.0 is not made, since revision 2 has open items.
 - The third clean `make signoff` (runs/clean_rebuild3.rst), in a fresh clone from an empty build
   folder with both revisions, gave SIGNOFF PASS at the BANK, RAY and the top on the base revision
   (29 checks each: the clone has no lock to compare) and SIGNOFF OPEN at the BANK's and RAY's
-  revision 2 with only the cell count open, every figure equal to this table's and every final
-  database byte for byte the project's own. The base top's views were written 3 hours 44 minutes
-  after the start, on a machine shared with other runs. The top's revision 2 and the own scripts
-  on both revisions were still running when this was written.
+  revision 2 with only the cell count open, and SIGNOFF OPEN at the top's revision 2, open only
+  through the blocks' reports; every figure equals this table's, and every block database is byte
+  for byte the project's own. Every own script passed on both revisions, checks-clocks-top
+  included. The base top's views were written 3 hours 44 minutes after the start and the whole
+  run ended after 5 hours 45 minutes, on a machine shared with other runs.
 - The second clean `make signoff` from an empty build folder (runs/clean_rebuild2.rst) gave
   SIGNOFF PASS at the BANK and RAY with 30 checks each, the rebuilt check included, and their
   databases equal the first clean rebuild's byte for byte. The top gave SIGNOFF PASS with 30
@@ -132,9 +133,9 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   because its clk net couples to the signal wires that its ECO routes again beside it (2.6 fF at
   SS against 1.3). Keeping the BANK's clock port wires gave 12.84 fF (run eco9b_bank), so that was
   dropped. The BANK's ECO route now gives its clock port nets six times the spacing on M5 and M6
-  (runs/revision2_eco3.rst): its clk pin reads 12.41 fF, and the clock figures of the eco9 top's
-  database with that view pass at every corner, 19.9 ps at most at SS. Until the top's revision 2
-  built on it passes the check, the miss stays listed in signoff/pending.
+  (runs/revision2_eco3.rst): its clk pin reads 12.41 fF, and in the third clean rebuild the top's
+  revision 2 built on that view reads 19.4 to 19.9 ps at SS, so every own script passes on
+  revision 2. The margin at u_bank1 is 0.1 ps.
 - `signoff run --release` gave SIGNOFF PASS at the BANK, RAY and the top on the base revision (30
   checks each, record matching; runs release_bank, release_ray and release_top). It was not run on
   revision 2, whose levels each have an open item.
@@ -143,8 +144,8 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   configurations run the same checks against the revision 2 netlist and RTL, and both pass at
   every level.
 - Listed misses (signoff/pending): the sparse scan at 427 updates per kcycle per lane, the revision
-  2 flush case of finding DR-16, which 100 trials never reached, the ECO cell count at the BANK
-  and RAY, and revision 2's block clock pin slew at the top.
+  2 flush case of finding DR-16, which 100 trials never reached, and the ECO cell count at the BANK
+  and RAY.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
