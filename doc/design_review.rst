@@ -177,7 +177,10 @@ fault. The runs in the last column are runs of the revision 2 testbench,
 listed in Grasse-VHM specification, section Tests of revision 2. Each of them
 passes on the revision 2 RTL and fails on the revision 1 RTL, except
 +test=rev2_window_flush, which never reached the case of DR-16 in 100 trials
-and stands as a listed miss in signoff/pending.
+and stands as a listed miss in signoff/pending. ``make formal`` later proved
+that case unreachable in the RTL (Grasse-VHM verification, section Proofs on
+the RTL): the fix's first sentence holds, and the sequence that its other
+sentences give cannot occur.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +203,8 @@ and stands as a listed miss in signoff/pending.
        section now states. The window eviction runs first, the flush takes
        the new block as an all-zero packet (reason 2, current frame), and U
        allocates again after flush_done. DROPS counts 1.
-     - +test=rev2_window_flush
+     - +test=rev2_window_flush (listed miss); make formal proves the case
+       unreachable
    * - DR-17
      - With AGE_FRAMES = 0, block X (way 0 of bucket 0, stamp F-2) is updated
        in frame F, and a new key fills the window 3 cycles later, before X's

@@ -707,14 +707,13 @@ Ordering rules in revision 2
        so it is chosen only when every slot has class 0 and it comes first in
        the tie order.
    * - A full window at the start of a flush
-     - A window eviction found just after the last flush marker runs before
-       the flush evictions. The BANK holds the update from its last flush
-       marker until flush_done, so the flush takes the new block as an
-       all-zero packet (reason 2, stamp the current frame). The update that
-       caused the eviction is outside the flush. It allocates again after
-       flush_done and appears in a later packet. DROPS counts 1, and
-       EVICTIONS counts the victim's packet and the all-zero one among the
-       flush packets.
+     - No window eviction runs between the start of a flush and flush_done.
+       An update that enters the BANK ahead of its last flush marker is
+       applied before the flush reads any block, so a flush packet holds it,
+       and one that enters after that marker is held and applied no earlier
+       than flush_done (Grasse-VHM verification, section Proofs on the RTL).
+       A flush therefore never carries an all-zero packet for a block
+       allocated during it.
    * - A RANGE_MAX write against the points in flight
      - RAY loads RANGE_MAX as each frame's first item, its frame token,
        passes the range check, so all points of one frame use one value. A

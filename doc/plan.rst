@@ -618,11 +618,10 @@ resident block (reason 2), touched or not, and pulses flush_done when the last
 packet has left its eviction buffer. From the last marker until flush_done the
 sequencer holds stages 1 to 3 and the BANK takes nothing from its FIFO, while
 stages 4 and 5 drain. Before the last marker it keeps taking entries, so a
-lane that is ahead cannot block the lanes behind it. An update that the last
-marker passed on a re-probe and that misses both buckets just then still
-allocates first, because allocation requests come first at the sequencer. It
-is then held, the flush evicts its new block with every voxel at 0, and it
-re-reads bucket 0 after flush_done and allocates again. Since the
+lane that is ahead cannot block the lanes behind it. The last marker never
+leaves stage 3 ahead of an older update, and no update behind it asks for an
+allocation until flush_done, so a flush never meets an allocation (Grasse-VHM
+verification, section Proofs on the RTL). Since the
 flush travels in band behind all accepted points, every update of a point
 accepted before the flush request is in a packet when the flush completes.
 
@@ -977,12 +976,12 @@ These cases can meet a window eviction:
        chooses again from the classes as they are then.
    * - The last flush marker passes the update just before its full window is
        found
-     - The window eviction runs first, again because allocation requests come
-       first. The flush holds stages 1 to 3 until flush_done, so the update
-       does not re-read at cycle 4. The flush evicts the new block as an
-       all-zero packet (reason 2) with the current frame as its stamp. The
-       update came after the last flush marker, so it is outside the flush,
-       and it allocates again after flush_done. DROPS counts 1.
+     - Cannot occur (Grasse-VHM verification, section Proofs on the RTL). An
+       update older than the last flush marker commits before the marker
+       leaves stage 3 and writes its voxel before the flush reads any block,
+       so its block's flush packet holds it. An update behind the marker asks
+       for no allocation until flush_done, and then allocates as any update
+       does.
    * - The victim was updated in this frame and its move has not yet run
      - The claimed move replaces it. The victim's touched bit is set, so the
        header carries the current frame, which is the frame of that update.
@@ -1166,9 +1165,10 @@ Revision 2, gives the fault that each one covers. ``make bench-rev2`` runs
 them all, and ``make bench-rev2-bad`` runs them on the revision 1 RTL, where
 every run except +test=rev2_age_schedule must fail. +test=rev2_window_flush
 is a listed miss: in 100 trials around the last flush marker, the window
-eviction never ran ahead of the flush while the new block was still at zero,
-which may be unreachable since the BANK holds stages 1 to 3 from its last
-flush marker.
+eviction never ran ahead of the flush while the new block was still at zero.
+``make formal`` proves that case unreachable (Grasse-VHM verification, section
+Proofs on the RTL), so the run's check of the all-zero packet can never be
+met.
 
 =========================  ===================================================
 Run                        Checks

@@ -135,3 +135,63 @@ RAY 7 reloads the destination word while the request is still seen after the
 acknowledge. The source captures again only after it has seen the acknowledge
 drop, so the extra loads repeat the word just taken. They could differ only
 after a clk reset shorter than the specified 64 cycles.
+
+Proofs on the RTL
+=================
+
+``make formal`` proves order and flush properties of revision 2's BANK on its
+RTL (formal/bank_order.sv, SymbiYosys with ABC's PDR engine, so that a proof
+that ends undecided fails). The wrapper connects the probe pipeline and the
+sequencer as vhm_bank does and leaves every other input free in every cycle:
+the bucket and pool words, the LRU engine, the eviction buffer, the marker
+counters' last-marker flags, the frame and the enable. That admits every
+behaviour of the units around them and more. The one assumption is that the
+FIFO head never holds kind 3, which is not a defined word (Grasse-VHM
+interface, section Internal words). A model of the popped entries that have
+not left stage 3 (at most two) keeps their kinds in FIFO order. Proved:
+
+=============  ================================================================
+Assertion      Property
+=============  ================================================================
+order_marker   a marker never leaves stage 3 while an older update is still in
+               stage 2 or 3
+order_update   an update never commits while an older marker is still in
+               stage 2 or 3
+order_alloc    no allocation is requested for an update while an older marker
+               is still in stage 2 or 3
+flush_window   no full-window allocation starts between a flush's start and its
+               flush_done
+flush_alloc    no allocation is requested between a flush's start and its
+               flush_done
+flush_held     from the cycle after a flush's start until flush_done the
+               pipeline takes nothing from the FIFO and nothing leaves stage 3
+flush_drained  once a flush's first eviction has read the pool, the pipeline
+               neither reads the pool nor writes a voxel until flush_done
+pool_apart     the sequencer never reads or writes the pool in a cycle in which
+               the pipeline reads it or writes a voxel
+model_*        four checks of the entry model itself
+=============  ================================================================
+
+A cover task reaches, within 30 cycles, a window allocation, a flush_done, a
+flush eviction's pool read, a marker leaving with an update behind it, a flush
+starting with an update behind it, and an allocation request with a marker
+behind it, so none of the properties holds for want of those cases.
+``make formal-bad`` runs the proof on two broken copies of the revision 2 RTL,
+each of which must fail on a named assertion: a sequencer whose hold leaves out
+the running flush (flush_alloc fails) and a probe pipeline that lets a younger
+marker pass a re-probing update (order_marker fails). Both targets run in CI.
+In their first runs each task took 1 to 2 s.
+
+Together the properties settle the case of design review finding DR-16 (an
+update passed by the last flush marker on its re-probe whose full window is
+found next, so that the window eviction runs ahead of the flush while the new
+block is still at zero): it cannot occur. An update older than the last flush
+marker commits before the marker leaves stage 3 and has written its voxel
+before the flush reads any block, so its block's packet holds it. An update
+behind the marker neither commits nor asks for an allocation until
+flush_done. The two outcomes
+that +test=rev2_window_flush saw in its 100 trials (U kept whole in the flush,
+or allocated after flush_done) are the only ones. The run stays a listed miss,
+since its check of the all-zero packet can never be met. The proofs cover the
+probe pipeline and the sequencer only; the LRU engine, the eviction buffer and
+the marker counters are free in them, not proved.

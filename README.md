@@ -57,7 +57,8 @@ figure of its sign-off runs equals the table's.
 `make ci` runs every landing's checks (scripts/ci.sh): the reference model's unit tests;
 `signoff run --only lock,design,bench,mutants,coverage` at every level, for the base revision and
 for revision 2; the listed bench misses; revision 2's bench, its listed miss and its checks on the
-revision 1 RTL; the project's own sign-off scripts and the ECO patch's check on their bad inputs;
+revision 1 RTL; the BANK's order and flush proofs on revision 2 and the broken copies that they
+must reject; the project's own sign-off scripts and the ECO patch's check on their bad inputs;
 the refusal of a revision 2 patch that does not apply exactly; the document check; the flow of
 vhm_bank through global placement with its floorplan, scan and timing checks; and
 `signoff run --early` on the placed BANK and on the synthesized RAY and top. Other targets are
@@ -68,7 +69,8 @@ listed by `make help`.
 The project needs the `signoff` command, which is its sign-off, together with Yosys (with
 read_slang), OpenROAD and OpenROAD-flow-scripts (the stage engine, at `$FLOW_HOME`), OpenSTA
 (`sta`, for the flat timing check), Verilator, Icarus Verilog, Python 3 with docutils and the
-klayout module (for the layout picture), and rumur for `make model`. The build folder `build/` may be
+klayout module (for the layout picture), SymbiYosys (`sby`, with yosys-abc and yices-smt2) for
+`make formal`, and rumur for `make model`. The build folder `build/` may be
 a link to a scratch disk.
 
 ## Status
@@ -145,7 +147,12 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   every level.
 - Listed misses (signoff/pending): the sparse scan at 427 updates per kcycle per lane, the revision
   2 flush case of finding DR-16, which 100 trials never reached, and the ECO cell count at the BANK
-  and RAY.
+  and RAY. `make formal` proves the DR-16 case unreachable in revision 2's RTL: with every input
+  of the probe pipeline and the sequencer free, the last flush marker never leaves stage 3 ahead
+  of an older update, and nothing is allocated, taken from the FIFO or committed between a flush's
+  start and flush_done (doc/verification.rst, section Proofs on the RTL; 12 assertions proved and 6
+  covers reached in 1 to 2 s a task, and two broken copies of the RTL rejected by `make
+  formal-bad`). The run stays a listed miss, since its check can never be met.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
