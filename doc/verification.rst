@@ -177,10 +177,13 @@ flush eviction's pool read, a marker leaving with an update behind it, a flush
 starting with an update behind it, and an allocation request with a marker
 behind it, so none of the properties holds for want of those cases.
 ``make formal-bad`` runs the proof on two broken copies of the revision 2 RTL,
-each of which must fail on a named assertion: a sequencer whose hold leaves out
-the running flush (flush_alloc fails) and a probe pipeline that lets a younger
-marker pass a re-probing update (order_marker fails). Both targets run in CI.
-In their first runs each task took 1 to 2 s.
+each of which must fail on an order or flush assertion rather than on the
+entry model's own: a sequencer whose hold leaves out the running flush
+(flush_held fails at step 7) and a probe pipeline that lets a younger marker
+pass a re-probing update (flush_alloc fails at step 5; before the flush
+assertions were added, order_marker failed at step 4). The engine reports only
+the first failure it finds. Both targets run in CI, and each task takes 1 to
+3 s.
 
 Together the properties settle the case of design review finding DR-16 (an
 update passed by the last flush marker on its re-probe whose full window is

@@ -41,14 +41,16 @@ formal: $(BUILD)/rev2/rtl.done $(FORMAL_SRC)/bank_order.sv $(FORMAL_SRC)/bank_or
 
 # Broken copies of the revision 2 RTL that the proof must reject: a sequencer that releases the
 # pipeline while a flush runs, and a probe pipeline that lets a younger marker pass a re-probing
-# update. Each must fail on the named assertion.
-FORMAL_BAD := hold_flush:vhm_bank_sequencer.sv:flush_alloc pass_redo:vhm_bank_probe.sv:order_marker
+# update. Each must fail on one of the assertions named (joined by +) and not on the entry model's
+# own, since the engine reports only the first that it finds.
+FORMAL_BAD := hold_flush:vhm_bank_sequencer.sv:flush_alloc+flush_held+flush_window \
+  pass_redo:vhm_bank_probe.sv:order_marker+order_update+order_alloc+flush_alloc+flush_held+flush_window
 FORMAL_SED_hold_flush := s/assign hold = flush_active_q || /assign hold = /
 FORMAL_SED_pass_redo := s/assign pass_redo = s2_valid_q/assign pass_redo = 1'b0 \&\& s2_valid_q/
 
 formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_SRC)/bank_order.sv $(FORMAL_SRC)/bank_order.sby
 	@for case in $(FORMAL_BAD); do \
-	  name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; assertion=$${rest#*:}; \
+	  name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; assertion=$$(echo $${rest#*:} | tr + "|"); \
 	  dir=$(FORMAL_OUT)/bad_$$name; \
 	  rm -rf $$dir && mkdir -p $$dir/rtl; \
 	  cp $(addprefix $(REV2_RTL)/,$(FORMAL_RTL_FILES)) $$dir/rtl/; \
@@ -59,8 +61,8 @@ formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_SRC)/bank_order.sv $(FORMAL_SRC)/ban
 	  esac; \
 	  if cmp -s $(REV2_RTL)/$$file $$dir/rtl/$$file; then echo "bad_$$name: the broken copy equals the RTL"; exit 1; fi; \
 	  (cd $$dir && timeout $(FORMAL_LIMIT) sby -f bank_order.sby prove > prove.log 2>&1); \
-	  if grep -q "Assert failed in bank_order: $$assertion\$$" $$dir/prove.log && grep -q 'DONE (FAIL' $$dir/prove.log; then \
-	    echo "bad_$$name: rejected, $$assertion fails ($$(grep -o 'step [0-9]*' $$dir/prove.log | tail -n 1))"; \
+	  if grep -qE "Assert failed in bank_order: ($$assertion)\$$" $$dir/prove.log && grep -q 'DONE (FAIL' $$dir/prove.log; then \
+	    echo "bad_$$name: rejected, $$(grep -oE 'Assert failed in bank_order: [a-z_]+' $$dir/prove.log | head -n 1 | sed 's/.*: //') fails ($$(grep -o 'step [0-9]*' $$dir/prove.log | tail -n 1))"; \
 	  else \
 	    echo "bad_$$name: FAIL, the broken copy was not rejected on $$assertion ($$dir/prove.log)"; exit 1; \
 	  fi; \
