@@ -45,7 +45,7 @@ figure of its sign-off runs equals the table's.
 | First-bucket hit to voxel write | at most 7 cycles | 5 cycles by construction (specification, section Pipeline) | not measured by a run |
 | Coverage | 90% of lines and branches | BANK 99.1% and 99.1%, RAY 100% and 100%, top 99.6% and 99.5%; passed on revision 2 too | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | BANK 28 and 17, RAY 29 and 20, top 27 and 19; revision 2: BANK 28 and 19, RAY 29 and 20, top 27 and 19; survivors in doc/verification.rst | clean2_*_signoff, CI |
-| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 701 (patch 558, repair 121 and 11, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3); a listed miss at both blocks after three attempts (at the BANK the LRU engine's touched and pending vectors and the victim's touched-bit selection take about 730 of the patch's gates, at RAY the POINTS_DROPPED counter and its shadow about 200 of its cells) | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
+| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 701 (patch 558, repair 121 and 11, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3); a listed miss at both blocks after three attempts (at the BANK the LRU engine's touched and pending vectors and the victim's touched-bit selection take about 730 of the patch's gates, at RAY the POINTS_DROPPED counter and its shadow about 200 of its cells, though a trial without that counter still patched with 490 cells before repair) | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
 | ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 2 moved and 3 resized (0.004%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added, removed and renamed registers excepted | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
 | Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (29 checks pass, only the cell count open; setup +4.6 ps at SS, hold +6.3 ps at FF); RAY SIGNOFF OPEN (29 checks pass, rtl included, only the cell count open; setup +25.6 ps, hold +6.6 ps); top SIGNOFF OPEN, 29 checks pass (setup +198.1 ps at SS, hold +8.0 ps at FF), open only through the blocks' open reports | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff, clean3_*_eco_signoff |
 | Release (--release) | every level, both revisions | base: SIGNOFF PASS at the BANK, RAY and the top (30 checks each, record matching); revision 2 not run, since each level has an open item | release_bank, release_ray, release_top |
