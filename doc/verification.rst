@@ -139,9 +139,9 @@ after a clk reset shorter than the specified 64 cycles.
 Proofs on the RTL
 =================
 
-``make formal`` proves order and flush properties of revision 2's BANK on its
-RTL (formal/bank_order.sv, SymbiYosys with ABC's PDR engine, so that a proof
-that ends undecided fails). The wrapper connects the probe pipeline and the
+``make formal`` proves order and flush properties of the BANK on the RTL of
+both revisions (formal/bank_order.sv, SymbiYosys with ABC's PDR engine, so
+that a proof that ends undecided fails). The wrapper connects the probe pipeline and the
 sequencer as vhm_bank does and leaves every other input free in every cycle:
 the bucket and pool words, the LRU engine, the eviction buffer, the marker
 counters' last-marker flags, the frame and the enable. That admits every
@@ -160,7 +160,7 @@ order_update   an update never commits while an older marker is still in
 order_alloc    no allocation is requested for an update while an older marker
                is still in stage 2 or 3
 flush_window   no full-window allocation starts between a flush's start and its
-               flush_done
+               flush_done (revision 2 only)
 flush_alloc    no allocation is requested between a flush's start and its
                flush_done
 flush_held     from the cycle after a flush's start until flush_done the
@@ -172,18 +172,20 @@ pool_apart     the sequencer never reads or writes the pool in a cycle in which
 model_*        four checks of the entry model itself
 =============  ================================================================
 
-A cover task reaches, within 30 cycles, a window allocation, a flush_done, a
-flush eviction's pool read, a marker leaving with an update behind it, a flush
-starting with an update behind it, and an allocation request with a marker
-behind it, so none of the properties holds for want of those cases.
-``make formal-bad`` runs the proof on two broken copies of the revision 2 RTL,
-each of which must fail on an order or flush assertion rather than on the
-entry model's own: a sequencer whose hold leaves out the running flush
-(flush_held fails at step 7) and a probe pipeline that lets a younger marker
-pass a re-probing update (flush_alloc fails at step 5; before the flush
-assertions were added, order_marker failed at step 4). The engine reports only
-the first failure it finds. Both targets run in CI, and each task takes 1 to
-3 s.
+In the base revision an update also leaves stage 3 when a full window drops
+it. A cover task for each revision reaches, within 30 cycles, a window
+allocation (revision 2) or a drop (base), a flush_done, a flush eviction's pool
+read, a marker leaving with an update behind it, a flush starting with an
+update behind it, and an allocation request with a marker behind it, so none
+of the properties holds for want of those cases. ``make formal-bad`` runs the
+proof on three broken copies of the RTL, each of which must fail on an order
+or flush assertion rather than on the entry model's own: a sequencer whose hold
+leaves out the running flush, in each revision (flush_held fails, at step 7 in
+revision 2 and step 4 in the base), and a revision 2 probe pipeline that lets a
+younger marker pass a re-probing update (flush_alloc fails at step 5; before
+the flush assertions were added, order_marker failed at step 4). The engine
+reports only the first failure it finds. Both targets run in CI, and each task
+takes 1 to 3 s.
 
 Together the properties settle the case of design review finding DR-16 (an
 update passed by the last flush marker on its re-probe whose full window is

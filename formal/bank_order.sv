@@ -1,29 +1,10 @@
-// Order of updates and markers through the BANK's probe pipeline, and the flush against a full
-// window's allocation, proved on revision 2's probe pipeline and sequencer
+// Order and flush properties of the BANK's probe pipeline and sequencer, for either revision
+// (revision 2 with VHM_REVISION2 defined)
 //
-// The two units are connected as in vhm_bank, and every other input is free in every cycle: the
-// bucket and pool words, the LRU engine, the eviction buffer, the last-marker flags, the frame
-// and the enable. That covers every behaviour of the units around them, and more. The one
-// assumption is that the FIFO head never holds kind 3, which the BANK's input never writes.
-//
-// A model of the popped entries that have not yet left stage 3 (at most two: stages 2 and 3)
-// keeps their kinds in the order the FIFO gave them. An update leaves when it reads the pool
-// (commit), a marker when it is passed to the marker counters.
-//   order_marker  a marker never leaves while an older update is still in stage 2 or 3
-//   order_update  an update never commits while an older marker is still in stage 2 or 3
-//   order_alloc   no allocation is requested for an update that an older marker is still ahead of
-//   flush_window  no full-window allocation starts between a flush's start and its flush_done,
-//                 so a window eviction never runs ahead of a flush's own evictions (design
-//                 review finding DR-16)
-//   flush_alloc   nor is any allocation requested then
-//   flush_held    and from the cycle after a flush's start until flush_done the pipeline takes
-//                 nothing from the FIFO and nothing leaves stage 3
-//   pool_apart    the sequencer never reads or writes the pool in a cycle in which the pipeline
-//                 reads it or writes a voxel
-//   flush_drained once a flush's first eviction has read the pool, the pipeline neither reads
-//                 the pool nor writes a voxel until flush_done: every update ahead of the last
-//                 flush marker has written its voxel before the flush reads any block
-//   model_*       the model itself: at most two entries, and a leaving entry is one of them
+// We connect the two units as vhm_bank does and leave every other input free in every cycle, which
+// admits every behaviour of the LRU engine, the eviction buffer and the marker counters, and more.
+// A small model keeps the kinds of the popped entries that have not left stage 3 (at most two) in
+// FIFO order, so that the order checks can tell an older entry from a younger one.
 module bank_order
   import vhm_pkg::*;
 (
@@ -51,7 +32,9 @@ module bank_order
   input  logic [BUCKET_W-1:0]      lru_tail_bucket,
   input  logic [1:0]               lru_tail_way,
   input  logic [POOL_W:0]          lru_count,
+`ifdef VHM_REVISION2
   input  logic [STAMP_W-1:0]       lru_read_stamp,
+`endif
   input  logic                     evict_free
 );
 
@@ -60,8 +43,11 @@ module bank_order
   logic [KEY_W-1:0]     alloc_key;
   logic [BUCKET_W-1:0]  alloc_bucket;
   logic [1:0]           alloc_way;
+`ifdef VHM_REVISION2
   logic                 alloc_window;
   logic [POOL_W-1:0]    alloc_block;
+`endif
+  logic                 probe_drop;
   logic                 marker_valid;
   logic                 marker_flush;
   logic [LANE_ID_W-1:0] marker_lane;
@@ -75,7 +61,6 @@ module bank_order
   logic                 flush_start;
   logic                 flush_done;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   vhm_bank_probe u_probe (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -109,8 +94,12 @@ module bank_order
     .alloc_key      (alloc_key),
     .alloc_bucket   (alloc_bucket),
     .alloc_way      (alloc_way),
+`ifdef VHM_REVISION2
     .alloc_window   (alloc_window),
     .alloc_block    (alloc_block),
+`else
+    .drop           (probe_drop),
+`endif
     .marker_valid   (marker_valid),
     .marker_flush   (marker_flush),
     .marker_lane    (marker_lane),
@@ -127,8 +116,10 @@ module bank_order
     .alloc_key       (alloc_key),
     .alloc_bucket    (alloc_bucket),
     .alloc_way       (alloc_way),
+`ifdef VHM_REVISION2
     .alloc_window    (alloc_window),
     .alloc_block     (alloc_block),
+`endif
     .flush_start     (flush_start),
     .sweep_request   (sweep_request),
     .idle_frames     (idle_frames),
@@ -140,17 +131,19 @@ module bank_order
     .lru_tail_bucket (lru_tail_bucket),
     .lru_tail_way    (lru_tail_way),
     .lru_count       (lru_count),
+`ifdef VHM_REVISION2
     .lru_read_stamp  (lru_read_stamp),
+    .lru_move        (lru_move),
+    .drop            (),
+`endif
     .lru_claim       (),
     .lru_unlink      (),
     .lru_link        (),
-    .lru_move        (lru_move),
     .lru_block       (),
     .lru_bucket      (),
     .lru_way         (),
     .hold            (seq_hold),
     .idle_wait       (seq_idle_wait),
-    .drop            (),
     .bucket_rd_en    (),
     .bucket_rd_addr  (),
     .bucket_rd_data  (bucket_rd_data),
@@ -173,9 +166,9 @@ module bank_order
     .data_word       (),
     .flush_done      (flush_done)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
-  // Reset in the first cycle; later resets are free
+  // Reset in the first cycle, later resets free. Kind 3 is no defined word, and the BANK's input
+  // never carries it.
   logic first_q = 1'b1;
 
   always_ff @(posedge clk) begin
@@ -191,7 +184,8 @@ module bank_order
     end
   end
 
-  // Model of the entries in stages 2 and 3: count, and kind by age (1 for a marker)
+  // Entries in stages 2 and 3: count, and kind by age (1 for a marker). An update leaves when it
+  // reads the pool or, in revision 1, when a full window drops it.
   logic [1:0] count_q;
   logic [1:0] marker_q;
   logic       update_leaves;
@@ -202,7 +196,12 @@ module bank_order
   logic       flush_pending_q;
   logic       flush_read_q;
 
-  assign update_leaves = |probe_pool_rd_en;
+`ifdef VHM_REVISION2
+  assign probe_drop    = 1'b0;
+`else
+  assign lru_move      = 1'b0;
+`endif
+  assign update_leaves = |probe_pool_rd_en || probe_drop;
   assign marker_leaves = marker_valid;
   assign head_marker   = head_data[UPD_W-1 -: 2] != KIND_UPDATE;
 
@@ -245,6 +244,7 @@ module bank_order
     end
   end
 
+  // Entry model, order, flush and pool access
   always_comb begin
     if (rst_n && !first_q) begin
       model_count: assert (count_q != 2'd3);
@@ -255,7 +255,9 @@ module bank_order
       order_marker: assert (!marker_leaves || marker_q[0]);
       order_update: assert (!update_leaves || !marker_q[0]);
       order_alloc: assert (!alloc_need || (count_q != 2'd0 && !marker_q[0]));
+`ifdef VHM_REVISION2
       flush_window: assert (!(lru_move && flush_pending_q));
+`endif
       flush_alloc: assert (!(alloc_need && flush_pending_q));
       flush_held: assert (!(flush_pending_q && !flush_done && (pop || update_leaves || marker_leaves)));
       flush_drained: assert (!(flush_read_q && (|probe_pool_rd_en || |probe_pool_wr_en)));
@@ -266,7 +268,11 @@ module bank_order
   // Reachability of the cases that the properties are about
   always_comb begin
     if (rst_n && !first_q) begin
+`ifdef VHM_REVISION2
       reach_window: cover (lru_move);
+`else
+      reach_drop: cover (probe_drop);
+`endif
       reach_flush: cover (flush_done);
       reach_flush_read: cover (flush_read_q);
       reach_behind: cover (marker_leaves && count_q == 2'd2 && !marker_q[1]);

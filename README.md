@@ -57,8 +57,8 @@ figure of its sign-off runs equals the table's.
 `make ci` runs every landing's checks (scripts/ci.sh): the reference model's unit tests;
 `signoff run --only lock,design,bench,mutants,coverage` at every level, for the base revision and
 for revision 2; the listed bench misses; revision 2's bench, its listed miss and its checks on the
-revision 1 RTL; the BANK's order and flush proofs on revision 2 and the broken copies that they
-must reject; the project's own sign-off scripts and the ECO patch's check on their bad inputs;
+revision 1 RTL; the BANK's order and flush proofs on both revisions and the broken copies that
+they must reject; the project's own sign-off scripts and the ECO patch's check on their bad inputs;
 the refusal of a revision 2 patch that does not apply exactly; the document check; the flow of
 vhm_bank through global placement with its floorplan, scan and timing checks; and
 `signoff run --early` on the placed BANK and on the synthesized RAY and top. Other targets are
@@ -151,8 +151,9 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   of the probe pipeline and the sequencer free, the last flush marker never leaves stage 3 ahead
   of an older update, and nothing is allocated, taken from the FIFO or committed between a flush's
   start and flush_done (doc/verification.rst, section Proofs on the RTL; 12 assertions proved and 6
-  covers reached in 1 to 2 s a task, and two broken copies of the RTL rejected by `make
-  formal-bad`). The run stays a listed miss, since its check can never be met.
+  covers reached in 1 to 3 s a task, and the same on the base revision but for the window
+  allocation; three broken copies of the RTL are rejected by `make formal-bad`). The run stays a
+  listed miss, since its check can never be met.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
