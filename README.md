@@ -147,10 +147,10 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   every level.
 - Listed misses (signoff/pending): the sparse scan at 427 updates per kcycle per lane, the revision
   2 flush case of finding DR-16, which 100 trials never reached, and the ECO cell count at the BANK
-  and RAY. `make formal` proves the DR-16 case unreachable in revision 2's RTL: with every input
-  of the probe pipeline and the sequencer free, the last flush marker never leaves stage 3 ahead
-  of an older update, and nothing is allocated, taken from the FIFO or committed between a flush's
-  start and flush_done (Grasse-VHM verification, section Proofs on the RTL; 12 assertions proved and 6
+  and RAY. `make formal` proves the DR-16 case unreachable in revision 2's RTL: with every input of
+  the probe pipeline and the sequencer free, the last flush marker never leaves stage 3 ahead of an
+  older update, and nothing is allocated, taken from the FIFO or committed between a flush's start
+  and flush_done (Grasse-VHM verification, section Proofs on the RTL; 12 assertions proved and 6
   covers reached in 1 to 3 s a task, and the same on the base revision but for the window
   allocation; three broken copies of the RTL are rejected by `make formal-bad`). The run stays a
   listed miss, since its check can never be met.
