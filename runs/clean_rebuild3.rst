@@ -110,3 +110,12 @@ The whole run ended at 07:59, 5 hours 45 minutes after the start.
 
    The top's revision 2 of this run, routed (``make picture-top-eco``).
 
+
+Repeat in the project's build folder
+------------------------------------
+
+After this run, RAY's and the top's revision 2 were built again in the project's own build
+folder (``make gds-ray-eco views-ray-eco``, then ``make gds-top-eco``), from their base
+databases and the committed ECO scripts, which did not change in between. Both final
+databases are byte for byte this run's. RAY's LEF, Liberty, netlist and SDC are too; its GDS
+and SPEF differ only in the time stamps that they carry.
