@@ -1097,33 +1097,42 @@ take a net of the new netlist instead. This is how a changed control reaches
 many registers with one edit (the BANK's freeze, which now also holds the
 pipeline for a window allocation, enables most of the probe registers). The
 pins are chosen greedily, each move correcting the most register inputs that
-differ while spoiling none. What is left is copied from the new netlist with
-the flow's delay mapping, and the route and repair stages below repair its
-timing.
-The copied gates can also be mapped again by ABC for the fewest cells (option
---area of eco/patch.py), which saves cells at RAY but builds its new compare
-and counter as slow chains.
+differ while spoiling none.
+
+A changed register input whose new value is its base value ANDed or ORed with
+one net of the new netlist gets a single gate on its base logic (option
+--reuse of eco/patch.py). RAY needs this because synthesis folds the range
+limit into each of the 16 truncation compares, and copying those cones took
+110 cells, while the base already computes every compare. The candidates come
+from simulation, and the rewritten netlist must pass ABC's equivalence check
+against the new one before it is used. A candidate that fails adds the
+counterexample to the simulation patterns, and the choice is made again.
+What is left is copied from the new netlist with the flow's delay mapping.
+At RAY the copied gates are then mapped again by ABC for the fewest cells
+(option --area), which builds the range limit's own 8-bit compare and the
+counters as ripple chains. Their inputs come straight from registers, and the
+route stage's repair resizes the dropped-point counter's carry path. The BANK
+and the top keep the delay mapping, since the BANK's setup margin is a few
+picoseconds.
 The patched netlist is proved equal to the new one with the registers cut, and
 sign-off's equiv and rtl checks then prove the routed result against the
 revision 2 netlist and RTL.
 
-The patches as computed by the ECO stage (``patch.txt``):
+The patches as built by the ECO stage (``patch.txt``):
 
 =====  ===========  =============  ================================
 Level  Cells added  Cells removed  Base pins moved to other nets
 =====  ===========  =============  ================================
-BANK   1,408        1,120          1,598 on 961 cells
-RAY    484          111            218 on 149 cells
+BANK   1,743        1,120          1,586 on 961 cells
+RAY    406          64             201 on 144 cells
 Top    13           8              8 on 5 cells
 =====  ===========  =============  ================================
 
-These are the area-mapped patches for the blocks. With the flow's delay
-mapping RAY's patch adds 558 cells, and the repair of its timing adds more (132
-in the last run), so only the top's patch is within the limit. The BANK's
-change reaches the bucket SRAMs' write ports (206 pins), the probe stages, the free, pending and
-touched vectors of 64 bits each and the sequencer's key, and far more base
-logic is replaced than in a flat synthesis, which grows the BANK by about 330
-cells. The BANK's miss is listed in signoff/pending.
+The BANK's change reaches the bucket SRAMs' write ports (206 pins), the probe
+stages, the free, pending and touched vectors of 64 bits each and the
+sequencer's key, and far more base logic is replaced than in a flat synthesis,
+which grows the BANK by about 330 cells. Mapped for cell count, its patch
+adds 1,408 cells. The BANK's miss is listed in signoff/pending.
 
 Routing the change
 ------------------
@@ -1138,8 +1147,11 @@ and the new registers fixed, before the detailed placer legalizes them with a
 free site on either side. Without the spreading the BANK's new cells piled up
 to 70 in 16 square microns, and its detailed route stalled above 1,800
 markers. New loads of an input port are moved behind the port's buffer, as
-sign-off's electrical check requires. The stage then repairs slew, fanout, setup and hold on
-placement estimates. Every net that the edits left alone and every clock net
+sign-off's electrical check requires. The crossing rules between clk and
+ring_clk are applied again on the edited netlist, because the loaded SDC names
+the base's crossing ends one by one. Without that, RAY's new bundle registers
+were repaired for hold against the other clock, which sign-off never checks.
+The stage then repairs slew, fanout, setup and hold on placement estimates. Every net that the edits left alone and every clock net
 is marked dont_touch during the repair, so the resizer buffers only changed
 nets and resizes only the cells on them. Pin swaps, gate cloning and buffer
 removal are off, because they move pins off kept nets. Every wire is then

@@ -28,7 +28,7 @@ $(3)/synth.done: $(3)/synth.key
 # The cell limit and the patch's options are part of the key, so a patch made under another
 # limit or mapping is made again
 $(3)/patch.key: $(3)/synth.key FORCE
-	@echo $$(ECO_CELL_LIMIT) $$(ECO_PATCH_OPTIONS) > $(3)/cell_limit.new
+	@echo $$(ECO_CELL_LIMIT) $$(ECO_PATCH_OPTIONS_$(1)) > $(3)/cell_limit.new
 	@cmp -s $(3)/cell_limit.new $(3)/cell_limit.txt || cp $(3)/cell_limit.new $(3)/cell_limit.txt
 	@$$(FLOW_STAMP) $$@ $(3)/synth.key $(2)/final.odb $(2)/lib_files.txt $(ROOT)/flow/$(4)/setup.tcl \
 	  $(ROOT)/eco/dump.tcl $(ROOT)/eco/patch.py $(3)/cell_limit.txt
@@ -37,7 +37,7 @@ $(3)/patch.done: $(3)/patch.key $(3)/synth.done
 	rm -f $$@ $(3)/route.done $(3)/repair.done $(3)/over_limit.txt
 	$$(call flow_openroad,$(2),$(4),$(ROOT)/eco/dump.tcl,VHM_DB=$(2)/final.odb VHM_DUMP=$(3)/base.dump) \
 	  > $(3)/dump.log 2>&1 || { tail -20 $(3)/dump.log; exit 1; }
-	status=0; $$(PYTHON_EXE) $(ROOT)/eco/patch.py $$(ECO_PATCH_OPTIONS) --netlist $(3)/synth.v --dump $(3)/base.dump \
+	status=0; $$(PYTHON_EXE) $(ROOT)/eco/patch.py $$(ECO_PATCH_OPTIONS_$(1)) --netlist $(3)/synth.v --dump $(3)/base.dump \
 	  --libs $(2)/lib_files.txt --setup $(ROOT)/flow/$(4)/setup.tcl --limit $$(ECO_CELL_LIMIT) \
 	  --report $(3)/patch.txt --edits $(3)/edits.tcl --chains $(3)/scan_chains.txt --changes $(3)/changes.txt \
 	  > $(3)/patch.log 2>&1 || status=$$$$?; \
@@ -144,11 +144,15 @@ endef
 # Cells that the revision may add at each level
 ECO_CELL_LIMIT := 500
 
-# The copied gates keep the flow's delay mapping. Mapped again for cell count (--area), RAY's
-# patch fell from 558 to 484 cells, but its range compare and dropped-point counter came out as
-# ripple chains, and setup stayed at -29.4 ps after the route stage's repair, which itself added
-# 118 cells.
-ECO_PATCH_OPTIONS :=
+# RAY's range limit reaches each of its 16 truncation compares, whose copies took 110 cells: a
+# changed pin that is its base value gated by one new net now takes a single gate on its base logic
+# (--reuse). RAY's new gates are then mapped again for cell count (--area). With the compares
+# copied, that mapping built them as ripple chains and RAY missed setup by 29.4 ps after repair;
+# reused, only the range limit's own 8-bit compare and the counters stay new, and their inputs come
+# straight from registers. The BANK and the top keep the flow's delay mapping.
+ECO_PATCH_OPTIONS_ray := --reuse --area
+ECO_PATCH_OPTIONS_bank :=
+ECO_PATCH_OPTIONS_top :=
 
 # The BANK's clock port nets keep their neighbours four M5 or M6 tracks away
 # (eco_port_clock_spacing in eco/lib.tcl), so that the top's BANK clk pins meet the clock slew limit

@@ -91,6 +91,13 @@ proc eco_place {name x y} {
 source $::env(VHM_ECO_EDITS)
 global_connect
 
+# Crossings of the new registers
+# The loaded SDC names the base's crossing ends one by one, so a new bundle register would be timed
+# for hold against the other clock, which sign-off never does. The crossing rules are applied
+# again on the edited netlist: RAY's repair then inserted 34 hold buffers instead of 91.
+source $::env(VHM_ROOT)/constraints/common.sdc
+source $::env(VHM_ROOT)/constraints/crossings.sdc
+
 # Nets that lost every pin are left to the end, because the incremental global route keeps them
 # among its changed nets until it ends
 set emptied {}
