@@ -96,3 +96,7 @@ clean3_top_signoff,"third clean rebuild, base top: SIGNOFF PASS, 29 checks, reco
 clean3_bank_eco_signoff,"third clean rebuild, revision 2 of the BANK: SIGNOFF OPEN, 29 checks pass (rebuilt, record), cells_added 1,955 open; database equal to eco10_bank's",4.6,,6.3,,0,1892.7,clean_rebuild3.rst
 clean3_ray_eco_signoff,"third clean rebuild, revision 2 of RAY: SIGNOFF OPEN, 29 checks pass (rtl, rebuilt, record), cells_added 701 open; database equal to eco9_ray's",25.6,,6.6,,0,6677.4,clean_rebuild3.rst
 clean3_top_eco_signoff,"third clean rebuild, revision 2 of the top on the eco10 BANK views (13 + 3 cells, 0 moved): SIGNOFF OPEN, 29 checks pass (record), levels open through the blocks' reports; make signoff-own-eco passes every script, BANK clk pins 19.4 to 19.9 ps at SS",198.1,,8.0,,0,3880.3,clean_rebuild3.rst
+eco11_ray,"ECO of RAY's revision 2 with base reuse, area mapping and the crossing rules (commit 8bb8a18): patch 406, repair 52 and 17, 0 markers; function-mode setup at SS, hold at FF with scan_en free",24.4,,2.8,,0,,revision2_eco4.rst
+eco11_ray_signoff,"revision 2 of RAY: SIGNOFF PASS, 30 checks; cells_added 486 of 500, cells_moved_pct 0.014",24.4,,5.2,,0,6668.0,revision2_eco4.rst
+release_ray_eco,"signoff run --release on RAY's revision 2: SIGNOFF PASS, 31 checks, record 19 of 19",24.4,,5.2,,0,6668.0,revision2_eco4.rst
+eco11_bank_signoff,"revision 2 of the BANK built again at 8bb8a18, database equal to eco10_bank's: SIGNOFF OPEN, 29 checks pass, cells_added 1,955 open",4.6,,6.3,,0,1892.7,revision2_eco4.rst

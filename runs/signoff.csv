@@ -51,20 +51,20 @@ vhm_ray,wire_length_um,175500
 vhm_ray_eco,bench_cycles,472824
 vhm_ray_eco,bench_lane_updates_per_kcycle,653
 vhm_ray_eco,bench_lanes,4
-vhm_ray_eco,cell_area_um2,6677.42
-vhm_ray_eco,cells_moved_pct,0.00409383
+vhm_ray_eco,cell_area_um2,6668.03
+vhm_ray_eco,cells_moved_pct,0.0143778
 vhm_ray_eco,core_area_um2,13798.5
 vhm_ray_eco,die_area_um2,14379.4
 vhm_ray_eco,excepted_endpoints,272
 vhm_ray_eco,exceptions,6
-vhm_ray_eco,hold_slack_ns,0.006649
+vhm_ray_eco,hold_slack_ns,0.005196
 vhm_ray_eco,max_delays_ns,1.25
 vhm_ray_eco,period_ns,1.25
-vhm_ray_eco,power_mw,11.3243
-vhm_ray_eco,setup_slack_ns,0.025573
+vhm_ray_eco,power_mw,11.3183
+vhm_ray_eco,setup_slack_ns,0.024448
 vhm_ray_eco,synth_cells,46307
 vhm_ray_eco,timed_endpoints,21829
-vhm_ray_eco,wire_length_um,180533
+vhm_ray_eco,wire_length_um,179996
 vhm_top,bench_cycles,472500
 vhm_top,bench_lane_updates_per_kcycle,654
 vhm_top,bench_lanes,4
