@@ -309,7 +309,7 @@ revision's. The ring register VERSION tells the revisions apart (0x41 and
 0x42, Grasse-VHM interface, section Revision 2).
 
 The change list of each level, from its revision 2 sign-off run (runs
-eco10_bank_signoff, eco9_ray_signoff and eco9_top_signoff; frozen check, against
+eco11_bank_signoff, eco11_ray_signoff and eco11_top_signoff; frozen check, against
 the base database):
 
 =====  ===========  =============  =============  =============  =============
@@ -318,8 +318,8 @@ Level  Cells added  Cells removed  Cells resized  Cells moved    Nets routed
 =====  ===========  =============  =============  =============  =============
 BANK   1,955        1,120          1              0              every net
                                                                  (9,525)
-RAY    701          122            3              2              every net
-                                                                 (19,618)
+RAY    486          75             14             7              every net
+                                                                 (18,733)
 Top    16           8              0              0              every net
                                                                  but the
                                                                  untouched
@@ -329,19 +329,21 @@ Top    16           8              0              0              every net
 
 Of the BANK's cells, 1,743 come from the patch, 192 from the repair on
 placement estimates and 20 from the repair on the routed level; at RAY the
-same steps add 558, 121 and 11, and sign-off counts 11 base registers as both
+same steps add 406, 52 and 17, and sign-off counts 11 base registers as both
 added and removed, since the patch renames them as the revision 2 synthesis
 names them (lane 0's credit counters and two merged marker fields), so that
 sign-off's rtl check pairs them with the RTL's. Every wire is routed again, since routing
 only the changed nets stopped in the router's pin access on nets that the ECO
-had not touched; the nets that the ECO changed are 3,505 at the BANK and 1,087 at
-RAY (``rerouted_nets.txt`` in each level's ECO folder). Both blocks are over
+had not touched; the nets that the ECO changed are 3,505 at the BANK and 754 at
+RAY (``rerouted_nets.txt`` in each level's ECO folder). The BANK is over
 the 500 cells that the specification allows, which stands in
-signoff/pending. At the BANK, 516 registers get a new next-state function,
+signoff/pending, and RAY is within them. At the BANK, 516 registers get a new next-state function,
 because the freeze of the probe pipeline now follows the full-window
 allocation, and their cones are copied where they do not match a base net. At
 RAY, 104 of the cells are the new registers (the wider crossing bundles, the
-RANGE_MAX field and the dropped-point counter).
+RANGE_MAX field and the dropped-point counter), and 13 changed register inputs
+(the range limit on the truncation compares among them) take one new gate on
+their base logic.
 
 The top's revision 2 adds 13 cells from its patch and 3 from the repair on
 placement estimates, and its repair on the routed level changed nothing.
@@ -363,7 +365,7 @@ Known limits
 * These misses stand listed: the testbench's sparse scan (one pixel in four
   each way) reaches 427 updates per kcycle per lane against 600, the revision
   2 run of a full window at the start of a flush has not reached its case in
-  100 trials, and revision 2 adds more than 500 cells at RAY and the BANK.
+  100 trials, and revision 2 adds more than 500 cells at the BANK.
 * Revision 2's BANK view gives its clk pin 12.41 fF (base 11.84), since its
   ECO routes signal wires again near the clk port net, which it spaces wide on
   M5 and M6 to keep the coupling down. The top's revision 2 reads 19.9 ps of
@@ -374,7 +376,9 @@ Known limits
   inside the top +11.4 ps (RAY's scan_in[3]), the BANK's own inputs +9.4 ps
   in sign-off (bank_id) and RAY's +10.6 ps (lane_credit). Data from the SoC must
   therefore not change earlier than about 11 ps before the mean clock arrival
-  at the top's registers. The flat check, which times the top with the
+  at the top's registers. In revision 2 the path from the top's scan_in[7] to
+  RAY's scan_in[3] pin keeps +3.5 ps (run eco11_top_signoff), so there the
+  limit is about 4 ps. The flat check, which times the top with the
   blocks' netlists, read +1.0 ps of hold at FF on the routed top before its
   ECO (run record Top clock tree by design, and the blocks' views with their
   derates), and has not been run on the final top.

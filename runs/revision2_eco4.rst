@@ -99,6 +99,22 @@ loads, added 167 repair cells at the BANK instead of 212, and 59 at RAY
 instead of 132 on the earlier patch of 558 cells. It was not landed, since the
 BANK's patch alone is over the limit and RAY is within it.
 
+The top's revision 2 was built again on the new RAY view (run eco11_top,
+8 threads): the same patch (13 cells), 3 cells from the route stage's repair,
+none from the routed round, 0 base cells moved. Run eco11_top_signoff:
+
+.. code-block:: none
+
+   SIGNOFF OPEN vhm_top_eco (not signed off): 29 passed; open: levels;
+     not applicable: antenna, rebuilt, faults, record
+   fail vhm_bank: build/signoff/vhm_bank_eco/report.json says OPEN
+
+Setup is +199.1 ps at SS (eco9_top: +198.1). Hold at FF fell from +8.0 to
++3.5 ps, on the path from the top's scan_in[7] through its port buffer to
+RAY's scan_in[3] pin (+11.4 ps in the base). That pin starts RAY's ring_clk
+chain, which took 40 of the new registers; why its view's hold moved was not
+traced.
+
 ``signoff run signoff/vhm_ray_eco.toml --release`` then gave SIGNOFF PASS with
 31 checks, the record check matching 19 of 19 figures (run release_ray_eco).
 Not run: a clean rebuild of this revision.

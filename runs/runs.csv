@@ -100,3 +100,5 @@ eco11_ray,"ECO of RAY's revision 2 with base reuse, area mapping and the crossin
 eco11_ray_signoff,"revision 2 of RAY: SIGNOFF PASS, 30 checks; cells_added 486 of 500, cells_moved_pct 0.014",24.4,,5.2,,0,6668.0,revision2_eco4.rst
 release_ray_eco,"signoff run --release on RAY's revision 2: SIGNOFF PASS, 31 checks, record 19 of 19",24.4,,5.2,,0,6668.0,revision2_eco4.rst
 eco11_bank_signoff,"revision 2 of the BANK built again at 8bb8a18, database equal to eco10_bank's: SIGNOFF OPEN, 29 checks pass, cells_added 1,955 open",4.6,,6.3,,0,1892.7,revision2_eco4.rst
+eco11_top,"ECO of the top's revision 2 on the eco11 RAY view: patch 13, repair 3 and 0, 0 moved, 0 markers",245.4,,2.5,,0,,revision2_eco4.rst
+eco11_top_signoff,"revision 2 of the top on the eco11 views: SIGNOFF OPEN, 29 checks pass, levels open through the BANK's report; worst hold scan_in[7] to RAY's scan_in[3]",199.1,,3.5,,0,3880.3,revision2_eco4.rst

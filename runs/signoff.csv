@@ -90,11 +90,11 @@ vhm_top_eco,core_area_um2,75295.8
 vhm_top_eco,die_area_um2,76571.8
 vhm_top_eco,excepted_endpoints,96
 vhm_top_eco,exceptions,8
-vhm_top_eco,hold_slack_ns,0.008026
+vhm_top_eco,hold_slack_ns,0.003455
 vhm_top_eco,max_delays_ns,1.25
 vhm_top_eco,period_ns,1.25
-vhm_top_eco,power_mw,213.611
-vhm_top_eco,setup_slack_ns,0.198147
+vhm_top_eco,power_mw,213.607
+vhm_top_eco,setup_slack_ns,0.199058
 vhm_top_eco,synth_cells,14060
 vhm_top_eco,timed_endpoints,27341
 vhm_top_eco,wire_length_um,256480

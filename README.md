@@ -22,7 +22,9 @@ third clean rebuild is `make signoff` in a fresh clone from an empty build folde
 commit d50dbfa and taken to 9a1571f before any revision 2 stage began
 ([runs/clean_rebuild3.rst](runs/clean_rebuild3.rst)); its base levels are byte for byte those of
 the second (started at c9c4a09, [runs/clean_rebuild2.rst](runs/clean_rebuild2.rst)), and every
-figure of its sign-off runs equals the table's.
+figure of its sign-off runs equals the table's but for revision 2 of RAY and the top, which were
+built again at commit 8bb8a18 in the project's build folder (runs eco11_*,
+[runs/revision2_eco4.rst](runs/revision2_eco4.rst)); no clean rebuild of those two was run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,10 +47,10 @@ figure of its sign-off runs equals the table's.
 | First-bucket hit to voxel write | at most 7 cycles | 5 cycles by construction (specification, section Pipeline) | not measured by a run |
 | Coverage | 90% of lines and branches | BANK 99.1% and 99.1%, RAY 100% and 100%, top 99.6% and 99.5%; passed on revision 2 too | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | BANK 28 and 17, RAY 29 and 20, top 27 and 19; revision 2: BANK 28 and 19, RAY 29 and 20, top 27 and 19; survivors in doc/verification.rst | clean2_*_signoff, CI |
-| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20); RAY 701 (patch 558, repair 121 and 11, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3); a listed miss at both blocks after three attempts (at the BANK the LRU engine's touched and pending vectors and the victim's touched-bit selection take about 730 of the patch's gates, at RAY the POINTS_DROPPED counter and its shadow about 200 of its cells, though a trial without that counter still patched with 490 cells before repair) | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
-| ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 2 moved and 3 resized (0.004%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added, removed and renamed registers excepted | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff |
-| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (29 checks pass, only the cell count open; setup +4.6 ps at SS, hold +6.3 ps at FF); RAY SIGNOFF OPEN (29 checks pass, rtl included, only the cell count open; setup +25.6 ps, hold +6.6 ps); top SIGNOFF OPEN, 29 checks pass (setup +198.1 ps at SS, hold +8.0 ps at FF), open only through the blocks' open reports | eco10_bank_signoff, eco9_ray_signoff, eco9_top_signoff, clean3_*_eco_signoff |
-| Release (--release) | every level, both revisions | base: SIGNOFF PASS at the BANK, RAY and the top (30 checks each, record matching); revision 2 not run, since each level has an open item | release_bank, release_ray, release_top |
+| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20), a listed miss after four attempts (the LRU engine's touched and pending vectors and the victim's touched-bit selection take about 730 of the patch's gates); RAY 486 (patch 406, repair 52 and 17, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3) | eco11_bank_signoff, eco11_ray_signoff, eco11_top_signoff |
+| ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 7 moved and 14 resized (0.014%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added, removed and renamed registers excepted | eco11_bank_signoff, eco11_ray_signoff, eco11_top_signoff |
+| Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (29 checks pass, only the cell count open; setup +4.6 ps at SS, hold +6.3 ps at FF); RAY SIGNOFF PASS (30 checks; setup +24.4 ps, hold +5.2 ps); top SIGNOFF OPEN, 29 checks pass (setup +199.1 ps at SS, hold +3.5 ps at FF), open only through the BANK's report | eco11_bank_signoff, eco11_ray_signoff, eco11_top_signoff |
+| Release (--release) | every level, both revisions | base: SIGNOFF PASS at the BANK, RAY and the top (30 checks each, record matching); revision 2: SIGNOFF PASS at RAY (31 checks, record 19 of 19), not run at the BANK and the top, which have an open item | release_bank, release_ray, release_top, release_ray_eco |
 
 ## Test command
 
@@ -76,17 +78,18 @@ a link to a scratch disk.
 ## Status
 
 The base revision is signed off: every level gives SIGNOFF PASS in the clean rebuild and in
-`signoff run --release`, and every own script passes on its databases. Revision 2 is not: the
-BANK's and RAY's revision 2 databases give SIGNOFF OPEN with only the specification's 500-cell
-limit open, and the top's revision 2 gives SIGNOFF OPEN on their views, open only through their
-reports. Release 1.0 is not made, since revision 2 has open items.
+`signoff run --release`, and every own script passes on its databases. Revision 2 is signed off at
+RAY (SIGNOFF PASS, and with `--release`) and not at the BANK, whose revision 2 gives SIGNOFF OPEN
+with only the specification's 500-cell limit open; the top's revision 2 gives SIGNOFF OPEN on the blocks' views, open only through the BANK's report.
+Release 1.0 is not made, since the BANK's and the top's revision 2 have open items.
 
 - The third clean `make signoff` (runs/clean_rebuild3.rst), in a fresh clone from an empty build
   folder with both revisions, gave SIGNOFF PASS at the BANK, RAY and the top on the base revision
   (29 checks each: the clone has no lock to compare) and SIGNOFF OPEN at the BANK's and RAY's
   revision 2 with only the cell count open, and SIGNOFF OPEN at the top's revision 2, open only
-  through the blocks' reports; every figure equals this table's, and every block database is byte
-  for byte the project's own. Every own script passed on both revisions, checks-clocks-top
+  through the blocks' reports; at that commit every figure equalled this table's and every block
+  database was byte for byte the project's own (RAY's revision 2 has been built again since, with
+  the fourth attempt at its cell count). Every own script passed on both revisions, checks-clocks-top
   included. The base top's views were written 3 hours 44 minutes after the start and the whole
   run ended after 5 hours 45 minutes, on a machine shared with other runs.
 - The second clean `make signoff` from an empty build folder (runs/clean_rebuild2.rst) gave
@@ -118,15 +121,19 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   synthesis names them, places new registers beside their clock leaf and spreads the new gates
   with the global placer, repairs the changed nets on placement estimates and again on the
   extracted routed level, and routes every wire again after each; the top keeps the wires of the
-  clock nets that it does not change (runs/revision2_eco.rst, runs/revision2_eco2.rst). The
-  BANK's revision 2 (1,955 cells added, 0 moved) gives SIGNOFF OPEN with 29 checks passing, setup
-  +4.6 ps and hold +6.3 ps (run eco10_bank_signoff and the third clean rebuild); RAY's (701 added by sign-off's count, 11 of them renamed registers; 2
-  moved) gives SIGNOFF OPEN with 29 passing, the rtl check included, setup +25.6 ps and hold +6.6
-  ps. The top's revision 2 on the blocks' revision 2 views (16 cells added, 0 moved) gives SIGNOFF
-  OPEN with 29 checks passing, setup +198.1 ps and hold +8.0 ps; its levels check is open because
-  the blocks' reports are. The cell limit stays in signoff/pending after three attempts. The
-  blocks' revision 2 LEF, Liberty and SDC are committed under views/rev2/ and held to a rebuild by
-  the rebuilt check.
+  clock nets that it does not change (runs/revision2_eco.rst, runs/revision2_eco2.rst). A changed
+  register input that is its base value gated by one new net takes a single gate on its base
+  logic, and the crossing rules are applied again to the new registers before the repair
+  (runs/revision2_eco4.rst). The BANK's revision 2 (1,955 cells added, 0 moved) gives SIGNOFF OPEN
+  with 29 checks passing, setup +4.6 ps and hold +6.3 ps (runs eco10_bank_signoff and
+  eco11_bank_signoff, the same database); RAY's (486 added by sign-off's count, 11 of them renamed
+  registers; 7 moved, 14 resized) gives SIGNOFF PASS with 30 checks, setup +24.4 ps and hold +5.2
+  ps (run eco11_ray_signoff). The top's revision 2 on the blocks' revision 2 views (16 cells added, 0 moved) gives SIGNOFF OPEN
+  with 29 checks passing, setup +199.1 ps and hold +3.5 ps (run eco11_top_signoff); its levels
+  check is open because the BANK's report is. Its worst hold path runs from the top's scan_in[7]
+  to RAY's scan_in[3] pin (+11.4 ps in the base).
+  The BANK's cell limit stays in signoff/pending after four attempts. The blocks' revision 2 LEF,
+  Liberty and SDC are committed under views/rev2/ and held to a rebuild by the rebuilt check.
 - `make signoff-own-eco` runs every own script on revision 2 (CHECKS_REVISION=2), after checking
   that its inputs exist and that no Liberty list names the other revision's files. On the three
   revision 2 databases of runs eco9_* every script passes but checks-clocks-top: the BANKs' clock
@@ -137,17 +144,20 @@ reports. Release 1.0 is not made, since revision 2 has open items.
   dropped. The BANK's ECO route now gives its clock port nets six times the spacing on M5 and M6
   (runs/revision2_eco3.rst): its clk pin reads 12.41 fF, and in the third clean rebuild the top's
   revision 2 built on that view reads 19.4 to 19.9 ps at SS, so every own script passes on
-  revision 2. The margin at u_bank1 is 0.1 ps.
+  revision 2. The margin at u_bank1 is 0.1 ps. On the eco11 databases (RAY built again, the BANK
+  unchanged) every own script passes again: the BANKs' clk pins read 19.4 to 19.9 ps at SS, and
+  flat timing reads hold +7.5 ps at FF (inside BANK1) with no endpoint below 0.
 - `signoff run --release` gave SIGNOFF PASS at the BANK, RAY and the top on the base revision (30
-  checks each, record matching; runs release_bank, release_ray and release_top). It was not run on
-  revision 2, whose levels each have an open item.
+  checks each, record matching; runs release_bank, release_ray and release_top), and at RAY's
+  revision 2 (31 checks, record 19 of 19; run release_ray_eco). It was not run on the BANK's and the
+  top's revision 2, which have an open item.
 - Sign-off's equiv and rtl checks prove each final netlist equal to its synthesized netlist and to
   its RTL, register by register (BANK: 2,218 registers in 33 s and 2,220 in 342 s). The ECO
   configurations run the same checks against the revision 2 netlist and RTL, and both pass at
   every level.
 - Listed misses (signoff/pending): the sparse scan at 427 updates per kcycle per lane, the revision
-  2 flush case of finding DR-16, which 100 trials never reached, and the ECO cell count at the BANK
-  and RAY. `make formal` proves the DR-16 case unreachable in revision 2's RTL: with every input of
+  2 flush case of finding DR-16, which 100 trials never reached, and the ECO cell count at the
+  BANK. `make formal` proves the DR-16 case unreachable in revision 2's RTL: with every input of
   the probe pipeline and the sequencer free, the last flush marker never leaves stage 3 ahead of an
   older update, and nothing is allocated, taken from the FIFO or committed between a flush's start
   and flush_done (Grasse-VHM verification, section Proofs on the RTL; 12 assertions proved and 6
