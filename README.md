@@ -80,8 +80,9 @@ a link to a scratch disk.
 The base revision is signed off: every level gives SIGNOFF PASS in the clean rebuild and in
 `signoff run --release`, and every own script passes on its databases. Revision 2 is signed off at
 RAY (SIGNOFF PASS, and with `--release`) and not at the BANK, whose revision 2 gives SIGNOFF OPEN
-with only the specification's 500-cell limit open; the top's revision 2 gives SIGNOFF OPEN on the blocks' views, open only through the BANK's report.
-Release 1.0 is not made, since the BANK's and the top's revision 2 have open items.
+with only the specification's 500-cell limit open. The top's revision 2 gives SIGNOFF OPEN on the
+blocks' views, open only through the BANK's report. Release 1.0 is not made, since the BANK's and
+the top's revision 2 have open items.
 
 - The third clean `make signoff` (runs/clean_rebuild3.rst), in a fresh clone from an empty build
   folder with both revisions, gave SIGNOFF PASS at the BANK, RAY and the top on the base revision
@@ -89,8 +90,8 @@ Release 1.0 is not made, since the BANK's and the top's revision 2 have open ite
   revision 2 with only the cell count open, and SIGNOFF OPEN at the top's revision 2, open only
   through the blocks' reports; at that commit every figure equalled this table's and every block
   database was byte for byte the project's own (RAY's revision 2 has been built again since, with
-  the fourth attempt at its cell count). Every own script passed on both revisions, checks-clocks-top
-  included. The base top's views were written 3 hours 44 minutes after the start and the whole
+  the fourth attempt at its cell count). Every own script passed on both revisions,
+  checks-clocks-top included. The base top's views were written 3 hours 44 minutes after the start and the whole
   run ended after 5 hours 45 minutes, on a machine shared with other runs.
 - The second clean `make signoff` from an empty build folder (runs/clean_rebuild2.rst) gave
   SIGNOFF PASS at the BANK and RAY with 30 checks each, the rebuilt check included, and their
@@ -128,12 +129,12 @@ Release 1.0 is not made, since the BANK's and the top's revision 2 have open ite
   with 29 checks passing, setup +4.6 ps and hold +6.3 ps (runs eco10_bank_signoff and
   eco11_bank_signoff, the same database); RAY's (486 added by sign-off's count, 11 of them renamed
   registers; 7 moved, 14 resized) gives SIGNOFF PASS with 30 checks, setup +24.4 ps and hold +5.2
-  ps (run eco11_ray_signoff). The top's revision 2 on the blocks' revision 2 views (16 cells added, 0 moved) gives SIGNOFF OPEN
-  with 29 checks passing, setup +199.1 ps and hold +3.5 ps (run eco11_top_signoff); its levels
-  check is open because the BANK's report is. Its worst hold path runs from the top's scan_in[7]
-  to RAY's scan_in[3] pin (+11.4 ps in the base).
-  The BANK's cell limit stays in signoff/pending after four attempts. The blocks' revision 2 LEF,
-  Liberty and SDC are committed under views/rev2/ and held to a rebuild by the rebuilt check.
+  ps (run eco11_ray_signoff). The top's revision 2 on the blocks' revision 2 views (16 cells
+  added, 0 moved) gives SIGNOFF OPEN with 29 checks passing, setup +199.1 ps and hold +3.5 ps (run
+  eco11_top_signoff); its levels check is open because the BANK's report is. Its worst hold path
+  runs from the top's scan_in[7] to RAY's scan_in[3] pin (+11.4 ps in the base). The BANK's cell
+  limit stays in signoff/pending after four attempts. The blocks' revision 2 LEF, Liberty and SDC
+  are committed under views/rev2/ and held to a rebuild by the rebuilt check.
 - `make signoff-own-eco` runs every own script on revision 2 (CHECKS_REVISION=2), after checking
   that its inputs exist and that no Liberty list names the other revision's files. On the three
   revision 2 databases of runs eco9_* every script passes but checks-clocks-top: the BANKs' clock
