@@ -377,8 +377,9 @@ Known limits
   in sign-off (bank_id) and RAY's +10.6 ps (lane_credit). Data from the SoC must
   therefore not change earlier than about 11 ps before the mean clock arrival
   at the top's registers. In revision 2 the path from the top's scan_in[7] to
-  RAY's scan_in[3] pin keeps +3.5 ps (run eco11_top_signoff), so there the
-  limit is about 4 ps. The flat check, which times the top with the
+  RAY's scan_in[3] pin keeps +3.5 ps (run eco11_top_signoff), and inside RAY
+  the path from scan_in[3] to its first ring_clk flop keeps +4.2 ps in shift
+  mode (``make handoff-eco``), so there the limit is about 4 ps. The flat check, which times the top with the
   blocks' netlists, read +1.0 ps of hold at FF on the routed top before its
   ECO (run record Top clock tree by design, and the blocks' views with their
   derates), and has not been run on the final top.

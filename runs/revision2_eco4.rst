@@ -112,11 +112,16 @@ none from the routed round, 0 base cells moved. Run eco11_top_signoff:
 Setup is +199.1 ps at SS (eco9_top: +198.1). Hold at FF fell from +8.0 to
 +3.5 ps, on the path from the top's scan_in[7] through its port buffer to
 RAY's scan_in[3] pin (+11.4 ps in the base). That pin starts RAY's ring_clk
-chain, which took 40 of the new registers; why its view's hold moved was not
+chain, which took 40 of the new registers. RAY's own hand-off timing reads
++4.2 ps of hold at FF in shift mode from scan_in[3] to that chain's first flop,
+``u_ring.u_node.armed_q``, a base register; why that path lost margin was not
 traced.
 
 ``signoff run signoff/vhm_ray_eco.toml --release`` then gave SIGNOFF PASS with
 31 checks, the record check matching 19 of 19 figures (run release_ray_eco).
+``make views-top-eco`` and ``make handoff-eco`` then wrote revision 2's hand-off
+(57 files in build/handoff/rev2, its timing reports reading +3.7 ps of hold at
+FF on the top's scan_in[7] path).
 Not run: a clean rebuild of this revision.
 
 .. image:: vhm_ray_eco11_routed.png
