@@ -38,16 +38,17 @@ ci:
 
 # Every level to GDS and its whole sign-off run: the two blocks side by side (4 threads each);
 # then the base top (8 threads) beside the blocks' revision 2 by ECO, which start from the blocks'
-# final databases (4 threads each); then the own scripts on the base revision, the top's revision 2
-# on the blocks' revision 2 views and the own scripts on revision 2. Each part runs even when an
-# earlier one fails, and the target fails if any did.
+# final databases (4 threads each), and the top's revision 2 (8 threads) as soon as the base top's
+# final database and the blocks' revision 2 views are written, beside the base top's sign-off run;
+# then the own scripts on the base revision beside the top's revision 2 sign-off run, and the own
+# scripts on revision 2. Each part runs even when an earlier one fails, and the target fails if
+# any did.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -j2 -k signoff-bank signoff-ray || failed="$$failed signoff-bank/signoff-ray"; \
-	$(MAKE) --no-print-directory -j3 -k signoff-top signoff-bank-eco signoff-ray-eco \
-	  || failed="$$failed signoff-top/signoff-bank-eco/signoff-ray-eco"; \
-	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
-	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed signoff-top-eco"; \
+	$(MAKE) --no-print-directory -j4 -k signoff-top signoff-bank-eco signoff-ray-eco gds-top-eco views-top-eco \
+	  || failed="$$failed signoff-top/signoff-bank-eco/signoff-ray-eco/gds-top-eco/views-top-eco"; \
+	$(MAKE) --no-print-directory -j2 -k signoff-own signoff-top-eco || failed="$$failed signoff-own/signoff-top-eco"; \
 	$(MAKE) --no-print-directory signoff-own-eco || failed="$$failed signoff-own-eco"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

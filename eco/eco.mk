@@ -33,6 +33,9 @@ $(3)/patch.key: $(3)/synth.key FORCE
 	@$$(FLOW_STAMP) $$@ $(3)/synth.key $(2)/final.odb $(2)/lib_files.txt $(ROOT)/flow/$(4)/setup.tcl \
 	  $(ROOT)/eco/dump.tcl $(ROOT)/eco/patch.py $(3)/cell_limit.txt
 
+# The patch starts from the level's final base database, so it waits for the stage that writes it
+$(3)/patch.key: $(2)/$(call flow_final,$(1)).done
+
 $(3)/patch.done: $(3)/patch.key $(3)/synth.done
 	rm -f $$@ $(3)/route.done $(3)/repair.done $(3)/over_limit.txt
 	$$(call flow_openroad,$(2),$(4),$(ROOT)/eco/dump.tcl,VHM_DB=$(2)/final.odb VHM_DUMP=$(3)/base.dump) \
