@@ -379,10 +379,16 @@ Known limits
   at the top's registers. In revision 2 the path from the top's scan_in[7] to
   RAY's scan_in[3] pin keeps +3.5 ps (run eco11_top_signoff), and inside RAY
   the path from scan_in[3] to its first ring_clk flop keeps +4.2 ps in shift
-  mode (``make handoff-eco``), so there the limit is about 4 ps. The flat check, which times the top with the
-  blocks' netlists, read +1.0 ps of hold at FF on the routed top before its
-  ECO (run record Top clock tree by design, and the blocks' views with their
-  derates), and has not been run on the final top.
+  mode (``make handoff-eco``), so there the limit is about 4 ps. The loss
+  comes from RAY's ECO. Its 32 new ring_clk flops (the high capture of the
+  dropped-point count and the ring side of the two wider transfers) join the
+  clock leaf that also drives u_ring.u_node.armed_q, which then has 48 sinks
+  instead of 16, and the added load delays that leaf. RAY's fast view puts
+  its latest ring_clk insertion at 70.8 ps (61.8 in the base), and the hold
+  requirement at scan_in[3] rises from 39.4 to 47.5 ps.
+* The flat check, which times the top with the blocks' netlists, reads +7.4
+  ps of hold at FF on the final base top (clean2_top_signoff) and +7.5 ps on
+  revision 2 (the eco11 databases, ``make signoff-own-eco``).
 * The port delays of the written SDC refer to a register chosen at SS, so at
   TT and FF port paths differ from sign-off's by up to 6 ps.
 
