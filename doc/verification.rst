@@ -197,6 +197,106 @@ behind the marker neither commits nor asks for an allocation until
 flush_done. The two outcomes
 that +test=rev2_window_flush saw in its 100 trials (U kept whole in the flush,
 or allocated after flush_done) are the only ones. The run stays a listed miss,
-since its check of the all-zero packet can never be met. The proofs cover the
-probe pipeline and the sequencer only; the LRU engine, the eviction buffer and
-the marker counters are free in them, not proved.
+since its check of the all-zero packet can never be met. These proofs cover the
+probe pipeline and the sequencer only. The LRU engine is free in them and has a
+proof of its own (below), and the eviction buffer and the marker counters are
+not proved.
+
+LRU engine
+----------
+
+A second proof covers the LRU engine on both revisions (formal/bank_lru.sv,
+bound into vhm_bank_lru, with the same engines and pass rules). The engine is
+the top of the proof, so every input is free in every cycle. Touches and frame
+advances carry no assumption, which admits more than the probe pipeline does,
+since it never touches a block in the cycle of a claim. The LRU macro keeps its
+behavioural model, so the proof has about 2,300 flops, 1,792 of them in the
+memory. The stored words reach none of the properties, and PDR decides every
+task in under 1 s, so the memory needs no abstraction. The list-change ports
+carry four assumptions, each a rule of the sequencer:
+
+===============  ===========================================================
+Assumption       Rule of the sequencer
+===============  ===========================================================
+claim_ready      a claim comes only while ready is high, because every
+                 operation starts on lru_ready
+claim_kind       every claim links, unlinks or both, because every operation
+                 allocates, evicts a victim or both
+unlink_nonempty  an unlink is claimed only while count is not 0, because a
+                 victim is the tail of a full pool, a flush or idle victim
+                 taken while lru_count is not 0, or a resident window slot
+link_free        a link without an unlink is claimed only while count is below
+                 64, because its block comes from the free list, which holds
+                 the blocks that are not on the list
+===============  ===========================================================
+
+Proved, with the time at which PDR proved each assertion in the base and the
+revision 2 task (a whole task takes 2 to 3 s with Yosys, and a cover task
+1 s):
+
+===================  ==========================================  ===============  ==========
+Assertion            Property                                    Assumptions      Time (s)
+===================  ==========================================  ===============  ==========
+count_limit          count never exceeds 64                      all four         0.3, 0.7
+unlink_count         the engine never runs an unlink while       claim_ready,     0.3, 0.7
+                     count is 0                                  unlink_nonempty
+pending_clear        a pending bit falls only after the last     none             0.2, 0.2
+                     write of that block's move (move_done) or
+                     after a claim of that block
+pending_set          a pending bit rises only after a touch of   none             0.2, 0.2
+                     that block
+pending_empty_exact  pending_empty is high exactly when no       none             0.0, 0.5
+                     pending bit is set and, in revision 2, no
+                     claimed move is between its claim and its
+                     last write
+ready_written        ready is low from the cycle after a move's  none             0.2, 0.6
+                     first write (after the claim, for a
+                     claimed move) until its last write
+claim_no_write       the macro is never written in the cycle of  none             0.0, 0.0
+                     a claim
+touched_clear        touched is all zeros in the cycle after a   none             0.2, 0.2
+                     frame advance that meets no touch and no
+                     claim
+claimed_done         a claimed move makes its last write at      none             0.7
+                     most 8 cycles after its claim (revision 2)
+claimed_block        that last write is to the claimed block     none             0.6
+                     (revision 2)
+===================  ==========================================  ===============  ==========
+
+The bound in claimed_done is the move schedule in Grasse-VHM specification,
+section Full probe window, which reads V in cycle 1 and writes it in cycle 8. A
+victim at the head ends in cycle 2. The bound holds as long as no other claim
+arrives during the move, and that is what the sequencer's handshake gives:
+claims wait for ready, and ready_written holds ready low until the last write.
+In the base revision pending_empty_exact holds by construction. A single port
+makes one macro access per cycle by construction, so the check that remains is
+claim_no_write. A claim that meets a move's first write must cancel it, which
+is the case of the revision 2 mutant top 101 above. Each assumption is
+needed. Without any one of them count_limit fails, and without claim_ready or
+unlink_nonempty unlink_count fails too. With all four removed, the other
+assertions are still proved.
+
+A cover task for each revision reaches, within 24 cycles, the last write of a
+background move, an unlink while count is above 1, a claim in the cycle of a
+move's first write, a frame advance that clears a touched vector that was not
+all zeros and, in revision 2, the last write of a claimed move of a block that
+was not at the head. ``make formal-bad`` runs the proof on four broken copies of
+vhm_bank_lru.sv, each of which must fail on the assertion named:
+
+======================================================  ========  ===================================
+Broken copy                                             Revision  Fails
+======================================================  ========  ===================================
+a claim no longer cancels the macro write in its cycle  base      claim_no_write, step 6
+a claimed move is not marked as committed               2         pending_empty_exact, step 2
+a move's last write clears the lowest pending bit       base      pending_clear, step 7
+rather than its own
+a claimed move reads its own word again without end     2         claimed_done, step 10
+======================================================  ========  ===================================
+
+The proof does not cover the list's structure, that is, that the prev and next
+fields form one list from head to tail and that the tail word in flops equals
+the macro's word at the tail. Both need an invariant over all 64 words. We
+tried the tail word with a model of the blocks on the list, and PDR was still
+undecided after 300 s, so it is not part of ``make formal``. The links are
+checked only by the testbench, in which a broken list shows in the flush
+packets.

@@ -165,6 +165,13 @@ the top's revision 2 have open items.
   covers reached in 1 to 3 s a task, and the same on the base revision but for the window
   allocation; three broken copies of the RTL are rejected by `make formal-bad`). The run stays a
   listed miss, since its check can never be met.
+- `make formal` also proves the LRU engine on both revisions, with every input free but four
+  rules of the sequencer: the list never holds more than 64 blocks, a pending bit changes only on
+  its touch, its move's last write or a claim, ready stays low while a move that has written runs,
+  a claim cancels the macro write of its cycle, and in revision 2 a claimed move ends on its own
+  block within 8 cycles (10 assertions on revision 2 and 8 on the base, 2 to 3 s a task; four
+  broken copies are rejected). The list's links are not proved and rest on the testbench
+  (Grasse-VHM verification, section LRU engine).
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
