@@ -16,6 +16,13 @@ the two ECOs of Grasse-VHM specification, section Revision with ECOs, and
 keeps the outline, the pins and the clock tree. Both come with the same set of
 files for every level, described in section Hand-off files.
 
+Release 1.0 holds both revisions. The base revision is signed off at every
+level. Revision 2 is signed off at RAY only. At the BANK its ECO adds 1,955
+cells against the specification's 500, so the BANK's and the top's revision 2
+are not signed off, although every other check passes on them. Each level's
+hand-off folder records its sign-off verdict in signoff.txt, so revision 2 of
+the BANK and of the top read SIGNOFF OPEN there.
+
 Pins and sides
 ==============
 

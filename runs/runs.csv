@@ -102,3 +102,11 @@ release_ray_eco,"signoff run --release on RAY's revision 2: SIGNOFF PASS, 31 che
 eco11_bank_signoff,"revision 2 of the BANK built again at 8bb8a18, database equal to eco10_bank's: SIGNOFF OPEN, 29 checks pass, cells_added 1,955 open",4.6,,6.3,,0,1892.7,revision2_eco4.rst
 eco11_top,"ECO of the top's revision 2 on the eco11 RAY view: patch 13, repair 3 and 0, 0 moved, 0 markers",245.4,,2.5,,0,,revision2_eco4.rst
 eco11_top_signoff,"revision 2 of the top on the eco11 views: SIGNOFF OPEN, 29 checks pass, levels open through the BANK's report; worst hold scan_in[7] to RAY's scan_in[3]",199.1,,3.5,,0,3880.3,revision2_eco4.rst
+clean4_bank_signoff,"fourth clean rebuild, base BANK: SIGNOFF PASS, 29 checks (no lock in the clone), record matching; database equal to the project's",180.4,,9.4,,0,1809.2,clean_rebuild4.rst
+clean4_ray_signoff,"fourth clean rebuild, base RAY: SIGNOFF PASS, 29 checks, record matching; database equal to the project's",22.6,,9.5,,0,6596.2,clean_rebuild4.rst
+clean4_top_signoff,"fourth clean rebuild, base top: SIGNOFF PASS, 29 checks, record matching; database equal to run top_fix2's",199.0,,7.4,,0,3879.8,clean_rebuild4.rst
+clean4_bank_eco_signoff,"fourth clean rebuild, revision 2 of the BANK: SIGNOFF OPEN, 29 checks pass (rebuilt, record), cells_added 1,955 open; database equal to eco10_bank's",4.6,,6.3,,0,1892.7,clean_rebuild4.rst
+clean4_ray_eco_signoff,"fourth clean rebuild, revision 2 of RAY: SIGNOFF PASS, 30 checks (rebuilt, record), cells_added 486, moved 0.014%; database equal to eco11_ray's",24.4,,5.2,,0,6668.0,clean_rebuild4.rst
+clean4_top_eco_signoff,"fourth clean rebuild, revision 2 of the top (16 cells added, 0 moved): SIGNOFF OPEN, 29 checks pass (record), levels open through the BANK's report; database equal to eco11_top's; make signoff-own-eco passes every script",199.1,,3.5,,0,3880.3,clean_rebuild4.rst
+release_bank_eco,"--release on revision 2 of the BANK (eco11 database): SIGNOFF FAIL, 30 checks pass, goals fail on cells_added 1,955",4.6,,6.3,,0,1892.7,clean_rebuild4.rst
+release_top_eco,"--release on revision 2 of the top (eco11 database): SIGNOFF FAIL, 30 checks pass, levels fails on the BANK's open report",199.1,,3.5,,0,3880.3,clean_rebuild4.rst

@@ -18,13 +18,10 @@ SoC integrator.
 
 Figures from the runs named in the last column (records in [runs/](runs/), table in
 [runs/runs.csv](runs/runs.csv)); layout figures are at the slow corner (SS) unless marked. The
-third clean rebuild is `make signoff` in a fresh clone from an empty build folder, started at
-commit d50dbfa and taken to 9a1571f before any revision 2 stage began
-([runs/clean_rebuild3.rst](runs/clean_rebuild3.rst)); its base levels are byte for byte those of
-the second (started at c9c4a09, [runs/clean_rebuild2.rst](runs/clean_rebuild2.rst)), and every
-figure of its sign-off runs equals the table's but for revision 2 of RAY and the top, which were
-built again at commit 8bb8a18 in the project's build folder (runs eco11_*,
-[runs/revision2_eco4.rst](runs/revision2_eco4.rst)); no clean rebuild of those two was run.
+fourth clean rebuild is `make signoff` in a fresh clone from an empty build folder at commit
+99bdc74 ([runs/clean_rebuild4.rst](runs/clean_rebuild4.rst)). Every level of both revisions came
+out with the same final database as the project's own build, from which the runs named here
+come, and every figure of its sign-off runs equals the table's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,7 +47,34 @@ built again at commit 8bb8a18 in the project's build folder (runs eco11_*,
 | ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20), a listed miss after four attempts (the LRU engine's touched and pending vectors and the victim's touched-bit selection take about 730 of the patch's gates); RAY 486 (patch 406, repair 52 and 17, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3) | eco11_bank_signoff, eco11_ray_signoff, eco11_top_signoff |
 | ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 7 moved and 14 resized (0.014%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added, removed and renamed registers excepted | eco11_bank_signoff, eco11_ray_signoff, eco11_top_signoff |
 | Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (29 checks pass, only the cell count open; setup +4.6 ps at SS, hold +6.3 ps at FF); RAY SIGNOFF PASS (30 checks; setup +24.4 ps, hold +5.2 ps); top SIGNOFF OPEN, 29 checks pass (setup +199.1 ps at SS, hold +3.5 ps at FF), open only through the BANK's report | eco11_bank_signoff, eco11_ray_signoff, eco11_top_signoff |
-| Release (--release) | every level, both revisions | base: SIGNOFF PASS at the BANK, RAY and the top (30 checks each, record matching); revision 2: SIGNOFF PASS at RAY (31 checks, record 19 of 19), not run at the BANK and the top, which have an open item | release_bank, release_ray, release_top, release_ray_eco |
+| Release (--release) | every level, both revisions | base: SIGNOFF PASS at the BANK, RAY and the top (30 checks each, record matching); revision 2: SIGNOFF PASS at RAY (31 checks, record 19 of 19); SIGNOFF FAIL at the BANK (30 checks pass, the goals fail on the cell count) and at the top (30 checks pass, the levels check fails on the BANK's report) | release_bank, release_ray, release_top, release_ray_eco, release_bank_eco, release_top_eco |
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It ships both revisions of every level with the hand-off files that
+[doc/integration.rst](doc/integration.rst) lists (`make handoff` and `make handoff-eco`), and its
+figures are the table's. The fourth clean `make signoff` (runs/clean_rebuild4.rst) built every
+level of both revisions again in a fresh clone at commit 99bdc74, whose stage inputs equal the
+release's, and every final database and figure came out the same.
+
+Signed off:
+
+- the base revision at the BANK, RAY and the top, with SIGNOFF PASS in whole runs and with
+  `--release` (runs release_bank, release_ray and release_top), and every own script passing;
+- revision 2 at RAY, with SIGNOFF PASS, and with `--release` (run release_ray_eco).
+
+Not signed off:
+
+- revision 2 of the BANK, whose ECO adds 1,955 cells against the specification's 500, a listed
+  miss after four attempts (signoff/pending). Every other check passes, and with `--release` 30
+  checks pass and only the goals fail (run release_bank_eco);
+- revision 2 of the top, whose levels check reads the BANK's open report. Every other check
+  passes (with `--release`, 30 checks, run release_top_eco), and so do the own scripts on revision 2.
+
+These two ship from their routed databases (runs eco11_bank_signoff and eco11_top_signoff), and
+their hand-off folders record the verdict SIGNOFF OPEN (signoff.txt). The testbench's two listed misses (the sparse scan,
+an own test with no target, and the revision 2 flush case that `make formal` proves unreachable)
+stand in signoff/pending.
 
 ## Test command
 
@@ -77,81 +101,45 @@ a link to a scratch disk.
 
 ## Status
 
-The base revision is signed off: every level gives SIGNOFF PASS in the clean rebuild and in
-`signoff run --release`, and every own script passes on its databases. Revision 2 is signed off at
-RAY (SIGNOFF PASS, and with `--release`) and not at the BANK, whose revision 2 gives SIGNOFF OPEN
-with only the specification's 500-cell limit open. The top's revision 2 gives SIGNOFF OPEN on the
-blocks' views, open only through the BANK's report. Release 1.0 is not made, since the BANK's and
-the top's revision 2 have open items.
-
-- The third clean `make signoff` (runs/clean_rebuild3.rst), in a fresh clone from an empty build
-  folder with both revisions, gave SIGNOFF PASS at the BANK, RAY and the top on the base revision
-  (29 checks each: the clone has no lock to compare) and SIGNOFF OPEN at the BANK's and RAY's
-  revision 2 with only the cell count open, and SIGNOFF OPEN at the top's revision 2, open only
-  through the blocks' reports; at that commit every figure equalled this table's and every block
-  database was byte for byte the project's own (RAY's revision 2 has been built again since, with
-  the fourth attempt at its cell count). Every own script passed on both revisions,
-  checks-clocks-top included. The base top's views were written 3 hours 44 minutes after the start and the whole
-  run ended after 5 hours 45 minutes, on a machine shared with other runs.
-- The second clean `make signoff` from an empty build folder (runs/clean_rebuild2.rst) gave
-  SIGNOFF PASS at the BANK and RAY with 30 checks each, the rebuilt check included, and their
-  databases equal the first clean rebuild's byte for byte. The top gave SIGNOFF PASS with 30
-  checks (setup +199.0 ps, hold +7.4 ps, record matching), its database byte for byte that of run
-  top_fix2, and every own script passed: scan shift on every chain, levels, clocks, clock figures,
-  flat timing, IR split and clock slew. Blocks to the top's views took 3 hours 6 minutes, and the
-  top's sign-off ended 3 hours 26 minutes after the start. Its first attempt was
-  stopped when RAY's database differed: the ECO round's slew margin had reached every stage of
-  every level through a file that no stage key covers, and the blocks' views ordered scan_en's
-  arcs differently from run to run. Both are fixed, and the committed views are sorted.
-- Run top_fix2 (the first clean rebuild's top from its ECO stage with a 10% slew margin in the
-  routed round) gave SIGNOFF PASS with 30 checks; the margin now reaches only that round.
+- The fourth clean `make signoff` (runs/clean_rebuild4.rst), in a fresh clone from an empty build
+  folder, gave SIGNOFF PASS at the BANK, RAY and the top on the base revision (29 checks each,
+  since the clone has no lock to compare) and at RAY's revision 2, SIGNOFF OPEN at the BANK's
+  revision 2 with only the cell count open and at the top's revision 2, open only through the
+  BANK's report. Every own script passed on both revisions, and the six final databases are byte
+  for byte the project's own. The base top's views were written 2 hours 45 minutes after the
+  start, and the whole run took 4 hours 15 minutes.
+- The second and third clean rebuilds (runs/clean_rebuild2.rst, runs/clean_rebuild3.rst) gave
+  the same base databases. The second one's first attempt had found two sources of differences
+  from run to run, a slew margin that reached every stage through a file that no stage key
+  covered, and views that ordered scan_en's arcs differently, and both are fixed.
 - The top's clock tree is designed (specification, section Top clock tree): the tree builder
   balances only the top's own registers, each block pin hangs on the tree at the depth its view's
   insertion calls for, early leaves take delay buffers, late leaves get a branch of their own, and
   the top's chains are stitched again along the tree.
 - The blocks' views carry their derates and are written one corner per session at a 20 ps clock
-  slew. The blocks' LEF, Liberty and functional SDC are committed under views/ and held to a rebuild
-  by sign-off's rebuilt check (the shift SDC, which only `make handoff` writes, is not). `make
-  handoff` collects every view and report for chip integration (doc/integration.rst, whose tables
-  come from the clean rebuild's blocks and run top_fix2).
+  slew. The blocks' LEF, Liberty and functional SDC of both revisions are committed under views/
+  and held to a rebuild by sign-off's rebuilt check (the shift SDC, which only `make handoff`
+  writes, is not). `make handoff` and `make handoff-eco` collect every view and report for chip
+  integration, with each level's sign-off verdict (doc/integration.rst).
 - Revision 2 (specification, section Revision with ECOs) is reviewed (doc/design_review.rst), its
   RTL is eco/rev2.patch applied to a copy of the frozen RTL by `make rev2-rtl`, its bench runs pass
   (one listed miss, +test=rev2_window_flush), and its function checks pass in CI at every level.
   The ECO stage (eco/, specification, sections Making the patch and Routing the change) computes
-  and proves a patch, renames base registers that carry registers of other names as the revision 2
-  synthesis names them, places new registers beside their clock leaf and spreads the new gates
-  with the global placer, repairs the changed nets on placement estimates and again on the
-  extracted routed level, and routes every wire again after each; the top keeps the wires of the
-  clock nets that it does not change (runs/revision2_eco.rst, runs/revision2_eco2.rst). A changed
-  register input that is its base value gated by one new net takes a single gate on its base
-  logic, and the crossing rules are applied again to the new registers before the repair
-  (runs/revision2_eco4.rst). The BANK's revision 2 (1,955 cells added, 0 moved) gives SIGNOFF OPEN
-  with 29 checks passing, setup +4.6 ps and hold +6.3 ps (runs eco10_bank_signoff and
-  eco11_bank_signoff, the same database); RAY's (486 added by sign-off's count, 11 of them renamed
-  registers; 7 moved, 14 resized) gives SIGNOFF PASS with 30 checks, setup +24.4 ps and hold +5.2
-  ps (run eco11_ray_signoff). The top's revision 2 on the blocks' revision 2 views (16 cells
-  added, 0 moved) gives SIGNOFF OPEN with 29 checks passing, setup +199.1 ps and hold +3.5 ps (run
-  eco11_top_signoff); its levels check is open because the BANK's report is. Its worst hold path
-  runs from the top's scan_in[7] to RAY's scan_in[3] pin (+11.4 ps in the base). The BANK's cell
-  limit stays in signoff/pending after four attempts. The blocks' revision 2 LEF, Liberty and SDC
-  are committed under views/rev2/ and held to a rebuild by the rebuilt check.
-- `make signoff-own-eco` runs every own script on revision 2 (CHECKS_REVISION=2), after checking
-  that its inputs exist and that no Liberty list names the other revision's files. On the three
-  revision 2 databases of runs eco9_* every script passes but checks-clocks-top: the BANKs' clock
-  pins read 20.1 to 20.3 ps of slew at SS against 20. Keeping the top's own clock wires did not
-  change that; the BANK's revision 2 view gives its clk pin 12.75 fF against the base's 11.84,
-  because its clk net couples to the signal wires that its ECO routes again beside it (2.6 fF at
-  SS against 1.3). Keeping the BANK's clock port wires gave 12.84 fF (run eco9b_bank), so that was
-  dropped. The BANK's ECO route now gives its clock port nets six times the spacing on M5 and M6
-  (runs/revision2_eco3.rst): its clk pin reads 12.41 fF, and in the third clean rebuild the top's
-  revision 2 built on that view reads 19.4 to 19.9 ps at SS, so every own script passes on
-  revision 2. The margin at u_bank1 is 0.1 ps. On the eco11 databases (RAY built again, the BANK
-  unchanged) every own script passes again: the BANKs' clk pins read 19.4 to 19.9 ps at SS, and
-  flat timing reads hold +7.5 ps at FF (inside BANK1) with no endpoint below 0.
+  and proves a patch on the routed base database, renames base registers that carry registers of
+  other names, places new registers beside their clock leaf and spreads the new gates with the
+  global placer, repairs the changed nets on placement estimates and again on the extracted
+  routed level, and routes every wire again after each (runs/revision2_eco.rst to
+  runs/revision2_eco4.rst). The BANK's cell limit stays in signoff/pending after four attempts.
+- The BANK's ECO route gives its clock port nets six times the usual spacing on M5 and M6
+  (runs/revision2_eco3.rst), since the wires that it routes again beside them had raised the
+  BANK's clk pin load from 11.84 to 12.75 fF and the top's BANK clk pin slew to 20.3 ps at SS.
+  With 12.41 fF, the top's revision 2 reads 19.4 to 19.9 ps against the specification's 20, so
+  the margin at u_bank1 is 0.1 ps.
 - `signoff run --release` gave SIGNOFF PASS at the BANK, RAY and the top on the base revision (30
-  checks each, record matching; runs release_bank, release_ray and release_top), and at RAY's
-  revision 2 (31 checks, record 19 of 19; run release_ray_eco). It was not run on the BANK's and the
-  top's revision 2, which have an open item.
+  checks each, record matching; runs release_bank, release_ray and release_top) and at RAY's
+  revision 2 (31 checks, record 19 of 19; run release_ray_eco). On the BANK's and the top's
+  revision 2 it gave SIGNOFF FAIL with 30 checks passing, on the cell count and on the BANK's
+  report (runs release_bank_eco and release_top_eco).
 - Sign-off's equiv and rtl checks prove each final netlist equal to its synthesized netlist and to
   its RTL, register by register (BANK: 2,218 registers in 33 s and 2,220 in 342 s). The ECO
   configurations run the same checks against the revision 2 netlist and RTL, and both pass at
