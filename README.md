@@ -51,7 +51,7 @@ come, and every figure of its sign-off runs equals the table's.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. It ships both revisions of every level with the hand-off files that
+Release 1.0 is commit 682b16b, tagged `v1.0`. It ships both revisions of every level with the hand-off files that
 [doc/integration.rst](doc/integration.rst) lists (`make handoff` and `make handoff-eco`), and its
 figures are the table's. The fourth clean `make signoff` (runs/clean_rebuild4.rst) built every
 level of both revisions again in a fresh clone at commit 99bdc74, whose stage inputs equal the
