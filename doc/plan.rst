@@ -1062,7 +1062,10 @@ in its ring node. New flops join existing clock leaves, so no clock buffer is
 added. They also join existing scan chains of their own clock domain, the
 clk-side flops a chain among 0 to 2 and the ring_clk flops (RANGE_MAX, the
 ring side of the two wider transfers and the high-byte capture) chain 3. The clock tree, the outlines
-and the pins stay frozen.
+and the pins stay frozen. Each new flop takes the leaf nearest to it, whatever that leaf's load.
+In RAY this puts all 32 new ring_clk flops on one leaf, whose sinks go from 16 to 48, and the
+later leaf costs about 8 ps of hold at scan_in[3] (Grasse-VHM integration notes, section Known
+limits).
 
 =====  ===========  ===========================  ============================
 Level  Cells added  Instances moved              Estimate of the change
