@@ -34,17 +34,13 @@ module bank_lru
   localparam logic [POOL_W:0] FULL = POOL_BLOCKS;
 
   // Reset in the first cycle, later resets free
-  logic first_q = 1'b1;
+  logic first_q;
 
-  always_ff @(posedge clk) begin
-    first_q <= 1'b0;
-  end
-
-  always_comb begin
-    if (first_q) begin
-      assume (!rst_n);
-    end
-  end
+  formal_reset u_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .first (first_q)
+  );
 
   always_comb begin
     // Sequencer: an operation starts only on lru_ready, and it allocates, evicts or both

@@ -169,16 +169,15 @@ module bank_order
 
   // Reset in the first cycle, later resets free. Kind 3 is no defined word, and the BANK's input
   // never carries it.
-  logic first_q = 1'b1;
+  logic first_q;
 
-  always_ff @(posedge clk) begin
-    first_q <= 1'b0;
-  end
+  formal_reset u_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .first (first_q)
+  );
 
   always_comb begin
-    if (first_q) begin
-      assume (!rst_n);
-    end
     if (head_valid) begin
       assume (head_data[UPD_W-1 -: 2] != 2'd3);
     end

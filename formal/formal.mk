@@ -6,7 +6,7 @@ FORMAL_PROOFS := bank_order bank_lru
 FORMAL_RTL_bank_order := vhm_pkg.sv vhm_bank_probe.sv vhm_bank_sequencer.sv
 FORMAL_RTL_bank_lru := vhm_pkg.sv vhm_bank_lru.sv vhm_sram_1p_64x28.sv models/fakeram7_64x28.sv
 FORMAL_TASKS := prove_rev2 cover_rev2 prove_base cover_base
-FORMAL_INPUTS := $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_SRC)/$(proof).sv $(FORMAL_SRC)/$(proof).sby)
+FORMAL_INPUTS := $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_SRC)/$(proof).sv $(FORMAL_SRC)/$(proof).sby) $(FORMAL_SRC)/formal_reset.sv
 
 .PHONY: formal formal-bad
 
@@ -17,7 +17,7 @@ define FORMAL_RUN
 rm -rf $(FORMAL_OUT)/$(1) && mkdir -p $(FORMAL_OUT)/$(1)/rtl $(FORMAL_OUT)/$(1)/rtl_base
 cp $(addprefix $(REV2_RTL)/,$(FORMAL_RTL_$(1))) $(FORMAL_OUT)/$(1)/rtl/
 cp $(addprefix $(ROOT)/rtl/,$(FORMAL_RTL_$(1))) $(FORMAL_OUT)/$(1)/rtl_base/
-cp $(FORMAL_SRC)/$(1).sv $(FORMAL_SRC)/$(1).sby $(FORMAL_OUT)/$(1)/
+cp $(FORMAL_SRC)/$(1).sv $(FORMAL_SRC)/$(1).sby $(FORMAL_SRC)/formal_reset.sv $(FORMAL_OUT)/$(1)/
 @cd $(FORMAL_OUT)/$(1); \
 for task in $(FORMAL_TASKS); do \
   start=$$(date +%s); \
@@ -78,7 +78,7 @@ formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	  dir=$(FORMAL_OUT)/bad_$$name; \
 	  rm -rf $$dir && mkdir -p $$dir/$$folder; \
 	  for rtl in $$files; do cp $$source/$$rtl $$dir/$$folder/; done; \
-	  cp $(FORMAL_SRC)/$$proof.sv $(FORMAL_SRC)/$$proof.sby $$dir/; \
+	  cp $(FORMAL_SRC)/$$proof.sv $(FORMAL_SRC)/$$proof.sby $(FORMAL_SRC)/formal_reset.sv $$dir/; \
 	  case $$name in \
 	    hold_flush*) sed -i -e '$(FORMAL_SED_hold_flush)' $$dir/$$folder/$$file ;; \
 	    pass_redo) sed -i -e "$(FORMAL_SED_pass_redo)" $$dir/$$folder/$$file ;; \
