@@ -43,6 +43,11 @@ formal: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	$(call FORMAL_RUN,bank_order)
 	$(call FORMAL_RUN,bank_lru)
 
+# One proof while it is written: make formal-one PROOF=NAME (with FORMAL_RTL_NAME set)
+.PHONY: formal-one
+formal-one: $(BUILD)/rev2/rtl.done $(FORMAL_SRC)/$(PROOF).sv $(FORMAL_SRC)/$(PROOF).sby $(FORMAL_SRC)/formal_reset.sv
+	$(call FORMAL_RUN,$(PROOF))
+
 # Broken copies of the RTL that the proofs must reject, each as proof, revision, file and the
 # assertions named (joined by +). Each must fail on one of those and not on an entry model's own,
 # since the engine reports only the first failure that it finds.
