@@ -1095,7 +1095,11 @@ function of their next state. Every net of the new netlist is matched to a base
 net by cell function and matched inputs, or by its simulated value, and ABC
 proves each match taken on values alone. When the proof fails for a register,
 the SAT solver's counterexample joins the simulation patterns, so that later
-rounds see the difference too. Before the nets are matched, base gate pins may
+rounds see the difference too. A round adds at most 128 counterexamples, and
+a register whose proof is still open after them is taken as changed and
+copied. On the BANK this inflates the patch (1,469 cells instead of 1,743
+without the rule, in trial eco12_bank), but RAY's edits come
+out the same either way. Before the nets are matched, base gate pins may
 take a net of the new netlist instead. This is how a changed control reaches
 many registers with one edit (the BANK's freeze, which now also holds the
 pipeline for a window allocation, enables most of the probe registers). The
@@ -1135,7 +1139,10 @@ The BANK's change reaches the bucket SRAMs' write ports (206 pins), the probe
 stages, the free, pending and touched vectors of 64 bits each and the
 sequencer's key, and far more base logic is replaced than in a flat synthesis,
 which grows the BANK by about 330 cells. Mapped for cell count, its patch
-adds 1,408 cells. The BANK's miss is listed in signoff/pending.
+adds 1,408 cells. The BANK's miss is listed in signoff/pending. A trial with a
+revision 2 shaped for the ECO, whose window eviction leaves the touched and
+pending vectors alone, waits for an idle LRU engine and keeps revision 1's
+stamp rule, still needed 709 cells before repair (trial eco12_bank).
 
 Routing the change
 ------------------

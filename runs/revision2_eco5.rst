@@ -1,0 +1,112 @@
+Revision 2: a BANK revision shaped for the ECO (trial at the patch stage)
+=========================================================================
+
+The BANK's revision 2 adds 1,955 cells against the specification's 500 (run
+eco11_bank_signoff, four attempts). This fifth attempt, trial eco12_bank,
+asked how far the patch falls when both the RTL of revision 2 and the patch's
+matching are shaped for an ECO. It ran only the synthesis of revision 2 and
+eco/patch.py, which report the cells that the patch would add. Nothing was
+placed, routed or signed off, and the trial's RTL and its copy of the patch
+script were not kept, so the figures below stand only as this record. The
+revision 2 bench ran once on the third cut of the trial RTL (below): 18 of its
+19 runs passed, and +test=rev2_window_stamp failed, as it must, since that cut
+drops the exact stamp that the run checks (a window victim updated in frame 44
+left with stamp 42). No mutant, coverage or proof ran on it.
+
+Cause
+-----
+
+In eco11_bank the patch gives 516 base registers a new next state and copies
+their cones. Three things inflate that number.
+
+- When a proving round has found its 128 counterexamples, eco/patch.py takes
+  every register whose match is still unproved as changed, without asking the
+  solver again in the next round. On the BANK most of those registers are in
+  fact unchanged. With the rule removed (each such register waits for the next
+  round) the committed revision 2 needs 1,469 cells instead of 1,743. At RAY
+  the same change gives an identical edit script.
+- Synthesis recodes the LRU engine's state as one-hot (14 flops). A compare of
+  the next states over every code of those flops finds differences in codes
+  that the engine never reaches (all flops 0, say), so the touched, pending and
+  free vectors look changed although their logic is not.
+- The specified revision 2 itself reaches the vectors. The window eviction's
+  claim marks the victim touched and clears its pending bit through the
+  vectors' decoders, which gives every one of the 128 bits a new index (about
+  730 of the patch's gates, design review finding DR-17 included).
+
+Trial
+-----
+
+The trial RTL (its third cut) kept the victim choice, the packet and the allocation in place,
+and changed how the sequencer and the LRU engine serve a full window:
+
+- the claim of a window eviction changes neither vector. The update's own hit
+  after the release marks the block touched, as for any first touch;
+- the window eviction starts only while the LRU engine is idle, and reads the
+  victim's LRU word in its first cycle, so that its move ends at cycle 7 and
+  the frame marker's wait on pending moves can stay as in revision 1;
+- every header keeps revision 1's stamp rule, so the 64-to-1 select of the
+  touched vector goes;
+- the sequencer serves a window eviction after an allocation from the free
+  list or the tail, a flush or an idle eviction that is due in the same cycle;
+- the allocated way stays a choice among constants, so that synthesis keeps
+  the sequencer's one-hot copy of it.
+
+The patch script of the trial also compared the LRU state only on its valid
+one-hot codes, mapped the three registers that synthesis had merged under
+their other names (u_sequencer.block_q, bucket_q and op_alloc_q for
+u_lru.op_block_q, op_bucket_q and op_link_q), let a base net take its value
+ORed or ANDed with one new net, and kept a few control nets of revision 2 by
+name so that the matching could find them.
+
+Result
+------
+
+The trial RTL came in three cuts. The first left the vectors alone, dropped
+the exact stamps and served the window eviction last. The second also kept the
+frame marker's wait as in revision 1. The third, described above, also waited
+for an idle LRU engine and read the victim's word at once, and chose the way
+among constants.
+
+=====================================  ===============  ==========================
+Trial                                  Registers with   Cells the patch adds
+                                       a new next       (gates, inverters,
+                                       state            registers)
+=====================================  ===============  ==========================
+Committed revision 2, committed        516              1,743 (1,535, 168, 40)
+patch script (eco11_bank)
+Committed revision 2, unproved         243              1,469 (1,340, 89, 40)
+rule removed
+First cut, committed patch script      517              1,548 (1,345, 152, 51)
+Second cut, unproved rule removed      204              907 (809, 68, 30)
+Second cut, also one-hot codes         200              907 (810, 67, 30)
+Third cut, unproved rule removed,      276              849 (663, 156, 30)
+one-hot codes and renames
+Third cut, every change above          190              709 (620, 59, 30)
+=====================================  ===============  ==========================
+
+A flat synthesis of the third cut is 136 cells larger than the base one
+(10,471 against 10,335), against about 520 for the committed revision 2.
+
+At 709 cells the largest parts were the 36 key registers' enable
+multiplexers (72 cells). The base builds each as ``start ? key : key_q`` from
+one net for start and two for its complement, so no single net that the
+patch moves can change them. Next came the sequencer's block register and the
+LRU engine's move register with the LRU macro's address (about 80), the probe
+stage registers whose hold has several representations in the base, and the
+new probe fields (about 150 together). The route stage's repair added 170 to
+210 cells in the earlier runs. By our estimate a patch made by hand at about
+20 base nets would need about 30 flops and 190 gates for the shaped RTL.
+
+Decision
+--------
+
+The trial falls short. Even before repair its best patch adds 709 cells, and
+the shaped RTL changes what revision 2 does at its ports (the stamp in a
+window victim's header, and the order of a window eviction against an idle
+eviction due in the same cycle). Both would need the specification's review
+again, new bench runs and the whole ECO of the BANK and the top. Revision 2
+therefore stays as specified and built, and the cell count stays a listed miss
+(signoff/pending). The rule that takes unproved registers as changed is listed
+as a weakness of eco/patch.py. Removing it would rebuild the BANK's and the
+top's revision 2 and still leave the BANK over the limit.

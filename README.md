@@ -44,7 +44,7 @@ come, and every figure of its sign-off runs equals the table's.
 | First-bucket hit to voxel write | at most 7 cycles | 5 cycles by construction (specification, section Pipeline) | not measured by a run |
 | Coverage | 90% of lines and branches | BANK 99.1% and 99.1%, RAY 100% and 100%, top 99.6% and 99.5%; passed on revision 2 too | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | BANK 28 and 17, RAY 29 and 20, top 27 and 19; revision 2: BANK 28 and 19, RAY 29 and 20, top 27 and 19; survivors in doc/verification.rst | clean2_*_signoff, CI |
-| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20), a listed miss after four attempts (the LRU engine's touched and pending vectors and the victim's touched-bit selection take about 730 of the patch's gates); RAY 486 (patch 406, repair 52 and 17, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3) | eco11_bank_signoff, eco11_ray_signoff, eco11_top_signoff |
+| ECO cells added | at most 500 per level | BANK 1,955 (patch 1,743, repair 192 and 20), a listed miss after five attempts (the LRU engine's touched and pending vectors and the victim's touched-bit selection take about 730 of the patch's gates); RAY 486 (patch 406, repair 52 and 17, and 11 renamed registers that sign-off counts as added); top 16 (patch 13, repair 3) | eco11_bank_signoff, eco11_ray_signoff, eco11_top_signoff |
 | ECO instances moved | at most 1% of a partition | BANK 0 moved and 1 resized (0.0%); RAY 7 moved and 14 resized (0.014%); top 0; sign-off's frozen check holds the clock tree, pins and outlines with the added, removed and renamed registers excepted | eco11_bank_signoff, eco11_ray_signoff, eco11_top_signoff |
 | Revision 2 sign-off | SIGNOFF PASS at every level | BANK SIGNOFF OPEN (29 checks pass, only the cell count open; setup +4.6 ps at SS, hold +6.3 ps at FF); RAY SIGNOFF PASS (30 checks; setup +24.4 ps, hold +5.2 ps); top SIGNOFF OPEN, 29 checks pass (setup +199.1 ps at SS, hold +3.5 ps at FF), open only through the BANK's report | eco11_bank_signoff, eco11_ray_signoff, eco11_top_signoff |
 | Release (--release) | every level, both revisions | base: SIGNOFF PASS at the BANK, RAY and the top (30 checks each, record matching); revision 2: SIGNOFF PASS at RAY (31 checks, record 19 of 19); SIGNOFF FAIL at the BANK (30 checks pass, the goals fail on the cell count) and at the top (30 checks pass, the levels check fails on the BANK's report) | release_bank, release_ray, release_top, release_ray_eco, release_bank_eco, release_top_eco |
@@ -66,7 +66,7 @@ Signed off:
 Not signed off:
 
 - revision 2 of the BANK, whose ECO adds 1,955 cells against the specification's 500, a listed
-  miss after four attempts (signoff/pending). Every other check passes, and with `--release` 30
+  miss after five attempts (signoff/pending). Every other check passes, and with `--release` 30
   checks pass and only the goals fail (run release_bank_eco);
 - revision 2 of the top, whose levels check reads the BANK's open report. Every other check
   passes (with `--release`, 30 checks, run release_top_eco), and so do the own scripts on revision 2.
@@ -129,7 +129,12 @@ a link to a scratch disk.
   other names, places new registers beside their clock leaf and spreads the new gates with the
   global placer, repairs the changed nets on placement estimates and again on the extracted
   routed level, and routes every wire again after each (runs/revision2_eco.rst to
-  runs/revision2_eco4.rst). The BANK's cell limit stays in signoff/pending after four attempts.
+  runs/revision2_eco4.rst). The BANK's cell limit stays in signoff/pending after five attempts,
+  the last a trial at the patch stage (runs/revision2_eco5.rst). eco/patch.py takes a register
+  whose match is still unproved once a round has found its 128 counterexamples as changed, which
+  inflates the BANK's patch (1,469 cells instead of 1,743 without that rule in the trial; RAY's
+  edits are the same either way). The rule stays, since removing it rebuilds both revision 2
+  levels and leaves the BANK over the limit.
 - The BANK's ECO route gives its clock port nets six times the usual spacing on M5 and M6
   (runs/revision2_eco3.rst), since the wires that it routes again beside them had raised the
   BANK's clk pin load from 11.84 to 12.75 fF and the top's BANK clk pin slew to 20.3 ps at SS.
