@@ -180,12 +180,12 @@ update behind it, and an allocation request with a marker behind it, so none
 of the properties holds for want of those cases. ``make formal-bad`` runs the
 proof on three broken copies of the RTL, each of which must fail on an order
 or flush assertion rather than on the entry model's own: a sequencer whose hold
-leaves out the running flush, in each revision (flush_held fails, at step 7 in
-revision 2 and step 4 in the base), and a revision 2 probe pipeline that lets a
+leaves out the running flush, in each revision (flush_held fails, at step 4 in
+both), and a revision 2 probe pipeline that lets a
 younger marker pass a re-probing update (flush_alloc fails at step 5; before
 the flush assertions were added, order_marker failed at step 4). The engine
 reports only the first failure it finds. Both targets run in CI, and each task
-takes 1 to 3 s.
+of this proof takes 1 to 3 s.
 
 Together the properties settle the case of design review finding DR-16 (an
 update passed by the last flush marker on its re-probe whose full window is
@@ -198,9 +198,8 @@ flush_done. The two outcomes
 that +test=rev2_window_flush saw in its 100 trials (U kept whole in the flush,
 or allocated after flush_done) are the only ones. The run stays a listed miss,
 since its check of the all-zero packet can never be met. These proofs cover the
-probe pipeline and the sequencer only. The LRU engine is free in them and has a
-proof of its own (below), and the eviction buffer and the marker counters are
-not proved.
+probe pipeline and the sequencer only. The LRU engine is free in them, and it,
+the eviction buffer and the marker counters have proofs of their own (below).
 
 LRU engine
 ----------
@@ -286,8 +285,8 @@ vhm_bank_lru.sv, each of which must fail on the assertion named:
 ======================================================  ========  ===================================
 Broken copy                                             Revision  Fails
 ======================================================  ========  ===================================
-a claim no longer cancels the macro write in its cycle  base      claim_no_write, step 6
-a claimed move is not marked as committed               2         pending_empty_exact, step 2
+a claim no longer cancels the macro write in its cycle  base      claim_no_write, step 4
+a claimed move is not marked as committed               2         pending_empty_exact, step 3
 a move's last write clears the lowest pending bit       base      pending_clear, step 7
 rather than its own
 a claimed move reads its own word again without end     2         claimed_done, step 10
@@ -300,3 +299,66 @@ tried the tail word with a model of the blocks on the list, and PDR was still
 undecided after 300 s, so it is not part of ``make formal``. The links are
 checked only by the testbench, in which a broken list shows in the flush
 packets.
+
+Eviction buffer
+---------------
+
+A third proof covers the BANK's eviction buffer (formal/bank_evict.sv, bound
+into vhm_bank_evict). The buffer is the same in both revisions, and the proof
+runs on both. Every input is free in every cycle and resets are free after the
+first, with five exceptions. scan_en is held low, since a scan shift defines no
+packet. The sequencer loads a header only while evict_free is high and then
+the low and high words, in that order, and the merge returns a credit only for
+a beat that it holds, on top of the five that it grants after reset. From its
+own copy of the three loads the checker proves that a packet leaves as its
+five beats in order (the header in the interface's layout, then the low and
+the high words, lower half first, with tlast and packet_sent on the fifth), that
+a beat leaves in exactly the cycles in which a whole packet and a credit are
+held, that the credit count never exceeds five and never pays for a beat
+without a credit, and that evict_free is high exactly while no packet is held
+and in the cycle of its last beat. The clock gates keep a behavioural model of
+the kit's cell, which Yosys turns into clock enables (formalff -declockgate),
+so one clock remains. PDR decides each task in about 20 s. Every assumption is
+needed: without any of the load rules beat_data fails, and without the credit
+rule credit_limit does. A cover task reaches a packet at the full rate, one
+that waits for a credit, one after a packet cut by a reset, and a header taken
+while the merge still holds the whole previous packet, which is the second
+packet of buffering of design review finding DR-11.
+
+Marker counts, frame and age sweep
+----------------------------------
+
+A fourth proof covers the marker counts, the frame counter and the age sweep
+timer (formal/bank_markers.sv, bound into vhm_bank_markers), again the same in
+both revisions and run on both. Every input is free in every cycle, AGE_FRAMES
+included, so ring writes and the return to 4 after a ring reset alone are
+covered. The one assumption is that no lane gets 15 frame or flush markers
+ahead of the slowest lane. The lanes take every token together and the
+arbiters serve them round robin, so this holds in the top, but the
+specification does not derive the bound, and a lane 15 markers ahead would
+hold its count at 15 and lose a marker. The checker proves that the 9-bit
+frame starts at 0 after a clk reset and advances by one, modulo 512, once for
+each set of markers from all four lanes and at no other time, and that
+frame_last and flush_last are high exactly when the marker at stage 3
+completes a set. It also proves the sweep rule of design review finding DR-18,
+with the specification's example (AGE_FRAMES at 10 and then 3 from advance 16
+sweeps at advances 10, 16, 19 and 22), as an assertion, since a cover that
+deep took more than 600 s. PDR decides each task in about 20 s. A cover task
+reaches, within 8 cycles, an advance with a lane still ahead, a flush that
+completes while frame markers wait, a sweep after AGE_FRAMES is lowered below
+the count, and an advance that counts on while AGE_FRAMES is 0.
+
+``make formal-bad`` runs both proofs on broken copies of the RTL, each of which
+must fail on the assertion named:
+
+==========================================================  ========  =======================
+Broken copy                                                 Revision  Fails
+==========================================================  ========  =======================
+a credit returned with a beat sent counts only the credit   2         credit_count, step 5
+beat 1 sends the upper half of the low word                 base      beat_data, step 6
+the low word register also loads on the high load           2         beat_data, step 6
+evict_free rises once the high words are loaded             base      free_exact, step 5
+the sweep compares the count without the advance at hand    base      sweep_exact, step 4
+a completed flush set also advances the frame               2         sweep_exact, step 4
+a completed flush leaves lane 2's count alone               2         flush_last_exact, step 9
+==========================================================  ========  =======================

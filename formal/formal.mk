@@ -1,10 +1,13 @@
-# Proofs on the RTL with SymbiYosys: the BANK's order and flush properties and its LRU engine, on both revisions
+# Proofs on the RTL with SymbiYosys: the BANK's order and flush properties, its LRU engine, eviction
+# buffer and marker counters, on both revisions
 FORMAL_SRC := $(ROOT)/formal
 FORMAL_OUT := $(BUILD)/formal
 FORMAL_LIMIT := 600
-FORMAL_PROOFS := bank_order bank_lru
+FORMAL_PROOFS := bank_order bank_lru bank_evict bank_markers
 FORMAL_RTL_bank_order := vhm_pkg.sv vhm_bank_probe.sv vhm_bank_sequencer.sv
 FORMAL_RTL_bank_lru := vhm_pkg.sv vhm_bank_lru.sv vhm_sram_1p_64x28.sv models/fakeram7_64x28.sv
+FORMAL_RTL_bank_evict := vhm_pkg.sv vhm_bank_evict.sv vhm_clock_gate.sv
+FORMAL_RTL_bank_markers := vhm_pkg.sv vhm_bank_markers.sv
 FORMAL_TASKS := prove_rev2 cover_rev2 prove_base cover_base
 FORMAL_INPUTS := $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_SRC)/$(proof).sv $(FORMAL_SRC)/$(proof).sby) $(FORMAL_SRC)/formal_reset.sv
 
@@ -42,6 +45,8 @@ endef
 formal: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	$(call FORMAL_RUN,bank_order)
 	$(call FORMAL_RUN,bank_lru)
+	$(call FORMAL_RUN,bank_evict)
+	$(call FORMAL_RUN,bank_markers)
 
 # One proof while it is written: make formal-one PROOF=NAME (with FORMAL_RTL_NAME set)
 .PHONY: formal-one
@@ -57,19 +62,40 @@ formal-one: $(BUILD)/rev2/rtl.done $(FORMAL_SRC)/$(PROOF).sv $(FORMAL_SRC)/$(PRO
 #   lru_claim_commit: a claimed move that is not committed, so it reports ready and no pending move
 #   lru_done_first: a move's last write that clears the lowest pending bit instead of its own
 #   lru_claimed_stall: a claimed move that reads its own word again forever
+#   evict_credit_both: an eviction buffer that counts a credit up but not the beat sent with it
+#   evict_beat_order: a packet that sends the low word's upper half as beat 1
+#   evict_low_gate: a low word register that also loads on the high load
+#   evict_free_early: evict_free high again once the high words are loaded
+#   markers_sweep_count: an age sweep that compares the advance count without the advance at hand
+#   markers_flush_frame: a completed flush that also advances the frame
+#   markers_flush_lane: a completed flush that leaves lane 2's flush count alone
 FORMAL_BAD := hold_flush:bank_order:rev2:vhm_bank_sequencer.sv:flush_alloc+flush_held+flush_window \
   hold_flush_base:bank_order:base:vhm_bank_sequencer.sv:flush_alloc+flush_held \
   pass_redo:bank_order:rev2:vhm_bank_probe.sv:order_marker+order_update+order_alloc+flush_alloc+flush_held+flush_window \
   lru_claim_write:bank_lru:base:vhm_bank_lru.sv:claim_no_write \
   lru_claim_commit:bank_lru:rev2:vhm_bank_lru.sv:ready_written+pending_empty_exact \
   lru_done_first:bank_lru:base:vhm_bank_lru.sv:pending_clear \
-  lru_claimed_stall:bank_lru:rev2:vhm_bank_lru.sv:claimed_done
+  lru_claimed_stall:bank_lru:rev2:vhm_bank_lru.sv:claimed_done \
+  evict_credit_both:bank_evict:rev2:vhm_bank_evict.sv:credit_count+beat_credit+credit_limit \
+  evict_beat_order:bank_evict:base:vhm_bank_evict.sv:beat_data \
+  evict_low_gate:bank_evict:rev2:vhm_bank_evict.sv:beat_data \
+  evict_free_early:bank_evict:base:vhm_bank_evict.sv:free_exact \
+  markers_sweep_count:bank_markers:base:vhm_bank_markers.sv:sweep_exact+sweep_example \
+  markers_flush_frame:bank_markers:rev2:vhm_bank_markers.sv:frame_exact+frame_last_exact+sweep_exact \
+  markers_flush_lane:bank_markers:rev2:vhm_bank_markers.sv:flush_last_exact
 FORMAL_SED_hold_flush := s/assign hold = flush_active_q || /assign hold = /
 FORMAL_SED_pass_redo := s/assign pass_redo = s2_valid_q/assign pass_redo = 1'b0 \&\& s2_valid_q/
 FORMAL_SED_lru_claim_write := /^      ram_we     = 1.b0;$$/d
 FORMAL_SED_lru_claim_commit := s/committed_q <= claim \&\& move;/committed_q <= 1'b0;/
 FORMAL_SED_lru_done_first := s/pending_q\[move_q\] <= 1.b0;/pending_q[pending_first] <= 1'b0;/
 FORMAL_SED_lru_claimed_stall := s/        state_next = LRU_MOVE_READ_PREV;/        state_next = committed_q ? LRU_MOVE_READ_X : LRU_MOVE_READ_PREV;/
+FORMAL_SED_evict_credit_both := s/if (credit \&\& !send) begin/if (credit) begin/
+FORMAL_SED_evict_beat_order := s/beat_data = low_q\[127:0\];/beat_data = low_q[255:128];/
+FORMAL_SED_evict_low_gate := s/\.enable  (low_load),/.enable  (low_load || high_load),/
+FORMAL_SED_evict_free_early := s/assign free        = !busy_q;/assign free        = !busy_q || full_q;/
+FORMAL_SED_markers_sweep_count := s/age_count_q + 8'd1 >= age_frames/age_count_q >= age_frames/
+FORMAL_SED_markers_flush_frame := s/assign frame_advance = marker_valid \&\& frame_last;/assign frame_advance = marker_valid \&\& (frame_last || flush_last);/
+FORMAL_SED_markers_flush_lane := s/flush_count_q\[l\] <= flush_count_q\[l\] - 4'd1;/flush_count_q[l] <= flush_count_q[l] - 4'(l != 2);/
 
 formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	@for case in $(FORMAL_BAD); do \
@@ -79,6 +105,8 @@ formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	  case $$proof in \
 	    bank_order) files="$(FORMAL_RTL_bank_order)" ;; \
 	    bank_lru) files="$(FORMAL_RTL_bank_lru)" ;; \
+	    bank_evict) files="$(FORMAL_RTL_bank_evict)" ;; \
+	    bank_markers) files="$(FORMAL_RTL_bank_markers)" ;; \
 	  esac; \
 	  dir=$(FORMAL_OUT)/bad_$$name; \
 	  rm -rf $$dir && mkdir -p $$dir/$$folder; \
@@ -91,6 +119,13 @@ formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	    lru_claim_commit) sed -i -e "$(FORMAL_SED_lru_claim_commit)" $$dir/$$folder/$$file ;; \
 	    lru_done_first) sed -i -e "$(FORMAL_SED_lru_done_first)" $$dir/$$folder/$$file ;; \
 	    lru_claimed_stall) sed -i -e '$(FORMAL_SED_lru_claimed_stall)' $$dir/$$folder/$$file ;; \
+	    evict_credit_both) sed -i -e '$(FORMAL_SED_evict_credit_both)' $$dir/$$folder/$$file ;; \
+	    evict_beat_order) sed -i -e '$(FORMAL_SED_evict_beat_order)' $$dir/$$folder/$$file ;; \
+	    evict_low_gate) sed -i -e '$(FORMAL_SED_evict_low_gate)' $$dir/$$folder/$$file ;; \
+	    evict_free_early) sed -i -e '$(FORMAL_SED_evict_free_early)' $$dir/$$folder/$$file ;; \
+	    markers_sweep_count) sed -i -e "$(FORMAL_SED_markers_sweep_count)" $$dir/$$folder/$$file ;; \
+	    markers_flush_frame) sed -i -e '$(FORMAL_SED_markers_flush_frame)' $$dir/$$folder/$$file ;; \
+	    markers_flush_lane) sed -i -e "$(FORMAL_SED_markers_flush_lane)" $$dir/$$folder/$$file ;; \
 	    *) echo "bad_$$name: no edit for this case"; exit 1 ;; \
 	  esac; \
 	  if cmp -s $$source/$$file $$dir/$$folder/$$file; then echo "bad_$$name: the broken copy equals the RTL"; exit 1; fi; \

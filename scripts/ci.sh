@@ -65,8 +65,9 @@ step bench-rev2 make bench-rev2
 step bench-rev2-listed make bench-rev2-listed
 step bench-rev2-bad make bench-rev2-bad
 
-# Proofs on the BANK of both revisions: order through the probe pipeline and the flush against a full
-# window's allocation, and the broken copies that they must reject
+# Proofs on the BANK of both revisions: order through the probe pipeline, the flush against a full
+# window's allocation, the LRU engine, the eviction buffer and the marker counters, and the broken
+# copies that they must reject
 step formal make formal
 step formal-bad make formal-bad
 

@@ -83,7 +83,7 @@ stand in signoff/pending.
 `make ci` runs every landing's checks (scripts/ci.sh): the reference model's unit tests;
 `signoff run --only lock,design,bench,mutants,coverage` at every level, for the base revision and
 for revision 2; the listed bench misses; revision 2's bench, its listed miss and its checks on the
-revision 1 RTL; the BANK's order, flush and LRU engine proofs on both revisions and the broken
+revision 1 RTL; the BANK's order, flush, LRU engine, eviction buffer and marker proofs on both revisions and the broken
 copies that they must reject; the project's own sign-off scripts and the ECO patch's check on their bad inputs;
 the refusal of a revision 2 patch that does not apply exactly; the document check; the flow of
 vhm_bank through global placement with its floorplan, scan and timing checks; and
@@ -165,6 +165,13 @@ a link to a scratch disk.
   block within 8 cycles (10 assertions on revision 2 and 8 on the base, 2 to 3 s a task; four
   broken copies are rejected). The list's links are not proved and rest on the testbench
   (Grasse-VHM verification, section LRU engine).
+- `make formal` proves the BANK's eviction buffer and its marker counters on both revisions too:
+  a packet leaves as its five beats in order and only on a credit, evict_free is exact, and the
+  frame advances once for each complete set of lane markers, with the age sweep rule of design
+  review finding DR-18 (8 and 5 assertions, about 20 s a task; seven broken copies are
+  rejected). The marker proof assumes that no lane runs 15 markers ahead of the slowest, a bound
+  that holds in the top but that the specification does not derive (Grasse-VHM verification,
+  sections Eviction buffer and Marker counts, frame and age sweep).
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
