@@ -296,9 +296,41 @@ The proof does not cover the list's structure, that is, that the prev and next
 fields form one list from head to tail and that the tail word in flops equals
 the macro's word at the tail. Both need an invariant over all 64 words. We
 tried the tail word with a model of the blocks on the list, and PDR was still
-undecided after 300 s, so it is not part of ``make formal``. The links are
+undecided after 300 s, so it is not part of ``make formal``. A second try kept a
+membership bit and a list position per block in flops and checked the links
+in every cycle by k-induction (yices, depth 1). It needed four more rules of
+the sequencer and the probe pipeline (an unlink takes the tail, a block linked
+without a victim is not on the list, a window claim's block is, and a touch is
+of a block on the list), and the solver gave no answer within 500 s. The links are
 checked only by the testbench, in which a broken list shows in the flush
 packets.
+
+Sequencer rules
+---------------
+
+A third proof (formal/bank_seq.sv) connects the sequencer and the LRU engine as
+vhm_bank does and proves, on both revisions, the four rules that the LRU
+engine's proof assumes (claim_ready, claim_kind, unlink_nonempty and
+link_free). Every other input is free in every cycle, touches included, so the
+list's links can hold anything. The rules therefore rest on a count of the
+free blocks, which the proof carries in shadow registers and a tree of
+per-subtree free counts. The count relation is proved by induction by hand: it
+is assumed in each cycle and asserted on the values loaded at the next edge,
+and every shadow is proved equal to its register. The free blocks and the list
+length are proved to add up to between 1 and 64, not to exactly 64, because an
+unlink of a tail that is already free can occur once the links are broken (a
+cover reaches it at step 21). In revision 2 one assumption stays open, that a
+full window asks for an allocation only while lru_count is not 0, since its
+victim is a block of a valid entry and so on the list; that rests on the
+bucket table and the links, which this proof does not hold. Each prove task
+takes 74 to 102 s and each cover task 13 to 20 s. The allocation that reuses
+the tail of a full pool needs about 320 cycles, so the cover task does not
+reach it, and a broken copy that only link_free could catch was still
+undecided after 600 s and is not in ``make formal-bad``. Three broken copies
+are rejected: a sequencer that allocates from the free list without waiting
+for lru_ready (claim_ready), a flush that evicts without checking that the list
+is not empty (unlink_nonempty, revision 2) and a flush eviction that claims
+neither an unlink nor a link (claim_kind).
 
 Eviction buffer
 ---------------

@@ -3,9 +3,10 @@
 FORMAL_SRC := $(ROOT)/formal
 FORMAL_OUT := $(BUILD)/formal
 FORMAL_LIMIT := 600
-FORMAL_PROOFS := bank_order bank_lru bank_evict bank_markers
+FORMAL_PROOFS := bank_order bank_lru bank_seq bank_evict bank_markers
 FORMAL_RTL_bank_order := vhm_pkg.sv vhm_bank_probe.sv vhm_bank_sequencer.sv
 FORMAL_RTL_bank_lru := vhm_pkg.sv vhm_bank_lru.sv vhm_sram_1p_64x28.sv models/fakeram7_64x28.sv
+FORMAL_RTL_bank_seq := vhm_pkg.sv vhm_bank_sequencer.sv vhm_bank_lru.sv vhm_sram_1p_64x28.sv models/fakeram7_64x28.sv
 FORMAL_RTL_bank_evict := vhm_pkg.sv vhm_bank_evict.sv vhm_clock_gate.sv
 FORMAL_RTL_bank_markers := vhm_pkg.sv vhm_bank_markers.sv
 FORMAL_TASKS := prove_rev2 cover_rev2 prove_base cover_base
@@ -45,6 +46,7 @@ endef
 formal: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	$(call FORMAL_RUN,bank_order)
 	$(call FORMAL_RUN,bank_lru)
+	$(call FORMAL_RUN,bank_seq)
 	$(call FORMAL_RUN,bank_evict)
 	$(call FORMAL_RUN,bank_markers)
 
@@ -62,6 +64,9 @@ formal-one: $(BUILD)/rev2/rtl.done $(FORMAL_SRC)/$(PROOF).sv $(FORMAL_SRC)/$(PRO
 #   lru_claim_commit: a claimed move that is not committed, so it reports ready and no pending move
 #   lru_done_first: a move's last write that clears the lowest pending bit instead of its own
 #   lru_claimed_stall: a claimed move that reads its own word again forever
+#   seq_claim_ready: a sequencer that allocates from the free list without waiting for lru_ready
+#   seq_flush_empty: a flush that evicts without checking that the list is not empty
+#   seq_flush_kind: a flush eviction that claims neither an unlink nor a link
 #   evict_credit_both: an eviction buffer that counts a credit up but not the beat sent with it
 #   evict_beat_order: a packet that sends the low word's upper half as beat 1
 #   evict_low_gate: a low word register that also loads on the high load
@@ -76,6 +81,9 @@ FORMAL_BAD := hold_flush:bank_order:rev2:vhm_bank_sequencer.sv:flush_alloc+flush
   lru_claim_commit:bank_lru:rev2:vhm_bank_lru.sv:ready_written+pending_empty_exact \
   lru_done_first:bank_lru:base:vhm_bank_lru.sv:pending_clear \
   lru_claimed_stall:bank_lru:rev2:vhm_bank_lru.sv:claimed_done \
+  seq_claim_ready:bank_seq:base:vhm_bank_sequencer.sv:claim_ready \
+  seq_flush_empty:bank_seq:rev2:vhm_bank_sequencer.sv:unlink_nonempty \
+  seq_flush_kind:bank_seq:base:vhm_bank_sequencer.sv:claim_kind \
   evict_credit_both:bank_evict:rev2:vhm_bank_evict.sv:credit_count+beat_credit+credit_limit \
   evict_beat_order:bank_evict:base:vhm_bank_evict.sv:beat_data \
   evict_low_gate:bank_evict:rev2:vhm_bank_evict.sv:beat_data \
@@ -89,6 +97,9 @@ FORMAL_SED_lru_claim_write := /^      ram_we     = 1.b0;$$/d
 FORMAL_SED_lru_claim_commit := s/committed_q <= claim \&\& move;/committed_q <= 1'b0;/
 FORMAL_SED_lru_done_first := s/pending_q\[move_q\] <= 1.b0;/pending_q[pending_first] <= 1'b0;/
 FORMAL_SED_lru_claimed_stall := s/        state_next = LRU_MOVE_READ_PREV;/        state_next = committed_q ? LRU_MOVE_READ_X : LRU_MOVE_READ_PREV;/
+FORMAL_SED_seq_claim_ready := s/? lru_ready : victim_ready/? 1'b1 : victim_ready/
+FORMAL_SED_seq_flush_empty := s/if (lru_count != '0) begin/if (1'b1) begin/
+FORMAL_SED_seq_flush_kind := s/start_reason = REASON_FLUSH;/start_reason = REASON_FLUSH; start_victim = 1'b0;/
 FORMAL_SED_evict_credit_both := s/if (credit \&\& !send) begin/if (credit) begin/
 FORMAL_SED_evict_beat_order := s/beat_data = low_q\[127:0\];/beat_data = low_q[255:128];/
 FORMAL_SED_evict_low_gate := s/\.enable  (low_load),/.enable  (low_load || high_load),/
@@ -105,6 +116,7 @@ formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	  case $$proof in \
 	    bank_order) files="$(FORMAL_RTL_bank_order)" ;; \
 	    bank_lru) files="$(FORMAL_RTL_bank_lru)" ;; \
+	    bank_seq) files="$(FORMAL_RTL_bank_seq)" ;; \
 	    bank_evict) files="$(FORMAL_RTL_bank_evict)" ;; \
 	    bank_markers) files="$(FORMAL_RTL_bank_markers)" ;; \
 	  esac; \
@@ -119,6 +131,9 @@ formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	    lru_claim_commit) sed -i -e "$(FORMAL_SED_lru_claim_commit)" $$dir/$$folder/$$file ;; \
 	    lru_done_first) sed -i -e "$(FORMAL_SED_lru_done_first)" $$dir/$$folder/$$file ;; \
 	    lru_claimed_stall) sed -i -e '$(FORMAL_SED_lru_claimed_stall)' $$dir/$$folder/$$file ;; \
+	    seq_claim_ready) sed -i -e "$(FORMAL_SED_seq_claim_ready)" $$dir/$$folder/$$file ;; \
+	    seq_flush_empty) sed -i -e "$(FORMAL_SED_seq_flush_empty)" $$dir/$$folder/$$file ;; \
+	    seq_flush_kind) sed -i -e "$(FORMAL_SED_seq_flush_kind)" $$dir/$$folder/$$file ;; \
 	    evict_credit_both) sed -i -e '$(FORMAL_SED_evict_credit_both)' $$dir/$$folder/$$file ;; \
 	    evict_beat_order) sed -i -e '$(FORMAL_SED_evict_beat_order)' $$dir/$$folder/$$file ;; \
 	    evict_low_gate) sed -i -e '$(FORMAL_SED_evict_low_gate)' $$dir/$$folder/$$file ;; \

@@ -83,7 +83,7 @@ stand in signoff/pending.
 `make ci` runs every landing's checks (scripts/ci.sh): the reference model's unit tests;
 `signoff run --only lock,design,bench,mutants,coverage` at every level, for the base revision and
 for revision 2; the listed bench misses; revision 2's bench, its listed miss and its checks on the
-revision 1 RTL; the BANK's order, flush, LRU engine, eviction buffer and marker proofs on both revisions and the broken
+revision 1 RTL; the BANK's order, flush, LRU engine, sequencer, eviction buffer and marker proofs on both revisions and the broken
 copies that they must reject; the project's own sign-off scripts and the ECO patch's check on their bad inputs;
 the refusal of a revision 2 patch that does not apply exactly; the document check; the flow of
 vhm_bank through global placement with its floorplan, scan and timing checks; and
@@ -164,7 +164,9 @@ a link to a scratch disk.
   a claim cancels the macro write of its cycle, and in revision 2 a claimed move ends on its own
   block within 8 cycles (10 assertions on revision 2 and 8 on the base, 2 to 3 s a task; four
   broken copies are rejected). The list's links are not proved and rest on the testbench
-  (Grasse-VHM verification, section LRU engine).
+  (Grasse-VHM verification, section LRU engine). A third proof discharges the four sequencer
+  rules on the sequencer and the LRU engine together, with one assumption left open in revision 2
+  (a full window asks only while the list is not empty; section Sequencer rules).
 - `make formal` proves the BANK's eviction buffer and its marker counters on both revisions too:
   a packet leaves as its five beats in order and only on a credit, evict_free is exact, and the
   frame advances once for each complete set of lane markers, with the age sweep rule of design
