@@ -1142,7 +1142,10 @@ which grows the BANK by about 330 cells. Mapped for cell count, its patch
 adds 1,408 cells. The BANK's miss is listed in signoff/pending. A trial with a
 revision 2 shaped for the ECO, whose window eviction leaves the touched and
 pending vectors alone, waits for an idle LRU engine and keeps revision 1's
-stamp rule, still needed 709 cells before repair (trial eco12_bank).
+stamp rule, came to 421 cells routed (trial eco12_bank), but only by comparing
+the LRU state on its one-hot codes, which sign-off's proofs do not accept, and
+with a wait that can miss the allocation budget. Without that comparison its
+patch needs 486 cells before repair.
 
 Routing the change
 ------------------

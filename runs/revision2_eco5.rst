@@ -1,17 +1,20 @@
-Revision 2: a BANK revision shaped for the ECO (trial at the patch stage)
-=========================================================================
+Revision 2: a BANK revision shaped for the ECO (trial)
+======================================================
 
 The BANK's revision 2 adds 1,955 cells against the specification's 500 (run
 eco11_bank_signoff, four attempts). This fifth attempt, trial eco12_bank,
 asked how far the patch falls when both the RTL of revision 2 and the patch's
 matching are shaped for an ECO. It ran only the synthesis of revision 2 and
 eco/patch.py, which report the cells that the patch would add. Nothing was
-placed, routed or signed off, and the trial's RTL and its copy of the patch
-script were not kept, so the figures below stand only as this record. The
+placed, routed or signed off in the project's build (one cut was routed in a
+scratch copy, below), and the trial's RTL and its copy of the patch script
+were not kept, so the figures below stand only as this record. The
 revision 2 bench ran once on the third cut of the trial RTL (below): 18 of its
 19 runs passed, and +test=rev2_window_stamp failed, as it must, since that cut
 drops the exact stamp that the run checks (a window victim updated in frame 44
-left with stamp 42). No mutant, coverage or proof ran on it.
+left with stamp 42). No mutant or coverage ran on it. Besides the patch stage,
+one cut was routed in a scratch build and checked in part by sign-off (section
+Routed trial).
 
 Cause
 -----
@@ -98,15 +101,62 @@ new probe fields (about 150 together). The route stage's repair added 170 to
 210 cells in the earlier runs. By our estimate a patch made by hand at about
 20 base nets would need about 30 flops and 190 gates for the shaped RTL.
 
+Routed trial
+------------
+
+The patch script then took change points: base nets proved equal (by SAT) to
+signals of the base RTL that a synthesis of the frozen RTL keeps by name (the
+sequencer's start and victim flag, the allocation request, the probe's hold,
+issue, rotation and re-probe), each of which its readers may replace by the
+signal of the same name in revision 2, alone or gated by another. Readers move
+in clusters, so that a register loaded on start and held on the AND of two
+other nets gets both of its select inputs at once. The third cut, with control
+nets kept by name, came to 383 cells (353 gates, 30 registers, mapped for cell
+count). Built in a scratch copy of the project from the base database, it
+routed clean, and sign-off's figures (signoff run on equiv, rtl, frozen, goals,
+structure and slack) were:
+
+==============================  ====================================
+Figure                          Trial
+==============================  ====================================
+Cells added (sign-off)          421 (the patch adds 383, the two
+                                repairs 24 and 21)
+Base cells moved, resized       6, 9
+Setup, hold (sign-off slack)    +3.1 ps, +9.7 ps
+frozen, structure, slack        pass
+equiv                           FAIL, 91 registers differ from the
+                                synthesized netlist
+rtl                             FAIL, 649 registers and 420 macro
+                                inputs differ from the RTL
+==============================  ====================================
+
+Both proofs fail because the trial compared the LRU state only on its valid
+one-hot codes. Logic kept from the base differs from the new synthesis on the
+other codes, which the engine never reaches from reset, but sign-off compares
+every register's next state with its match and takes no such care set. Without
+that comparison the same patch needs 486 cells before repair, 133 of them for
+the tail word copy alone.
+
+The third cut also lets a window eviction wait for an idle LRU engine, up to 8
+cycles while a background move runs, so the update can hit 14 cycles after its
+full window (16 in bucket 1), over the 12-cycle allocation budget of
+Grasse-VHM specification, section Allocation. A variant that starts the
+window eviction like any claim, dropping a move that has not written and
+waiting only for a move's first write, keeps the budget and needed 496 cells
+before repair with the one-hot comparison. A patch that sign-off can prove and
+that keeps the budget therefore stays near 500 before repair.
+
 Decision
 --------
 
-The trial falls short. Even before repair its best patch adds 709 cells, and
-the shaped RTL changes what revision 2 does at its ports (the stamp in a
-window victim's header, and the order of a window eviction against an idle
-eviction due in the same cycle). Both would need the specification's review
-again, new bench runs and the whole ECO of the BANK and the top. Revision 2
-therefore stays as specified and built, and the cell count stays a listed miss
-(signoff/pending). The rule that takes unproved registers as changed is listed
-as a weakness of eco/patch.py. Removing it would rebuild the BANK's and the
-top's revision 2 and still leave the BANK over the limit.
+The trial falls short. Without the one-hot comparison, which sign-off's proofs
+do not accept, its best patch needs 486 cells before repair (not built), and
+the one cut that came to 421 cells in sign-off's count also misses the
+allocation budget. The shaped RTL also changes what revision 2 does at its
+ports (the stamp in a window victim's header, and the order of a window
+eviction against an idle eviction due in the same cycle), which would need the
+specification's review again, new bench runs and the whole ECO of the BANK and
+the top. Revision 2 therefore stays as specified and built, and the cell count
+stays a listed miss (signoff/pending). The rule that takes unproved registers
+as changed is listed as a weakness of eco/patch.py. Removing it would rebuild
+the BANK's and the top's revision 2 and still leave the BANK over the limit.

@@ -110,4 +110,4 @@ clean4_ray_eco_signoff,"fourth clean rebuild, revision 2 of RAY: SIGNOFF PASS, 3
 clean4_top_eco_signoff,"fourth clean rebuild, revision 2 of the top (16 cells added, 0 moved): SIGNOFF OPEN, 29 checks pass (record), levels open through the BANK's report; database equal to eco11_top's; make signoff-own-eco passes every script",199.1,,3.5,,0,3880.3,clean_rebuild4.rst
 release_bank_eco,"--release on revision 2 of the BANK (eco11 database): SIGNOFF FAIL, 30 checks pass, goals fail on cells_added 1,955",4.6,,6.3,,0,1892.7,clean_rebuild4.rst
 release_top_eco,"--release on revision 2 of the top (eco11 database): SIGNOFF FAIL, 30 checks pass, levels fails on the BANK's open report",199.1,,3.5,,0,3880.3,clean_rebuild4.rst
-eco12_bank,"revision 2 of the BANK, trial at the patch stage only with an RTL and patch matching shaped for the ECO (neither kept): 709 cells to add before repair (620 gates, 59 inverters, 30 registers), 190 registers with a new next state; not placed, routed or simulated",,,,,,,revision2_eco5.rst
+eco12_bank,"revision 2 of the BANK, trial with an RTL and patch matching shaped for the ECO (neither kept): patch 383 cells with change points and the LRU state compared on one-hot codes, routed in a scratch build, 421 cells added in sign-off's count, equiv and rtl FAIL (one-hot comparison); 486 before repair without it",3.1,,9.7,,0,,revision2_eco5.rst
