@@ -130,6 +130,9 @@ rtl                             FAIL, 649 registers and 420 macro
                                 inputs differ from the RTL
 ==============================  ====================================
 
+.. image:: vhm_bank_eco12_routed.png
+   :alt: vhm_bank revision 2 of trial eco12_bank, routed in a scratch build
+
 Both proofs fail because the trial compared the LRU state only on its valid
 one-hot codes. Logic kept from the base differs from the new synthesis on the
 other codes, which the engine never reaches from reset, but sign-off compares
