@@ -1145,7 +1145,10 @@ pending vectors alone, waits for an idle LRU engine and keeps revision 1's
 stamp rule, came to 421 cells routed (trial eco12_bank), but only by comparing
 the LRU state on its one-hot codes, which sign-off's proofs do not accept, and
 with a wait that can miss the allocation budget. Without that comparison its
-patch needs 486 cells before repair.
+patch needs 486 cells before repair. A later cut that starts the window
+eviction like any claim keeps the budget and came to 394 cells with sign-off's
+equiv and rtl passing, but its header stamps and its order against idle
+evictions differ from this section, which it would have to replace.
 
 Routing the change
 ------------------

@@ -149,17 +149,54 @@ waiting only for a move's first write, keeps the budget and needed 496 cells
 before repair with the one-hot comparison. A patch that sign-off can prove and
 that keeps the budget therefore stays near 500 before repair.
 
+Budget-keeping variant
+----------------------
+
+A fourth cut starts the window eviction like any claim: on a ready LRU
+engine, dropping a move that has not written, and cancelling the macro write of
+its cycle, as a list change does. It reads the victim's word in the claim's
+cycle, so the move still ends at cycle 7, and the update hits at cycle 6 (8 in
+bucket 1) after a wait of at most 3 cycles for a move that has written, as any
+allocation does, within the 12-cycle budget. The change points also name the
+LRU macro's write enable and address, which the tail word copy reads. Without
+any one-hot comparison the patch came to 357 cells (327 gates, 30 registers),
+and built in the scratch copy it gave:
+
+==============================  ====================================
+Figure                          Fourth cut
+==============================  ====================================
+Cells added (sign-off)          394 (the patch adds 357, the two
+                                repairs 25 and 6)
+Base cells moved, resized       2, 3
+Setup, hold (sign-off slack)    +4.0 ps, +8.2 ps
+equiv, rtl                      pass
+frozen, structure, slack        pass
+==============================  ====================================
+
+.. image:: vhm_bank_eco12_cut4_routed.png
+   :alt: vhm_bank revision 2 of the fourth cut of trial eco12_bank, routed in a scratch build
+
+Only those checks ran (signoff run --only frozen,goals,equiv,rtl,structure,slack
+on the scratch copy, whose frozen except list was written again from the
+patch's change list). The revision 2 bench with its runs changed to the new
+rules (20 runs, +test=rev2_window_order added for the order against an idle
+eviction, and a watch that the frame keeps its value until the claimed move's
+last write) passed on this RTL. The fourth cut still carries an unused port
+that its last edit left, and a copy without it synthesized differently and
+needed 443 cells, so the count moves by about 90 cells with the synthesis.
+Neither the top's revision 2, the other sign-off checks, nor the review that a
+changed specification needs were run.
+
 Decision
 --------
 
-The trial falls short. Without the one-hot comparison, which sign-off's proofs
-do not accept, its best patch needs 486 cells before repair (not built), and
-the one cut that came to 421 cells in sign-off's count also misses the
-allocation budget. The shaped RTL also changes what revision 2 does at its
-ports (the stamp in a window victim's header, and the order of a window
-eviction against an idle eviction due in the same cycle), which would need the
-specification's review again, new bench runs and the whole ECO of the BANK and
-the top. Revision 2 therefore stays as specified and built, and the cell count
-stays a listed miss (signoff/pending). The rule that takes unproved registers
-as changed is listed as a weakness of eco/patch.py. Removing it would rebuild
-the BANK's and the top's revision 2 and still leave the BANK over the limit.
+The trial does not close the miss yet. Its fourth cut meets the limit in sign-
+off's count (394 cells) with equiv and rtl passing, but it is a revision 2
+that the specification does not describe: the stamp in a window victim's
+header follows revision 1's rule, and a window eviction comes after an idle or
+flush eviction that is due in the same cycle. Adopting it needs the
+specification changed and reviewed again, the bench and proofs of revision 2
+brought to it, the count made stable against synthesis, and the whole ECO and
+sign-off of the BANK and the top. Until then revision 2 stays as specified and
+built, and the cell count stays a listed miss (signoff/pending). The rule that
+takes unproved registers as changed is listed as a weakness of eco/patch.py.

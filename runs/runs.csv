@@ -111,3 +111,4 @@ clean4_top_eco_signoff,"fourth clean rebuild, revision 2 of the top (16 cells ad
 release_bank_eco,"--release on revision 2 of the BANK (eco11 database): SIGNOFF FAIL, 30 checks pass, goals fail on cells_added 1,955",4.6,,6.3,,0,1892.7,clean_rebuild4.rst
 release_top_eco,"--release on revision 2 of the top (eco11 database): SIGNOFF FAIL, 30 checks pass, levels fails on the BANK's open report",199.1,,3.5,,0,3880.3,clean_rebuild4.rst
 eco12_bank,"revision 2 of the BANK, trial with an RTL and patch matching shaped for the ECO (neither kept): patch 383 cells with change points and the LRU state compared on one-hot codes, routed in a scratch build, 421 cells added in sign-off's count, equiv and rtl FAIL (one-hot comparison); 486 before repair without it",3.1,,9.7,,0,,revision2_eco5.rst
+eco12_bank_cut4,"revision 2 of the BANK, fourth cut of trial eco12_bank (window eviction started like any claim, change points with the LRU write enable and address, no one-hot comparison), routed in a scratch build: 394 cells added in sign-off's count (patch 357, repairs 25 and 6), 2 moved, 3 resized; equiv, rtl, frozen, structure and slack pass; not the specified revision 2, other checks not run",4.0,,8.2,,0,,revision2_eco5.rst

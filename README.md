@@ -130,7 +130,9 @@ a link to a scratch disk.
   global placer, repairs the changed nets on placement estimates and again on the extracted
   routed level, and routes every wire again after each (runs/revision2_eco.rst to
   runs/revision2_eco4.rst). The BANK's cell limit stays in signoff/pending after five attempts,
-  the last a trial at the patch stage (runs/revision2_eco5.rst). eco/patch.py takes a register
+  the last a trial (runs/revision2_eco5.rst) whose best cut, a revision 2 shaped for the ECO,
+  came to 394 cells with equiv and rtl passing in a scratch build, but changes the window
+  victim's header stamp and the order against idle evictions, so it is not the specified revision 2. eco/patch.py takes a register
   whose match is still unproved once a round has found its 128 counterexamples as changed, which
   inflates the BANK's patch (1,469 cells instead of 1,743 without that rule in the trial; RAY's
   edits are the same either way). The rule stays, since removing it rebuilds both revision 2
