@@ -56,9 +56,11 @@ ring_clk  10 ns (100 MHz)            10 ns        register ring
 
 The two clocks are asynchronous to each other, and every crossing inside the
 block is synchronized. The SoC may derive them from unrelated sources. Both
-must run whenever either reset is asserted. Uncertainty is 40 ps for setup and
-8 ps for hold on both clocks, and every level is timed with 5% derates, early
-and late, on cells and nets.
+must run whenever either reset is asserted. Outside the resets either clock
+may stop, and the block carries on when it runs again. While clk is stopped,
+STATUS reads as during a clk reset (Grasse-VHM interface, section Top
+registers). Uncertainty is 40 ps for setup and 8 ps for hold on both clocks,
+and every level is timed with 5% derates, early and late, on cells and nets.
 
 =====  ====================================  ===============================================
 Mode   Held in the constraints               Timed
@@ -439,7 +441,7 @@ must flush it:
 
 1. Stop sending points on pts\_.
 2. Write any value to FLUSH (node 0, address 0x03).
-3. Read STATUS until bit 0 reads 0, keeping blk_tready high.
+3. Read STATUS until it reads 0x02, keeping blk_tready high.
 4. Assert the resets or remove power.
 
 Every point accepted before step 2 is then in a packet that has left on

@@ -64,8 +64,9 @@ in neither.
 
 pts_tready is low during a clk reset and until the clk domain holds a fresh
 configuration copy. It is also low from a flush request until the request has
-been placed behind the accepted points. The latest time at which it rises is given in Grasse-VHM
-specification, section Start-up after a clk reset.
+been placed behind the accepted points. The latest time at which it rises is
+given in Grasse-VHM specification, section Start-up after a clk reset. A beat
+may stay valid through a clk reset, and it is taken once pts_tready rises.
 
 Blocks output
 =============
@@ -162,9 +163,12 @@ STATUS bit 0 reads 1 from the FLUSH write that starts a flush until the flush
 is complete, that is until every BANK has sent its last flush packet and all
 of them have left on blk\_. STATUS bit 1 reads 1 when the clk domain is out of
 reset, holds its configuration copy and has granted every BANK credit, as
-seen by the latest shadow copy. During a clk reset no copy is made, so the bit
-keeps its last value. After the clk domain leaves reset it reads 0 until the
-domain is ready.
+seen by the latest shadow copy. When no shadow copy has landed for 15 ring_clk
+cycles, which happens from at most 20 ring_clk cycles after rst_n falls and
+while clk is stopped, the copy's busy and ready bits count as 0. Bit 1 then
+reads 0, and bit 0 reads 1 only after a FLUSH write until that write has
+crossed and two copies have landed. After the clk domain leaves reset bit 1
+reads 0 until the domain is ready.
 
 RAY registers (node 1)
 ----------------------
@@ -176,12 +180,16 @@ Address    Name              Access    Reset  Meaning
 0x02       RANGE_MAX         reserved         reads 0 and ignores writes in revision 1
 0x02       RANGE_MAX         RW        0      range limit in steps of 2^24 of r2, 0 turns
                                               it off (revision 2)
-0x04/0x05  POINTS_IN         RO        0      point beats processed, 16-bit
+0x04/0x05  POINTS_IN         RO        0      point beats written to the point buffer,
+                                              16-bit
 0x06/0x07  POINTS_DISCARDED  RO        0      point beats discarded while waiting for an
                                               origin, 16-bit
 0x08/0x09  POINTS_DROPPED    RO        0      point beats dropped by RANGE_MAX, 16-bit
                                               (revision 2)
 =========  ================  ========  =====  ===========================================
+
+While all four windows are in use, up to two accepted beats wait in the
+ingress buffer before they are counted.
 
 BANK registers (node 2 + bank)
 ------------------------------
@@ -210,7 +218,7 @@ registers) are ring_clk flops reset by ring_rst_n. The counters and RESIDENT
 and FRAME live in the clk domain, are reset by rst_n and are read through a
 shadow, whose age is given in Grasse-VHM specification, section Age of values
 read over the ring. Every 16-bit counter wraps from 0xFFFF to 0. When no
-reset has intervened, no point has been sent since and STATUS bit 0 reads 0
+reset has intervened, no point has been sent since and STATUS reads 0x02
 after a flush, the sum of the four EVICTIONS counters equals BLOCKS_OUT modulo
 2^16.
 
@@ -294,12 +302,15 @@ Point order and markers
 
 RAY groups accepted points of one frame into windows of up to 64. A window
 closes when it holds 64 points, on an origin beat, on a point with tlast, on a
-flush request, or when 64 clk cycles pass without an accepted point. A point
-accepted more than 64 cycles after the previous one therefore opens a new
-window. The n points of a closed window are processed in bit-reversed order.
-For i = 0 to 63, with j = bitreverse6(i), point j is processed if j < n. With
-64 points the order starts 0, 32, 16, 48, 8, 40. Windows are processed in the
-order they closed.
+flush request, or when 64 clk cycles pass without an accepted point while no
+accepted point waits in RAY's two-beat ingress buffer. A point accepted more
+than 64 cycles after the previous one therefore opens a new window, unless the
+previous point was still in the ingress buffer when it was accepted, which
+happens only while all four windows are in use. It then joins the previous
+point's window. The n points of a closed window are processed in
+bit-reversed order. For i = 0 to 63, with j = bitreverse6(i), point j is
+processed if j < n. With 64 points the order starts 0, 32, 16, 48, 8, 40.
+Windows are processed in the order they closed.
 
 Lane L (0 to LANES - 1) emits samples k = L, L + LANES, ... of each point, in
 increasing k, and finishes a point before it starts the next. Every update
@@ -334,10 +345,11 @@ key padded with zeros to 40 bits and k' the key turned by 18 bits
    fold  = k'[3:0] ^ k'[7:4] ^ ... ^ k'[35:32]                  # nine 4-bit groups
    hash1 = hash0 ^ {fold, 1}
 
-The low bit of the difference is always 1, so bucket 1 never equals bucket 0. On a miss in both
-it allocates a block in a free way, bucket 0 first. When all eight slots are
-valid and none holds the key, the update is dropped and DROPS counts it. A
-dropped update has no other effect. Revision 2 evicts one of the eight slots
+The low bit of the difference is always 1, so bucket 1 never equals
+bucket 0. On a miss in both it allocates a block in the lowest free way of
+bucket 0, or else of bucket 1. When all eight slots are valid and none holds
+the key, the update is dropped and DROPS counts it. A dropped update has no
+other effect. Revision 2 evicts one of the eight slots
 instead (section Revision 2).
 
 When the BANK's 64 blocks are all in use, an allocation evicts the tail of
@@ -369,7 +381,9 @@ the next advance against the advances already counted. For example, with A =
 10 from the reset the advances sweep at 10, and writing 3 after advance 15
 makes advances 16, 19 and 22 sweep. Setting A to 0 stops the sweeps and
 clears no class, so a class reached earlier stays until the entry's next
-first update, its eviction or a clk reset.
+first update, its eviction or a clk reset. At an advance that sweeps, the
+sweep runs before any idle eviction that has not yet started, so that
+eviction's header shows the swept class.
 
 With IDLE_FRAMES = N > 0, the tail of the LRU list is evicted (reason 1)
 while (frame - stamp) mod 512 > N, unless it has been updated in the current
@@ -413,18 +427,18 @@ resource, or says that the order is free.
        eight slots is evicted instead (section Revision 2).
    * - A flush during traffic
      - Every update of every point accepted before the flush request reaches
-       RAY is in a packet that has left on blk\_ when STATUS bit 0 returns to
-       0, and so is every block that was resident when the last flush marker
-       reached its BANK. Points accepted before the ring_clk edge at which
+       RAY is in a packet that has left on blk\_ when STATUS reads 0x02
+       again, and so is every block that was resident when the last flush
+       marker reached its BANK. Points accepted before the ring_clk edge at which
        node 0 takes the FLUSH data byte are inside the flush. Points accepted more than 24
        clk cycles after that edge are outside it (at most 2 ring_clk cycles
        for the command to start and 6 clk cycles to cross and reach RAY), and
        those in between may fall either way. Updates of a later point may
        also be in flush packets, when their lane is ahead of another.
    * - Two FLUSH writes
-     - A write while STATUS bit 0 reads 1 is ignored. A write after it reads
-       0 starts a new flush, which completes without packets if nothing was
-       allocated since.
+     - A write while STATUS bit 0 reads 1 is ignored. A write after STATUS
+       reads 0x02 starts a new flush, which completes without packets if
+       nothing was allocated since.
    * - A ring write against the configuration in use
      - Each update uses one whole configuration copy of its BANK. An update
        added before the write's data byte passes the node uses the old value.
@@ -450,8 +464,8 @@ resource, or says that the order is free.
        lane that is ahead are taken in the older frame and stamped with it.
    * - A clk reset during a flush
      - The flush is abandoned and the map is lost. A packet in progress on
-       blk\_ is cut without tlast. STATUS bit 0 reads 0 once the clk domain
-       has left reset and a shadow transfer has landed.
+       blk\_ is cut without tlast. STATUS bit 0 reads 0 from at most 20
+       ring_clk cycles after rst_n falls.
    * - A FLUSH write that meets a clk reset
      - The command is dropped and no flush starts.
    * - A ring reset during a flush
@@ -480,10 +494,12 @@ ring_out_valid           Low during a ring reset. A packet that starts on ring_i
                          ring_out unchanged, and no register is read or written. One that
                          starts in cycles 4 to 8 may be cut, or passed unchanged by node 0
                          and handled by the other nodes. From the ninth cycle on packets
-                         are handled.
+                         are handled. Cycle 1 begins at the first rising edge of ring_clk
+                         after ring_rst_n rises.
 ring_out_data            Until 16 ring_clk cycles after ring_rst_n rises, a read of a
                          clk-domain value may return 0. During a clk reset such a read
-                         returns the last value before the reset.
+                         returns the last value before the reset, except STATUS (section
+                         Top registers).
 =======================  ====================================================================
 
 The minimum lengths of the resets are given in Grasse-VHM specification,
@@ -625,7 +641,7 @@ in the current frame therefore carries the current frame.
 No update is dropped in revision 2. DROPS counts window evictions instead, one
 for each, and EVICTIONS counts their packets like any other. A header does not
 tell a window victim from an LRU victim. When no reset has intervened, no
-point has been sent since and STATUS bit 0 reads 0 after a flush, every update
+point has been sent since and STATUS reads 0x02 after a flush, every update
 of the kept points sent before the flush is in a packet.
 
 Range limit

@@ -274,9 +274,8 @@ ring_clk cycles (130 ns, 104 clk cycles) before the data byte passes the
 node. A 16-bit value is captured whole when its low byte is read.
 
 During a clk reset the shadows are not refreshed, and a read returns the
-last value before the reset. This includes STATUS clk ready, which reads 0
-only once a copy made after the reset has landed, and stays 0 until the
-credits are granted.
+last value before the reset, except STATUS bits 0 and 1 (Grasse-VHM
+interface, section Top registers).
 
 After a ring reset, a read of a clk-domain value returns 0 until the first
 shadow transfer has landed, which takes at most 5 ring_clk cycles after the
@@ -291,10 +290,11 @@ Point buffer and windows
 Point beats enter through a skid buffer into the 256x64 point buffer, which
 is a FIFO. RAY takes the points of one frame in windows of up to 64 points.
 A window closes when it holds 64 points, on an origin beat, on tlast, on a
-flush request, or when no point has been accepted for 64 cycles. The points
-of a closed window are processed in bit-reversed order of their position in
-the window. Neighbouring pixels cross the same blocks, and in raster order
-they would load one BANK for tens of points in a row.
+flush request, or when no point has been accepted for 64 cycles and none
+waits in the skid buffer. The points of a closed window are processed in
+bit-reversed order of their position in the window. Neighbouring pixels
+cross the same blocks, and in raster order they would load one BANK for tens
+of points in a row.
 
 Geometry
 --------
@@ -468,10 +468,10 @@ Allocation
 ----------
 
 A miss in both buckets allocates. The stages behind the update hold, the
-stages ahead drain, a free way is taken (bucket 0 first) and a pool block is
-taken from the free list, or from the LRU tail when the pool is full. The
-victim's entry is invalidated through the tail's bucket and way, held in
-flops. Its 512 bits are copied to the eviction buffer while the block is
+stages ahead drain, the lowest free way is taken (bucket 0 first) and a pool
+block is taken from the free list, or from the LRU tail when the pool is
+full. The victim's entry is invalidated through the tail's bucket and way,
+held in flops. Its 512 bits are copied to the eviction buffer while the block is
 zeroed, because a read and a write of one word on the same edge return the
 old word. The new entry is written and the held updates re-probe.
 
@@ -645,19 +645,32 @@ cycles per lane over the steady window) and FIGURE lanes.
 Workload
 ========
 
-The workload is a handheld scan of a room, with values typical of a
+The workload is a handheld scan of a furnished room, with values typical of a
 time-of-flight camera on a handheld scanner.
 
-==========================  ===============================================
+==========================  ==========================================================
 Parameter                   Value
-==========================  ===============================================
+==========================  ==========================================================
 camera                      time of flight, 224 x 172 pixels, 30 frames/s
 field of view               60 degrees horizontal, about 47 degrees vertical
 voxel                       2 cm (a block is 8 cm on a side)
-scene                       room, walls 1 to 4 m from the camera
-motion                      about 0.5 m/s, rotation up to 5 degrees a frame
+room                        5 x 4 x 2.6 m, from (0, 0, 0) to (5.0, 4.0, 2.6) m,
+                            with x east, y north and z up
+table                       box from (0.6, 0.4, 0.0) to (1.8, 1.2, 0.75) m
+shelf                       box from (0.0, 2.9, 0.0) to (0.5, 3.9, 1.9) m
+bed                         box from (3.6, 0.0, 0.0) to (5.0, 0.9, 0.45) m
+cabinet                     box from (4.4, 3.2, 0.0) to (5.0, 4.0, 1.0) m
+path centre                 (2.5, 2.0) m, circled anticlockwise from its east side
+path height                 1.40 m
+path radius                 0.40 m
+path speed                  0.50 m/s
+pan rate                    45 degrees/s, anticlockwise from facing east
+sway                        +/- 15 degrees on the pan, sine of period 2.0 s
+pitch                       -12 +/- 6 degrees, sine of period 3.1 s
+roll                        +/- 3 degrees, sine of period 2.3 s
+tremor                      0.005 m on x, y and z, sines of 3.7, 4.3 and 5.1 Hz
 STEP                        8 (samples 1 cm apart, free space 15 cm deep)
-==========================  ===============================================
+==========================  ==========================================================
 
 A pixel subtends 60 / 224 = 0.27 degree, so its footprint is 4.7 mm at 1 m
 and 19 mm at 4 m, below one voxel everywhere. A frame has 38,528 points and
@@ -679,7 +692,10 @@ takes one pixel in four along each row and each column over eight frames.
 Its blocks are reused far less, about one allocation in 13 updates instead
 of one in 130, so it loads the allocation path much harder. It prints its
 rate as sparse_lane_updates_per_kcycle. The run records give the exact
-figures.
+figures. Both runs draw a scene of their own, a 4 x 5 x 2.6 m room with four
+other boxes and a camera that walks 0.3 m/s along y while it sways and pans
+by up to 35 degrees, so their rates are those of that scene. The table above
+is the scene of the reference model's workload generator.
 
 Floorplan
 =========
