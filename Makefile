@@ -20,7 +20,7 @@ help:
 	@echo "bench-run          the sign-off runs of the testbench on the RTL"
 	@echo "bench-listed       the listed misses of the testbench"
 	@echo "bench-random       the sign-off runs from random, all-ones and zero start states"
-	@echo "formal, formal-bad the BANK's order, flush, LRU engine, sequencer, eviction buffer and marker proofs on both revisions, and broken copies that must fail"
+	@echo "formal, formal-bad the BANK's order, flush, LRU engine, sequencer, eviction buffer and marker proofs and the bundle crossing proof on both revisions, and broken copies that must fail"
 	@echo "place-LEVEL        synthesis to detailed placement (LEVEL: bank, ray, top)"
 	@echo "gds-LEVEL          the clock tree, routing, fill and GDS (the top with its ECO)"
 	@echo "views-LEVEL        the hand-off views: LEF, Liberty and SPEF at each corner, netlist, SDC"

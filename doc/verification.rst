@@ -16,7 +16,9 @@ lanes and ring runs that target them (mutant runs at commit 14bd887: BANK 28
 of 30 and 17 of 20 in control, RAY 29 of 30 and 20 of 20, top 27 of 30 and 19
 of 20). Sign-off's keep list names whole modules, so none of them is kept
 there. Each stays listed here with the reason that no test at the ports kills
-it.
+it. Three of them lie in the bundle crossing, where a zero-delay simulation
+shows a torn copy only as an earlier or a fresher one. The bundle proof of
+``make formal`` kills them (section Bundle crossing).
 
 =====  ======  ==============================================  ==========================================
 Level  Number  Change                                          Why no test kills it
@@ -24,16 +26,16 @@ Level  Number  Change                                          Why no test kills
 BANK   106     u_evict.busy_q forced to 1 after the last beat  Equivalent. A send needs full_q, which is
                                                                set only after the same operation set
                                                                busy_q, and both clear on the last beat.
-RAY    6       !ack_q stuck at 1 in u_count_cdc.take           Equivalent for resets of the specified
-                                                               length. While the destination sees the
-                                                               request, the source cannot capture, so
-                                                               the extra loads repeat the same word.
+RAY    6       !ack_q stuck at 1 in u_count_cdc.take           Killed by the bundle proof (load_rule).
+                                                               The extra loads repeat the word just
+                                                               taken, and load_stable still holds.
 top    110     u_bank3.u_probe.s3_update stuck at 1            Out of reach. The commit differs only when
                                                                stage 3 holds no update, and the bucket
                                                                macro model then reads a key of BANK1.
-BANK   3       u_config_cdc.req_sync stuck at 1 in take        Timing only. The configuration lands 2 to
-                                                               3 cycles early, and RAY still waits for
-                                                               its own copy.
+BANK   3       u_config_cdc.req_sync stuck at 1 in take        Killed by the bundle proof (load_rule, and
+                                                               load_stable alone). The clk side loads
+                                                               while the ring side can write the hold
+                                                               register, a torn configuration copy.
 BANK   31      LRU_MOVE_READ_HEAD constant bit inverted        Timing only. An allocation that meets a
                                                                move starts one cycle later.
 BANK   108     s2_valid_q && s2_stale_q stuck at 0 in issue    Timing only. The next entry issues one
@@ -42,8 +44,10 @@ BANK   109     u_sequencer.state_q[0] stuck at 1 in the retry  Timing only. An i
                                                                reason 1 instead of 0, which the
                                                                specification allows.
 top    5       LRU_MOVE_READ_NEXT dropped from move_state      Timing only, as BANK 31.
-top    6       u_status_cdc.req_q stuck at 0 in capture        Timing only. The counter shadows are a few
-                                                               cycles fresher than their bound.
+top    6       u_status_cdc.req_q stuck at 0 in capture        Killed by the bundle proof (hold_still,
+                                                               and load_stable alone). The hold register
+                                                               reloads while the ring side samples it,
+                                                               a torn counter shadow.
 top    18      u_buffer.count_q[2] stuck at 0 in empty_q       Timing only. Flush busy clears earlier
                                                                while a packet that is no flush packet
                                                                arrives.
@@ -77,8 +81,8 @@ top    101     u_bank3.u_lru.claim stuck at 0 at the LRU       Killed by +test=r
                                                                block just ahead of a moving block lands
                                                                on the move's first write, and the next
                                                                flush finds the list broken.
-BANK   3       u_config_cdc.req_sync stuck at 1 in take        Timing only, as in revision 1. The BANK's
-                                                               configuration crossing is unchanged.
+BANK   3       u_config_cdc.req_sync stuck at 1 in take        Killed by the bundle proof, as in
+                                                               revision 1.
 BANK   31      LRU_MOVE_READ_HEAD constant bit inverted        Timing only, as in revision 1. A window
                                                                eviction that meets a move in that state
                                                                starts one cycle later, still before the
@@ -87,11 +91,12 @@ BANK   106     s2_valid_q && s2_stale_q stuck at 0 in issue    Timing only, as B
                                                                The slot that revision 2 carries in an
                                                                entry is loaded again on its bucket-0
                                                                pass.
-RAY    7       !ack_q stuck at 1 in u_count_cdc.take           Equivalent for resets of the specified
-                                                               length, as RAY 6 of revision 1. The
-                                                               48-bit word uses the same handshake.
+RAY    7       !ack_q stuck at 1 in u_count_cdc.take           Killed by the bundle proof (load_rule),
+                                                               as RAY 6 of revision 1. The 48-bit word
+                                                               uses the same module.
 top    5       LRU_MOVE_READ_NEXT dropped from move_state      Timing only, as BANK 31.
-top    6       u_status_cdc.req_q stuck at 0 in capture        Timing only, as in revision 1.
+top    6       u_status_cdc.req_q stuck at 0 in capture        Killed by the bundle proof, as in
+                                                               revision 1.
 top    18      u_buffer.count_q[2] stuck at 0 in empty_q       Timing only, as in revision 1.
 top    110     u_ray.stage_valid_q[4] stuck at 1 in            Timing only. See below.
                frame_token_4
@@ -134,7 +139,8 @@ that landing, and the interface lets such a frame use either value.
 RAY 7 reloads the destination word while the request is still seen after the
 acknowledge. The source captures again only after it has seen the acknowledge
 drop, so the extra loads repeat the word just taken. They could differ only
-after a clk reset shorter than the specified 64 cycles.
+after a clk reset shorter than the specified 64 cycles. The bundle proof's
+load_rule rejects it, and its load_stable is still proved with it.
 
 Proofs on the RTL
 =================
@@ -335,7 +341,7 @@ neither an unlink nor a link (claim_kind).
 Eviction buffer
 ---------------
 
-A third proof covers the BANK's eviction buffer (formal/bank_evict.sv, bound
+A fourth proof covers the BANK's eviction buffer (formal/bank_evict.sv, bound
 into vhm_bank_evict). The buffer is the same in both revisions, and the proof
 runs on both. Every input is free in every cycle and resets are free after the
 first, with five exceptions. scan_en is held low, since a scan shift defines no
@@ -360,7 +366,7 @@ packet of buffering of design review finding DR-11.
 Marker counts, frame and age sweep
 ----------------------------------
 
-A fourth proof covers the marker counts, the frame counter and the age sweep
+A fifth proof covers the marker counts, the frame counter and the age sweep
 timer (formal/bank_markers.sv, bound into vhm_bank_markers), again the same in
 both revisions and run on both. Every input is free in every cycle, AGE_FRAMES
 included, so ring writes and the return to 4 after a ring reset alone are
@@ -394,3 +400,61 @@ the sweep compares the count without the advance at hand    base      sweep_exac
 a completed flush set also advances the frame               2         sweep_exact, step 4
 a completed flush leaves lane 2's count alone               2         flush_last_exact, step 9
 ==========================================================  ========  =======================
+
+Bundle crossing
+---------------
+
+A sixth proof covers the four-phase bundle crossing (formal/cdc_bundle.sv,
+bound into vhm_cdc_bundle), which carries every configuration copy and
+counter shadow: one instance in the top, two in RAY and two in the BANK. The
+module is the same in both revisions, and the proof runs on both. Both clocks
+are free inputs (SymbiYosys multiclock mode), so either side may run any
+number of edges between two edges of the other, and both may rise together.
+Either reset may start at any time, and each may end only once the crossing
+is idle again. Each synchronizer must then have seen, at both stages, the
+level of the flop that it copies since that level last changed, and after a
+destination reset the source must have raised req again. The minimum reset
+lengths in Grasse-VHM specification, section Minimum lengths, are derived to
+give exactly that, and these two release rules are the proof's only
+assumptions. Proved:
+
+============  ================================================================
+Assertion     Property
+============  ================================================================
+hold_still    the hold register changes only at a source edge that saw req and
+              the synchronized ack both low
+load_rule     the destination loads only at an edge that saw its reset
+              released, the synchronized req high and its own ack low
+load_stable   a load takes the word that the hold register held at the
+              destination edge before, and the word stays until the next
+              destination edge, so no load samples a changing hold register
+============  ================================================================
+
+load_stable is the crossing's safety, and the other two are the halves of the
+handshake that give it. The proof is of the logic only. The delay from the
+hold register to the destination flops is held to one clk period by the
+crossing constraints. PDR proves each task in 10 to 11 s. A cover task reaches,
+within 23 steps, a load, a second load of another word, and a load after a
+reset of either side alone, in 80 to 102 s. The times are those of the
+``make formal`` run made when the proof was added.
+
+``make formal-bad`` runs the proof on three broken copies of vhm_cdc_bundle.sv,
+each on both revisions. They are the crossing's survivors of the sign-off
+mutant draws (section Surviving mutants):
+
+======================================================  ==========  =======================
+Broken copy                                             Mutant      Fails, both revisions
+======================================================  ==========  =======================
+req_q stuck at 0 in capture, so the source reloads the  top 6       hold_still, step 9
+hold register while req is high
+req_sync stuck at 1 in take, so the destination loads   BANK 3      load_rule, step 6
+while the synchronized req is low
+!ack_q stuck at 1 in take, so the destination loads     RAY 6, 7    load_rule, step 14
+again while its ack is high
+======================================================  ==========  =======================
+
+With hold_still and load_rule left out of the checker, load_stable alone
+rejects the first two (steps 13 and 7, base revision) and is still proved
+with the third, whose extra loads repeat the word just taken. The command
+crossing that carries FLUSH (vhm_cdc_command) has no proof, and no mutant of
+either draw survived in it.

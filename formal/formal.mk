@@ -1,14 +1,15 @@
 # Proofs on the RTL with SymbiYosys: the BANK's order and flush properties, its LRU engine, eviction
-# buffer and marker counters, on both revisions
+# buffer and marker counters, and the bundle crossing with two free clocks, on both revisions
 FORMAL_SRC := $(ROOT)/formal
 FORMAL_OUT := $(BUILD)/formal
 FORMAL_LIMIT := 600
-FORMAL_PROOFS := bank_order bank_lru bank_seq bank_evict bank_markers
+FORMAL_PROOFS := bank_order bank_lru bank_seq bank_evict bank_markers cdc_bundle
 FORMAL_RTL_bank_order := vhm_pkg.sv vhm_bank_probe.sv vhm_bank_sequencer.sv
 FORMAL_RTL_bank_lru := vhm_pkg.sv vhm_bank_lru.sv vhm_sram_1p_64x28.sv models/fakeram7_64x28.sv
 FORMAL_RTL_bank_seq := vhm_pkg.sv vhm_bank_sequencer.sv vhm_bank_lru.sv vhm_sram_1p_64x28.sv models/fakeram7_64x28.sv
 FORMAL_RTL_bank_evict := vhm_pkg.sv vhm_bank_evict.sv vhm_clock_gate.sv
 FORMAL_RTL_bank_markers := vhm_pkg.sv vhm_bank_markers.sv
+FORMAL_RTL_cdc_bundle := vhm_sync.sv vhm_cdc_bundle.sv
 FORMAL_TASKS := prove_rev2 cover_rev2 prove_base cover_base
 FORMAL_INPUTS := $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_SRC)/$(proof).sv $(FORMAL_SRC)/$(proof).sby) $(FORMAL_SRC)/formal_reset.sv
 
@@ -49,6 +50,7 @@ formal: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	$(call FORMAL_RUN,bank_seq)
 	$(call FORMAL_RUN,bank_evict)
 	$(call FORMAL_RUN,bank_markers)
+	$(call FORMAL_RUN,cdc_bundle)
 
 # One proof while it is written: make formal-one PROOF=NAME (with FORMAL_RTL_NAME set)
 .PHONY: formal-one
@@ -74,6 +76,9 @@ formal-one: $(BUILD)/rev2/rtl.done $(FORMAL_SRC)/$(PROOF).sv $(FORMAL_SRC)/$(PRO
 #   markers_sweep_count: an age sweep that compares the advance count without the advance at hand
 #   markers_flush_frame: a completed flush that also advances the frame
 #   markers_flush_lane: a completed flush that leaves lane 2's flush count alone
+#   bundle_capture_req: a source that reloads the hold register while req is high
+#   bundle_take_req: a destination that loads while the synchronized req is low
+#   bundle_take_ack: a destination that loads again while its ack is high
 FORMAL_BAD := hold_flush:bank_order:rev2:vhm_bank_sequencer.sv:flush_alloc+flush_held+flush_window \
   hold_flush_base:bank_order:base:vhm_bank_sequencer.sv:flush_alloc+flush_held \
   pass_redo:bank_order:rev2:vhm_bank_probe.sv:order_marker+order_update+order_alloc+flush_alloc+flush_held+flush_window \
@@ -90,7 +95,13 @@ FORMAL_BAD := hold_flush:bank_order:rev2:vhm_bank_sequencer.sv:flush_alloc+flush
   evict_free_early:bank_evict:base:vhm_bank_evict.sv:free_exact \
   markers_sweep_count:bank_markers:base:vhm_bank_markers.sv:sweep_exact+sweep_example \
   markers_flush_frame:bank_markers:rev2:vhm_bank_markers.sv:frame_exact+frame_last_exact+sweep_exact \
-  markers_flush_lane:bank_markers:rev2:vhm_bank_markers.sv:flush_last_exact
+  markers_flush_lane:bank_markers:rev2:vhm_bank_markers.sv:flush_last_exact \
+  bundle_capture_req:cdc_bundle:rev2:vhm_cdc_bundle.sv:hold_still+load_stable \
+  bundle_capture_req_base:cdc_bundle:base:vhm_cdc_bundle.sv:hold_still+load_stable \
+  bundle_take_req:cdc_bundle:rev2:vhm_cdc_bundle.sv:load_rule+load_stable \
+  bundle_take_req_base:cdc_bundle:base:vhm_cdc_bundle.sv:load_rule+load_stable \
+  bundle_take_ack:cdc_bundle:rev2:vhm_cdc_bundle.sv:load_rule \
+  bundle_take_ack_base:cdc_bundle:base:vhm_cdc_bundle.sv:load_rule
 FORMAL_SED_hold_flush := s/assign hold = flush_active_q || /assign hold = /
 FORMAL_SED_pass_redo := s/assign pass_redo = s2_valid_q/assign pass_redo = 1'b0 \&\& s2_valid_q/
 FORMAL_SED_lru_claim_write := /^      ram_we     = 1.b0;$$/d
@@ -107,6 +118,9 @@ FORMAL_SED_evict_free_early := s/assign free        = !busy_q;/assign free      
 FORMAL_SED_markers_sweep_count := s/age_count_q + 8'd1 >= age_frames/age_count_q >= age_frames/
 FORMAL_SED_markers_flush_frame := s/assign frame_advance = marker_valid \&\& frame_last;/assign frame_advance = marker_valid \&\& (frame_last || flush_last);/
 FORMAL_SED_markers_flush_lane := s/flush_count_q\[l\] <= flush_count_q\[l\] - 4'd1;/flush_count_q[l] <= flush_count_q[l] - 4'(l != 2);/
+FORMAL_SED_bundle_capture_req := s/assign capture = src_rst_n \&\& !req_q \&\& !ack_sync;/assign capture = src_rst_n \&\& !1'b0 \&\& !ack_sync;/
+FORMAL_SED_bundle_take_req := s/assign take = dst_rst_n \&\& req_sync \&\& !ack_q;/assign take = dst_rst_n \&\& 1'b1 \&\& !ack_q;/
+FORMAL_SED_bundle_take_ack := s/assign take = dst_rst_n \&\& req_sync \&\& !ack_q;/assign take = dst_rst_n \&\& req_sync \&\& !1'b0;/
 
 formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	@for case in $(FORMAL_BAD); do \
@@ -119,6 +133,7 @@ formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	    bank_seq) files="$(FORMAL_RTL_bank_seq)" ;; \
 	    bank_evict) files="$(FORMAL_RTL_bank_evict)" ;; \
 	    bank_markers) files="$(FORMAL_RTL_bank_markers)" ;; \
+	    cdc_bundle) files="$(FORMAL_RTL_cdc_bundle)" ;; \
 	  esac; \
 	  dir=$(FORMAL_OUT)/bad_$$name; \
 	  rm -rf $$dir && mkdir -p $$dir/$$folder; \
@@ -141,6 +156,9 @@ formal-bad: $(BUILD)/rev2/rtl.done $(FORMAL_INPUTS)
 	    markers_sweep_count) sed -i -e "$(FORMAL_SED_markers_sweep_count)" $$dir/$$folder/$$file ;; \
 	    markers_flush_frame) sed -i -e '$(FORMAL_SED_markers_flush_frame)' $$dir/$$folder/$$file ;; \
 	    markers_flush_lane) sed -i -e "$(FORMAL_SED_markers_flush_lane)" $$dir/$$folder/$$file ;; \
+	    bundle_capture_req*) sed -i -e "$(FORMAL_SED_bundle_capture_req)" $$dir/$$folder/$$file ;; \
+	    bundle_take_req*) sed -i -e "$(FORMAL_SED_bundle_take_req)" $$dir/$$folder/$$file ;; \
+	    bundle_take_ack*) sed -i -e "$(FORMAL_SED_bundle_take_ack)" $$dir/$$folder/$$file ;; \
 	    *) echo "bad_$$name: no edit for this case"; exit 1 ;; \
 	  esac; \
 	  if cmp -s $$source/$$file $$dir/$$folder/$$file; then echo "bad_$$name: the broken copy equals the RTL"; exit 1; fi; \

@@ -176,6 +176,15 @@ a link to a scratch disk.
   rejected). The marker proof assumes that no lane runs 15 markers ahead of the slowest, a bound
   that holds in the top but that the specification does not derive (Grasse-VHM verification,
   sections Eviction buffer and Marker counts, frame and age sweep).
+- `make formal` proves the bundle crossing, which carries every configuration copy and counter
+  shadow, with both clocks free and each reset ending only once the crossing is idle, as the
+  specified reset lengths give: the hold register changes only while req and the synchronized ack
+  are low, the destination loads only while the synchronized req is high and its ack low, and no
+  load samples a changing hold register (3 assertions, 10 to 11 s a task, on both revisions).
+  The crossing's three survivors of the mutant draws (BANK 3, top 6, and RAY 6, which is RAY 7 in
+  revision 2), which a zero-delay simulation shows only as earlier or fresher copies, are among the
+  broken copies that `make formal-bad` rejects (Grasse-VHM verification, section Bundle crossing).
+  The command crossing that carries FLUSH has no proof.
 - RTL freeze is declared at commit 18d7046. From there on, an RTL change needs a reason from a
   report, a review or a failing test, named in its commit.
 - Both Murphi models pass `make model` (messages 7.5 million states in 106 s, pipeline 4.0 million
