@@ -435,8 +435,9 @@ handshake that give it. The proof is of the logic only. The delay from the
 hold register to the destination flops is held to one clk period by the
 crossing constraints. PDR proves each task in 10 to 11 s. A cover task reaches,
 within 23 steps, a load, a second load of another word, and a load after a
-reset of either side alone, in 80 to 102 s. The times are those of the
-``make formal`` run made when the proof was added.
+reset of either side alone. It takes a 2-bit word and runs in 31 to 34 s
+(with the 8-bit word of the prove tasks, 80 to 102 s). The times are those
+of the ``make formal`` runs made when the proof was added.
 
 ``make formal-bad`` runs the proof on three broken copies of vhm_cdc_bundle.sv,
 each on both revisions. They are the crossing's survivors of the sign-off
