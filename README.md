@@ -83,12 +83,14 @@ stand in signoff/pending.
 `make ci` runs every landing's checks (scripts/ci.sh): the reference model's unit tests;
 `signoff run --only lock,design,bench,mutants,coverage` at every level, for the base revision and
 for revision 2; the listed bench misses; revision 2's bench, its listed miss and its checks on the
-revision 1 RTL; the BANK's order, flush, LRU engine, sequencer, eviction buffer and marker proofs on both revisions and the broken
-copies that they must reject; the project's own sign-off scripts and the ECO patch's check on their bad inputs;
-the refusal of a revision 2 patch that does not apply exactly; the document check; the flow of
-vhm_bank through global placement with its floorplan, scan and timing checks; and
-`signoff run --early` on the placed BANK and on the synthesized RAY and top. Other targets are
-listed by `make help`.
+revision 1 RTL; the BANK's order, flush, LRU engine, sequencer, eviction buffer and marker proofs
+and the bundle crossing proof on both revisions, and the broken copies that they must reject; the
+project's own sign-off scripts and the ECO patch's check on their bad inputs; the refusal of a
+revision 2 patch that does not apply exactly; the document check; the flow of vhm_bank through
+global placement with its floorplan, scan and timing checks; and `signoff run --early` on the
+placed BANK and on the synthesized RAY and top. After the first few steps it runs five lanes side
+by side (base and revision 2 function runs, benches, proofs, flow), which share no build folder.
+Other targets are listed by `make help`.
 
 ## Tools
 
