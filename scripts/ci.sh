@@ -111,4 +111,5 @@ failed=$(grep -c '^FAIL' "$results")
 echo
 [ "$failed" -gt 0 ] && echo "failed steps: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
+[ $((passed + failed)) -ne 25 ] && echo "only $((passed + failed)) of the 25 steps reported"
 [ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]
